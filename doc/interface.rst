@@ -1,0 +1,373 @@
+PNIE interface
+==============
+
+PNIE has 39 signal pads, a 16-bit SPI register file and three memory users that can meet on
+one resource. This document gives what is seen at the ports and registers, with the outcome
+wherever two requests meet. Clock periods and port budgets are those of the specification's
+timing targets.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 64
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - own
+     - Core clock, 117 MHz (8.547 ns).
+   * - ``rst_n``
+     - in
+     - async
+     - Chip reset, active low. Asserted asynchronously, released through a synchronizer.
+   * - ``adc_clk``
+     - in
+     - own
+     - Sample clock from the ADC, 7.56 MHz (132.275 ns).
+   * - ``adc_valid``
+     - in
+     - ``adc_clk``
+     - Sample present. Low in any ``adc_clk`` period means no sample (a gap).
+   * - ``adc_data[9:0]``
+     - in
+     - ``adc_clk``
+     - I on the rising-edge half, Q on the falling-edge half, two's complement. Scan in on
+       bits 7 to 0 in scan mode.
+   * - ``dec_clk``
+     - out
+     - ``clk_div4``
+     - Forwarded decoder clock, 29.25 MHz, ``clk`` divided by 4. Runs whenever ``clk``
+       runs and ``rst_n`` is high.
+   * - ``dec_valid``
+     - out
+     - ``dec_clk``
+     - Body sample present. Same value in both halves of a ``dec_clk`` period.
+   * - ``dec_sof``
+     - out
+     - ``dec_clk``
+     - First sample of a body. Same value in both halves.
+   * - ``dec_data[9:0]``
+     - out
+     - ``dec_clk``
+     - I, then Q of one body sample. Scan out on bits 7 to 0 in scan mode.
+   * - ``dec_csi[1:0]``
+     - out
+     - ``dec_clk``
+     - Weight bits 3:2 with I, then bits 1:0 with Q.
+   * - ``spi_sclk``
+     - in
+     - own
+     - SPI clock, up to 20 MHz, runs only during a transfer.
+   * - ``spi_cs_n``
+     - in
+     - async
+     - SPI select, active low. High holds the SPI shift logic in reset.
+   * - ``spi_mosi``
+     - in
+     - ``spi_sclk``
+     - Sampled on rising ``spi_sclk``.
+   * - ``spi_miso``
+     - out
+     - ``spi_sclk``
+     - Changes just after rising ``spi_sclk``. Low outside read data bits.
+   * - ``irq``
+     - out
+     - async
+     - OR of the enabled interrupt status bits. A level.
+   * - ``bist_start``
+     - in
+     - async
+     - Memory BIST start on a rising edge. Held at least 100 ns.
+   * - ``bist_done``
+     - out
+     - async
+     - BIST finished. A level, cleared by the next start or by ``rst_n``.
+   * - ``bist_fail``
+     - out
+     - async
+     - BIST found a fault. Valid while ``bist_done`` is high.
+   * - ``test_mode``
+     - in
+     - static
+     - Scan mode. Every flip-flop is clocked by ``clk`` and every reset comes from ``rst_n``.
+   * - ``scan_en``
+     - in
+     - static
+     - Scan shift enable in scan mode. Must be low in functional mode.
+
+Sample bus
+----------
+
+The ADC launches I(n) and ``adc_valid`` with the rising edge of ``adc_clk`` and Q(n) with the
+following falling edge. Each is valid from at most 26 ns after its edge until the next edge.
+The chip captures I(n) and ``adc_valid`` on the falling edge and Q(n) on the next rising
+edge, and that rising edge completes sample n. Q(n) and I(n) are therefore always taken from
+the same ``adc_clk`` period, starting with its rising edge::
+
+   adc_clk    __/‾‾‾‾‾‾\______/‾‾‾‾‾‾\______
+   adc_data   ==X= I(n) =X= Q(n) =X=I(n+1)=X
+   adc_valid  ==X==== 1 (n) ======X== (n+1)
+   captured        ^I(n)     ^Q(n): sample n complete
+
+A period with ``adc_valid`` low carries no sample and is a gap. The first sample after a gap
+or after a reset of the sample interface is marked, and a gap while the chip is locked ends
+the lock (see Acquisition and lock below).
+
+Decoder bus
+-----------
+
+``dec_clk`` is the core clock divided by four. The chip shows I(n), weight bits 3:2,
+``dec_valid`` and ``dec_sof`` while ``dec_clk`` is low and the FPGA captures them at the
+rising edge. It shows Q(n), weight bits 1:0 and the same ``dec_valid`` and ``dec_sof`` while
+``dec_clk`` is high, and the FPGA captures them at the falling edge. One rising edge and the
+falling edge after it carry one sample::
+
+   dec_clk    ____/‾‾‾‾‾‾‾\_______/‾‾‾‾‾‾‾\___
+   dec_data   =X== I(n) ==X== Q(n) ==X=I(n+1)=
+   dec_csi    =X== w[3:2] X== w[1:0] X========
+   dec_valid  =X======= 1 for sample n =====X=
+   FPGA           ^I(n)        ^Q(n)
+
+Data change only at ``dec_clk`` edges and are stable for the whole half period before the
+capturing edge, less the output budget of 8.5 ns. A body leaves as 3,780 consecutive
+samples, one per ``dec_clk`` period, with ``dec_sof`` high on sample 0 and ``dec_valid`` high
+on all. Sample n carries the weight of carrier n. Between bodies ``dec_valid`` and
+``dec_sof`` are low and ``dec_data`` and ``dec_csi`` are 0. ``dec_clk`` keeps running
+through idle, the datapath reset, the sample reset and BIST.
+
+SPI
+---
+
+The SPI port is a mode 0 slave, most significant bit first. A transfer is a read/write bit
+(1 for read), a 7-bit address and, on a write, 16 data bits. A read has eight dummy bits
+between the address and the 16 data bits. The chip samples MOSI on each rising edge of
+``spi_sclk`` and changes MISO just after the rising edge, so the host samples MISO on the
+next rising edge and each direction has a full clock period. On a read, data bit 15 is
+launched after rising edge 16 and sampled by the host at rising edge 17.
+
+A write takes effect once its 24th bit has been sampled. ``spi_cs_n`` may rise at any time
+after the 24th rising edge, and the write is not lost. A transfer cut short by ``spi_cs_n``
+changes nothing. ``spi_cs_n`` must be high for at least 100 ns between transfers.
+
+Registers
+---------
+
+All registers are 16 bits. Unlisted addresses read 0 and ignore writes. Reserved bits read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 8 10 56
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x5049
+     - Chip identifier.
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x0000
+     - [0] header mode (0 PN420, 1 PN945). [1] datapath reset. [2] sample reset.
+   * - 0x02
+     - ``PASSES``
+     - RW
+     - 0x0023
+     - [1:0] cancellation passes in PN420. [5:4] passes in PN945.
+   * - 0x03
+     - ``PN_INV``
+     - RW
+     - 0x8000
+     - round(2^22 / A), where A is the header amplitude per component in ADC LSBs.
+   * - 0x04
+     - ``ACQ_THRESHOLD``
+     - RW
+     - 0x0040
+     - Acquisition peak threshold.
+   * - 0x05
+     - ``LOCK_THRESHOLD``
+     - RW
+     - 0x0100
+     - Per-frame lock check threshold.
+   * - 0x06
+     - ``PATH_THRESHOLD``
+     - RW
+     - 0x0004
+     - A selected path is active at or above this magnitude.
+   * - 0x07
+     - ``AVERAGING``
+     - RW
+     - 0x8422
+     - [1:0] CIR smoothing shift. [5:4] spectrum averaging shift. [11:8] CSI shift.
+       [15:12] default weight.
+   * - 0x08
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x0000
+     - [0] frame sent. [1] lock acquired. [2] lock lost. [3] BIST done.
+   * - 0x09
+     - ``IRQ_STATUS``
+     - R/W1C
+     - 0x0000
+     - Event bits as in ``IRQ_ENABLE``. Writing 1 clears a bit.
+   * - 0x0A
+     - ``STATUS``
+     - R
+     - 0x0000
+     - [0] locked. [1] acquiring. [2] spectrum valid. [3] BIST running. [4] BIST done.
+       [5] BIST fail. [6] header mode in use.
+   * - 0x0B
+     - ``FRAMES_OUT``
+     - R
+     - 0x0000
+     - Frames sent, wraps at 2^16. Cleared by ``rst_n``, the datapath reset and BIST.
+   * - 0x0C
+     - ``FRAMES_LOST``
+     - R
+     - 0x0000
+     - Frames lost, wraps at 2^16. Cleared like ``FRAMES_OUT``.
+   * - 0x0D
+     - ``BIST``
+     - W
+     - n/a
+     - [0] writing 1 starts memory BIST.
+   * - 0x0E
+     - ``SPECTRUM_ADDR``
+     - RW
+     - 0x0000
+     - [7:0] spectrum bin for ``SPECTRUM_DATA``.
+   * - 0x0F
+     - ``SPECTRUM_DATA``
+     - R
+     - n/a
+     - Averaged interference power of the bin. 0 while the spectrum is not valid.
+   * - 0x10
+     - ``CIR_ADDR``
+     - RW
+     - 0x0000
+     - [7:0] lag for ``CIR_I`` and ``CIR_Q``.
+   * - 0x11
+     - ``CIR_I``
+     - R
+     - n/a
+     - In-phase part of the current estimate at the lag. Reading it also latches ``CIR_Q``.
+   * - 0x12
+     - ``CIR_Q``
+     - R
+     - n/a
+     - Quadrature part latched by the last ``CIR_I`` read.
+   * - 0x13
+     - ``LAST_FRAME``
+     - R
+     - 0x0000
+     - [1:0] passes run on the last frame sent. [15:8] active paths of its final estimate.
+
+Changing the header mode while acquiring or locked ends the lock. The frame being sent is
+finished, work on other frames is dropped, and acquisition starts again in the new mode.
+The ``PASSES``, thresholds and ``AVERAGING`` fields are read at the start of each frame's
+processing. ``PN_INV`` and ``PATH_THRESHOLD`` are read by every pass.
+
+Acquisition and lock
+--------------------
+
+After any event that ends the lock, the chip searches the next 4,200 (PN420) or 4,725
+(PN945) sample positions for the start of the header's m-sequence, correlating 128 (PN420)
+or 256 (PN945) chips at each position. The strongest position locks the frame timing if it
+reaches ``ACQ_THRESHOLD``; otherwise the search starts again after the span. The first frame
+processed is the first whose header begins after the searched span. Each later frame is
+processed once its next header has arrived, and is lost if its first estimate falls below
+``LOCK_THRESHOLD``. Lock then ends too. The chip does not track timing drift. Lock ends on
+a gap in ``adc_valid``, a sample reset, a datapath reset, a mode change, a BIST run or a
+failed lock check. ``IRQ_STATUS`` bit 1 is set on each lock and bit 2 on each loss.
+
+A frame whose next header had fully arrived before a gap is still processed and sent. A
+frame whose next header had not is lost, and ``FRAMES_LOST`` counts it.
+
+The first frame after every acquisition is sent with the default weight on every carrier,
+because no spectrum has been averaged yet. Later frames use the spectrum averaged up to their
+own header.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - SPI write and the datapath on one register
+     - The register file lives in the core clock domain and takes one access per cycle. A
+       status bit set by an event in the same cycle as an SPI write of 1 to clear it stays
+       set. Counters never lose an increment to a read.
+   * - SPI read of a counter or status
+     - The value is taken in one core cycle, between 400 ns and 750 ns after the 8th
+       address bit, and is consistent across all 16 bits.
+   * - Sample writes and datapath access to the frame buffers
+     - Every sample word is written within 8 core cycles of its arrival. Reads are never
+       delayed. A read of a word issued at least 8 cycles after that word's write request
+       returns the new data. The processing schedule never reads a word that is being
+       written.
+   * - Frame-buffer read port
+     - Exactly one unit owns it in any cycle, selected by the frame schedule: correlator,
+       cancellation array or output formatter. They never overlap, because output of frame k
+       ends before processing of frame k+1 starts.
+   * - Spectrum reads against its update
+     - The memory takes one access per cycle, with priority SPI, then output, then residual
+       unit. The output reads the spectrum only while a frame is sent, and the update of
+       frame k happens after frame k's output has ended, so a frame's weights never mix
+       two spectra. An SPI read of a bin that is being updated returns the value before or
+       after its update. The order is free.
+   * - CIR reads against estimation
+     - SPI reads take priority over the path selector, which waits one cycle. A read during
+       a frame's estimation returns the previous or the new estimate of the lag.
+   * - BIST against the datapath
+     - A BIST start holds the sample interface and the datapath in reset, keeps every memory
+       enable low for two cycles, and only then hands the memories to BIST. A frame being
+       processed or sent is dropped, with ``dec_valid`` low from the next ``dec_clk``
+       period. At the end the chip re-acquires. SPI stays available
+       during BIST. A start during BIST is ignored.
+   * - SPI access during any reset
+     - While ``rst_n`` is low the SPI shift logic is in reset. After ``rst_n`` rises, it
+       stays in reset until ``spi_cs_n`` has been high, so a transfer that was under way
+       when ``rst_n`` rose is ignored to its end. The datapath and sample resets leave SPI
+       untouched.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - Reset
+     - What it clears
+     - What the other domains see
+   * - ``rst_n``
+     - Everything, registers to their reset values.
+     - ``dec_clk`` stops while ``rst_n`` is low and restarts with its first full period.
+       Outputs are low. The first SPI transfer may start 100 ns after ``rst_n`` rises.
+   * - Datapath reset (``CONTROL[1]``)
+     - Frame buffers' contents become unused, sequencer, all processing units, both sides
+       of the sample interface. Samples arriving during it are discarded.
+     - ``dec_valid`` falls at the next ``dec_clk`` period. ``dec_clk`` runs on. Registers and
+       SPI are untouched. On release the chip acquires from the next sample.
+   * - Sample reset (``CONTROL[2]``)
+     - ADC capture and the sample FIFO.
+     - The core sees no samples and loses lock. A frame already complete is still sent.
+       The first sample after release is marked as after a gap.
+   * - SPI reset (``spi_cs_n`` high)
+     - The SPI shift register and bit counter.
+     - A completed write is held outside it and is never lost. Nothing else is affected.
+   * - BIST
+     - As the datapath reset, for the length of the run (about 5,200 core cycles).
+     - ``STATUS[3]`` is high, then ``bist_done`` rises with ``bist_fail``.

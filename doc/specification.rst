@@ -1,0 +1,374 @@
+PNIE specification
+==================
+
+PNIE is a DTMB PN-header interference estimator. It takes baseband I/Q from a tuner's ADC at
+7.56 Msps, estimates the channel from each PN420 or PN945 frame header, cancels the
+header's tail from the body and the body's tail from the next header, and sends the
+cyclically reconstructed 3,780-sample body to an FPGA decoder with a 4-bit weight per
+carrier. The decoder applies the weights after its FFT and before its convolutional time
+deinterleaver.
+
+The chip is one flat level, ``pnie_chip``, in IHP SG13G2: the 59-pad ring and the core
+``pnie_core``, with nine single-port SRAM macros. The core runs at 117 MHz. Nothing is
+hardened separately, so there is no partition budget and no timing across levels.
+
+Frame format
+------------
+
+A frame is a header of Nh samples followed by a body of 3,780 samples. The header is a
+cyclically extended m-sequence: a prefix of Np chips taken from the end of the m-sequence,
+the Nm chips of the m-sequence, and a postfix taken from its start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Nh
+     - Np
+     - Nm
+     - Postfix
+     - Frame Nf
+     - Core cycles per frame
+     - Acquisition chips
+   * - PN420
+     - 420
+     - 82
+     - 255
+     - 83
+     - 4,200
+     - 65,000
+     - 128
+   * - PN945
+     - 945
+     - 217
+     - 511
+     - 217
+     - 4,725
+     - 73,125
+     - 256
+
+The m-sequences come from Fibonacci shift registers started at all ones: x^8 + x^6 + x^5 +
+x + 1 for PN420 and x^9 + x^4 + 1 for PN945. Bit b(i) is the last stage before the i-th
+shift, and the chip value is c(i) = +1 for b(i) = 0 and -1 for b(i) = 1. Header position m
+carries c((m - Np) mod Nm). The chip supports the constant-phase header mode, in which every
+header is the same, and the header sample is A c (1 + j) with amplitude A per component.
+The header mode is set over SPI and is not detected.
+
+Samples are 10-bit I and Q in two's complement. Each stored sample has a flag bit that marks
+the first sample after a gap or a reset of the sample interface.
+
+Numbers
+-------
+
+All processing is in integers. Sums are exact, and rounding or saturation happens only
+where stated, so the order of the hardware's operations does not change any result. In the
+formulas, round_k(x) is (x + 2^(k-1)) >> k with an arithmetic shift, sat_N clamps to the
+signed N-bit range, and >> is an arithmetic shift. The reference model implements exactly
+these formulas.
+
+Processing of one frame
+-----------------------
+
+Frame k is processed once the last sample of the next header H(k+1) is in the frame
+buffers. Its body B(k) and H(k+1) stay in the ring until the frame has been sent.
+y_B(n) is body sample n and y_H(n) is sample n of H(k+1).
+
+Channel estimate
+~~~~~~~~~~~~~~~~
+
+The correlator correlates the window w(i) = sample Np + i of H(k+1), i = 0 to Nm - 1,
+cyclically with the m-sequence::
+
+   r(l) = sum_i c((i - l) mod Nm) w(i),      l = 0 .. 255
+   g(l) = sat_16(round_S(r(l))),             S = 4 (PN420), 5 (PN945)
+
+Within the header's cyclic extension the result is the channel times 16 A (1 + j). For lags
+beyond the prefix the previous body's tail leaks into the window, which the passes remove.
+From the second estimate of a frame on, window positions below 256 are read from the
+cleaned header head in the FFT workspace instead of the ring. The 16 lanes work on 16 lags
+at a time, with the window samples broadcast to all of them, so an estimate is 16 sweeps
+over the window.
+
+Path selection
+~~~~~~~~~~~~~~
+
+Each lag's smoothed estimate is updated from the smoothed estimate of the previous frame::
+
+   s_new(l) = g(l)                                            first frame after an event
+   s_new(l) = s_prev(l) + ((g(l) - s_prev(l)) >> smooth_shift)  otherwise
+   m(l)     = s_new_I(l)^2 + s_new_Q(l)^2
+
+The 24 lags of largest m, ties to the lower lag, are kept, with the current estimate g as
+their gains. A kept path is active if m >> 12 reaches ``PATH_THRESHOLD``. In PN420 lag 255
+equals lag 0 cyclically, so it is computed but never selected. The frame's final estimate
+writes s_new and g of every lag into the CIR memory. The lock check takes the largest
+(g_I^2 + g_Q^2) >> 12 of the frame's first estimate.
+
+Tail rebuild and passes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The body tail leaks into the first samples of the next header and the header tail into the
+first samples of the body. Both are rebuilt for n = 0 to 255 from the active paths j::
+
+   hq_j   = sat_16(round_13((g_j (1 - j)) PN_INV))                 path gain in Q2.14
+   TB(n)  = round_14(sum over l_j > n of hq_j y_B(3780 + n - l_j))
+   TH(n)  = round_4(sum over l_j > n of g_j cH(Nh + n - l_j))
+
+The body tail is taken from the received body, which still contains the channel (see Known
+limitations). A pass writes the cleaned header head z(n) = sat_16(y_H(n) - TB(n)) into the
+FFT workspace, estimates again and selects the paths again. The received samples are not
+changed by a pass. ``PASSES`` sets the number of passes per mode (3 for PN420 and 2 for
+PN945 by default).
+
+The final correction rebuilds both tails with the last path list, writes z(n) into the
+workspace for the residual unit, and rewrites the body head in the ring as the cyclically
+reconstructed body::
+
+   out(n) = sat_10(y_B(n) - TH(n) + TB(n)),   n = 0 .. 255
+
+Residual spectrum
+~~~~~~~~~~~~~~~~~
+
+While frame k is sent, the residual unit removes the rebuilt header from the cleaned head
+and takes its 256-point FFT::
+
+   P(n) = round_4(sum over l_j <= n of g_j cH(n - l_j))
+   e(n) = sat_16(z(n) - P(n))
+
+The FFT is radix 2, decimation in time, in place on the workspace, with e(n) written at the
+bit-reversed address. Each butterfly of stage s (half = 2^s) takes a = X[b+k], x = X[b+k+half]
+and the twiddle W(t) = (round(16384 cos(2 pi t/256)), round(-16384 sin(2 pi t/256))) with
+t = k 128/half::
+
+   t_I = round_14(x_I W_I' - x_Q W_Q'),  t_Q = round_14(x_I W_Q' + x_Q W_I')
+   X[b+k]      = ((a_I + t_I) >> 1, (a_Q + t_Q) >> 1)
+   X[b+k+half] = ((a_I - t_I) >> 1, (a_Q - t_Q) >> 1)
+
+where (W_I', W_Q') is W(t). After the frame's last body sample has left, each bin's power
+min(65535, E_I^2 + E_Q^2) is averaged into the spectrum, S = S + ((P - S) >> avg_shift), or
+written directly for the first frame after an event. The weights of frame k therefore use the
+spectrum averaged up to H(k).
+
+Weights and output
+~~~~~~~~~~~~~~~~~~
+
+Carrier c of the body's 3,780-point FFT lies at c/3780 cycles per sample, nearest to
+header bin b(c) = ((256 c + 1890) div 3780) mod 256. Its weight is::
+
+   w(c) = 15 - min(15, bitlength(S(b(c)) >> csi_shift))
+
+so a clean carrier gets 15 and each doubling of interference power takes one step off. If
+no spectrum has been averaged since the last event, every weight is the default weight
+``AVERAGING[15:12]``. The body leaves at one sample per ``dec_clk`` period with the weight of
+carrier n beside body sample n.
+
+Acquisition and lock
+--------------------
+
+Acquisition starts at the next sample S entering the ring after a datapath reset, a gap, a
+sample reset, a mode change, the end of BIST or a failed lock check. The correlator runs in
+acquisition sweeps of 16 offsets and computes, for every offset o from 0 to Nf - 1::
+
+   ra(o)  = sum_{i < L} c(i) y(S + o + i),     L = 128 (PN420), 256 (PN945)
+   mag(o) = (ra_I >> 4)^2 + (ra_Q >> 4)^2
+
+A sweep starts only when its samples are in the ring, so the search follows the incoming
+stream. The first offset with the largest magnitude gives the header start
+Hs = S + o - Np if mag >> 12 reaches ``ACQ_THRESHOLD``. Otherwise the search starts again
+after the span. L is shorter than Nm to keep the search at the sample rate. In PN945 the
+256 chips are longer than the 217-chip postfix, so a postfix gives at most 217/256 of the
+true peak.
+
+The first frame processed is the first whose header begins after the last sample of the
+searched span. Every later frame is processed as its next header completes. A frame whose
+first estimate does not reach ``LOCK_THRESHOLD`` is lost and the lock ends.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Unit
+     - Module
+     - Function
+   * - Sample interface
+     - ``pnie_sample_if``
+     - DDR capture in the ADC domain, gap flag, Gray-pointer FIFO into the core clock,
+       packing of three samples a word, ring write pointer
+   * - Sequencer
+     - ``pnie_sequencer``
+     - Frame timing, acquisition control, lock, the per-frame schedule, frame counters
+   * - Frame buffer
+     - ``pnie_frame_buffer``
+     - Ring of 3,072 words over six macros, capture registers, regional pre-select, read
+       select and sample broadcast, write queues
+   * - Correlator bank
+     - ``pnie_correlator``
+     - 16 complex add/subtract lanes, 256 lags, acquisition search
+   * - Path selector
+     - ``pnie_path_select``
+     - CIR smoothing, magnitude, sorted list of the 24 strongest paths
+   * - Cancellation array
+     - ``pnie_cancel``
+     - ``CANCEL_LANES`` complex multiply-accumulate lanes, tail rebuild, subtraction,
+       body-head rewrite
+   * - Residual unit
+     - ``pnie_residual``
+     - Residual rebuild, 256-point FFT, power averaging into the spectrum
+   * - CSI mapper and output
+     - ``pnie_csi_out``, ``pnie_ddr_out``
+     - Bin mapping, 4-bit weights, output formatter, DDR output registers
+   * - SPI registers
+     - ``pnie_spi_regs``
+     - SPI slave, register file, interrupt
+   * - Memory BIST
+     - ``pnie_bist``, ``pnie_bist_collar``
+     - Shared March C- sequencer and one compare collar per macro
+   * - Clocks and test
+     - ``pnie_clock_reset``
+     - Clock gates, divider, test clock muxes, reset synchronizers, scan output muxes
+
+The six frame buffers are interleaved word by word. Word w lies in buffer w mod 6 at row
+w div 6, so two consecutive words are always in different macros and can be read in the
+same cycle. This gives every read three consecutive samples at any alignment. Each macro read
+lands in a capture register beside the macro's pins with no logic in between. The north
+region (FB0 to FB2) and the south region (FB3 to FB5) first select among their own three
+words, so at most two words cross between the regions in a cycle.
+
+Memories
+--------
+
+Every memory is an IHP single-port macro with a BIST port, behind one wrapper module per
+size. ``A_BM`` is tied high (whole-word writes), ``A_DLY`` is tied high, and the BIST port is
+driven only by the BIST controller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Contents
+   * - Frame buffers 0 to 5
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - 9,216 samples, three per word
+   * - CIR
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - Per lag: current estimate and smoothed estimate, 16-bit I and Q each
+   * - FFT workspace
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - 256 complex points, 16-bit I and Q
+   * - Spectrum
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 236.80 x 118.78
+     - Averaged power per bin
+
+The macros total 1.071 mm2. The slow-corner read clock-to-output is 6.42 ns for the 512x64
+and 5.15 ns for the 256-word macros, which makes the read the chip's limiting path. Their
+slow-corner hold is 1.05 to 1.22 ns on ``A_DIN`` and 0.92 to 1.38 ns on ``A_ADDR``. The SRAM
+clock pins are taken from the clock tree 0.3 to 0.6 ns ahead of the registers that feed and
+capture them, which gives the read its margin and halves the hold repair.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Domain
+   * - ``clk``
+     - pad ``clk``
+     - 8.547
+     - All processing, SRAMs, BIST, register file
+   * - ``adc_clk``
+     - pad ``adc_clk``
+     - 132.275
+     - DDR capture and FIFO write side
+   * - ``spi_sclk``
+     - pad ``spi_sclk``
+     - 50.0
+     - SPI shift register
+   * - ``clk_div4``
+     - divide-by-4 of ``clk``
+     - 34.188
+     - DDR output registers
+   * - ``dec_clk``
+     - output port, forwarded from ``clk_div4``
+     - 34.188
+     - Seen by the FPGA
+
+``clk``, ``adc_clk`` and ``spi_sclk`` are mutually asynchronous. Samples cross from the ADC
+domain through a Gray-pointer FIFO of eight entries. SPI writes cross by a toggle with held
+data, and reads by a toggle whose data the SPI domain takes during the dummy bits.
+Single-bit levels cross through two-stage synchronizers.
+
+The divider runs on the ungated core clock and is reset only by ``rst_n``, so ``dec_clk``
+never stops or shortens while the chip runs. The DDR output has one register loaded at the
+rising edge of ``clk_div4`` for the I half and one at the falling edge for the Q half. A mux
+whose select is ``clk_div4`` joins them, and ``dec_clk`` leaves through an identical mux
+with constant inputs, so data and forwarded clock see matched delays.
+
+Each unit's clock passes through its own gate (``sg13g2_slgcp_1``, test enable on
+``test_mode``) next to the clock root, enabled while the unit is started or busy. With no
+samples arriving, only the root, the divider, the sample interface, the sequencer, the
+register file and the synchronizers keep toggling.
+
+``rst_n`` is asserted asynchronously and released through a synchronizer in the ``clk`` and
+``adc_clk`` domains. The datapath reset (``CONTROL[1]``) holds the core datapath and both
+sides of the sample interface. The sample reset (``CONTROL[2]``) holds the ADC capture and
+the FIFO alone. The SPI shift logic is reset while ``spi_cs_n`` is high, and after ``rst_n``
+until ``spi_cs_n`` has been high once. The interface document gives what each reset clears.
+
+There are two timing modes. ``func`` is the application. ``scan`` is scan shift:
+``test_mode`` and ``scan_en`` are 1, every flip-flop is clocked from pad ``clk`` at 25 MHz
+through the test clock muxes, and eight chains run from ``adc_data[7:0]`` to
+``dec_data[7:0]``. The test clock mux of each inverted domain stands after the local
+inverter, so every flip-flop shifts on the rising edge of ``clk``.
+
+Test
+----
+
+Scan replaces every flip-flop with ``sg13g2_sdfrbpq_1`` in eight chains balanced within one
+flip-flop and stitched by location. A lock-up latch stands wherever a chain crosses between
+clock-gate branches or between the ADC, SPI and divided-clock trees. No chain ends on a
+synchronizer's first stage.
+
+Memory BIST runs March C- on all nine macros in parallel through their BIST ports, with
+backgrounds of zeros and ones: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0),
+up(r0). One sequencer steps the addresses 0 to 511 and each collar reads and compares only
+its own macro's addresses. A start holds the sample interface and the datapath in reset,
+keeps every ``A_MEN`` low for two cycles and only then raises ``A_BIST_EN``, because the
+macro allows no access in the cycle before or after that change. The end does the reverse
+and the chip re-acquires.
+
+Known limitations
+-----------------
+
+The body tail that leaks into the next header is rebuilt from received body samples, which
+already contain the channel. For two paths of gain 1 at lag 0 and 0.5 at lag 100 the
+rebuilt tail is 0.5 y(3680 + n) = 0.5 x(3680 + n) + 0.25 x(3580 + n), an error only 6 dB
+below the tail, which no pass removes. It enters the re-estimate, the residual spectrum and
+the reconstructed body head. The model makes the same approximation, so the testbench does
+not show it. An estimate of the transmitted tail needs cycles and storage that the schedule
+does not yet hold. This case is open.
+
+A path beyond the header prefix meets body samples in the first positions of the estimate
+window. Once the pass has removed the rebuilt body tail, those positions hold none of that
+path's header chips, so its gain is estimated at about (Nm - (l - Np)) / Nm of the true
+value, 34% at lag 250 in PN420. The passes do not restore it. Together with the received
+body tail this leaves a residual of about 58 LSB rms in the ``multipath`` case and about 200
+LSB rms in the ``workload`` case, against 2 LSB of noise, so the spectrum shows cancellation
+error as well as interference (the interferer of the ``workload`` case still stands about
+20 dB above the median bin). Both figures come from the reference model on the committed
+cases.
+
+The chip does not track timing drift. A lock check or a gap ends the lock and the chip
+acquires again. A pre-echo stronger than the main path is taken as the main path.
