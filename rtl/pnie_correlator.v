@@ -1,0 +1,522 @@
+module pnie_correlator (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        start,
+    input  wire        acquire,
+    input  wire        pn945,
+    input  wire [13:0] base,
+    input  wire [12:0] offset,
+    input  wire        clear_peak,
+    input  wire        use_workspace,
+    output reg         busy,
+    output reg         done,
+
+    output reg         fb_rd_req,
+    output reg  [13:0] fb_rd_addr,
+    input  wire        fb_rd_valid,
+    input  wire [20:0] fb_rd_sample0,
+
+    output reg         ws_req,
+    output wire        ws_write,
+    output reg  [7:0]  ws_addr,
+    input  wire [31:0] ws_rdata,
+
+    output reg         lag_valid,
+    output reg  [7:0]  lag,
+    output reg  [15:0] lag_i,
+    output reg  [15:0] lag_q,
+    input  wire        lag_ready,
+
+    output reg  [13:0] peak_addr,
+    output reg  [30:0] peak_mag
+);
+
+    localparam LANES = 16;
+    localparam ACC_WIDTH = 25;
+    localparam RING_SIZE = 9216;
+
+    // beat fields along the read pipeline
+    localparam BEAT_WIDTH = 7;
+    localparam VALID = 6;
+    localparam ACCUMULATE = 5;
+    localparam FIRST = 4;
+    localparam LAST = 3;
+    localparam CHIP_VALID = 2;
+    localparam CHIP = 1;
+    localparam FROM_WORKSPACE = 0;
+
+    // frame read stages 2..7, fb request in stage 2, data back in stage 7
+    localparam DELAY_STAGES = 6;
+
+    // mode constants
+    wire [8:0] sequence_length = pn945 ? 9'd511 : 9'd255;
+    wire [8:0] prefix_length = pn945 ? 9'd217 : 9'd82;
+    wire [8:0] acquire_length = pn945 ? 9'd256 : 9'd128;
+    wire [12:0] frame_length = pn945 ? 13'd4725 : 13'd4200;
+    wire [ACC_WIDTH-1:0] round_bias = acquire ? 25'd0 : (pn945 ? 25'd16 : 25'd8);
+
+    // a start in the done cycle is taken, the pipeline is empty by then
+    wire launch = start & (~busy | done);
+
+    assign ws_write = 1'b0;
+
+    // beat issue. Sweep v reads the window cyclically from index 16v, so lane 0 needs
+    // chip c(t) at beat t of every sweep and the chip delay line carries over between
+    // sweeps. Only the first sweep is preceded by 15 priming beats.
+    reg         issue_active;
+    reg         priming;
+    reg  [8:0]  beat_count;
+    reg  [8:0]  position;
+    reg  [3:0]  sweep;
+    reg  [14:0] window_start;
+    reg  [4:0]  buffer_count;
+
+    wire [8:0] final_beat = acquire ? (acquire_length + 9'd14) : (sequence_length - 9'd1);
+    wire sweep_end = ~priming & (beat_count == final_beat);
+    wire last_sweep = acquire | (sweep == 4'd15);
+    wire issue = issue_active & ~(sweep_end & (buffer_count != 5'd0));
+    wire [9:0] header_position = {1'b0, prefix_length} + {1'b0, position};
+    wire from_workspace = use_workspace & ~acquire & ~priming & (header_position < 10'd256);
+    wire chip_valid = ~acquire | (beat_count < acquire_length);
+    wire table_chip;
+
+    pnie_pn_table u_pn_table (
+        .pn945 (pn945),
+        .index (beat_count),
+        .chip  (table_chip)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            issue_active <= 1'b0;
+            priming <= 1'b0;
+            beat_count <= 9'd0;
+            position <= 9'd0;
+            sweep <= 4'd0;
+            window_start <= 15'd0;
+        end else if (launch) begin
+            issue_active <= 1'b1;
+            position <= 9'd0;
+            sweep <= 4'd0;
+            if (acquire) begin
+                priming <= 1'b0;
+                beat_count <= 9'd0;
+                window_start <= {1'b0, base};
+            end else begin
+                priming <= 1'b1;
+                beat_count <= sequence_length - 9'd15;
+                window_start <= {1'b0, base} + {6'd0, prefix_length};
+            end
+        end else if (issue) begin
+            if (priming) begin
+                if (beat_count == sequence_length - 9'd1) begin
+                    priming <= 1'b0;
+                    beat_count <= 9'd0;
+                end else begin
+                    beat_count <= beat_count + 9'd1;
+                end
+            end else if (sweep_end) begin
+                beat_count <= 9'd0;
+                sweep <= sweep + 4'd1;
+                position <= {1'b0, sweep + 4'd1, 4'd0};
+                if (last_sweep) begin
+                    issue_active <= 1'b0;
+                end
+            end else begin
+                beat_count <= beat_count + 9'd1;
+                if (~acquire & (position == sequence_length - 9'd1)) begin
+                    position <= 9'd0;
+                end else begin
+                    position <= position + 9'd1;
+                end
+            end
+        end
+    end
+
+    // stage 1: window address sum and chip lookup
+    reg [BEAT_WIDTH-1:0] beat1;
+    reg [14:0] address_sum;
+    reg [7:0]  workspace_address1;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat1 <= {BEAT_WIDTH{1'b0}};
+        end else if (issue) begin
+            beat1[VALID] <= 1'b1;
+            beat1[ACCUMULATE] <= ~priming;
+            beat1[FIRST] <= ~priming & (beat_count == 9'd0);
+            beat1[LAST] <= sweep_end;
+            beat1[CHIP_VALID] <= chip_valid;
+            beat1[CHIP] <= table_chip & chip_valid;
+            beat1[FROM_WORKSPACE] <= from_workspace;
+        end else begin
+            beat1 <= {BEAT_WIDTH{1'b0}};
+        end
+    end
+
+    always @(posedge clk) begin
+        address_sum <= window_start + {6'd0, position};
+        workspace_address1 <= header_position[7:0];
+    end
+
+    // stage 2: frame buffer request, ring wrap
+    wire frame_read1 = beat1[VALID] & beat1[ACCUMULATE] & ~beat1[FROM_WORKSPACE];
+    wire [13:0] wrapped_sum = address_sum[13:0] - RING_SIZE[13:0];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fb_rd_req <= 1'b0;
+            fb_rd_addr <= 14'd0;
+        end else begin
+            fb_rd_req <= frame_read1;
+            if (frame_read1) begin
+                if (address_sum >= RING_SIZE[14:0]) begin
+                    fb_rd_addr <= wrapped_sum;
+                end else begin
+                    fb_rd_addr <= address_sum[13:0];
+                end
+            end
+        end
+    end
+
+    // stages 2..7: beat delay to match the frame buffer latency
+    reg [DELAY_STAGES*BEAT_WIDTH-1:0] beat_delay;
+    reg [23:0] workspace_address_delay;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_delay <= {DELAY_STAGES*BEAT_WIDTH{1'b0}};
+        end else begin
+            beat_delay <= {beat_delay[(DELAY_STAGES-1)*BEAT_WIDTH-1:0], beat1};
+        end
+    end
+
+    always @(posedge clk) begin
+        workspace_address_delay <= {workspace_address_delay[15:0], workspace_address1};
+    end
+
+    wire [BEAT_WIDTH-1:0] beat4 = beat_delay[3*BEAT_WIDTH-1:2*BEAT_WIDTH];
+    wire [BEAT_WIDTH-1:0] beat7 = beat_delay[6*BEAT_WIDTH-1:5*BEAT_WIDTH];
+
+    // workspace request three cycles after the frame request, both return in stage 7
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ws_req <= 1'b0;
+            ws_addr <= 8'd0;
+        end else begin
+            ws_req <= beat4[VALID] & beat4[FROM_WORKSPACE];
+            if (beat4[VALID] & beat4[FROM_WORKSPACE]) begin
+                ws_addr <= workspace_address_delay[23:16];
+            end
+        end
+    end
+
+    // stage 8: sample broadcast register
+    reg [BEAT_WIDTH-1:0] beat8;
+    reg [15:0] sample_i;
+    reg [15:0] sample_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat8 <= {BEAT_WIDTH{1'b0}};
+        end else begin
+            beat8 <= beat7;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (beat7[VALID] & beat7[FROM_WORKSPACE]) begin
+            sample_i <= ws_rdata[15:0];
+            sample_q <= ws_rdata[31:16];
+        end else if (beat7[VALID] & fb_rd_valid) begin
+            sample_i <= {{6{fb_rd_sample0[9]}}, fb_rd_sample0[9:0]};
+            sample_q <= {{6{fb_rd_sample0[19]}}, fb_rd_sample0[19:10]};
+        end
+    end
+
+    // chip delay line, lane q sees the chip of q beats earlier
+    reg [LANES-1:1] chip_history;
+    reg [LANES-1:1] chip_valid_history;
+    wire [LANES-1:0] lane_chip = {chip_history, beat8[CHIP]};
+    wire [LANES-1:0] lane_chip_valid = {chip_valid_history, beat8[CHIP_VALID]};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chip_history <= {LANES-1{1'b0}};
+            chip_valid_history <= {LANES-1{1'b0}};
+        end else if (launch) begin
+            chip_history <= {LANES-1{1'b0}};
+            chip_valid_history <= {LANES-1{1'b0}};
+        end else if (beat8[VALID]) begin
+            chip_history <= lane_chip[LANES-2:0];
+            chip_valid_history <= lane_chip_valid[LANES-2:0];
+        end
+    end
+
+    // add/subtract lanes, an idle cycle adds zero so the accumulators need no enable
+    reg  [LANES*ACC_WIDTH-1:0] accumulator_i;
+    reg  [LANES*ACC_WIDTH-1:0] accumulator_q;
+    wire [LANES*ACC_WIDTH-1:0] accumulator_i_next;
+    wire [LANES*ACC_WIDTH-1:0] accumulator_q_next;
+    wire [ACC_WIDTH-1:0] sample_i_wide = {{ACC_WIDTH-16{sample_i[15]}}, sample_i};
+    wire [ACC_WIDTH-1:0] sample_q_wide = {{ACC_WIDTH-16{sample_q[15]}}, sample_q};
+    wire accumulate = beat8[VALID] & beat8[ACCUMULATE];
+
+    genvar lane;
+    generate
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+            wire enable = lane_chip_valid[lane] & accumulate;
+            wire negate = lane_chip[lane] & enable;
+            wire [ACC_WIDTH-1:0] mask = {ACC_WIDTH{enable}};
+            wire [ACC_WIDTH-1:0] invert = {ACC_WIDTH{negate}};
+            wire [ACC_WIDTH-1:0] carry = {{ACC_WIDTH-1{1'b0}}, negate};
+            wire [ACC_WIDTH-1:0] start_i = beat8[FIRST] ? round_bias : accumulator_i[lane*ACC_WIDTH +: ACC_WIDTH];
+            wire [ACC_WIDTH-1:0] start_q = beat8[FIRST] ? round_bias : accumulator_q[lane*ACC_WIDTH +: ACC_WIDTH];
+
+            assign accumulator_i_next[lane*ACC_WIDTH +: ACC_WIDTH] = start_i + ((sample_i_wide & mask) ^ invert) + carry;
+            assign accumulator_q_next[lane*ACC_WIDTH +: ACC_WIDTH] = start_q + ((sample_q_wide & mask) ^ invert) + carry;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        accumulator_i <= accumulator_i_next;
+        accumulator_q <= accumulator_q_next;
+    end
+
+    // result buffer, loaded at each sweep end and drained one lane at a time.
+    // Bits below 4 are dropped because the rounding bias is already in the sums.
+    localparam KEPT_WIDTH = ACC_WIDTH - 4;
+
+    reg load_pending;
+    reg [LANES*KEPT_WIDTH-1:0] buffer_i;
+    reg [LANES*KEPT_WIDTH-1:0] buffer_q;
+    reg [LANES*KEPT_WIDTH-1:0] kept_i;
+    reg [LANES*KEPT_WIDTH-1:0] kept_q;
+    reg square_phase;
+    wire [KEPT_WIDTH-1:0] head_i = buffer_i[KEPT_WIDTH-1:0];
+    wire [KEPT_WIDTH-1:0] head_q = buffer_q[KEPT_WIDTH-1:0];
+    wire buffer_ready = buffer_count != 5'd0;
+    wire output_open = ~lag_valid | lag_ready;
+    wire pop_estimate = ~acquire & buffer_ready & output_open;
+    wire square_issue = acquire & buffer_ready;
+    wire pop = pop_estimate | (square_issue & square_phase);
+    integer slot;
+
+    always @(*) begin
+        for (slot = 0; slot < LANES; slot = slot + 1) begin
+            kept_i[slot*KEPT_WIDTH +: KEPT_WIDTH] = accumulator_i[slot*ACC_WIDTH+4 +: KEPT_WIDTH];
+            kept_q[slot*KEPT_WIDTH +: KEPT_WIDTH] = accumulator_q[slot*ACC_WIDTH+4 +: KEPT_WIDTH];
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            load_pending <= 1'b0;
+            buffer_count <= 5'd0;
+        end else begin
+            load_pending <= accumulate & beat8[LAST];
+            if (load_pending) begin
+                buffer_count <= LANES;
+            end else if (pop) begin
+                buffer_count <= buffer_count - 5'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (load_pending) begin
+            buffer_i <= kept_i;
+            buffer_q <= kept_q;
+        end else if (pop) begin
+            buffer_i <= {{KEPT_WIDTH{1'b0}}, buffer_i[LANES*KEPT_WIDTH-1:KEPT_WIDTH]};
+            buffer_q <= {{KEPT_WIDTH{1'b0}}, buffer_q[LANES*KEPT_WIDTH-1:KEPT_WIDTH]};
+        end
+    end
+
+    // estimate output
+    wire [20:0] scaled_i = pn945 ? {head_i[20], head_i[20:1]} : head_i;
+    wire [20:0] scaled_q = pn945 ? {head_q[20], head_q[20:1]} : head_q;
+    wire fits_i = (&scaled_i[20:15]) | ~(|scaled_i[20:15]);
+    wire fits_q = (&scaled_q[20:15]) | ~(|scaled_q[20:15]);
+    wire high_i = ~fits_i & ~scaled_i[20];
+    wire low_i = ~fits_i & scaled_i[20];
+    wire high_q = ~fits_q & ~scaled_q[20];
+    wire low_q = ~fits_q & scaled_q[20];
+    reg [7:0] lag_count;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lag_valid <= 1'b0;
+            lag <= 8'd0;
+            lag_i <= 16'd0;
+            lag_q <= 16'd0;
+            lag_count <= 8'd0;
+        end else begin
+            if (launch) begin
+                lag_count <= 8'd0;
+            end else if (pop_estimate) begin
+                lag_count <= lag_count + 8'd1;
+            end
+
+            if (pop_estimate) begin
+                lag_valid <= 1'b1;
+                lag <= lag_count;
+                if (high_i) begin
+                    lag_i <= 16'h7fff;
+                end else if (low_i) begin
+                    lag_i <= 16'h8000;
+                end else begin
+                    lag_i <= scaled_i[15:0];
+                end
+                if (high_q) begin
+                    lag_q <= 16'h7fff;
+                end else if (low_q) begin
+                    lag_q <= 16'h8000;
+                end else begin
+                    lag_q <= scaled_q[15:0];
+                end
+            end else if (lag_ready) begin
+                lag_valid <= 1'b0;
+            end
+        end
+    end
+
+    // acquisition magnitude, one shared squarer takes I then Q of each lane
+    reg [3:0]  square_lane;
+    reg [14:0] square_operand;
+    reg [13:0] square_magnitude;
+    reg [13:0] square_magnitude_a;
+    reg        square_valid_a;
+    reg        square_quadrature_a;
+    reg [3:0]  square_lane_a;
+    reg [13:0] product_high;
+    reg [13:0] product_cross;
+    reg [13:0] product_low;
+    reg        square_valid_b;
+    reg        square_quadrature_b;
+    reg [3:0]  square_lane_b;
+    reg [27:0] square;
+    reg        square_valid_c;
+    reg        square_quadrature_c;
+    reg [3:0]  square_lane_c;
+    reg [27:0] square_in_phase;
+    reg [27:0] magnitude;
+    reg        magnitude_valid;
+    reg        lane_in_frame;
+    reg [14:0] window_address;
+    reg        peak_empty;
+    wire [13:0] wrapped_window = window_address[13:0] - RING_SIZE[13:0];
+
+    always @(*) begin
+        if (square_phase) begin
+            square_operand = head_q[14:0];
+        end else begin
+            square_operand = head_i[14:0];
+        end
+        if (square_operand[14]) begin
+            square_magnitude = ~square_operand[13:0] + 14'd1;
+        end else begin
+            square_magnitude = square_operand[13:0];
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            square_phase <= 1'b0;
+            square_lane <= 4'd0;
+            square_valid_a <= 1'b0;
+            square_valid_b <= 1'b0;
+            square_valid_c <= 1'b0;
+            magnitude_valid <= 1'b0;
+        end else begin
+            if (launch) begin
+                square_phase <= 1'b0;
+                square_lane <= 4'd0;
+            end else if (square_issue) begin
+                square_phase <= ~square_phase;
+                if (square_phase) begin
+                    square_lane <= square_lane + 4'd1;
+                end
+            end
+            square_valid_a <= square_issue;
+            square_valid_b <= square_valid_a;
+            square_valid_c <= square_valid_b;
+            magnitude_valid <= square_valid_c & square_quadrature_c;
+        end
+    end
+
+    always @(posedge clk) begin
+        square_quadrature_a <= square_phase;
+        square_lane_a <= square_lane;
+        if (square_issue) begin
+            square_magnitude_a <= square_magnitude;
+        end
+
+        square_quadrature_b <= square_quadrature_a;
+        square_lane_b <= square_lane_a;
+        product_high <= square_magnitude_a[13:7] * square_magnitude_a[13:7];
+        product_cross <= square_magnitude_a[13:7] * square_magnitude_a[6:0];
+        product_low <= square_magnitude_a[6:0] * square_magnitude_a[6:0];
+
+        square_quadrature_c <= square_quadrature_b;
+        square_lane_c <= square_lane_b;
+        square <= {product_high, 14'd0} + {5'd0, product_cross, 8'd0} + {14'd0, product_low};
+
+        if (square_valid_c & ~square_quadrature_c) begin
+            square_in_phase <= square;
+        end
+        magnitude <= square_in_phase + square;
+        lane_in_frame <= ({1'b0, offset} + {10'd0, square_lane_c}) < {1'b0, frame_length};
+        window_address <= {1'b0, base} + {11'd0, square_lane_c};
+    end
+
+    // running maximum, a later offset needs a strictly larger magnitude
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            peak_empty <= 1'b1;
+            peak_mag <= 31'd0;
+            peak_addr <= 14'd0;
+        end else if (launch & acquire & clear_peak) begin
+            peak_empty <= 1'b1;
+            peak_mag <= 31'd0;
+        end else if (magnitude_valid & lane_in_frame & (peak_empty | ({3'd0, magnitude} > peak_mag))) begin
+            peak_empty <= 1'b0;
+            peak_mag <= {3'd0, magnitude};
+            if (window_address >= RING_SIZE[14:0]) begin
+                peak_addr <= wrapped_window;
+            end else begin
+                peak_addr <= window_address[13:0];
+            end
+        end
+    end
+
+    // completion
+    wire [DELAY_STAGES-1:0] delay_valid;
+
+    genvar stage;
+    generate
+        for (stage = 0; stage < DELAY_STAGES; stage = stage + 1) begin : g_delay_valid
+            assign delay_valid[stage] = beat_delay[stage*BEAT_WIDTH+VALID];
+        end
+    endgenerate
+
+    wire beats_in_flight = beat1[VALID] | (|delay_valid) | beat8[VALID];
+    wire squares_in_flight = square_valid_a | square_valid_b | square_valid_c | magnitude_valid;
+    wire finished = ~issue_active & ~beats_in_flight & ~load_pending & ~buffer_ready & ~lag_valid & ~squares_in_flight;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy <= 1'b0;
+            done <= 1'b0;
+        end else if (launch) begin
+            busy <= 1'b1;
+            done <= 1'b0;
+        end else if (done) begin
+            busy <= 1'b0;
+            done <= 1'b0;
+        end else if (busy & finished) begin
+            done <= 1'b1;
+        end
+    end
+
+endmodule
