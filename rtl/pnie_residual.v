@@ -1,0 +1,738 @@
+module pnie_residual (
+    input  wire         clk,
+    input  wire         rst_n,
+
+    input  wire         start,
+    input  wire         update_start,
+    input  wire         spec_first,
+    input  wire         pn945,
+    input  wire [1:0]   avg_shift,
+    input  wire [23:0]  path_active,
+    input  wire [191:0] path_lag,
+    input  wire [383:0] path_gain_i,
+    input  wire [383:0] path_gain_q,
+    output reg          busy,
+    output reg          fft_done,
+    output reg          update_done,
+
+    output reg          ws_req,
+    output reg          ws_write,
+    output reg  [7:0]   ws_addr,
+    output reg  [31:0]  ws_wdata,
+    input  wire [31:0]  ws_rdata,
+
+    output reg          spec_req,
+    output reg          spec_write,
+    output reg  [7:0]   spec_addr,
+    output reg  [15:0]  spec_wdata,
+    input  wire         spec_grant,
+    input  wire [15:0]  spec_rdata
+);
+
+localparam PATHS = 24;
+
+function [15:0] saturate16;
+    input [17:0] value;
+    begin
+        if (!value[17] && (|value[16:15]))
+            saturate16 = 16'h7fff;
+        else if (value[17] && !(&value[16:15]))
+            saturate16 = 16'h8000;
+        else
+            saturate16 = value[15:0];
+    end
+endfunction
+
+function [7:0] reverse8;
+    input [7:0] value;
+    integer bit_index;
+    begin
+        for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+            reverse8[bit_index] = value[7 - bit_index];
+    end
+endfunction
+
+// butterfly p of stage s: its a address is p with a zero put in at bit s
+function [7:0] butterfly_addr;
+    input [6:0] butterfly;
+    input [2:0] fft_stage;
+    reg   [7:0] low_mask;
+    begin
+        low_mask       = (8'd1 << fft_stage) - 8'd1;
+        butterfly_addr = (({1'b0, butterfly} & ~low_mask) << 1) | ({1'b0, butterfly} & low_mask);
+    end
+endfunction
+
+// phases
+
+reg rebuilding;
+reg rebuild_drain;
+reg fft_running;
+reg updating;
+
+// rebuild: n and bitrev8(n) share each path slot, so the pair is swapped in
+// place only after both received values have been read
+
+reg        slot_active;
+reg [7:0]  leader;
+reg [4:0]  slot;
+
+wire [7:0] partner;
+wire [7:0] next_leader;
+wire       next_is_leader;
+
+assign partner        = reverse8(leader);
+assign next_leader    = leader + 8'd1;
+assign next_is_leader = (reverse8(next_leader) >= next_leader);
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        rebuilding  <= 1'b0;
+        slot_active <= 1'b0;
+        leader      <= 8'd0;
+        slot        <= 5'd0;
+    end else if (start && !busy) begin
+        rebuilding  <= 1'b1;
+        slot_active <= 1'b1;
+        leader      <= 8'd0;
+        slot        <= 5'd0;
+    end else if (rebuilding) begin
+        if (slot_active && slot != 5'd23) begin
+            slot <= slot + 5'd1;
+        end else begin
+            slot <= 5'd0;
+            if (leader == 8'd255) begin
+                rebuilding  <= 1'b0;
+                slot_active <= 1'b0;
+            end else begin
+                leader      <= next_leader;
+                slot_active <= next_is_leader;
+            end
+        end
+    end
+end
+
+reg [7:0] lag_select;
+reg       active_select;
+integer   path_index;
+
+always @* begin
+    lag_select    = 8'd0;
+    active_select = 1'b0;
+    for (path_index = 0; path_index < PATHS; path_index = path_index + 1) begin
+        if (slot == path_index[4:0]) begin
+            lag_select    = path_lag[8 * path_index +: 8];
+            active_select = path_active[path_index];
+        end
+    end
+end
+
+// rebuild pipeline, stages 1 to 5
+
+reg        r1_valid;
+reg        r1_first;
+reg        r1_last;
+reg [4:0]  r1_path;
+reg [7:0]  r1_lag;
+reg        r1_active;
+reg [7:0]  r1_leader;
+reg [7:0]  r1_partner;
+
+reg        r2_first;
+reg        r2_last;
+reg [4:0]  r2_path;
+reg [8:0]  r2_delta_a;
+reg [8:0]  r2_delta_b;
+reg        r2_mask_a;
+reg        r2_mask_b;
+
+reg        r3_first;
+reg        r3_last;
+reg [4:0]  r3_path;
+reg [8:0]  r3_index_a;
+reg [8:0]  r3_index_b;
+reg        r3_mask_a;
+reg        r3_mask_b;
+
+reg        r4_first;
+reg        r4_last;
+reg        r4_chip_a;
+reg        r4_chip_b;
+reg        r4_mask_a;
+reg        r4_mask_b;
+reg [4:0]  r4_path;
+
+reg        r5_last;
+reg [20:0] sum_a_i;
+reg [20:0] sum_a_q;
+reg [20:0] sum_b_i;
+reg [20:0] sum_b_q;
+
+reg [2:0]  rebuild_stage_valid;
+
+wire [9:0] offset_a;
+wire [9:0] offset_b;
+wire [9:0] prefix;
+wire [8:0] period;
+wire       chip_a;
+wire       chip_b;
+
+assign prefix   = pn945 ? 10'd217 : 10'd82;
+assign period   = pn945 ? 9'd511 : 9'd255;
+assign offset_a = {r2_delta_a[8], r2_delta_a} - prefix;
+assign offset_b = {r2_delta_b[8], r2_delta_b} - prefix;
+
+reg [15:0] gain_i_select;
+reg [15:0] gain_q_select;
+
+always @* begin
+    gain_i_select = 16'd0;
+    gain_q_select = 16'd0;
+    for (path_index = 0; path_index < PATHS; path_index = path_index + 1) begin
+        if (r4_path == path_index[4:0]) begin
+            gain_i_select = path_gain_i[16 * path_index +: 16];
+            gain_q_select = path_gain_q[16 * path_index +: 16];
+        end
+    end
+end
+
+pnie_pn_table u_chip_a (
+    .pn945 (pn945),
+    .index (r3_index_a),
+    .chip  (chip_a)
+);
+
+pnie_pn_table u_chip_b (
+    .pn945 (pn945),
+    .index (r3_index_b),
+    .chip  (chip_b)
+);
+
+wire [8:0] delta_a_next;
+wire [8:0] delta_b_next;
+
+assign delta_a_next = {1'b0, r1_leader} - {1'b0, r1_lag};
+assign delta_b_next = {1'b0, r1_partner} - {1'b0, r1_lag};
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        r1_valid            <= 1'b0;
+        rebuild_stage_valid <= 3'd0;
+    end else begin
+        r1_valid            <= rebuilding && slot_active;
+        rebuild_stage_valid <= {rebuild_stage_valid[1:0], r1_valid};
+    end
+end
+
+always @(posedge clk) begin
+    r1_first   <= (slot == 5'd0);
+    r1_last    <= (slot == 5'd23);
+    r1_path    <= slot;
+    r1_lag     <= lag_select;
+    r1_active  <= active_select;
+    r1_leader  <= leader;
+    r1_partner <= partner;
+
+    r2_first   <= r1_first;
+    r2_last    <= r1_last;
+    r2_path    <= r1_path;
+    r2_delta_a <= delta_a_next;
+    r2_delta_b <= delta_b_next;
+    r2_mask_a  <= r1_valid && r1_active && !delta_a_next[8];
+    r2_mask_b  <= r1_valid && r1_active && !delta_b_next[8];
+
+    r3_first   <= r2_first;
+    r3_last    <= r2_last;
+    r3_path    <= r2_path;
+    r3_mask_a  <= r2_mask_a;
+    r3_mask_b  <= r2_mask_b;
+    if (offset_a[9])
+        r3_index_a <= offset_a[8:0] + period;
+    else
+        r3_index_a <= offset_a[8:0];
+    if (offset_b[9])
+        r3_index_b <= offset_b[8:0] + period;
+    else
+        r3_index_b <= offset_b[8:0];
+
+    r4_first   <= rebuild_stage_valid[1] && r3_first;
+    r4_last    <= rebuild_stage_valid[1] && r3_last;
+    r4_chip_a  <= chip_a;
+    r4_chip_b  <= chip_b;
+    r4_mask_a  <= r3_mask_a;
+    r4_mask_b  <= r3_mask_b;
+    r4_path    <= r3_path;
+
+    r5_last    <= r4_last;
+end
+
+// header chips add or subtract the gain; masked slots add zero
+wire [20:0] gain_wide_i;
+wire [20:0] gain_wide_q;
+wire [20:0] start_a_i;
+wire [20:0] start_a_q;
+wire [20:0] start_b_i;
+wire [20:0] start_b_q;
+wire [20:0] term_a_i;
+wire [20:0] term_a_q;
+wire [20:0] term_b_i;
+wire [20:0] term_b_q;
+wire        carry_a;
+wire        carry_b;
+
+assign gain_wide_i = {{5{gain_i_select[15]}}, gain_i_select};
+assign gain_wide_q = {{5{gain_q_select[15]}}, gain_q_select};
+assign start_a_i   = r4_first ? 21'd8 : sum_a_i;
+assign start_a_q   = r4_first ? 21'd8 : sum_a_q;
+assign start_b_i   = r4_first ? 21'd8 : sum_b_i;
+assign start_b_q   = r4_first ? 21'd8 : sum_b_q;
+assign term_a_i    = r4_mask_a ? (gain_wide_i ^ {21{r4_chip_a}}) : 21'd0;
+assign term_a_q    = r4_mask_a ? (gain_wide_q ^ {21{r4_chip_a}}) : 21'd0;
+assign term_b_i    = r4_mask_b ? (gain_wide_i ^ {21{r4_chip_b}}) : 21'd0;
+assign term_b_q    = r4_mask_b ? (gain_wide_q ^ {21{r4_chip_b}}) : 21'd0;
+assign carry_a     = r4_mask_a && r4_chip_a;
+assign carry_b     = r4_mask_b && r4_chip_b;
+
+always @(posedge clk) begin
+    sum_a_i <= start_a_i + term_a_i + {20'd0, carry_a};
+    sum_a_q <= start_a_q + term_a_q + {20'd0, carry_a};
+    sum_b_i <= start_b_i + term_b_i + {20'd0, carry_b};
+    sum_b_q <= start_b_q + term_b_q + {20'd0, carry_b};
+end
+
+// received z(n) and z(bitrev8(n)) are read after the pair's last slot, so
+// z(bitrev8(n)) arrives in the cycle that its sum is final
+reg [31:0] received_a;
+reg [7:0]  finished_leader;
+reg        r2_read;
+reg        r3_read;
+reg        r4_read;
+
+always @(posedge clk) begin
+    if (slot_active && slot == 5'd23)
+        finished_leader <= leader;
+    r2_read <= r1_valid && r1_last;
+    r3_read <= r2_read;
+    r4_read <= r3_read;
+    if (r4_read)
+        received_a <= ws_rdata;
+end
+
+wire [31:0] received_b;
+
+assign received_b = ws_rdata;
+
+wire [17:0] residual_a_i;
+wire [17:0] residual_a_q;
+wire [17:0] residual_b_i;
+wire [17:0] residual_b_q;
+
+assign residual_a_i = {{2{received_a[15]}}, received_a[15:0]} - {sum_a_i[20], sum_a_i[20:4]};
+assign residual_a_q = {{2{received_a[31]}}, received_a[31:16]} - {sum_a_q[20], sum_a_q[20:4]};
+assign residual_b_i = {{2{received_b[15]}}, received_b[15:0]} - {sum_b_i[20], sum_b_i[20:4]};
+assign residual_b_q = {{2{received_b[31]}}, received_b[31:16]} - {sum_b_q[20], sum_b_q[20:4]};
+
+wire [31:0] residual_a;
+reg  [31:0] residual_b;
+reg  [1:0]  swap_step;
+
+assign residual_a = {saturate16(residual_a_q), saturate16(residual_a_i)};
+
+always @(posedge clk) begin
+    if (r5_last)
+        residual_b <= {saturate16(residual_b_q), saturate16(residual_b_i)};
+end
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+        swap_step <= 2'd0;
+    else if (r5_last)
+        swap_step <= 2'd2;
+    else
+        swap_step <= 2'd0;
+end
+
+// shared 16 x 16 multiplier, two stages
+
+reg  [15:0] multiply_a;
+reg  [15:0] multiply_b;
+reg  [15:0] multiply_a_late;
+reg  [7:0]  multiply_b_high;
+reg  [23:0] multiply_low;
+reg  [31:0] product;
+
+wire signed [15:0] multiply_a_signed;
+wire signed [8:0]  multiply_b_low_signed;
+wire signed [15:0] multiply_a_late_signed;
+wire signed [7:0]  multiply_b_high_signed;
+wire signed [31:0] multiply_low_wide;
+wire signed [31:0] product_next;
+
+assign multiply_a_signed      = multiply_a;
+assign multiply_b_low_signed  = {1'b0, multiply_b[7:0]};
+assign multiply_a_late_signed = multiply_a_late;
+assign multiply_b_high_signed = multiply_b_high;
+assign multiply_low_wide      = {{8{multiply_low[23]}}, multiply_low};
+assign product_next           = multiply_a_late_signed * multiply_b_high_signed * 32'sd256 + multiply_low_wide;
+
+always @(posedge clk) begin
+    multiply_low    <= multiply_a_signed * multiply_b_low_signed;
+    multiply_a_late <= multiply_a;
+    multiply_b_high <= multiply_b[15:8];
+    product         <= product_next;
+end
+
+// fft: one butterfly every four cycles on the single-port workspace
+//   phase 0 reads a, phase 1 reads x, phase 2 writes a' of butterfly q-3,
+//   phase 3 writes x' of butterfly q-2
+
+reg [2:0]  fft_stage;
+reg [7:0]  fft_period;
+reg [1:0]  fft_phase;
+reg [31:0] butterfly_a;
+reg [31:0] butterfly_a_late;
+reg [31:0] butterfly_x;
+reg [15:0] twiddle_real;
+reg [15:0] twiddle_imag;
+reg [31:0] partial;
+reg [17:0] rotated_real;
+reg [17:0] rotated_imag;
+reg [31:0] result_a;
+
+wire [6:0]  read_butterfly;
+wire [6:0]  write_a_butterfly;
+wire [6:0]  write_x_butterfly;
+wire [6:0]  twiddle_butterfly;
+wire [6:0]  twiddle_low_mask;
+wire [6:0]  twiddle_index;
+wire [15:0] table_real;
+wire [15:0] table_imag;
+wire [31:0] rotated_real_sum;
+wire [31:0] rotated_imag_sum;
+wire [18:0] sum_real;
+wire [18:0] sum_imag;
+wire [18:0] difference_real;
+wire [18:0] difference_imag;
+
+assign read_butterfly    = fft_period[6:0];
+assign write_a_butterfly = fft_period[6:0] - 7'd3;
+assign write_x_butterfly = fft_period[6:0] - 7'd2;
+assign twiddle_butterfly = fft_period[6:0] - 7'd1;
+assign twiddle_low_mask  = (7'd1 << fft_stage) - 7'd1;
+assign twiddle_index     = (twiddle_butterfly & twiddle_low_mask) << (3'd7 - fft_stage);
+
+pnie_twiddle_table u_twiddle (
+    .index        (twiddle_index),
+    .twiddle_real (table_real),
+    .twiddle_imag (table_imag)
+);
+
+assign rotated_real_sum = partial - product + 32'd8192;
+assign rotated_imag_sum = partial + product + 32'd8192;
+assign sum_real         = {{3{butterfly_a_late[15]}}, butterfly_a_late[15:0]} + {rotated_real[17], rotated_real};
+assign sum_imag         = {{3{butterfly_a_late[31]}}, butterfly_a_late[31:16]} + {rotated_imag[17], rotated_imag};
+assign difference_real  = {{3{butterfly_a_late[15]}}, butterfly_a_late[15:0]} - {rotated_real[17], rotated_real};
+assign difference_imag  = {{3{butterfly_a_late[31]}}, butterfly_a_late[31:16]} - {rotated_imag[17], rotated_imag};
+
+wire fft_last_period;
+wire read_slot;
+wire write_a_slot;
+wire write_x_slot;
+
+assign fft_last_period = (fft_period == 8'd130);
+assign read_slot       = (fft_period <= 8'd127);
+assign write_a_slot    = (fft_period >= 8'd3);
+assign write_x_slot    = (fft_period >= 8'd2) && (fft_period <= 8'd129);
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        fft_running <= 1'b0;
+        fft_stage   <= 3'd0;
+        fft_period  <= 8'd0;
+        fft_phase   <= 2'd0;
+    end else if (rebuild_drain && !rebuilding && !r1_valid && rebuild_stage_valid == 3'd0 && !r5_last &&
+                 swap_step == 2'd0) begin
+        fft_running <= 1'b1;
+        fft_stage   <= 3'd0;
+        fft_period  <= 8'd0;
+        fft_phase   <= 2'd0;
+    end else if (fft_running) begin
+        fft_phase <= fft_phase + 2'd1;
+        if (fft_phase == 2'd3) begin
+            if (fft_last_period) begin
+                fft_period <= 8'd0;
+                fft_stage  <= fft_stage + 3'd1;
+                if (fft_stage == 3'd7)
+                    fft_running <= 1'b0;
+            end else begin
+                fft_period <= fft_period + 8'd1;
+            end
+        end
+    end
+end
+
+always @(posedge clk) begin
+    if (fft_phase == 2'd3)
+        butterfly_a <= ws_rdata;
+    if (fft_phase == 2'd3)
+        butterfly_a_late <= butterfly_a;
+    if (fft_phase == 2'd0)
+        butterfly_x <= ws_rdata;
+    if (fft_phase == 2'd0) begin
+        twiddle_real <= table_real;
+        twiddle_imag <= table_imag;
+    end
+
+    // products land in phases 3, 0, 1, 2 as x_i*wr, x_q*wi, x_i*wi, x_q*wr
+    if (fft_phase == 2'd3 || fft_phase == 2'd1)
+        partial <= product;
+    if (fft_phase == 2'd0)
+        rotated_real <= rotated_real_sum[31:14];
+    if (fft_phase == 2'd2)
+        rotated_imag <= rotated_imag_sum[31:14];
+    if (fft_phase == 2'd3)
+        result_a <= {sum_imag[16:1], sum_real[16:1]};
+end
+
+// update: Pw(b) = min(65535, E_i^2 + E_q^2) averaged into the spectrum
+
+localparam [2:0] UPDATE_READ   = 3'd0;
+localparam [2:0] UPDATE_WAIT   = 3'd1;
+localparam [2:0] UPDATE_SQUARE = 3'd2;
+localparam [2:0] UPDATE_POWER  = 3'd3;
+localparam [2:0] UPDATE_WRITE  = 3'd4;
+
+reg [2:0]  update_state;
+reg [2:0]  square_step;
+reg [7:0]  bin;
+reg [1:0]  ws_read_age;
+reg [1:0]  spec_read_age;
+reg        have_power_input;
+reg        have_spectrum;
+reg [31:0] power_input;
+reg [15:0] spectrum_old;
+reg [31:0] square_sum;
+reg [15:0] power;
+
+wire signed [16:0] average_difference;
+wire        [16:0] average_step;
+wire        [15:0] spectrum_new;
+
+assign average_difference = {1'b0, power} - {1'b0, spectrum_old};
+assign average_step       = average_difference >>> avg_shift;
+assign spectrum_new       = spectrum_old + average_step[15:0];
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        updating         <= 1'b0;
+        update_state     <= UPDATE_READ;
+        square_step      <= 3'd0;
+        bin              <= 8'd0;
+        ws_read_age      <= 2'd0;
+        spec_read_age    <= 2'd0;
+        have_power_input <= 1'b0;
+        have_spectrum    <= 1'b0;
+    end else if (update_start && !busy) begin
+        updating         <= 1'b1;
+        update_state     <= UPDATE_READ;
+        bin              <= 8'd0;
+    end else if (updating) begin
+        ws_read_age   <= {ws_read_age[0], ws_req && !ws_write};
+        spec_read_age <= {spec_read_age[0], spec_req && !spec_write && spec_grant};
+        if (ws_read_age[1])
+            have_power_input <= 1'b1;
+        if (spec_read_age[1])
+            have_spectrum <= 1'b1;
+
+        case (update_state)
+            UPDATE_READ: begin
+                update_state     <= UPDATE_WAIT;
+                have_power_input <= 1'b0;
+                have_spectrum    <= spec_first;
+            end
+            UPDATE_WAIT: begin
+                if (have_power_input && have_spectrum) begin
+                    update_state <= UPDATE_SQUARE;
+                    square_step  <= 3'd0;
+                end
+            end
+            UPDATE_SQUARE: begin
+                square_step <= square_step + 3'd1;
+                if (square_step == 3'd4)
+                    update_state <= UPDATE_POWER;
+            end
+            UPDATE_POWER: begin
+                update_state <= UPDATE_WRITE;
+            end
+            default: begin
+                if (spec_req && spec_write && spec_grant) begin
+                    update_state <= UPDATE_READ;
+                    bin          <= bin + 8'd1;
+                    if (bin == 8'd255)
+                        updating <= 1'b0;
+                end
+            end
+        endcase
+    end
+end
+
+always @(posedge clk) begin
+    if (ws_read_age[1])
+        power_input <= ws_rdata;
+    if (spec_read_age[1])
+        spectrum_old <= spec_rdata;
+    if (update_state == UPDATE_SQUARE && square_step == 3'd2)
+        square_sum <= product;
+    if (update_state == UPDATE_SQUARE && square_step == 3'd3)
+        square_sum <= square_sum + product;
+    if (update_state == UPDATE_SQUARE && square_step == 3'd4)
+        power <= (|square_sum[31:16]) ? 16'hffff : square_sum[15:0];
+end
+
+// multiplier operands
+
+always @* begin
+    if (fft_running) begin
+        case (fft_phase)
+            2'd1: begin
+                multiply_a = butterfly_x[15:0];
+                multiply_b = twiddle_real;
+            end
+            2'd2: begin
+                multiply_a = butterfly_x[31:16];
+                multiply_b = twiddle_imag;
+            end
+            2'd3: begin
+                multiply_a = butterfly_x[15:0];
+                multiply_b = twiddle_imag;
+            end
+            default: begin
+                multiply_a = butterfly_x[31:16];
+                multiply_b = twiddle_real;
+            end
+        endcase
+    end else if (square_step == 3'd0) begin
+        multiply_a = power_input[15:0];
+        multiply_b = power_input[15:0];
+    end else begin
+        multiply_a = power_input[31:16];
+        multiply_b = power_input[31:16];
+    end
+end
+
+// workspace and spectrum ports
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        ws_req     <= 1'b0;
+        ws_write   <= 1'b0;
+        ws_addr    <= 8'd0;
+        spec_req   <= 1'b0;
+        spec_write <= 1'b0;
+        spec_addr  <= 8'd0;
+    end else begin
+        ws_req   <= 1'b0;
+        ws_write <= 1'b0;
+
+        if (r1_valid && r1_last) begin
+            ws_req  <= 1'b1;
+            ws_addr <= finished_leader;
+        end else if (r2_read) begin
+            ws_req  <= 1'b1;
+            ws_addr <= reverse8(finished_leader);
+        end else if (r5_last) begin
+            ws_req   <= 1'b1;
+            ws_write <= 1'b1;
+            ws_addr  <= reverse8(finished_leader);
+        end else if (swap_step == 2'd2) begin
+            ws_req   <= 1'b1;
+            ws_write <= 1'b1;
+            ws_addr  <= finished_leader;
+        end else if (fft_running) begin
+            case (fft_phase)
+                2'd0: begin
+                    ws_req  <= read_slot;
+                    ws_addr <= butterfly_addr(read_butterfly, fft_stage);
+                end
+                2'd1: begin
+                    ws_req  <= read_slot;
+                    ws_addr <= butterfly_addr(read_butterfly, fft_stage) | (8'd1 << fft_stage);
+                end
+                2'd2: begin
+                    ws_req   <= write_a_slot;
+                    ws_write <= 1'b1;
+                    ws_addr  <= butterfly_addr(write_a_butterfly, fft_stage);
+                end
+                default: begin
+                    ws_req   <= write_x_slot;
+                    ws_write <= 1'b1;
+                    ws_addr  <= butterfly_addr(write_x_butterfly, fft_stage) | (8'd1 << fft_stage);
+                end
+            endcase
+        end else if (updating && update_state == UPDATE_READ) begin
+            ws_req  <= 1'b1;
+            ws_addr <= bin;
+        end
+
+        if (updating && update_state == UPDATE_READ && !spec_first) begin
+            spec_req   <= 1'b1;
+            spec_write <= 1'b0;
+            spec_addr  <= bin;
+        end else if (updating && update_state == UPDATE_POWER) begin
+            spec_req   <= 1'b1;
+            spec_write <= 1'b1;
+            spec_addr  <= bin;
+        end else if (spec_req && spec_grant) begin
+            spec_req   <= 1'b0;
+            spec_write <= 1'b0;
+        end
+    end
+end
+
+always @(posedge clk) begin
+    if (r5_last)
+        ws_wdata <= residual_a;
+    else if (swap_step == 2'd2)
+        ws_wdata <= residual_b;
+    else if (fft_phase == 2'd2)
+        ws_wdata <= result_a;
+    else
+        ws_wdata <= {difference_imag[16:1], difference_real[16:1]};
+    if (updating && update_state == UPDATE_POWER)
+        spec_wdata <= spec_first ? power : spectrum_new;
+end
+
+// completion
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+        rebuild_drain <= 1'b0;
+    else if (start && !busy)
+        rebuild_drain <= 1'b1;
+    else if (fft_running)
+        rebuild_drain <= 1'b0;
+end
+
+wire fft_finishing;
+wire update_finishing;
+
+assign fft_finishing    = fft_running && fft_stage == 3'd7 && fft_last_period && fft_phase == 2'd3;
+assign update_finishing = updating && update_state == UPDATE_WRITE && spec_req && spec_write && spec_grant &&
+                          bin == 8'd255;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        busy        <= 1'b0;
+        fft_done    <= 1'b0;
+        update_done <= 1'b0;
+    end else begin
+        fft_done    <= fft_finishing;
+        update_done <= update_finishing;
+        if ((start || update_start) && !busy)
+            busy <= 1'b1;
+        else if (fft_done || update_done)
+            busy <= 1'b0;
+    end
+end
+
+endmodule

@@ -1,0 +1,54 @@
+#!/bin/sh
+# usage: run.sh [verilator|icarus] [lanes] [random cases] [seed] [--corrupt]
+# builds and runs in the current folder, on the model's unit vectors and random cases
+set -eu
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+simulator=${1:-verilator}
+lanes=${2:-3}
+cases=${3:-8}
+seed=${4:-1}
+corrupt=${5:-}
+
+work=$PWD/cancel_${simulator}_lanes${lanes}
+rm -rf "$work"
+mkdir -p "$work"
+python3 "$root/model/unit_vectors.py" "$work/model" > /dev/null
+python3 "$here/gen_cancel_vectors.py" --out "$work/vectors" --model "$work/model" --random "$cases" \
+    --seed "$seed" --lanes "$lanes" $corrupt
+
+sources="$root/rtl/pnie_cancel.v $root/rtl/pnie_pn_table.v $here/tb_pnie_cancel.sv"
+case $simulator in
+    verilator)
+        verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_pnie_cancel \
+            -GLANES="$lanes" -Mdir "$work/obj" -o sim $sources > "$work/build.log" 2>&1 ||
+            { cat "$work/build.log"; exit 1; }
+        run="$work/obj/sim"
+        ;;
+    icarus)
+        iverilog -g2012 -o "$work/sim.vvp" -P tb_pnie_cancel.LANES="$lanes" -s tb_pnie_cancel $sources
+        run="vvp -n $work/sim.vvp"
+        ;;
+    *)
+        echo "unknown simulator $simulator"
+        exit 1
+        ;;
+esac
+
+passed=0
+failed=0
+for folder in "$work"/vectors/case*; do
+    $run +vectors="$folder" > "$folder/sim.log" 2>&1 || true
+    if grep -q "^PASS" "$folder/sim.log" && ! grep -q "ERROR\|FAIL" "$folder/sim.log"; then
+        passed=$((passed + 1))
+        grep "^PASS" "$folder/sim.log"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $folder"
+        grep -m 20 "ERROR\|FAIL" "$folder/sim.log" || tail -5 "$folder/sim.log"
+    fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
