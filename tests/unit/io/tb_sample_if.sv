@@ -1,0 +1,337 @@
+`timescale 1ns/1ps
+
+module tb_sample_if;
+
+    localparam integer MAX_SAMPLES = 65536;
+
+    logic clk = 1'b0;
+    logic adc_clk = 1'b0;
+    logic rst_n = 1'b1;
+    logic dp_reset_bit = 1'b0;
+    logic sample_reset_bit = 1'b0;
+    logic bist_hold = 1'b0;
+    logic adc_valid = 1'b0;
+    logic [9:0] adc_data = 10'd0;
+
+    always #4.2735 clk = ~clk;
+
+    initial begin
+        #37.1;
+        forever #66.1375 adc_clk = ~adc_clk;
+    end
+
+    wire adc_clk_rise;
+    wire adc_clk_fall;
+    wire adc_rst_n;
+    wire sample_core_rst_n;
+    wire sample_valid;
+    wire [13:0] sample_addr;
+    wire sample_flag;
+    wire fb_wr_req;
+    wire [11:0] fb_wr_addr;
+    wire [63:0] fb_wr_data;
+    wire [13:0] ring_written;
+    wire fifo_busy;
+
+    pnie_clock_reset u_clock_reset (
+        .clk               (clk),
+        .adc_clk           (adc_clk),
+        .spi_sclk          (1'b0),
+        .rst_n             (rst_n),
+        .test_mode         (1'b0),
+        .spi_cs_n          (1'b1),
+        .bist_start        (1'b0),
+        .dp_reset_bit      (dp_reset_bit),
+        .sample_reset_bit  (sample_reset_bit),
+        .bist_hold         (bist_hold),
+        .fb_clk_en         (1'b0),
+        .corr_clk_en       (1'b0),
+        .path_clk_en       (1'b0),
+        .cancel_clk_en     (1'b0),
+        .resid_clk_en      (1'b0),
+        .out_clk_en        (1'b0),
+        .bist_clk_en       (1'b0),
+        .gclk_fb           (),
+        .gclk_corr         (),
+        .gclk_path         (),
+        .gclk_cancel       (),
+        .gclk_resid        (),
+        .gclk_out          (),
+        .gclk_bist         (),
+        .clk_div4          (),
+        .div_phase         (),
+        .clk_div4_rise     (),
+        .clk_div4_fall     (),
+        .adc_clk_rise      (adc_clk_rise),
+        .adc_clk_fall      (adc_clk_fall),
+        .spi_clk           (),
+        .core_rst_n        (),
+        .adc_rst_n         (adc_rst_n),
+        .dp_rst_n          (),
+        .sample_core_rst_n (sample_core_rst_n),
+        .spi_rst_n         (),
+        .bist_start_sync   ()
+    );
+
+    pnie_sample_if dut (
+        .adc_clk_rise      (adc_clk_rise),
+        .adc_clk_fall      (adc_clk_fall),
+        .adc_rst_n         (adc_rst_n),
+        .adc_valid         (adc_valid),
+        .adc_data          (adc_data),
+        .clk               (clk),
+        .sample_core_rst_n (sample_core_rst_n),
+        .sample_valid      (sample_valid),
+        .sample_addr       (sample_addr),
+        .sample_flag       (sample_flag),
+        .fb_wr_req         (fb_wr_req),
+        .fb_wr_addr        (fb_wr_addr),
+        .fb_wr_data        (fb_wr_data),
+        .ring_written      (ring_written),
+        .fifo_busy         (fifo_busy)
+    );
+
+    integer passed = 0;
+    integer failed = 0;
+
+    task automatic fail(input string message);
+        failed = failed + 1;
+        if (failed < 20) begin
+            $display("FAIL %0s at %0t", message, $time);
+        end
+    endtask
+
+    function automatic [9:0] sample_i(input integer index);
+        sample_i = index[9:0] ^ {index[15:14], 8'h00};
+    endfunction
+
+    function automatic [9:0] sample_q(input integer index);
+        sample_q = (index * 37 + 5) & 10'h3ff;
+    endfunction
+
+    // adc model with I and valid after the rising edge and Q after the falling edge
+    logic traffic = 1'b0;
+    integer gap_percent = 10;
+    integer period_index = 0;
+    logic period_valid = 1'b0;
+    integer delay_ps;
+
+    always @(posedge adc_clk) begin
+        period_index <= period_index + 1;
+        period_valid <= traffic && (($urandom % 100) >= gap_percent);
+        delay_ps = 1000 + ($urandom % 24000);
+        #(delay_ps / 1000.0);
+        adc_valid = period_valid;
+        adc_data = sample_i(period_index);
+    end
+
+    always @(negedge adc_clk) begin
+        delay_ps = 1000 + ($urandom % 24000);
+        #(delay_ps / 1000.0);
+        adc_data = sample_q(period_index);
+    end
+
+    // expected acceptance, from the adc-side reset as the chip sees it
+    logic fall_ok = 1'b0;
+    logic reset_dropped = 1'b0;
+    logic previous_accepted = 1'b0;
+    logic [MAX_SAMPLES-1:0] expected_flag;
+    logic [MAX_SAMPLES-1:0] held_at_completion;
+    integer expected_list [0:MAX_SAMPLES-1];
+    integer expected_count = 0;
+    integer expected_next = 0;
+    integer accepted_total = 0;
+    logic accepted;
+
+    always @(negedge adc_clk) begin
+        fall_ok <= adc_rst_n;
+        reset_dropped <= 1'b0;
+    end
+
+    always @(negedge adc_rst_n) begin
+        reset_dropped <= 1'b1;
+    end
+
+    // the sample of period_index completes at this edge
+    always @(posedge adc_clk) begin
+        accepted = period_valid & fall_ok & adc_rst_n & ~reset_dropped;
+        if (accepted) begin
+            expected_list[expected_count % MAX_SAMPLES] = period_index;
+            expected_flag[period_index % MAX_SAMPLES] = ~previous_accepted;
+            held_at_completion[period_index % MAX_SAMPLES] = dp_reset_bit | sample_reset_bit | bist_hold | ~rst_n;
+            expected_count = expected_count + 1;
+            accepted_total = accepted_total + 1;
+        end
+        previous_accepted = accepted;
+    end
+
+    // a reset of the core side flushes whatever is in flight
+    always @(negedge sample_core_rst_n) begin
+        expected_next = expected_count;
+    end
+
+    // core-side checks
+    integer next_addr = 0;
+    integer slot = 0;
+    logic [62:0] word_expected;
+    integer next_word = 0;
+    integer delivered = 0;
+    integer words = 0;
+    integer index;
+
+    always @(negedge sample_core_rst_n) begin
+        next_addr = 0;
+        slot = 0;
+        next_word = 0;
+    end
+
+    always @(posedge clk) begin
+        if (sample_valid) begin
+            if (expected_next >= expected_count) begin
+                fail("sample delivered that was never accepted");
+            end else begin
+                index = expected_list[expected_next % MAX_SAMPLES];
+                if (held_at_completion[index % MAX_SAMPLES]) begin
+                    fail($sformatf("sample %0d completed while the port was held and was delivered", index));
+                end
+                if (sample_flag !== expected_flag[index % MAX_SAMPLES]) begin
+                    fail($sformatf("sample %0d flag %b, expected %b", index, sample_flag, expected_flag[index % MAX_SAMPLES]));
+                end
+                if (sample_addr !== next_addr[13:0]) begin
+                    fail($sformatf("sample %0d address %0d, expected %0d", index, sample_addr, next_addr));
+                end
+                word_expected[21 * slot +: 21] = {expected_flag[index % MAX_SAMPLES], sample_q(index), sample_i(index)};
+                expected_next = expected_next + 1;
+                next_addr = (next_addr + 1) % 9216;
+                slot = slot + 1;
+                delivered = delivered + 1;
+                passed = passed + 1;
+            end
+        end
+
+        if (fb_wr_req) begin
+            if (slot != 3) begin
+                fail("word written before three samples");
+            end
+            if (fb_wr_addr !== next_word[11:0]) begin
+                fail($sformatf("word address %0d, expected %0d", fb_wr_addr, next_word));
+            end
+            if (fb_wr_data !== {1'b0, word_expected}) begin
+                fail($sformatf("word %0d data %h, expected %h", next_word, fb_wr_data, {1'b0, word_expected}));
+            end
+            if (!fifo_busy) begin
+                fail("fifo_busy low with a word request");
+            end
+            slot = 0;
+            next_word = (next_word + 1) % 3072;
+            words = words + 1;
+        end
+    end
+
+    // ring_written trails the word requests by at least eight cycles
+    integer request_count = 0;
+    integer request_history [0:15];
+    integer cycle = 0;
+    integer lower;
+    integer upper;
+
+    always @(negedge sample_core_rst_n) begin
+        request_count = 0;
+        for (index = 0; index < 16; index = index + 1) begin
+            request_history[index] = 0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (sample_core_rst_n) begin
+            upper = (3 * request_history[(cycle + 16 - 8) % 16]) % 9216;
+            lower = (3 * request_history[(cycle + 16 - 12) % 16]) % 9216;
+            if (cycle > 16 && (ring_written != upper) && (ring_written != lower)) begin
+                fail($sformatf("ring_written %0d outside %0d..%0d", ring_written, lower, upper));
+            end
+        end
+        if (fb_wr_req) begin
+            request_count = request_count + 1;
+        end
+        cycle = cycle + 1;
+        request_history[cycle % 16] = request_count;
+    end
+
+    task automatic run_periods(input integer count);
+        repeat (count) @(posedge adc_clk);
+    endtask
+
+    task automatic hold_bit(input integer which);
+        @(negedge clk);
+        case (which)
+            0: dp_reset_bit = 1'b1;
+            1: sample_reset_bit = 1'b1;
+            2: bist_hold = 1'b1;
+            default: rst_n = 1'b0;
+        endcase
+        #1000;
+        @(negedge clk);
+        dp_reset_bit = 1'b0;
+        sample_reset_bit = 1'b0;
+        bist_hold = 1'b0;
+        rst_n = 1'b1;
+    endtask
+
+    integer delivered_before;
+    integer round;
+
+    initial begin
+        #1;
+        rst_n = 1'b0;
+        #200;
+        rst_n = 1'b1;
+        #500;
+        traffic = 1'b1;
+        run_periods(2000);
+
+        // every reset alone in mid-traffic, valid held high across it
+        for (round = 0; round < 4; round = round + 1) begin
+            gap_percent = 0;
+            run_periods(5);
+            delivered_before = delivered;
+            hold_bit(round);
+            run_periods(40);
+            if (delivered == delivered_before) begin
+                fail($sformatf("no samples after reset %0d", round));
+            end
+            gap_percent = 10 + 10 * round;
+            run_periods(800);
+        end
+
+        // gap bursts and a long run through the ring wrap
+        gap_percent = 60;
+        run_periods(300);
+        gap_percent = 0;
+        run_periods(9400);
+        traffic = 1'b0;
+        run_periods(10);
+        #2000;
+
+        if (expected_next != expected_count) begin
+            fail($sformatf("%0d accepted samples never delivered", expected_count - expected_next));
+        end
+        if (delivered < 9300) begin
+            fail($sformatf("only %0d samples delivered", delivered));
+        end
+        $display("samples accepted %0d, delivered %0d, words %0d", accepted_total, delivered, words);
+        $display("%0d passed, %0d failed", passed, failed);
+        if (failed == 0) begin
+            $display("TEST PASS tb_sample_if");
+        end else begin
+            $display("TEST FAIL tb_sample_if");
+        end
+        $finish;
+    end
+
+    initial begin
+        #20000000;
+        $display("TEST FAIL tb_sample_if: time-out");
+        $finish;
+    end
+
+endmodule
