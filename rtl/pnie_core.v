@@ -243,8 +243,8 @@ module pnie_core #(
     wire [15:0]  spectrum_bist_wdata;
 
     // clock gate enables
-    // The macro output register loads one cycle after the read, so memory reads from
-    // outside a unit keep its gate open for one more cycle.
+    // the macro output register loads one cycle after the read, so memory reads from
+    // outside a unit keep its gate open for one more cycle
     reg cir_read_tail;
     reg ws_read_tail;
     reg spec_read_tail;
@@ -317,6 +317,7 @@ module pnie_core #(
         .adc_data          (adc_data),
         .clk               (clk),
         .sample_core_rst_n (sample_core_rst_n),
+        .dp_rst_n          (dp_rst_n),
         .sample_valid      (sample_valid),
         .sample_addr       (sample_addr),
         .sample_flag       (sample_flag),

@@ -202,6 +202,9 @@ module pnie_csi_out (
                 out_valid <= 1'b1;
                 out_sof <= (slot_index == 12'd2);
             end else if (load_end) begin
+                out_i <= 10'd0;
+                out_q <= 10'd0;
+                out_weight <= 4'd0;
                 out_valid <= 1'b0;
                 out_sof <= 1'b0;
             end

@@ -6,6 +6,7 @@ module pnie_sample_if (
     input  wire [9:0]  adc_data,
     input  wire        clk,
     input  wire        sample_core_rst_n,
+    input  wire        dp_rst_n,
     output reg         sample_valid,
     output reg  [13:0] sample_addr,
     output reg         sample_flag,
@@ -129,8 +130,10 @@ module pnie_sample_if (
     end
 
     // packer
-    always @(posedge clk or negedge sample_core_rst_n) begin
-        if (!sample_core_rst_n) begin
+    // The ring position survives a sample reset, so a frame that is already complete
+    // in the buffers is not overwritten by the samples that follow the reset.
+    always @(posedge clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
             slot <= 2'd0;
             word_addr <= 12'd0;
             next_sample_addr <= 14'd0;
@@ -184,8 +187,8 @@ module pnie_sample_if (
     end
 
     // ring_written advances once the frame buffer has taken the word
-    always @(posedge clk or negedge sample_core_rst_n) begin
-        if (!sample_core_rst_n) begin
+    always @(posedge clk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
             write_age <= 8'd0;
             ring_written <= 14'd0;
         end else begin

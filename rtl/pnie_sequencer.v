@@ -384,7 +384,7 @@ module pnie_sequencer (
     end
 
     // frame readiness and frames whose header has started
-    // The postfix of H(k+1) is never read, so the frame can start as its last sample enters.
+    // the postfix of H(k+1) is never read, so the frame can start as its last sample enters
     wire ready_event = locked & ~lose_lock & ready_wait & sample_valid & (position == $signed({5'd0, header_length - 10'd1}));
 
     always @(posedge clk or negedge rst_n) begin
@@ -643,8 +643,8 @@ module pnie_sequencer (
                 spectrum_valid <= 1'b1;
             end
 
-            // A frame that was ready before the loss of lock completes with the old history,
-            // so the history restarts only once the schedule is idle.
+            // a frame that was ready before the loss of lock completes with the old history,
+            // so the history restarts only once the schedule is idle
             if (flags_event) begin
                 flags_pending <= 1'b1;
             end else if (flags_pending & (proc_state == PROC_IDLE)) begin

@@ -82,7 +82,7 @@ module tb_sequencer;
         end
     endfunction
 
-    // transmitted stream: segments of constant frame timing, in sample sequence numbers
+    // transmitted stream as segments of constant frame timing, in sample sequence numbers
     integer segment_total = 0;
     integer segment_start [0:7];
     integer segment_mode [0:7];
@@ -119,7 +119,7 @@ module tb_sequencer;
         end
     endfunction
 
-    // sample interface stand-in: one sample every sample_period cycles, word writes 8 cycles late
+    // sample interface stand-in with word writes 8 cycles late
     reg        stream_on = 1'b0;
     reg        sample_valid = 1'b0;
     reg [13:0] sample_addr = 14'd0;
@@ -662,7 +662,7 @@ module tb_sequencer;
                 lock_deadline = -1;
             end
 
-            // samples: gap flag, search start, readiness
+            // gap flag, search start and readiness
             if (sample_valid) begin
                 if (sample_flag) begin
                     lose_lock(sample_seq);

@@ -24,6 +24,7 @@ module tb_sample_if;
     wire adc_clk_fall;
     wire adc_rst_n;
     wire sample_core_rst_n;
+    wire dp_rst_n;
     wire sample_valid;
     wire [13:0] sample_addr;
     wire sample_flag;
@@ -67,7 +68,7 @@ module tb_sample_if;
         .spi_clk           (),
         .core_rst_n        (),
         .adc_rst_n         (adc_rst_n),
-        .dp_rst_n          (),
+        .dp_rst_n          (dp_rst_n),
         .sample_core_rst_n (sample_core_rst_n),
         .spi_rst_n         (),
         .bist_start_sync   ()
@@ -81,6 +82,7 @@ module tb_sample_if;
         .adc_data          (adc_data),
         .clk               (clk),
         .sample_core_rst_n (sample_core_rst_n),
+        .dp_rst_n          (dp_rst_n),
         .sample_valid      (sample_valid),
         .sample_addr       (sample_addr),
         .sample_flag       (sample_flag),
@@ -179,7 +181,8 @@ module tb_sample_if;
     integer words = 0;
     integer index;
 
-    always @(negedge sample_core_rst_n) begin
+    // the ring position is cleared by the datapath reset alone
+    always @(negedge dp_rst_n) begin
         next_addr = 0;
         slot = 0;
         next_word = 0;
@@ -235,7 +238,7 @@ module tb_sample_if;
     integer lower;
     integer upper;
 
-    always @(negedge sample_core_rst_n) begin
+    always @(negedge dp_rst_n) begin
         request_count = 0;
         for (index = 0; index < 16; index = index + 1) begin
             request_history[index] = 0;
@@ -243,7 +246,7 @@ module tb_sample_if;
     end
 
     always @(posedge clk) begin
-        if (sample_core_rst_n) begin
+        if (dp_rst_n) begin
             upper = (3 * request_history[(cycle + 16 - 8) % 16]) % 9216;
             lower = (3 * request_history[(cycle + 16 - 12) % 16]) % 9216;
             if (cycle > 16 && (ring_written != upper) && (ring_written != lower)) begin
