@@ -34,8 +34,10 @@ module pnie_cancel #(
 );
 
 // lane groups start on a word boundary of the body head and cover 86 whole
-// words (258 samples), so the final correction rewrites only whole words
+// words (258 samples), so the final correction rewrites whole words only
 localparam LANES  = CANCEL_LANES;
+
+// a read returns three samples, so four lanes take two reads a slot
 localparam READS  = (LANES + 2) / 3;
 localparam WINDOW = 3 * READS;
 localparam GROUPS = (258 + LANES - 1) / LANES;
@@ -91,7 +93,7 @@ function [9:0] saturate10;
     end
 endfunction
 
-// setup: divide the body start by three, one bit per cycle
+// body start divided by three
 
 reg        setting_up;
 reg [3:0]  setup_step;
@@ -216,7 +218,7 @@ always @* begin
     end
 end
 
-// stage 1: path fields and read base
+// stage 1 path fields
 
 reg        s1_valid;
 reg [1:0]  s1_kind;
@@ -262,7 +264,7 @@ always @(posedge clk) begin
         s1_base <= base_select;
 end
 
-// stage 2: frame-buffer read
+// stage 2 frame-buffer read
 
 wire [14:0] read_difference;
 
@@ -281,7 +283,7 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
-// slot tags, stages 2 to 9
+// slot tags
 
 reg [9:2] stage_valid;
 reg [1:0] stage_kind [2:9];
@@ -330,7 +332,7 @@ assign header_done       = stage_valid[5] && (stage_kind[5] == KIND_PATH) && (st
 assign data_arrive       = stage_valid[7] && fb_rd_valid;
 assign output_trigger    = stage_valid[9] && stage_last_slot[9] && (stage_part[9] == LAST_PART);
 
-// first path of a group restarts the sums, flagged a stage ahead
+// group start flags
 always @(posedge clk) begin
     header_first <= stage_valid[3] && (stage_kind[3] == KIND_PATH) && (stage_part[3] == LAST_PART) &&
                     stage_first[3];
@@ -338,25 +340,23 @@ always @(posedge clk) begin
                     stage_first[8];
 end
 
-// gain of the slot's path, stages 4 to 8
+// body tail gain hq
 
-reg [15:0] gain_i_select;
-reg [15:0] gain_q_select;
+reg [15:0] gain_i;
+reg [15:0] gain_q;
 
 always @* begin
-    gain_i_select = 16'd0;
-    gain_q_select = 16'd0;
+    gain_i = 16'd0;
+    gain_q = 16'd0;
     for (path_index = 0; path_index < PATHS; path_index = path_index + 1) begin
         if (s4_path == path_index[4:0]) begin
-            gain_i_select = path_gain_i[16 * path_index +: 16];
-            gain_q_select = path_gain_q[16 * path_index +: 16];
+            gain_i = path_gain_i[16 * path_index +: 16];
+            gain_q = path_gain_q[16 * path_index +: 16];
         end
     end
 end
 
-wire [15:0] gain_i;
-wire [15:0] gain_q;
-reg  [16:0] rotated_i;
+reg [16:0] rotated_i;
 reg [16:0] rotated_q;
 reg [16:0] rotated_late_i;
 reg [16:0] rotated_late_q;
@@ -388,12 +388,10 @@ assign inverse_high          = {1'b0, pn_inv[15:8]};
 assign scaled_low_wide_i     = {{8{scaled_low_i[25]}}, scaled_low_i};
 assign scaled_low_wide_q     = {{8{scaled_low_q[25]}}, scaled_low_q};
 
-// the rounding constant and the low product enter the high product's adder tree
+// the low product and the rounding constant enter the high product's adder
+// tree, so one carry-propagate adder serves the whole product
 assign scaled_i = rotated_late_signed_i * inverse_high * 34'sd256 + scaled_low_wide_i + 34'sd4096;
 assign scaled_q = rotated_late_signed_q * inverse_high * 34'sd256 + scaled_low_wide_q + 34'sd4096;
-
-assign gain_i = gain_i_select;
-assign gain_q = gain_q_select;
 
 always @(posedge clk) begin
     rotated_i              <= {gain_i[15], gain_i} + {gain_q[15], gain_q};
@@ -409,7 +407,7 @@ always @(posedge clk) begin
     coefficient_difference <= {hq_q[15], hq_q} - {hq_i[15], hq_i};
 end
 
-// samples from the frame buffer, the earlier read of a slot kept
+// frame-buffer samples
 
 wire [20:0] arriving [0:WINDOW-1];
 reg  [19:0] next_header_hold [0:WINDOW-1];
@@ -438,11 +436,10 @@ generate
                 end
             end
         end
-
     end
 endgenerate
 
-// with two reads a slot, the first read's samples wait for the second
+// first read of a two-read slot
 generate
     if (READS > 1) begin : early_reads
         reg [19:0] path_window [0:2];
@@ -469,7 +466,7 @@ generate
         localparam [9:0] LANE_OFFSET  = lane;
         localparam [0:0] SAMPLE_EARLY = (lane < 3 * (READS - 1));
 
-        // header tail: header chip of position Nh + n - lag, then add or subtract
+        // header chip at Nh + n - lag
         reg  [9:0]  delta;
         reg  [8:0]  chip_index;
         reg         chip_late;
@@ -493,7 +490,7 @@ generate
                 chip_index <= shifted[8:0];
         end
 
-        // lanes with n < lag take part
+        // paths with lag above n
         reg mask_early;
         reg mask_index;
 
@@ -541,7 +538,7 @@ generate
             end
         end
 
-        // body tail: three-multiplier complex product, then accumulate
+        // body tail, three multipliers
         wire [19:0] sample;
 
         if (SAMPLE_EARLY) begin : early_sample
@@ -635,7 +632,7 @@ always @(posedge clk) begin
         out_n <= out_n + LANE_STEP;
 end
 
-// workspace writes, lanes shifted out one per cycle
+// workspace writes
 
 reg  [31:0]      write_data [0:LANES-1];
 reg  [LANES-1:0] write_enable;
@@ -671,7 +668,7 @@ always @(posedge clk) begin
     end
 end
 
-// body head words: lane outputs are appended and leave three at a time
+// body head words
 
 reg [20:0] word_buffer [0:BUFFER-1];
 reg [2:0]  buffer_count;
@@ -719,13 +716,14 @@ generate
         end
     end else begin : packed_words
         integer buffer_index;
+        integer lane_index;
 
         always @(posedge clk) begin
             for (buffer_index = 0; buffer_index < BUFFER; buffer_index = buffer_index + 1) begin
                 if (output_trigger && final_correction) begin
-                    for (write_index = 0; write_index < LANES; write_index = write_index + 1) begin
-                        if (buffer_count + write_index[2:0] == buffer_index[2:0])
-                            word_buffer[buffer_index] <= lane_word[write_index];
+                    for (lane_index = 0; lane_index < LANES; lane_index = lane_index + 1) begin
+                        if (buffer_count + lane_index[2:0] == buffer_index[2:0])
+                            word_buffer[buffer_index] <= lane_word[lane_index];
                     end
                 end else if (fb_cw_req && buffer_index + 3 < BUFFER) begin
                     word_buffer[buffer_index] <= word_buffer[buffer_index + 3];

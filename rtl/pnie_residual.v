@@ -52,7 +52,7 @@ function [7:0] reverse8;
     end
 endfunction
 
-// butterfly p of stage s: its a address is p with a zero put in at bit s
+// address of a butterfly's first input
 function [7:0] butterfly_addr;
     input [6:0] butterfly;
     input [2:0] fft_stage;
@@ -70,8 +70,8 @@ reg rebuild_drain;
 reg fft_running;
 reg updating;
 
-// rebuild: n and bitrev8(n) share each path slot, so the pair is swapped in
-// place only after both received values have been read
+// the rebuild computes n and bitrev8(n) in the same path slots, so the pair
+// is swapped in place only after both received values have been read
 
 reg        slot_active;
 reg [7:0]  leader;
@@ -127,7 +127,7 @@ always @* begin
     end
 end
 
-// rebuild pipeline, stages 1 to 5
+// rebuild pipeline
 
 reg        r1_valid;
 reg        r1_first;
@@ -266,7 +266,7 @@ always @(posedge clk) begin
     r5_last    <= r4_last;
 end
 
-// header chips add or subtract the gain; masked slots add zero
+// header chip sums
 wire [20:0] gain_wide_i;
 wire [20:0] gain_wide_q;
 wire [20:0] start_a_i;
@@ -300,8 +300,8 @@ always @(posedge clk) begin
     sum_b_q <= start_b_q + term_b_q + {20'd0, carry_b};
 end
 
-// received z(n) and z(bitrev8(n)) are read after the pair's last slot, so
-// z(bitrev8(n)) arrives in the cycle that its sum is final
+// z(n) and z(bitrev8(n)) are read after the pair's last slot, so that
+// z(bitrev8(n)) arrives in the cycle in which its sum is final
 reg [31:0] received_a;
 reg [7:0]  finished_leader;
 reg        r2_read;
@@ -352,7 +352,7 @@ always @(posedge clk or negedge rst_n) begin
         swap_step <= 2'd0;
 end
 
-// shared 16 x 16 multiplier, two stages
+// shared 16 x 16 multiplier
 
 reg  [15:0] multiply_a;
 reg  [15:0] multiply_b;
@@ -382,9 +382,10 @@ always @(posedge clk) begin
     product         <= product_next;
 end
 
-// fft: one butterfly every four cycles on the single-port workspace
-//   phase 0 reads a, phase 1 reads x, phase 2 writes a' of butterfly q-3,
-//   phase 3 writes x' of butterfly q-2
+// one butterfly takes four cycles of the single-port workspace. Phases 0 and
+// 1 read a and x of butterfly q, phase 2 writes a' of butterfly q-3 and
+// phase 3 writes x' of butterfly q-2. The last three periods of a stage only
+// write, so that the next stage reads finished values
 
 reg [2:0]  fft_stage;
 reg [7:0]  fft_period;
@@ -483,18 +484,19 @@ always @(posedge clk) begin
         twiddle_imag <= table_imag;
     end
 
-    // products land in phases 3, 0, 1, 2 as x_i*wr, x_q*wi, x_i*wi, x_q*wr
+    // x_i*wr, x_q*wi, x_i*wi, x_q*wr land in phases 3, 0, 1, 2
     if (fft_phase == 2'd3 || fft_phase == 2'd1)
         partial <= product;
     if (fft_phase == 2'd0)
         rotated_real <= rotated_real_sum[31:14];
     if (fft_phase == 2'd2)
         rotated_imag <= rotated_imag_sum[31:14];
+    // a result beyond 16 bits keeps its low 16 bits, as the workspace does
     if (fft_phase == 2'd3)
         result_a <= {sum_imag[16:1], sum_real[16:1]};
 end
 
-// update: Pw(b) = min(65535, E_i^2 + E_q^2) averaged into the spectrum
+// spectrum update
 
 localparam [2:0] UPDATE_READ   = 3'd0;
 localparam [2:0] UPDATE_WAIT   = 3'd1;

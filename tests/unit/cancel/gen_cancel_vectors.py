@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Ring images and expected results for the cancellation unit testbench.
-
-Cases come from the model's unit vectors (model/unit_vectors.py) and from
-random lists and rings scored by the same model functions. Every file written
-here is generated into the build folder.
-"""
+"""Ring images and expected results for the cancellation unit testbench."""
 
 import argparse
 import os

@@ -77,11 +77,76 @@ pnie_cancel #(.CANCEL_LANES(LANES)) u_dut (
     .ws_wdata         (ws_wdata)
 );
 
-// frame buffer stand-in: three samples per read, five cycles later
+// frame buffer: three samples per read, five cycles later
+
+`ifdef KIT_MEMORY
+
+`define BANK(k) u_fb.u_bank``k.u_macro.i_SRAM_1P_behavioral_bm_bist.memory
+
+pnie_frame_buffer u_fb (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rd_req     (fb_rd_req),
+    .rd_addr    (fb_rd_addr),
+    .rd_valid   (fb_rd_valid),
+    .rd_sample0 (fb_rd_sample0),
+    .rd_sample1 (fb_rd_sample1),
+    .rd_sample2 (fb_rd_sample2),
+    .wr_req     (1'b0),
+    .wr_addr    (12'd0),
+    .wr_data    (64'd0),
+    .cw_req     (fb_cw_req),
+    .cw_addr    (fb_cw_addr),
+    .cw_data    (fb_cw_data),
+    .busy       (),
+    .bist_en    (6'd0),
+    .bist_req   (6'd0),
+    .bist_write (6'd0),
+    .bist_addr  (54'd0),
+    .bist_wdata (384'd0),
+    .bist_rdata ()
+);
+
+task automatic load_banks;
+    integer word;
+    reg [63:0] data;
+    for (word = 0; word < RING / 3; word = word + 1) begin
+        data = {1'b0, ring[3 * word + 2], ring[3 * word + 1], ring[3 * word]};
+        case (word % 6)
+            0: `BANK(0)[word / 6] = data;
+            1: `BANK(1)[word / 6] = data;
+            2: `BANK(2)[word / 6] = data;
+            3: `BANK(3)[word / 6] = data;
+            4: `BANK(4)[word / 6] = data;
+            default: `BANK(5)[word / 6] = data;
+        endcase
+    end
+endtask
+
+task automatic read_banks;
+    integer word;
+    reg [63:0] data;
+    for (word = 0; word < RING / 3; word = word + 1) begin
+        case (word % 6)
+            0: data = `BANK(0)[word / 6];
+            1: data = `BANK(1)[word / 6];
+            2: data = `BANK(2)[word / 6];
+            3: data = `BANK(3)[word / 6];
+            4: data = `BANK(4)[word / 6];
+            default: data = `BANK(5)[word / 6];
+        endcase
+        ring[3 * word]     = data[20:0];
+        ring[3 * word + 1] = data[41:21];
+        ring[3 * word + 2] = data[62:42];
+    end
+endtask
+
+`else
 
 reg  [READ_LATENCY-1:0] read_valid_pipe = '0;
 reg  [13:0]             read_addr_pipe [0:READ_LATENCY-1];
 wire [13:0]             read_addr;
+integer                 stage;
 
 assign read_addr   = read_addr_pipe[READ_LATENCY-1];
 assign fb_rd_valid = read_valid_pipe[READ_LATENCY-1];
@@ -89,8 +154,27 @@ assign fb_rd_sample0 = fb_rd_valid ? ring[read_addr] : 21'bx;
 assign fb_rd_sample1 = fb_rd_valid ? ring[(read_addr + 1) % RING] : 21'bx;
 assign fb_rd_sample2 = fb_rd_valid ? ring[(read_addr + 2) % RING] : 21'bx;
 
+always @(posedge clk) begin
+    read_valid_pipe <= {read_valid_pipe[READ_LATENCY-2:0], fb_rd_req};
+    read_addr_pipe[0] <= fb_rd_addr;
+    for (stage = 1; stage < READ_LATENCY; stage = stage + 1)
+        read_addr_pipe[stage] <= read_addr_pipe[stage-1];
+    if (fb_cw_req) begin
+        ring[fb_cw_addr * 3]     <= fb_cw_data[20:0];
+        ring[fb_cw_addr * 3 + 1] <= fb_cw_data[41:21];
+        ring[fb_cw_addr * 3 + 2] <= fb_cw_data[62:42];
+    end
+end
+
+task automatic load_banks;
+endtask
+
+task automatic read_banks;
+endtask
+
+`endif
+
 integer errors = 0;
-integer stage;
 integer busy_count = 0;
 integer done_count = 0;
 integer word_writes = 0;
@@ -101,10 +185,6 @@ integer first_word;
 
 always @(posedge clk) begin
     cycle <= cycle + 1;
-    read_valid_pipe <= {read_valid_pipe[READ_LATENCY-2:0], fb_rd_req};
-    read_addr_pipe[0] <= fb_rd_addr;
-    for (stage = 1; stage < READ_LATENCY; stage = stage + 1)
-        read_addr_pipe[stage] <= read_addr_pipe[stage-1];
 
     if (rst_n && ((^({busy, done, fb_rd_req, fb_cw_req, ws_req, ws_write})) === 1'bx)) begin
         $display("ERROR: unknown control output at cycle %0d", cycle);
@@ -140,9 +220,6 @@ always @(posedge clk) begin
         end
         last_word_cycle = cycle;
         word_writes = word_writes + 1;
-        ring[fb_cw_addr * 3]     <= fb_cw_data[20:0];
-        ring[fb_cw_addr * 3 + 1] <= fb_cw_data[41:21];
-        ring[fb_cw_addr * 3 + 2] <= fb_cw_data[62:42];
     end
 
     if (ws_req) begin
@@ -203,6 +280,7 @@ initial begin
     first_word = body_start / 3;
     expected_words = final_correction ? 86 : 0;
 
+    load_banks();
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
     repeat (5) @(posedge clk);
@@ -222,6 +300,7 @@ initial begin
         end
     join_any
 
+    read_banks();
     for (index = 0; index < 256; index = index + 1) begin
         if (ws_writes[index] != 1) begin
             $display("ERROR: workspace address %0d written %0d times", index, ws_writes[index]);

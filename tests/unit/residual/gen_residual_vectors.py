@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Workspace images and expected results for the residual unit testbench.
-
-Each case runs two rounds: a rebuild, FFT and spectrum update, then a second
-rebuild of the first round's FFT output with another path list, averaged into
-the first round's spectrum. The first round comes from the model's unit
-vectors (model/unit_vectors.py) or from random values; every expected value
-comes from the model functions. Files are generated into the build folder.
-"""
+"""Workspace images and expected results for the residual unit testbench."""
 
 import argparse
 import os
@@ -52,6 +45,7 @@ def path_list(entries):
     return paths
 
 
+# a case has two rounds, the second rebuilding the first round's FFT output
 def run_round(workspace, entries, pn945, spectrum, spec_first, avg_shift):
     """Return the FFT output and the updated spectrum of one round."""
     mode = model.PN945 if pn945 else model.PN420
