@@ -24,7 +24,7 @@ First review
      - serious
      - Received samples stay untouched until the final correction. Each pass writes the
        cleaned header head into the FFT workspace, and the correlator reads it from there.
-     - ``multipath`` (output and per-pass estimates against the model)
+     - ``multipath`` (output and the final estimate read over SPI against the model)
    * - R2
      - In PN420 the 255-chip m-sequence makes lag 255 equal to lag 0, and the phantom path
        always beats the 24th true path.

@@ -183,6 +183,121 @@ The first frame processed is the first whose header begins after the last sample
 searched span. Every later frame is processed as its next header completes. A frame whose
 first estimate does not reach ``LOCK_THRESHOLD`` is lost and the lock ends.
 
+Schedule
+--------
+
+Frame k becomes ready when the last sample of H(k+1) enters the ring. From then on the
+sequencer runs the steps below one after another. The counts are exact clock cycles of the
+RTL at ``CANCEL_LANES`` = 2, measured by the sequencer's unit test and the chip testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles, PN420
+     - Cycles, PN945
+   * - Estimate and path selection, E (16 sweeps of Nm cycles, 43 cycles of pipeline, path
+       selector tail)
+     - 4,211
+     - 8,307
+   * - Last estimate of the frame, which also writes the CIR memory
+     - 4,227
+     - 8,323
+   * - Cancellation pass, C = 25 G R + L + 27 with L lanes, G = ceil(258 / L) lane groups and
+       R = ceil(L / 3) reads per group
+     - 3,254
+     - 3,254
+   * - Final correction, F = 26 G R + L + 27
+     - 3,383
+     - 3,383
+   * - Sequencer overhead, 2P + 5 for P passes
+     - 11
+     - 9
+
+With P passes, ready to output start is P E + E_last + P C + F + 2P + 5. The testbench
+measures the latency at the ports, from the ``adc_clk`` edge that completes the last header
+sample to the first ``clk`` edge that shows ``dec_sof``, which adds about 22 cycles for the
+sample FIFO and the output registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - PN420, 3 passes
+     - PN945, 2 passes
+   * - 2
+     - 30,039
+     - 34,858
+   * - 3
+     - 25,699
+     - 31,594
+   * - 4
+     - 30,147
+     - 34,942
+
+Every count is within the 42,000-cycle bound, so two, three and four lanes all reach three
+PN420 passes and two PN945 passes. Four lanes are slower than three, because a frame-buffer
+read returns three samples and a group of four lanes needs two reads. The cancellation
+lanes visit all 24 path-list entries in every group whether a path is active or not, so the
+counts do not depend on the data.
+
+While frame k is sent (3,780 samples at four cycles each, 15,132 cycles with the start
+alignment), the residual unit rebuilds the residual and runs its FFT in 7,585 cycles. The
+spectrum update follows the last body sample and takes 3,073 cycles. The whole frame is
+therefore finished 48,244 cycles (PN420) or 53,063 cycles (PN945) after it became ready,
+well before the next frame becomes ready 65,000 or 73,125 cycles later, so frames never
+overlap.
+
+Frame-buffer occupancy
+----------------------
+
+The ring holds 9,216 samples. When frame k becomes ready it holds B(k) and H(k+1), 4,200
+(PN420) or 4,725 (PN945) samples. Until output starts, new samples arrive at one per 15.48
+cycles, 1,941 (PN420) or 2,252 (PN945) of them at two lanes, and nothing leaves. From then on
+the body leaves at one sample per four cycles, faster than samples arrive, and each body word
+is released as it is sent. The peak is therefore at the output start: 6,141 samples in PN420
+and 6,977 in PN945, leaving 2,239 samples (34,600 cycles) of margin in PN945. The received
+head of H(k+1) is needed only until the final correction has copied its cleaned form into
+the FFT workspace.
+
+Size and lane count
+-------------------
+
+The first synthesis, at 117 MHz and the slow corner with registers kept, gave the counts
+below (logic cells exclude buffers and ties; the area excludes macros and pads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Cells
+     - Logic cells
+     - Flip-flops
+     - Standard-cell area (um2)
+   * - 2
+     - 57,172
+     - 53,814
+     - 8,689
+     - 881,907
+   * - 3
+     - 61,676
+     - 58,235
+     - 9,055
+     - 939,251
+   * - 4
+     - 67,216
+     - 63,422
+     - 9,534
+     - 1,011,886
+
+``CANCEL_LANES`` is set to 2, the value in range nearest 35,000 cells among those whose
+schedule reaches the passes. Every unit came out larger than the plan's estimate: the
+correlator (about 11,200 cells) keeps 32 accumulators of 25 bits and a 16-lane result
+buffer, the path selector (about 11,600) keeps its 24-entry sorted list in 1,776
+flip-flops with a three-way select each, and the cancellation array is 14,200 cells at two
+lanes, 18,600 at three. The chip is therefore about 1.6 times the plan's 35,000 cells, within
+the specification's ceiling of 70,000.
+
 Units
 -----
 

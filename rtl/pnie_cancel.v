@@ -1,5 +1,5 @@
 module pnie_cancel #(
-    parameter CANCEL_LANES = 3
+    parameter CANCEL_LANES = 2
 ) (
     input  wire         clk,
     input  wire         rst_n,

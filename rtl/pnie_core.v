@@ -1,5 +1,5 @@
 module pnie_core #(
-    parameter CANCEL_LANES = 3
+    parameter CANCEL_LANES = 2
 ) (
     input  wire       adc_clk,
     input  wire       adc_valid,
