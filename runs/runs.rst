@@ -19,7 +19,7 @@ a figure that the stage does not give.
      - Cell area (um2)
      - Record
    * - 1
-     - see record
+     - 1471c37
      - synthesis, 2 to 4 lanes
      - -1.28 (estimate)
      - n/a
