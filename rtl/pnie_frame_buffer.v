@@ -136,7 +136,8 @@ module pnie_frame_buffer (
 
     reg       read1_valid;
     reg [8:0] read1_row_base;
-    reg [6:0] read1_low;
+    reg [4:0] read1_rest;
+    reg [5:0] read1_low;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -148,7 +149,8 @@ module pnie_frame_buffer (
     always @(posedge clk) begin
         if (rd_req) begin
             read1_row_base <= read_row_base;
-            read1_low <= {2'b00, read_rest} + {1'b0, rd_addr[5:0]};
+            read1_rest <= read_rest;
+            read1_low <= rd_addr[5:0];
         end
     end
 
@@ -162,7 +164,9 @@ module pnie_frame_buffer (
     wire [8:0] read_row_bank0;
     wire [5:0] read_hit;
 
-    assign {read_step, read_step_bank0, read_banks, read_first_bank, read_offset} = read_low_part(read1_low);
+    wire [6:0] read_remainder = {2'b00, read1_rest} + {1'b0, read1_low};
+
+    assign {read_step, read_step_bank0, read_banks, read_first_bank, read_offset} = read_low_part(read_remainder);
     assign read_row = read1_row_base + {6'd0, read_step};
     assign read_row_bank0 = read1_row_base + {6'd0, read_step_bank0};
     assign read_hit = {BANKS{read1_valid}} & read_banks;
@@ -188,19 +192,19 @@ module pnie_frame_buffer (
             wire [11:0] addr = push_addr[12*port +: 12];
             wire [8:0]  push_row_base;
             wire [2:0]  push_rest;
-            wire [6:0]  push_low;
+            wire [6:0]  push_remainder;
 
             assign {push_row_base, push_rest} = word_high_part(addr[11:6]);
-            assign push_low = {4'd0, push_rest} + {1'b0, addr[5:0]};
+            assign push_remainder = {4'd0, push_rest} + {1'b0, addr[5:0]};
 
             reg        head_valid;
             reg        tail_valid;
             reg        in_flight;
             reg [8:0]  head_row_base;
-            reg [6:0]  head_low;
+            reg [6:0]  head_remainder;
             reg [63:0] head_data;
             reg [8:0]  tail_row_base;
-            reg [6:0]  tail_low;
+            reg [6:0]  tail_remainder;
             reg [63:0] tail_data;
 
             // an issued head stays in place one more cycle, so it drives the write data
@@ -229,16 +233,16 @@ module pnie_frame_buffer (
             always @(posedge clk) begin
                 if (pop & tail_valid) begin
                     head_row_base <= tail_row_base;
-                    head_low <= tail_low;
+                    head_remainder <= tail_remainder;
                     head_data <= tail_data;
                 end else if (load_head) begin
                     head_row_base <= push_row_base;
-                    head_low <= push_low;
+                    head_remainder <= push_remainder;
                     head_data <= push_data[64*port +: 64];
                 end
                 if (load_tail) begin
                     tail_row_base <= push_row_base;
-                    tail_low <= push_low;
+                    tail_remainder <= push_remainder;
                     tail_data <= push_data[64*port +: 64];
                 end
             end
@@ -246,7 +250,7 @@ module pnie_frame_buffer (
             wire [3:0] head_step;
             wire [5:0] head_banks;
 
-            assign {head_step, head_banks} = word_low_part(head_low);
+            assign {head_step, head_banks} = word_low_part(head_remainder);
             assign queue_ready[port] = head_valid & ~in_flight;
             assign queue_busy[port] = head_valid;
             assign queue_banks[6*port +: 6] = head_banks;

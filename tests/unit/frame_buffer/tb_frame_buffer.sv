@@ -472,8 +472,13 @@ module tb_frame_buffer;
             issue_read(address);
             next_cycle;
         end
-        while (!(pin_req[0] === 1'b1 && pin_write[0] === 1'b1))
+        count = 0;
+        while (!(pin_req[0] === 1'b1 && pin_write[0] === 1'b1) && count < 50) begin
             next_cycle;
+            count = count + 1;
+        end
+        if (count == 50)
+            report_error("queued write never reaches its bank", 606, 0);
         issue_write(0, 618);
         next_cycle;
         repeat (RAW_DISTANCE) next_cycle;
