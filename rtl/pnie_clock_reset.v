@@ -105,8 +105,10 @@ module pnie_clock_reset (
 
     // hold the adc side from the same register as the core side, so both fifo
     // pointers clear at the same edge and the reader never sees a stale pointer
+    // in test_mode the synchronizer's clear comes from the pad alone, because
+    // sample_core_run is a scan flop and shifting data through it would clear the chain
     assign adc_hold = ~sample_core_run;
-    assign adc_hold_rst_n = rst_n & ~adc_hold;
+    assign adc_hold_rst_n = test_mode ? rst_n : (rst_n & ~adc_hold);
 
     pnie_reset_sync u_adc_reset_sync (
         .clk        (adc_clk_rise),
