@@ -285,22 +285,20 @@ end
 
 // slot tags
 
-reg [9:2] stage_valid;
-reg [1:0] stage_kind [2:9];
-reg       stage_part [2:9];
-reg       stage_first [2:9];
-reg       stage_last_path [2:9];
-reg       stage_last_slot [2:9];
-reg [4:0] s2_path;
-reg [4:0] s3_path;
-reg [4:0] s4_path;
-integer   stage;
+reg [11:2] stage_valid;
+reg [1:0]  stage_kind [2:11];
+reg        stage_part [2:11];
+reg        stage_first [2:11];
+reg        stage_last_path [2:11];
+reg        stage_last_slot [2:11];
+reg [4:0]  s2_path;
+integer    stage;
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-        stage_valid <= 8'd0;
+        stage_valid <= 10'd0;
     else
-        stage_valid <= {stage_valid[8:2], s1_valid};
+        stage_valid <= {stage_valid[10:2], s1_valid};
 end
 
 always @(posedge clk) begin
@@ -309,7 +307,7 @@ always @(posedge clk) begin
     stage_first[2]     <= s1_first;
     stage_last_path[2] <= s1_last_path;
     stage_last_slot[2] <= s1_last_slot;
-    for (stage = 3; stage <= 9; stage = stage + 1) begin
+    for (stage = 3; stage <= 11; stage = stage + 1) begin
         stage_kind[stage]      <= stage_kind[stage-1];
         stage_part[stage]      <= stage_part[stage-1];
         stage_first[stage]     <= stage_first[stage-1];
@@ -317,94 +315,138 @@ always @(posedge clk) begin
         stage_last_slot[stage] <= stage_last_slot[stage-1];
     end
     s2_path <= s1_path;
-    s3_path <= s2_path;
-    s4_path <= s3_path;
 end
 
 reg  header_first;
-reg  body_first;
+wire body_starting;
 wire header_done;
 wire data_arrive;
 wire output_trigger;
 
-assign header_done       = stage_valid[5] && (stage_kind[5] == KIND_PATH) && (stage_part[5] == LAST_PART) &&
-                           stage_last_path[5];
+assign header_done       = stage_valid[6] && (stage_kind[6] == KIND_PATH) && (stage_part[6] == LAST_PART) &&
+                           stage_last_path[6];
 assign data_arrive       = stage_valid[7] && fb_rd_valid;
-assign output_trigger    = stage_valid[9] && stage_last_slot[9] && (stage_part[9] == LAST_PART);
+assign output_trigger    = stage_valid[11] && stage_last_slot[11] && (stage_part[11] == LAST_PART);
 
 // group start flags
 always @(posedge clk) begin
     header_first <= stage_valid[3] && (stage_kind[3] == KIND_PATH) && (stage_part[3] == LAST_PART) &&
                     stage_first[3];
-    body_first   <= stage_valid[8] && (stage_kind[8] == KIND_PATH) && (stage_part[8] == LAST_PART) &&
-                    stage_first[8];
 end
 
-// body tail gain hq
+// each lane keeps its own copies of this flag and of its path mask, one per sum
+// half, because of their fan-out
+assign body_starting = stage_valid[9] && (stage_kind[9] == KIND_PATH) && (stage_part[9] == LAST_PART) &&
+                       stage_first[9];
 
+// path gain, registered ahead of the header sums and the hq rows
+
+reg [15:0] gain_select_i;
+reg [15:0] gain_select_q;
 reg [15:0] gain_i;
 reg [15:0] gain_q;
+reg [15:0] header_gain_i;
+reg [15:0] header_gain_q;
 
 always @* begin
-    gain_i = 16'd0;
-    gain_q = 16'd0;
+    gain_select_i = 16'd0;
+    gain_select_q = 16'd0;
     for (path_index = 0; path_index < PATHS; path_index = path_index + 1) begin
-        if (s4_path == path_index[4:0]) begin
-            gain_i = path_gain_i[16 * path_index +: 16];
-            gain_q = path_gain_q[16 * path_index +: 16];
+        if (s2_path == path_index[4:0]) begin
+            gain_select_i = path_gain_i[16 * path_index +: 16];
+            gain_select_q = path_gain_q[16 * path_index +: 16];
         end
     end
 end
 
+always @(posedge clk) begin
+    gain_i        <= gain_select_i;
+    gain_q        <= gain_select_q;
+    header_gain_i <= gain_i;
+    header_gain_q <= gain_q;
+end
+
+// body tail gain hq
+
+// the PN_INV product is taken in rows of four-bit digits, and the rows are summed
+// in two halves split at bit 16, so that every carry chain stays short
 reg [16:0] rotated_i;
 reg [16:0] rotated_q;
-reg [16:0] rotated_late_i;
-reg [16:0] rotated_late_q;
-reg [25:0] scaled_low_i;
-reg [25:0] scaled_low_q;
+reg [5:0]  scaled_low_i;
+reg [5:0]  scaled_low_q;
+reg [17:0] scaled_high_i;
+reg [17:0] scaled_high_q;
 reg [15:0] hq_i;
 reg [15:0] hq_q;
-reg [15:0] coefficient_i;
-reg [16:0] coefficient_sum;
-reg [16:0] coefficient_difference;
 
 wire signed [16:0] rotated_signed_i;
 wire signed [16:0] rotated_signed_q;
-wire signed [16:0] rotated_late_signed_i;
-wire signed [16:0] rotated_late_signed_q;
-wire signed [8:0]  inverse_low;
-wire signed [8:0]  inverse_high;
-wire signed [33:0] scaled_low_wide_i;
-wire signed [33:0] scaled_low_wide_q;
-wire signed [33:0] scaled_i;
-wire signed [33:0] scaled_q;
+wire        [83:0] digit_rows_i;
+wire        [83:0] digit_rows_q;
+wire        [18:0] scaled_low_next_i;
+wire        [18:0] scaled_low_next_q;
+wire        [17:0] scaled_high_next_i;
+wire        [17:0] scaled_high_next_q;
+wire        [20:0] scaled_i;
+wire        [20:0] scaled_q;
 
-assign rotated_signed_i      = rotated_i;
-assign rotated_signed_q      = rotated_q;
-assign rotated_late_signed_i = rotated_late_i;
-assign rotated_late_signed_q = rotated_late_q;
-assign inverse_low           = {1'b0, pn_inv[7:0]};
-assign inverse_high          = {1'b0, pn_inv[15:8]};
-assign scaled_low_wide_i     = {{8{scaled_low_i[25]}}, scaled_low_i};
-assign scaled_low_wide_q     = {{8{scaled_low_q[25]}}, scaled_low_q};
+assign rotated_signed_i = rotated_i;
+assign rotated_signed_q = rotated_q;
 
-// the low product and the rounding constant enter the high product's adder
-// tree, so one carry-propagate adder serves the whole product
-assign scaled_i = rotated_late_signed_i * inverse_high * 34'sd256 + scaled_low_wide_i + 34'sd4096;
-assign scaled_q = rotated_late_signed_q * inverse_high * 34'sd256 + scaled_low_wide_q + 34'sd4096;
+// PN_INV is static while busy, and each component's rows take their own copy
+// of it to keep its fan-out low
+reg [15:0] inverse_i;
+reg [15:0] inverse_q;
 
 always @(posedge clk) begin
-    rotated_i              <= {gain_i[15], gain_i} + {gain_q[15], gain_q};
-    rotated_q              <= {gain_q[15], gain_q} - {gain_i[15], gain_i};
-    rotated_late_i         <= rotated_i;
-    rotated_late_q         <= rotated_q;
-    scaled_low_i           <= rotated_signed_i * inverse_low;
-    scaled_low_q           <= rotated_signed_q * inverse_low;
-    hq_i                   <= saturate16(scaled_i[33:13]);
-    hq_q                   <= saturate16(scaled_q[33:13]);
-    coefficient_i          <= hq_i;
-    coefficient_sum        <= {hq_i[15], hq_i} + {hq_q[15], hq_q};
-    coefficient_difference <= {hq_q[15], hq_q} - {hq_i[15], hq_i};
+    inverse_i <= pn_inv;
+    inverse_q <= pn_inv;
+end
+
+genvar digit;
+generate
+    for (digit = 0; digit < 4; digit = digit + 1) begin : digits
+        reg  [20:0] row_i;
+        reg  [20:0] row_q;
+
+        wire signed [4:0] inverse_digit_i;
+        wire signed [4:0] inverse_digit_q;
+
+        assign inverse_digit_i = {1'b0, inverse_i[4 * digit +: 4]};
+        assign inverse_digit_q = {1'b0, inverse_q[4 * digit +: 4]};
+
+        always @(posedge clk) begin
+            row_i <= rotated_signed_i * inverse_digit_i;
+            row_q <= rotated_signed_q * inverse_digit_q;
+        end
+
+        assign digit_rows_i[21 * digit +: 21] = row_i;
+        assign digit_rows_q[21 * digit +: 21] = row_q;
+    end
+endgenerate
+
+assign scaled_low_next_i  = {3'd0, digit_rows_i[15:0]} + {3'd0, digit_rows_i[32:21], 4'd0} +
+                            {3'd0, digit_rows_i[49:42], 8'd0} + {3'd0, digit_rows_i[66:63], 12'd0} + 19'd4096;
+assign scaled_low_next_q  = {3'd0, digit_rows_q[15:0]} + {3'd0, digit_rows_q[32:21], 4'd0} +
+                            {3'd0, digit_rows_q[49:42], 8'd0} + {3'd0, digit_rows_q[66:63], 12'd0} + 19'd4096;
+assign scaled_high_next_i = {{13{digit_rows_i[20]}}, digit_rows_i[20:16]} +
+                            {{9{digit_rows_i[41]}}, digit_rows_i[41:33]} +
+                            {{5{digit_rows_i[62]}}, digit_rows_i[62:50]} + {digit_rows_i[83], digit_rows_i[83:67]};
+assign scaled_high_next_q = {{13{digit_rows_q[20]}}, digit_rows_q[20:16]} +
+                            {{9{digit_rows_q[41]}}, digit_rows_q[41:33]} +
+                            {{5{digit_rows_q[62]}}, digit_rows_q[62:50]} + {digit_rows_q[83], digit_rows_q[83:67]};
+assign scaled_i           = {scaled_high_i, 3'd0} + {15'd0, scaled_low_i};
+assign scaled_q           = {scaled_high_q, 3'd0} + {15'd0, scaled_low_q};
+
+always @(posedge clk) begin
+    rotated_i               <= {gain_i[15], gain_i} + {gain_q[15], gain_q};
+    rotated_q               <= {gain_q[15], gain_q} - {gain_i[15], gain_i};
+    scaled_low_i            <= scaled_low_next_i[18:13];
+    scaled_low_q            <= scaled_low_next_q[18:13];
+    scaled_high_i           <= scaled_high_next_i;
+    scaled_high_q           <= scaled_high_next_q;
+    hq_i                    <= saturate16(scaled_i);
+    hq_q                    <= saturate16(scaled_q);
 end
 
 // frame-buffer samples
@@ -507,8 +549,11 @@ generate
             .chip  (chip)
         );
 
-        reg  [20:0] header_sum_i;
-        reg  [20:0] header_sum_q;
+        // header tail sums, bits 10:0 with their carry and bits 20:11
+        reg  [11:0] header_low_i;
+        reg  [11:0] header_low_q;
+        reg  [9:0]  header_high_i;
+        reg  [9:0]  header_high_q;
         reg  [16:0] header_tail_i;
         reg  [16:0] header_tail_q;
 
@@ -516,29 +561,36 @@ generate
         wire [20:0] gain_wide_q;
         wire [20:0] header_term_i;
         wire [20:0] header_term_q;
-        wire [20:0] header_start_i;
-        wire [20:0] header_start_q;
+        wire [11:0] header_low_start_i;
+        wire [11:0] header_low_start_q;
+        wire [9:0]  header_high_start_i;
+        wire [9:0]  header_high_start_q;
         wire        header_carry;
 
-        assign gain_wide_i    = {{5{gain_i[15]}}, gain_i};
-        assign gain_wide_q    = {{5{gain_q[15]}}, gain_q};
+        assign gain_wide_i    = {{5{header_gain_i[15]}}, header_gain_i};
+        assign gain_wide_q    = {{5{header_gain_q[15]}}, header_gain_q};
         assign header_term_i  = mask[4] ? (gain_wide_i ^ {21{chip_late}}) : 21'd0;
         assign header_term_q  = mask[4] ? (gain_wide_q ^ {21{chip_late}}) : 21'd0;
         assign header_carry   = mask[4] && chip_late;
-        assign header_start_i = header_first ? 21'd8 : header_sum_i;
-        assign header_start_q = header_first ? 21'd8 : header_sum_q;
+
+        assign header_low_start_i  = header_first ? 12'd8 : {1'b0, header_low_i[10:0]};
+        assign header_low_start_q  = header_first ? 12'd8 : {1'b0, header_low_q[10:0]};
+        assign header_high_start_i = header_first ? 10'd0 : header_high_i;
+        assign header_high_start_q = header_first ? 10'd0 : header_high_q;
 
         // masked slots add zero, so the sums need no load enable
         always @(posedge clk) begin
-            header_sum_i <= header_start_i + header_term_i + {20'd0, header_carry};
-            header_sum_q <= header_start_q + header_term_q + {20'd0, header_carry};
+            header_low_i  <= header_low_start_i + {1'b0, header_term_i[10:0]} + {11'd0, header_carry};
+            header_low_q  <= header_low_start_q + {1'b0, header_term_q[10:0]} + {11'd0, header_carry};
+            header_high_i <= header_high_start_i + header_term_i[20:11] + {9'd0, header_low_i[11] & ~header_first};
+            header_high_q <= header_high_start_q + header_term_q[20:11] + {9'd0, header_low_q[11] & ~header_first};
             if (header_done) begin
-                header_tail_i <= header_sum_i[20:4];
-                header_tail_q <= header_sum_q[20:4];
+                header_tail_i <= {header_high_i, header_low_i[10:4]};
+                header_tail_q <= {header_high_q, header_low_q[10:4]};
             end
         end
 
-        // body tail, three multipliers
+        // body tail
         wire [19:0] sample;
 
         if (SAMPLE_EARLY) begin : early_sample
@@ -550,74 +602,200 @@ generate
         reg  [9:0]  sample_i;
         reg  [9:0]  sample_q;
         reg  [10:0] sample_sum;
-        reg  [26:0] product_common;
-        reg  [26:0] product_q;
-        reg  [26:0] product_i;
-        reg  [30:0] body_sum_i;
-        reg  [30:0] body_sum_q;
-
-        wire signed [9:0]  sample_signed_i;
-        wire signed [9:0]  sample_signed_q;
-        wire signed [10:0] sample_sum_signed;
-        wire signed [15:0] coefficient_signed_i;
-        wire signed [16:0] coefficient_sum_signed;
-        wire signed [16:0] coefficient_difference_signed;
-
-        assign sample_signed_i               = sample_i;
-        assign sample_signed_q               = sample_q;
-        assign sample_sum_signed             = sample_sum;
-        assign coefficient_signed_i          = coefficient_i;
-        assign coefficient_sum_signed        = coefficient_sum;
-        assign coefficient_difference_signed = coefficient_difference;
 
         always @(posedge clk) begin
-            sample_i       <= sample[9:0];
-            sample_q       <= sample[19:10];
-            sample_sum     <= {sample[9], sample[9:0]} + {sample[19], sample[19:10]};
-            product_common <= coefficient_signed_i * sample_sum_signed;
-            product_q      <= sample_signed_q * coefficient_sum_signed;
-            product_i      <= sample_signed_i * coefficient_difference_signed;
+            sample_i   <= sample[9:0];
+            sample_q   <= sample[19:10];
+            sample_sum <= {sample[9], sample[9:0]} + {sample[19], sample[19:10]};
         end
 
-        wire [30:0] body_term_i;
-        wire [30:0] body_term_q;
-        wire [30:0] body_start_i;
-        wire [30:0] body_start_q;
-
-        assign body_term_i  = {{4{product_common[26]}}, product_common} - {{4{product_q[26]}}, product_q};
-        assign body_term_q  = {{4{product_common[26]}}, product_common} + {{4{product_i[26]}}, product_i};
-        assign body_start_i = body_first ? 31'd8192 : body_sum_i;
-        assign body_start_q = body_first ? 31'd8192 : body_sum_q;
+        // each product is taken as four sub-products of the coefficient's low byte
+        // and signed high part and the sample's five low bits and signed high part,
+        // then summed in halves split at bit 14. The low halves' carries enter the
+        // high halves of the body sums one cycle later.
+        // lane copies of the coefficients, to keep the fan-out of the sub-product
+        // rows low
+        reg  [15:0] coefficient_i;
+        reg  [17:0] coefficient_negated_sum;
+        reg  [16:0] coefficient_difference;
 
         always @(posedge clk) begin
-            body_sum_i <= body_start_i + (mask[9] ? body_term_i : 31'd0);
-            body_sum_q <= body_start_q + (mask[9] ? body_term_q : 31'd0);
+            coefficient_i           <= hq_i;
+            coefficient_negated_sum <= 18'd0 - {{2{hq_i[15]}}, hq_i} - {{2{hq_q[15]}}, hq_q};
+            coefficient_difference  <= {hq_q[15], hq_q} - {hq_i[15], hq_i};
         end
 
-        // cleaned header head and corrected body head
+        wire signed [8:0] common_coefficient_low;
+        wire signed [7:0] common_coefficient_high;
+        wire signed [8:0] quadrature_coefficient_low;
+        wire signed [9:0] quadrature_coefficient_high;
+        wire signed [8:0] in_phase_coefficient_low;
+        wire signed [8:0] in_phase_coefficient_high;
+        wire signed [5:0] common_sample_low;
+        wire signed [5:0] common_sample_high;
+        wire signed [5:0] quadrature_sample_low;
+        wire signed [4:0] quadrature_sample_high;
+        wire signed [5:0] in_phase_sample_low;
+        wire signed [4:0] in_phase_sample_high;
+
+        assign common_coefficient_low      = {1'b0, coefficient_i[7:0]};
+        assign common_coefficient_high     = coefficient_i[15:8];
+        assign quadrature_coefficient_low  = {1'b0, coefficient_negated_sum[7:0]};
+        assign quadrature_coefficient_high = coefficient_negated_sum[17:8];
+        assign in_phase_coefficient_low    = {1'b0, coefficient_difference[7:0]};
+        assign in_phase_coefficient_high   = coefficient_difference[16:8];
+        assign common_sample_low           = {1'b0, sample_sum[4:0]};
+        assign common_sample_high          = sample_sum[10:5];
+        assign quadrature_sample_low       = {1'b0, sample_q[4:0]};
+        assign quadrature_sample_high      = sample_q[9:5];
+        assign in_phase_sample_low         = {1'b0, sample_i[4:0]};
+        assign in_phase_sample_high        = sample_i[9:5];
+
+        // sub-products, named by coefficient part then sample part
+        reg  [13:0] common_low_low;
+        reg  [13:0] common_low_high;
+        reg  [13:0] common_high_low;
+        reg  [13:0] common_high_high;
+        reg  [13:0] quadrature_low_low;
+        reg  [13:0] quadrature_low_high;
+        reg  [13:0] quadrature_high_low;
+        reg  [13:0] quadrature_high_high;
+        reg  [13:0] in_phase_low_low;
+        reg  [13:0] in_phase_low_high;
+        reg  [13:0] in_phase_high_low;
+        reg  [13:0] in_phase_high_high;
+
+        always @(posedge clk) begin
+            common_low_low       <= common_coefficient_low * common_sample_low;
+            common_low_high      <= common_coefficient_low * common_sample_high;
+            common_high_low      <= common_coefficient_high * common_sample_low;
+            common_high_high     <= common_coefficient_high * common_sample_high;
+            quadrature_low_low   <= quadrature_coefficient_low * quadrature_sample_low;
+            quadrature_low_high  <= quadrature_coefficient_low * quadrature_sample_high;
+            quadrature_high_low  <= quadrature_coefficient_high * quadrature_sample_low;
+            quadrature_high_high <= quadrature_coefficient_high * quadrature_sample_high;
+            in_phase_low_low     <= in_phase_coefficient_low * in_phase_sample_low;
+            in_phase_low_high    <= in_phase_coefficient_low * in_phase_sample_high;
+            in_phase_high_low    <= in_phase_coefficient_high * in_phase_sample_low;
+            in_phase_high_high   <= in_phase_coefficient_high * in_phase_sample_high;
+        end
+
+        // product = low_low + low_high * 2^5 + high_low * 2^8 + high_high * 2^13,
+        // where low_low is below 2^13
+        reg  [15:0] common_low;
+        reg  [15:0] quadrature_low;
+        reg  [15:0] in_phase_low;
+        reg  [13:0] common_high;
+        reg  [13:0] quadrature_high;
+        reg  [13:0] in_phase_high;
+
+        always @(posedge clk) begin
+            common_low      <= {2'd0, common_low_low} + {2'd0, common_low_high[8:0], 5'd0} +
+                               {2'd0, common_high_low[5:0], 8'd0} + {2'd0, common_high_high[0], 13'd0};
+            quadrature_low  <= {2'd0, quadrature_low_low} + {2'd0, quadrature_low_high[8:0], 5'd0} +
+                               {2'd0, quadrature_high_low[5:0], 8'd0} + {2'd0, quadrature_high_high[0], 13'd0};
+            in_phase_low    <= {2'd0, in_phase_low_low} + {2'd0, in_phase_low_high[8:0], 5'd0} +
+                               {2'd0, in_phase_high_low[5:0], 8'd0} + {2'd0, in_phase_high_high[0], 13'd0};
+            common_high     <= {{9{common_low_high[13]}}, common_low_high[13:9]} +
+                               {{6{common_high_low[13]}}, common_high_low[13:6]} +
+                               {common_high_high[13], common_high_high[13:1]};
+            quadrature_high <= {{9{quadrature_low_high[13]}}, quadrature_low_high[13:9]} +
+                               {{6{quadrature_high_low[13]}}, quadrature_high_low[13:6]} +
+                               {quadrature_high_high[13], quadrature_high_high[13:1]};
+            in_phase_high   <= {{9{in_phase_low_high[13]}}, in_phase_low_high[13:9]} +
+                               {{6{in_phase_high_low[13]}}, in_phase_high_low[13:6]} +
+                               {in_phase_high_high[13], in_phase_high_high[13:1]};
+        end
+
+        // body tail sums, bits 13:0 with their carries and bits 30:14
+        reg  [17:0] body_low_i;
+        reg  [17:0] body_low_q;
+        reg  [16:0] body_high_i;
+        reg  [16:0] body_high_q;
+        reg         first_low_i;
+        reg         first_low_q;
+        reg         first_high_i;
+        reg         first_high_q;
+        reg         mask_low_i;
+        reg         mask_low_q;
+        reg         mask_high_i;
+        reg         mask_high_q;
+
+        always @(posedge clk) begin
+            first_low_i  <= body_starting;
+            first_low_q  <= body_starting;
+            first_high_i <= body_starting;
+            first_high_q <= body_starting;
+            mask_low_i   <= mask[9];
+            mask_low_q   <= mask[9];
+            mask_high_i  <= mask[9];
+            mask_high_q  <= mask[9];
+        end
+
+        wire [17:0] body_low_start_i;
+        wire [17:0] body_low_start_q;
+        wire [16:0] body_high_start_i;
+        wire [16:0] body_high_start_q;
+        wire [3:0]  body_carry_i;
+        wire [3:0]  body_carry_q;
+        wire [15:0] common_low_i;
+        wire [15:0] common_low_q;
+        wire [15:0] quadrature_low_i;
+        wire [15:0] in_phase_low_q;
+        wire [13:0] common_high_i;
+        wire [13:0] common_high_q;
+        wire [13:0] quadrature_high_i;
+        wire [13:0] in_phase_high_q;
+
+        assign body_low_start_i       = first_low_i ? 18'd8192 : {4'd0, body_low_i[13:0]};
+        assign body_low_start_q       = first_low_q ? 18'd8192 : {4'd0, body_low_q[13:0]};
+        assign body_high_start_i      = first_high_i ? 17'd0 : body_high_i;
+        assign body_high_start_q      = first_high_q ? 17'd0 : body_high_q;
+        assign body_carry_i           = first_high_i ? 4'd0 : body_low_i[17:14];
+        assign body_carry_q           = first_high_q ? 4'd0 : body_low_q[17:14];
+        assign common_low_i           = mask_low_i ? common_low : 16'd0;
+        assign common_low_q           = mask_low_q ? common_low : 16'd0;
+        assign quadrature_low_i       = mask_low_i ? quadrature_low : 16'd0;
+        assign in_phase_low_q         = mask_low_q ? in_phase_low : 16'd0;
+        assign common_high_i          = mask_high_i ? common_high : 14'd0;
+        assign common_high_q          = mask_high_q ? common_high : 14'd0;
+        assign quadrature_high_i      = mask_high_i ? quadrature_high : 14'd0;
+        assign in_phase_high_q        = mask_high_q ? in_phase_high : 14'd0;
+
+        always @(posedge clk) begin
+            body_low_i  <= body_low_start_i + {2'd0, common_low_i} + {2'd0, quadrature_low_i};
+            body_low_q  <= body_low_start_q + {2'd0, common_low_q} + {2'd0, in_phase_low_q};
+            body_high_i <= body_high_start_i + {13'd0, body_carry_i} + {{3{common_high_i[13]}}, common_high_i} +
+                           {{3{quadrature_high_i[13]}}, quadrature_high_i};
+            body_high_q <= body_high_start_q + {13'd0, body_carry_q} + {{3{common_high_q[13]}}, common_high_q} +
+                           {{3{in_phase_high_q[13]}}, in_phase_high_q};
+        end
+
+        // cleaned header head and corrected body head, saturated one cycle later
+        reg  [17:0] cleaned_i;
+        reg  [17:0] cleaned_q;
+        reg  [18:0] corrected_i;
+        reg  [18:0] corrected_q;
+
         wire [19:0] next_header;
         wire [20:0] body_head;
-        wire [18:0] body_tail_i;
-        wire [18:0] body_tail_q;
-        wire [20:0] cleaned_i;
-        wire [20:0] cleaned_q;
-        wire [18:0] corrected_i;
-        wire [18:0] corrected_q;
         wire [9:0]  lane_n;
 
         assign next_header = next_header_hold[lane];
         assign body_head   = body_head_hold[lane];
-        assign body_tail_i = {{2{body_sum_i[30]}}, body_sum_i[30:14]};
-        assign body_tail_q = {{2{body_sum_q[30]}}, body_sum_q[30:14]};
-        assign cleaned_i   = {{11{next_header[9]}}, next_header[9:0]} - {{2{body_tail_i[18]}}, body_tail_i};
-        assign cleaned_q   = {{11{next_header[19]}}, next_header[19:10]} - {{2{body_tail_q[18]}}, body_tail_q};
-        assign corrected_i = {{9{body_head[9]}}, body_head[9:0]} - {{2{header_tail_i[16]}}, header_tail_i} +
-                             body_tail_i;
-        assign corrected_q = {{9{body_head[19]}}, body_head[19:10]} - {{2{header_tail_q[16]}}, header_tail_q} +
-                             body_tail_q;
         assign lane_n      = out_n + LANE_OFFSET;
 
-        assign lane_cleaned[lane] = {saturate16(cleaned_q), saturate16(cleaned_i)};
+        always @(posedge clk) begin
+            cleaned_i   <= {{8{next_header[9]}}, next_header[9:0]} - {body_high_i[16], body_high_i};
+            cleaned_q   <= {{8{next_header[19]}}, next_header[19:10]} - {body_high_q[16], body_high_q};
+            corrected_i <= {{9{body_head[9]}}, body_head[9:0]} - {{2{header_tail_i[16]}}, header_tail_i} +
+                           {{2{body_high_i[16]}}, body_high_i};
+            corrected_q <= {{9{body_head[19]}}, body_head[19:10]} - {{2{header_tail_q[16]}}, header_tail_q} +
+                           {{2{body_high_q[16]}}, body_high_q};
+        end
+
+        assign lane_cleaned[lane] = {saturate16({{3{cleaned_q[17]}}, cleaned_q}),
+                                     saturate16({{3{cleaned_i[17]}}, cleaned_i})};
         assign lane_inside[lane]  = (lane_n <= 10'd255);
         assign lane_word[lane]    = lane_inside[lane] ?
                                     {body_head[20], saturate10(corrected_q), saturate10(corrected_i)} :
@@ -625,10 +803,19 @@ generate
     end
 endgenerate
 
+reg result_trigger;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+        result_trigger <= 1'b0;
+    else
+        result_trigger <= output_trigger;
+end
+
 always @(posedge clk) begin
     if (setting_up && setup_step == 4'd15)
         out_n <= group_n;
-    else if (output_trigger)
+    else if (result_trigger)
         out_n <= out_n + LANE_STEP;
 end
 
@@ -647,7 +834,7 @@ always @(posedge clk or negedge rst_n) begin
         write_enable <= {LANES{1'b0}};
         writes_left  <= 3'd0;
         ws_addr      <= 8'd0;
-    end else if (output_trigger) begin
+    end else if (result_trigger) begin
         for (write_index = 0; write_index < LANES; write_index = write_index + 1)
             write_enable[write_index] <= lane_inside[write_index];
         writes_left <= LANE_COUNT;
@@ -661,7 +848,7 @@ end
 
 always @(posedge clk) begin
     for (write_index = 0; write_index < LANES; write_index = write_index + 1) begin
-        if (output_trigger)
+        if (result_trigger)
             write_data[write_index] <= lane_cleaned[write_index];
         else if (write_index < LANES - 1)
             write_data[write_index] <= write_data[write_index + 1];
@@ -670,10 +857,26 @@ end
 
 // body head words
 
+reg [20:0] corrected_word [0:LANES-1];
+reg        word_trigger;
 reg [20:0] word_buffer [0:BUFFER-1];
 reg [2:0]  buffer_count;
 reg [1:0]  write_gap;
 reg [11:0] word_addr;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+        word_trigger <= 1'b0;
+    else
+        word_trigger <= result_trigger && final_correction;
+end
+
+always @(posedge clk) begin
+    for (write_index = 0; write_index < LANES; write_index = write_index + 1) begin
+        if (result_trigger)
+            corrected_word[write_index] <= lane_word[write_index];
+    end
+end
 
 wire word_ready;
 
@@ -689,7 +892,7 @@ always @(posedge clk or negedge rst_n) begin
     end else begin
         if (setting_up)
             buffer_count <= 3'd0;
-        else if (output_trigger && final_correction)
+        else if (word_trigger)
             buffer_count <= buffer_count + LANE_COUNT;
         else if (fb_cw_req)
             buffer_count <= buffer_count - 3'd3;
@@ -708,10 +911,10 @@ end
 generate
     if (LANES == 3) begin : whole_words
         always @(posedge clk) begin
-            if (output_trigger && final_correction) begin
-                word_buffer[0] <= lane_word[0];
-                word_buffer[1] <= lane_word[1];
-                word_buffer[2] <= lane_word[2];
+            if (word_trigger) begin
+                word_buffer[0] <= corrected_word[0];
+                word_buffer[1] <= corrected_word[1];
+                word_buffer[2] <= corrected_word[2];
             end
         end
     end else begin : packed_words
@@ -720,10 +923,10 @@ generate
 
         always @(posedge clk) begin
             for (buffer_index = 0; buffer_index < BUFFER; buffer_index = buffer_index + 1) begin
-                if (output_trigger && final_correction) begin
+                if (word_trigger) begin
                     for (lane_index = 0; lane_index < LANES; lane_index = lane_index + 1) begin
                         if (buffer_count + lane_index[2:0] == buffer_index[2:0])
-                            word_buffer[buffer_index] <= lane_word[lane_index];
+                            word_buffer[buffer_index] <= corrected_word[lane_index];
                     end
                 end else if (fb_cw_req && buffer_index + 3 < BUFFER) begin
                     word_buffer[buffer_index] <= word_buffer[buffer_index + 3];
@@ -744,7 +947,7 @@ end
 
 wire finished;
 
-assign finished = !setting_up && !issuing && !s1_valid && (stage_valid == 8'd0) &&
+assign finished = !setting_up && !issuing && !s1_valid && (stage_valid == 10'd0) && !result_trigger && !word_trigger &&
                   (writes_left == 3'd0) && (buffer_count < 3'd3) && !fb_cw_req;
 
 always @(posedge clk or negedge rst_n) begin

@@ -53,7 +53,7 @@ module pnie_correlator (
     wire [8:0] prefix_length = pn945 ? 9'd217 : 9'd82;
     wire [8:0] acquire_length = pn945 ? 9'd256 : 9'd128;
     wire [12:0] frame_length = pn945 ? 13'd4725 : 13'd4200;
-    wire [ACC_WIDTH-1:0] round_bias = acquire ? 25'd0 : (pn945 ? 25'd16 : 25'd8);
+    wire [4:0] round_bias = acquire ? 5'd0 : (pn945 ? 5'd16 : 5'd8);
 
     // a start in the done cycle is taken, the pipeline is empty by then
     wire launch = start & (~busy | done);
@@ -253,11 +253,22 @@ module pnie_correlator (
         end
     end
 
-    // add/subtract lanes, an idle cycle adds zero so the accumulators need no enable
-    reg  [LANES*ACC_WIDTH-1:0] accumulator_i;
-    reg  [LANES*ACC_WIDTH-1:0] accumulator_q;
-    wire [LANES*ACC_WIDTH-1:0] accumulator_i_next;
-    wire [LANES*ACC_WIDTH-1:0] accumulator_q_next;
+    // add/subtract lanes, an idle cycle adds zero so the accumulators need no enable.
+    // Each sum is kept as bits 11:0 with their carry and bits 24:12, and the carry
+    // enters the high half one cycle later, also while the sum is taken.
+    localparam LOW_WIDTH = 12;
+    localparam HIGH_WIDTH = ACC_WIDTH - LOW_WIDTH;
+
+    reg  [LANES*(LOW_WIDTH+1)-1:0] sum_low_i;
+    reg  [LANES*(LOW_WIDTH+1)-1:0] sum_low_q;
+    reg  [LANES*HIGH_WIDTH-1:0] sum_high_i;
+    reg  [LANES*HIGH_WIDTH-1:0] sum_high_q;
+    wire [LANES*(LOW_WIDTH+1)-1:0] sum_low_i_next;
+    wire [LANES*(LOW_WIDTH+1)-1:0] sum_low_q_next;
+    wire [LANES*HIGH_WIDTH-1:0] sum_high_i_next;
+    wire [LANES*HIGH_WIDTH-1:0] sum_high_q_next;
+    wire [LANES*HIGH_WIDTH-1:0] carried_i;
+    wire [LANES*HIGH_WIDTH-1:0] carried_q;
     wire [ACC_WIDTH-1:0] sample_i_wide = {{ACC_WIDTH-16{sample_i[15]}}, sample_i};
     wire [ACC_WIDTH-1:0] sample_q_wide = {{ACC_WIDTH-16{sample_q[15]}}, sample_q};
     wire accumulate = beat8[VALID] & beat8[ACCUMULATE];
@@ -269,18 +280,41 @@ module pnie_correlator (
             wire negate = lane_chip[lane] & enable;
             wire [ACC_WIDTH-1:0] mask = {ACC_WIDTH{enable}};
             wire [ACC_WIDTH-1:0] invert = {ACC_WIDTH{negate}};
-            wire [ACC_WIDTH-1:0] carry = {{ACC_WIDTH-1{1'b0}}, negate};
-            wire [ACC_WIDTH-1:0] start_i = beat8[FIRST] ? round_bias : accumulator_i[lane*ACC_WIDTH +: ACC_WIDTH];
-            wire [ACC_WIDTH-1:0] start_q = beat8[FIRST] ? round_bias : accumulator_q[lane*ACC_WIDTH +: ACC_WIDTH];
+            wire [ACC_WIDTH-1:0] term_i = (sample_i_wide & mask) ^ invert;
+            wire [ACC_WIDTH-1:0] term_q = (sample_q_wide & mask) ^ invert;
+            wire [LOW_WIDTH:0] lane_low_i = sum_low_i[lane*(LOW_WIDTH+1) +: LOW_WIDTH+1];
+            wire [LOW_WIDTH:0] lane_low_q = sum_low_q[lane*(LOW_WIDTH+1) +: LOW_WIDTH+1];
+            wire [HIGH_WIDTH-1:0] lane_high_i = sum_high_i[lane*HIGH_WIDTH +: HIGH_WIDTH];
+            wire [HIGH_WIDTH-1:0] lane_high_q = sum_high_q[lane*HIGH_WIDTH +: HIGH_WIDTH];
+            wire [LOW_WIDTH:0] bias = {{LOW_WIDTH-4{1'b0}}, round_bias};
+            wire [LOW_WIDTH:0] start_low_i = beat8[FIRST] ? bias : {1'b0, lane_low_i[LOW_WIDTH-1:0]};
+            wire [LOW_WIDTH:0] start_low_q = beat8[FIRST] ? bias : {1'b0, lane_low_q[LOW_WIDTH-1:0]};
+            wire [HIGH_WIDTH-1:0] start_high_i = beat8[FIRST] ? {HIGH_WIDTH{1'b0}} : lane_high_i;
+            wire [HIGH_WIDTH-1:0] start_high_q = beat8[FIRST] ? {HIGH_WIDTH{1'b0}} : lane_high_q;
+            wire [LOW_WIDTH:0] low_term_i = {1'b0, term_i[LOW_WIDTH-1:0]};
+            wire [LOW_WIDTH:0] low_term_q = {1'b0, term_q[LOW_WIDTH-1:0]};
+            wire [LOW_WIDTH:0] low_carry = {{LOW_WIDTH{1'b0}}, negate};
+            wire [HIGH_WIDTH-1:0] high_term_i = term_i[ACC_WIDTH-1:LOW_WIDTH];
+            wire [HIGH_WIDTH-1:0] high_term_q = term_q[ACC_WIDTH-1:LOW_WIDTH];
+            wire [HIGH_WIDTH-1:0] high_carry_i = {{HIGH_WIDTH-1{1'b0}}, ~beat8[FIRST] & lane_low_i[LOW_WIDTH]};
+            wire [HIGH_WIDTH-1:0] high_carry_q = {{HIGH_WIDTH-1{1'b0}}, ~beat8[FIRST] & lane_low_q[LOW_WIDTH]};
+            wire [HIGH_WIDTH-1:0] carry_i = {{HIGH_WIDTH-1{1'b0}}, lane_low_i[LOW_WIDTH]};
+            wire [HIGH_WIDTH-1:0] carry_q = {{HIGH_WIDTH-1{1'b0}}, lane_low_q[LOW_WIDTH]};
 
-            assign accumulator_i_next[lane*ACC_WIDTH +: ACC_WIDTH] = start_i + ((sample_i_wide & mask) ^ invert) + carry;
-            assign accumulator_q_next[lane*ACC_WIDTH +: ACC_WIDTH] = start_q + ((sample_q_wide & mask) ^ invert) + carry;
+            assign sum_low_i_next[lane*(LOW_WIDTH+1) +: LOW_WIDTH+1] = start_low_i + low_term_i + low_carry;
+            assign sum_low_q_next[lane*(LOW_WIDTH+1) +: LOW_WIDTH+1] = start_low_q + low_term_q + low_carry;
+            assign sum_high_i_next[lane*HIGH_WIDTH +: HIGH_WIDTH] = start_high_i + high_term_i + high_carry_i;
+            assign sum_high_q_next[lane*HIGH_WIDTH +: HIGH_WIDTH] = start_high_q + high_term_q + high_carry_q;
+            assign carried_i[lane*HIGH_WIDTH +: HIGH_WIDTH] = lane_high_i + carry_i;
+            assign carried_q[lane*HIGH_WIDTH +: HIGH_WIDTH] = lane_high_q + carry_q;
         end
     endgenerate
 
     always @(posedge clk) begin
-        accumulator_i <= accumulator_i_next;
-        accumulator_q <= accumulator_q_next;
+        sum_low_i <= sum_low_i_next;
+        sum_low_q <= sum_low_q_next;
+        sum_high_i <= sum_high_i_next;
+        sum_high_q <= sum_high_q_next;
     end
 
     // result buffer, loaded at each sweep end and drained one lane at a time.
@@ -304,8 +338,10 @@ module pnie_correlator (
 
     always @(*) begin
         for (slot = 0; slot < LANES; slot = slot + 1) begin
-            kept_i[slot*KEPT_WIDTH +: KEPT_WIDTH] = accumulator_i[slot*ACC_WIDTH+4 +: KEPT_WIDTH];
-            kept_q[slot*KEPT_WIDTH +: KEPT_WIDTH] = accumulator_q[slot*ACC_WIDTH+4 +: KEPT_WIDTH];
+            kept_i[slot*KEPT_WIDTH +: KEPT_WIDTH] = {carried_i[slot*HIGH_WIDTH +: HIGH_WIDTH],
+                                                     sum_low_i[slot*(LOW_WIDTH+1)+4 +: LOW_WIDTH-4]};
+            kept_q[slot*KEPT_WIDTH +: KEPT_WIDTH] = {carried_q[slot*HIGH_WIDTH +: HIGH_WIDTH],
+                                                     sum_low_q[slot*(LOW_WIDTH+1)+4 +: LOW_WIDTH-4]};
         end
     end
 
@@ -389,17 +425,26 @@ module pnie_correlator (
     reg        square_valid_a;
     reg        square_quadrature_a;
     reg [3:0]  square_lane_a;
-    reg [13:0] product_high;
-    reg [13:0] product_cross;
-    reg [13:0] product_low;
+    reg [10:0] high_row_low;
+    reg [9:0]  high_row_high;
+    reg [10:0] cross_row_low;
+    reg [9:0]  cross_row_high;
+    reg [10:0] low_row_low;
+    reg [9:0]  low_row_high;
     reg        square_valid_b;
     reg        square_quadrature_b;
     reg [3:0]  square_lane_b;
-    reg [27:0] square;
+    reg [15:0] square_low;
+    reg [13:0] square_high;
     reg        square_valid_c;
     reg        square_quadrature_c;
     reg [3:0]  square_lane_c;
-    reg [27:0] square_in_phase;
+    reg [15:0] in_phase_low;
+    reg [13:0] in_phase_high;
+    reg [16:0] magnitude_low;
+    reg [13:0] magnitude_high;
+    reg        square_valid_d;
+    reg [3:0]  square_lane_d;
     reg [27:0] magnitude;
     reg        magnitude_valid;
     reg        lane_in_frame;
@@ -427,6 +472,7 @@ module pnie_correlator (
             square_valid_a <= 1'b0;
             square_valid_b <= 1'b0;
             square_valid_c <= 1'b0;
+            square_valid_d <= 1'b0;
             magnitude_valid <= 1'b0;
         end else begin
             if (launch) begin
@@ -441,7 +487,8 @@ module pnie_correlator (
             square_valid_a <= square_issue;
             square_valid_b <= square_valid_a;
             square_valid_c <= square_valid_b;
-            magnitude_valid <= square_valid_c & square_quadrature_c;
+            square_valid_d <= square_valid_c & square_quadrature_c;
+            magnitude_valid <= square_valid_d;
         end
     end
 
@@ -454,23 +501,44 @@ module pnie_correlator (
 
         square_quadrature_b <= square_quadrature_a;
         square_lane_b <= square_lane_a;
-        product_high <= square_magnitude_a[13:7] * square_magnitude_a[13:7];
-        product_cross <= square_magnitude_a[13:7] * square_magnitude_a[6:0];
-        product_low <= square_magnitude_a[6:0] * square_magnitude_a[6:0];
+        high_row_low <= square_magnitude_a[13:7] * square_magnitude_a[10:7];
+        high_row_high <= square_magnitude_a[13:7] * square_magnitude_a[13:11];
+        cross_row_low <= square_magnitude_a[13:7] * square_magnitude_a[3:0];
+        cross_row_high <= square_magnitude_a[13:7] * square_magnitude_a[6:4];
+        low_row_low <= square_magnitude_a[6:0] * square_magnitude_a[3:0];
+        low_row_high <= square_magnitude_a[6:0] * square_magnitude_a[6:4];
 
+        // each seven-bit product is taken as two rows of four and three bits, and
+        // the squares and their sum are kept in halves split at bit 14:
+        // square = high^2 * 2^14 + high * low * 2^8 + low^2
         square_quadrature_c <= square_quadrature_b;
         square_lane_c <= square_lane_b;
-        square <= {product_high, 14'd0} + {5'd0, product_cross, 8'd0} + {14'd0, product_low};
+        square_low <= {5'd0, low_row_low} + {2'd0, low_row_high, 4'd0} + {2'd0, cross_row_low[5:0], 8'd0} +
+                      {2'd0, cross_row_high[1:0], 12'd0};
+        square_high <= {3'd0, high_row_low} + {high_row_high, 4'd0} + {9'd0, cross_row_low[10:6]} +
+                       {6'd0, cross_row_high[9:2]};
 
         if (square_valid_c & ~square_quadrature_c) begin
-            square_in_phase <= square;
+            in_phase_low <= square_low;
+            in_phase_high <= square_high;
         end
-        magnitude <= square_in_phase + square;
-        lane_in_frame <= ({1'b0, offset} + {10'd0, square_lane_c}) < {1'b0, frame_length};
-        window_address <= {1'b0, base} + {11'd0, square_lane_c};
+        magnitude_low <= {1'b0, in_phase_low} + {1'b0, square_low};
+        magnitude_high <= in_phase_high + square_high;
+        square_lane_d <= square_lane_c;
+
+        magnitude <= {magnitude_high + {11'd0, magnitude_low[16:14]}, magnitude_low[13:0]};
+        lane_in_frame <= ({1'b0, offset} + {10'd0, square_lane_d}) < {1'b0, frame_length};
+        window_address <= {1'b0, base} + {11'd0, square_lane_d};
     end
 
-    // running maximum, a later offset needs a strictly larger magnitude
+    // running maximum, a later offset needs a strictly larger magnitude. The
+    // compare is written in halves so that it is not built as one long chain.
+    wire [16:0] peak_upper = peak_mag[30:14];
+    wire [13:0] peak_lower = peak_mag[13:0];
+    wire [16:0] magnitude_upper = {3'd0, magnitude[27:14]};
+    wire magnitude_greater = (magnitude_upper > peak_upper) |
+                             ((magnitude_upper == peak_upper) & (magnitude[13:0] > peak_lower));
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             peak_empty <= 1'b1;
@@ -479,7 +547,7 @@ module pnie_correlator (
         end else if (launch & acquire & clear_peak) begin
             peak_empty <= 1'b1;
             peak_mag <= 31'd0;
-        end else if (magnitude_valid & lane_in_frame & (peak_empty | ({3'd0, magnitude} > peak_mag))) begin
+        end else if (magnitude_valid & lane_in_frame & (peak_empty | magnitude_greater)) begin
             peak_empty <= 1'b0;
             peak_mag <= {3'd0, magnitude};
             if (window_address >= RING_SIZE[14:0]) begin
@@ -501,7 +569,7 @@ module pnie_correlator (
     endgenerate
 
     wire beats_in_flight = beat1[VALID] | (|delay_valid) | beat8[VALID];
-    wire squares_in_flight = square_valid_a | square_valid_b | square_valid_c | magnitude_valid;
+    wire squares_in_flight = square_valid_a | square_valid_b | square_valid_c | square_valid_d | magnitude_valid;
     wire finished = ~issue_active & ~beats_in_flight & ~load_pending & ~buffer_ready & ~lag_valid & ~squares_in_flight;
 
     always @(posedge clk or negedge rst_n) begin

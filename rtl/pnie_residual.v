@@ -65,6 +65,15 @@ endfunction
 
 // phases
 
+localparam [2:0] UPDATE_READ   = 3'd0;
+localparam [2:0] UPDATE_WAIT   = 3'd1;
+localparam [2:0] UPDATE_SQUARE = 3'd2;
+localparam [2:0] UPDATE_POWER  = 3'd3;
+localparam [2:0] UPDATE_WRITE  = 3'd4;
+
+reg [2:0]  update_state;
+reg [2:0]  square_step;
+
 reg rebuilding;
 reg rebuild_drain;
 reg fft_running;
@@ -156,17 +165,16 @@ reg        r3_mask_b;
 
 reg        r4_first;
 reg        r4_last;
-reg        r4_chip_a;
-reg        r4_chip_b;
-reg        r4_mask_a;
-reg        r4_mask_b;
-reg [4:0]  r4_path;
+reg [15:0] r4_term_a_i;
+reg [15:0] r4_term_a_q;
+reg [15:0] r4_term_b_i;
+reg [15:0] r4_term_b_q;
+reg        r4_carry_a;
+reg        r4_carry_b;
 
 reg        r5_last;
-reg [20:0] sum_a_i;
-reg [20:0] sum_a_q;
-reg [20:0] sum_b_i;
-reg [20:0] sum_b_q;
+reg        r6_last;
+reg        r7_last;
 
 reg [2:0]  rebuild_stage_valid;
 
@@ -189,7 +197,7 @@ always @* begin
     gain_i_select = 16'd0;
     gain_q_select = 16'd0;
     for (path_index = 0; path_index < PATHS; path_index = path_index + 1) begin
-        if (r4_path == path_index[4:0]) begin
+        if (r3_path == path_index[4:0]) begin
             gain_i_select = path_gain_i[16 * path_index +: 16];
             gain_q_select = path_gain_q[16 * path_index +: 16];
         end
@@ -257,22 +265,30 @@ always @(posedge clk) begin
 
     r4_first   <= rebuild_stage_valid[1] && r3_first;
     r4_last    <= rebuild_stage_valid[1] && r3_last;
-    r4_chip_a  <= chip_a;
-    r4_chip_b  <= chip_b;
-    r4_mask_a  <= r3_mask_a;
-    r4_mask_b  <= r3_mask_b;
-    r4_path    <= r3_path;
+    r4_term_a_i <= r3_mask_a ? (gain_i_select ^ {16{chip_a}}) : 16'd0;
+    r4_term_a_q <= r3_mask_a ? (gain_q_select ^ {16{chip_a}}) : 16'd0;
+    r4_term_b_i <= r3_mask_b ? (gain_i_select ^ {16{chip_b}}) : 16'd0;
+    r4_term_b_q <= r3_mask_b ? (gain_q_select ^ {16{chip_b}}) : 16'd0;
+    r4_carry_a  <= r3_mask_a && chip_a;
+    r4_carry_b  <= r3_mask_b && chip_b;
 
     r5_last    <= r4_last;
+    r6_last    <= r5_last;
+    r7_last    <= r6_last;
 end
 
-// header chip sums
-wire [20:0] gain_wide_i;
-wire [20:0] gain_wide_q;
-wire [20:0] start_a_i;
-wire [20:0] start_a_q;
-wire [20:0] start_b_i;
-wire [20:0] start_b_q;
+// header chip sums in halves split at bit 11, bits 10:0 with their carry and
+// bits 20:11. The next pair may start right after the last path, so the
+// carry is added while the rounded sums are taken.
+reg  [11:0] sum_a_low_i;
+reg  [11:0] sum_a_low_q;
+reg  [11:0] sum_b_low_i;
+reg  [11:0] sum_b_low_q;
+reg  [9:0]  sum_a_high_i;
+reg  [9:0]  sum_a_high_q;
+reg  [9:0]  sum_b_high_i;
+reg  [9:0]  sum_b_high_q;
+
 wire [20:0] term_a_i;
 wire [20:0] term_a_q;
 wire [20:0] term_b_i;
@@ -280,28 +296,51 @@ wire [20:0] term_b_q;
 wire        carry_a;
 wire        carry_b;
 
-assign gain_wide_i = {{5{gain_i_select[15]}}, gain_i_select};
-assign gain_wide_q = {{5{gain_q_select[15]}}, gain_q_select};
-assign start_a_i   = r4_first ? 21'd8 : sum_a_i;
-assign start_a_q   = r4_first ? 21'd8 : sum_a_q;
-assign start_b_i   = r4_first ? 21'd8 : sum_b_i;
-assign start_b_q   = r4_first ? 21'd8 : sum_b_q;
-assign term_a_i    = r4_mask_a ? (gain_wide_i ^ {21{r4_chip_a}}) : 21'd0;
-assign term_a_q    = r4_mask_a ? (gain_wide_q ^ {21{r4_chip_a}}) : 21'd0;
-assign term_b_i    = r4_mask_b ? (gain_wide_i ^ {21{r4_chip_b}}) : 21'd0;
-assign term_b_q    = r4_mask_b ? (gain_wide_q ^ {21{r4_chip_b}}) : 21'd0;
-assign carry_a     = r4_mask_a && r4_chip_a;
-assign carry_b     = r4_mask_b && r4_chip_b;
+assign term_a_i = {{5{r4_term_a_i[15]}}, r4_term_a_i};
+assign term_a_q = {{5{r4_term_a_q[15]}}, r4_term_a_q};
+assign term_b_i = {{5{r4_term_b_i[15]}}, r4_term_b_i};
+assign term_b_q = {{5{r4_term_b_q[15]}}, r4_term_b_q};
+assign carry_a  = r4_carry_a;
+assign carry_b  = r4_carry_b;
+
+reg  [16:0] total_a_i;
+reg  [16:0] total_a_q;
+reg  [16:0] total_b_i;
+reg  [16:0] total_b_q;
 
 always @(posedge clk) begin
-    sum_a_i <= start_a_i + term_a_i + {20'd0, carry_a};
-    sum_a_q <= start_a_q + term_a_q + {20'd0, carry_a};
-    sum_b_i <= start_b_i + term_b_i + {20'd0, carry_b};
-    sum_b_q <= start_b_q + term_b_q + {20'd0, carry_b};
+    if (r5_last) begin
+        total_a_i <= {sum_a_high_i + {9'd0, sum_a_low_i[11]}, sum_a_low_i[10:4]};
+        total_a_q <= {sum_a_high_q + {9'd0, sum_a_low_q[11]}, sum_a_low_q[10:4]};
+        total_b_i <= {sum_b_high_i + {9'd0, sum_b_low_i[11]}, sum_b_low_i[10:4]};
+        total_b_q <= {sum_b_high_q + {9'd0, sum_b_low_q[11]}, sum_b_low_q[10:4]};
+    end
+end
+
+always @(posedge clk) begin
+    if (r4_first) begin
+        sum_a_low_i  <= 12'd8 + {1'b0, term_a_i[10:0]} + {11'd0, carry_a};
+        sum_a_low_q  <= 12'd8 + {1'b0, term_a_q[10:0]} + {11'd0, carry_a};
+        sum_b_low_i  <= 12'd8 + {1'b0, term_b_i[10:0]} + {11'd0, carry_b};
+        sum_b_low_q  <= 12'd8 + {1'b0, term_b_q[10:0]} + {11'd0, carry_b};
+        sum_a_high_i <= term_a_i[20:11];
+        sum_a_high_q <= term_a_q[20:11];
+        sum_b_high_i <= term_b_i[20:11];
+        sum_b_high_q <= term_b_q[20:11];
+    end else begin
+        sum_a_low_i  <= {1'b0, sum_a_low_i[10:0]} + {1'b0, term_a_i[10:0]} + {11'd0, carry_a};
+        sum_a_low_q  <= {1'b0, sum_a_low_q[10:0]} + {1'b0, term_a_q[10:0]} + {11'd0, carry_a};
+        sum_b_low_i  <= {1'b0, sum_b_low_i[10:0]} + {1'b0, term_b_i[10:0]} + {11'd0, carry_b};
+        sum_b_low_q  <= {1'b0, sum_b_low_q[10:0]} + {1'b0, term_b_q[10:0]} + {11'd0, carry_b};
+        sum_a_high_i <= sum_a_high_i + term_a_i[20:11] + {9'd0, sum_a_low_i[11]};
+        sum_a_high_q <= sum_a_high_q + term_a_q[20:11] + {9'd0, sum_a_low_q[11]};
+        sum_b_high_i <= sum_b_high_i + term_b_i[20:11] + {9'd0, sum_b_low_i[11]};
+        sum_b_high_q <= sum_b_high_q + term_b_q[20:11] + {9'd0, sum_b_low_q[11]};
+    end
 end
 
 // z(n) and z(bitrev8(n)) are read after the pair's last slot, so that
-// z(bitrev8(n)) arrives in the cycle in which its sum is final
+// z(bitrev8(n)) arrives in the cycle in which both sums are final
 reg [31:0] received_a;
 reg [7:0]  finished_leader;
 reg        r2_read;
@@ -322,31 +361,32 @@ wire [31:0] received_b;
 
 assign received_b = ws_rdata;
 
-wire [17:0] residual_a_i;
-wire [17:0] residual_a_q;
-wire [17:0] residual_b_i;
-wire [17:0] residual_b_q;
-
-assign residual_a_i = {{2{received_a[15]}}, received_a[15:0]} - {sum_a_i[20], sum_a_i[20:4]};
-assign residual_a_q = {{2{received_a[31]}}, received_a[31:16]} - {sum_a_q[20], sum_a_q[20:4]};
-assign residual_b_i = {{2{received_b[15]}}, received_b[15:0]} - {sum_b_i[20], sum_b_i[20:4]};
-assign residual_b_q = {{2{received_b[31]}}, received_b[31:16]} - {sum_b_q[20], sum_b_q[20:4]};
-
-wire [31:0] residual_a;
-reg  [31:0] residual_b;
+// residuals, saturated in the cycle after the differences
+reg  [17:0] residual_a_i;
+reg  [17:0] residual_a_q;
+reg  [17:0] residual_b_i;
+reg  [17:0] residual_b_q;
 reg  [1:0]  swap_step;
 
-assign residual_a = {saturate16(residual_a_q), saturate16(residual_a_i)};
+wire [31:0] residual_a;
+wire [31:0] residual_b;
 
 always @(posedge clk) begin
-    if (r5_last)
-        residual_b <= {saturate16(residual_b_q), saturate16(residual_b_i)};
+    if (r6_last) begin
+        residual_a_i <= {{2{received_a[15]}}, received_a[15:0]} - {total_a_i[16], total_a_i};
+        residual_a_q <= {{2{received_a[31]}}, received_a[31:16]} - {total_a_q[16], total_a_q};
+        residual_b_i <= {{2{received_b[15]}}, received_b[15:0]} - {total_b_i[16], total_b_i};
+        residual_b_q <= {{2{received_b[31]}}, received_b[31:16]} - {total_b_q[16], total_b_q};
+    end
 end
+
+assign residual_a = {saturate16(residual_a_q), saturate16(residual_a_i)};
+assign residual_b = {saturate16(residual_b_q), saturate16(residual_b_i)};
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
         swap_step <= 2'd0;
-    else if (r5_last)
+    else if (r7_last)
         swap_step <= 2'd2;
     else
         swap_step <= 2'd0;
@@ -354,38 +394,58 @@ end
 
 // shared 16 x 16 multiplier
 
+// four stages: registered operands, byte-by-digit sub-products, one row per
+// four-bit digit of b, and the product as a high half and a low half split at
+// bit 16 (value high * 65536 + low). Its users add the halves in their own next
+// steps, because a full-width carry does not fit the cycle.
 reg  [15:0] multiply_a;
 reg  [15:0] multiply_b;
-reg  [15:0] multiply_a_late;
-reg  [7:0]  multiply_b_high;
-reg  [23:0] multiply_low;
-reg  [31:0] product;
+reg  [17:0] product_low;
+reg  [16:0] product_high;
 
-wire signed [15:0] multiply_a_signed;
-wire signed [8:0]  multiply_b_low_signed;
-wire signed [15:0] multiply_a_late_signed;
-wire signed [7:0]  multiply_b_high_signed;
-wire signed [31:0] multiply_low_wide;
-wire signed [31:0] product_next;
+wire signed [8:0]  multiply_a_low;
+wire signed [7:0]  multiply_a_high;
+wire        [79:0] digit_rows;
 
-assign multiply_a_signed      = multiply_a;
-assign multiply_b_low_signed  = {1'b0, multiply_b[7:0]};
-assign multiply_a_late_signed = multiply_a_late;
-assign multiply_b_high_signed = multiply_b_high;
-assign multiply_low_wide      = {{8{multiply_low[23]}}, multiply_low};
-assign product_next           = multiply_a_late_signed * multiply_b_high_signed * 32'sd256 + multiply_low_wide;
+assign multiply_a_low  = {1'b0, multiply_a[7:0]};
+assign multiply_a_high = multiply_a[15:8];
+
+genvar digit;
+generate
+    for (digit = 0; digit < 4; digit = digit + 1) begin : digits
+        reg  [12:0] part_low;
+        reg  [11:0] part_high;
+        reg  [19:0] row;
+
+        wire signed [4:0] multiply_digit;
+
+        if (digit == 3) begin : top
+            assign multiply_digit = {multiply_b[15], multiply_b[15:12]};
+        end else begin : lower
+            assign multiply_digit = {1'b0, multiply_b[4 * digit +: 4]};
+        end
+
+        always @(posedge clk) begin
+            part_low  <= multiply_a_low * multiply_digit;
+            part_high <= multiply_a_high * multiply_digit;
+            row       <= {{7{part_low[12]}}, part_low} + {part_high, 8'd0};
+        end
+
+        assign digit_rows[20 * digit +: 20] = row;
+    end
+endgenerate
 
 always @(posedge clk) begin
-    multiply_low    <= multiply_a_signed * multiply_b_low_signed;
-    multiply_a_late <= multiply_a;
-    multiply_b_high <= multiply_b[15:8];
-    product         <= product_next;
+    product_low  <= {2'd0, digit_rows[15:0]} + {2'd0, digit_rows[31:20], 4'd0} + {2'd0, digit_rows[47:40], 8'd0} +
+                    {2'd0, digit_rows[63:60], 12'd0};
+    product_high <= {{13{digit_rows[19]}}, digit_rows[19:16]} + {{9{digit_rows[39]}}, digit_rows[39:32]} +
+                    {{5{digit_rows[59]}}, digit_rows[59:48]} + {digit_rows[79], digit_rows[79:64]};
 end
 
-// one butterfly takes four cycles of the single-port workspace. Phases 0 and
-// 1 read a and x of butterfly q, phase 2 writes a' of butterfly q-3 and
-// phase 3 writes x' of butterfly q-2. The last three periods of a stage only
-// write, so that the next stage reads finished values
+// one butterfly takes four cycles of the single-port workspace. In period q,
+// phase 0 reads a of butterfly q-1, phase 1 reads x of butterfly q, and phases
+// 2 and 3 write a' and x' of butterfly q-4. The last four periods of a stage
+// only write, so that the next stage reads finished values
 
 reg [2:0]  fft_stage;
 reg [7:0]  fft_period;
@@ -395,32 +455,35 @@ reg [31:0] butterfly_a_late;
 reg [31:0] butterfly_x;
 reg [15:0] twiddle_real;
 reg [15:0] twiddle_imag;
-reg [31:0] partial;
+reg [15:0] twiddle_imag_negated;
+reg [17:0] partial_low;
+reg [16:0] partial_high;
+reg [20:0] combine_low;
+reg [17:0] combine_high;
 reg [17:0] rotated_real;
 reg [17:0] rotated_imag;
 reg [31:0] result_a;
+reg [31:0] result_x;
 
-wire [6:0]  read_butterfly;
-wire [6:0]  write_a_butterfly;
-wire [6:0]  write_x_butterfly;
-wire [6:0]  twiddle_butterfly;
+wire [6:0]  previous_butterfly;
+wire [6:0]  current_butterfly;
+wire [6:0]  write_butterfly;
 wire [6:0]  twiddle_low_mask;
-wire [6:0]  twiddle_index;
+reg  [6:0]  twiddle_index;
 wire [15:0] table_real;
 wire [15:0] table_imag;
-wire [31:0] rotated_real_sum;
-wire [31:0] rotated_imag_sum;
+wire [20:0] combine_low_next;
+wire [17:0] combine_high_next;
+wire [17:0] rotated_next;
 wire [18:0] sum_real;
 wire [18:0] sum_imag;
 wire [18:0] difference_real;
 wire [18:0] difference_imag;
 
-assign read_butterfly    = fft_period[6:0];
-assign write_a_butterfly = fft_period[6:0] - 7'd3;
-assign write_x_butterfly = fft_period[6:0] - 7'd2;
-assign twiddle_butterfly = fft_period[6:0] - 7'd1;
-assign twiddle_low_mask  = (7'd1 << fft_stage) - 7'd1;
-assign twiddle_index     = (twiddle_butterfly & twiddle_low_mask) << (3'd7 - fft_stage);
+assign previous_butterfly = fft_period[6:0] - 7'd1;
+assign current_butterfly  = fft_period[6:0];
+assign write_butterfly    = fft_period[6:0] - 7'd4;
+assign twiddle_low_mask   = (7'd1 << fft_stage) - 7'd1;
 
 pnie_twiddle_table u_twiddle (
     .index        (twiddle_index),
@@ -428,22 +491,26 @@ pnie_twiddle_table u_twiddle (
     .twiddle_imag (table_imag)
 );
 
-assign rotated_real_sum = partial - product + 32'd8192;
-assign rotated_imag_sum = partial + product + 32'd8192;
-assign sum_real         = {{3{butterfly_a_late[15]}}, butterfly_a_late[15:0]} + {rotated_real[17], rotated_real};
-assign sum_imag         = {{3{butterfly_a_late[31]}}, butterfly_a_late[31:16]} + {rotated_imag[17], rotated_imag};
-assign difference_real  = {{3{butterfly_a_late[15]}}, butterfly_a_late[15:0]} - {rotated_real[17], rotated_real};
-assign difference_imag  = {{3{butterfly_a_late[31]}}, butterfly_a_late[31:16]} - {rotated_imag[17], rotated_imag};
+// product halves added to the held partial, then the rounded sum. The real
+// part subtracts x_q*wi, so that product is taken with -wi.
+assign combine_low_next     = {3'd0, partial_low} + {3'd0, product_low} + {7'd0, fft_running, 13'd0};
+assign combine_high_next    = {partial_high[16], partial_high} + {product_high[16], product_high};
+assign rotated_next         = {combine_high[15:0], 2'd0} + {{11{combine_low[20]}}, combine_low[20:14]};
+
+assign sum_real        = {{3{butterfly_a_late[15]}}, butterfly_a_late[15:0]} + {rotated_real[17], rotated_real};
+assign sum_imag        = {{3{butterfly_a_late[31]}}, butterfly_a_late[31:16]} + {rotated_imag[17], rotated_imag};
+assign difference_real = {{3{butterfly_a_late[15]}}, butterfly_a_late[15:0]} - {rotated_real[17], rotated_real};
+assign difference_imag = {{3{butterfly_a_late[31]}}, butterfly_a_late[31:16]} - {rotated_imag[17], rotated_imag};
 
 wire fft_last_period;
-wire read_slot;
-wire write_a_slot;
-wire write_x_slot;
+wire read_a_slot;
+wire read_x_slot;
+wire write_slot;
 
-assign fft_last_period = (fft_period == 8'd130);
-assign read_slot       = (fft_period <= 8'd127);
-assign write_a_slot    = (fft_period >= 8'd3);
-assign write_x_slot    = (fft_period >= 8'd2) && (fft_period <= 8'd129);
+assign fft_last_period = (fft_period == 8'd131);
+assign read_a_slot     = (fft_period >= 8'd1) && (fft_period <= 8'd128);
+assign read_x_slot     = (fft_period <= 8'd127);
+assign write_slot      = (fft_period >= 8'd4);
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -451,8 +518,8 @@ always @(posedge clk or negedge rst_n) begin
         fft_stage   <= 3'd0;
         fft_period  <= 8'd0;
         fft_phase   <= 2'd0;
-    end else if (rebuild_drain && !rebuilding && !r1_valid && rebuild_stage_valid == 3'd0 && !r5_last &&
-                 swap_step == 2'd0) begin
+    end else if (rebuild_drain && !rebuilding && !r1_valid && rebuild_stage_valid == 3'd0 && !r5_last && !r6_last &&
+                 !r7_last && swap_step == 2'd0) begin
         fft_running <= 1'b1;
         fft_stage   <= 3'd0;
         fft_period  <= 8'd0;
@@ -472,6 +539,8 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
+// butterfly j: x_i*wr, x_q*wi, x_i*wi, x_q*wr land in phases 1, 2, 3 of
+// period j+2 and phase 0 of j+3, and a' and x' are taken in phase 3 of j+3
 always @(posedge clk) begin
     if (fft_phase == 2'd3)
         butterfly_a <= ws_rdata;
@@ -479,33 +548,38 @@ always @(posedge clk) begin
         butterfly_a_late <= butterfly_a;
     if (fft_phase == 2'd0)
         butterfly_x <= ws_rdata;
+    // the table index is taken one cycle ahead, in the period before its use
+    if (fft_phase == 2'd3)
+        twiddle_index <= (current_butterfly & twiddle_low_mask) << (3'd7 - fft_stage);
     if (fft_phase == 2'd0) begin
         twiddle_real <= table_real;
         twiddle_imag <= table_imag;
     end
+    twiddle_imag_negated <= 16'd0 - twiddle_imag;
 
-    // x_i*wr, x_q*wi, x_i*wi, x_q*wr land in phases 3, 0, 1, 2
-    if (fft_phase == 2'd3 || fft_phase == 2'd1)
-        partial <= product;
+    if ((fft_running && (fft_phase == 2'd1 || fft_phase == 2'd3)) ||
+        (update_state == UPDATE_SQUARE && square_step == 3'd4)) begin
+        partial_low  <= product_low;
+        partial_high <= product_high;
+    end
+    if ((fft_running && (fft_phase == 2'd2 || fft_phase == 2'd0)) ||
+        (update_state == UPDATE_SQUARE && square_step == 3'd5)) begin
+        combine_low  <= combine_low_next;
+        combine_high <= combine_high_next;
+    end
     if (fft_phase == 2'd0)
-        rotated_real <= rotated_real_sum[31:14];
+        rotated_real <= rotated_next;
     if (fft_phase == 2'd2)
-        rotated_imag <= rotated_imag_sum[31:14];
+        rotated_imag <= rotated_next;
     // a result beyond 16 bits keeps its low 16 bits, as the workspace does
-    if (fft_phase == 2'd3)
+    if (fft_phase == 2'd3) begin
         result_a <= {sum_imag[16:1], sum_real[16:1]};
+        result_x <= {difference_imag[16:1], difference_real[16:1]};
+    end
 end
 
 // spectrum update
 
-localparam [2:0] UPDATE_READ   = 3'd0;
-localparam [2:0] UPDATE_WAIT   = 3'd1;
-localparam [2:0] UPDATE_SQUARE = 3'd2;
-localparam [2:0] UPDATE_POWER  = 3'd3;
-localparam [2:0] UPDATE_WRITE  = 3'd4;
-
-reg [2:0]  update_state;
-reg [2:0]  square_step;
 reg [7:0]  bin;
 reg [1:0]  ws_read_age;
 reg [1:0]  spec_read_age;
@@ -513,15 +587,15 @@ reg        have_power_input;
 reg        have_spectrum;
 reg [31:0] power_input;
 reg [15:0] spectrum_old;
-reg [31:0] square_sum;
 reg [15:0] power;
+reg [16:0] average_step;
 
 wire signed [16:0] average_difference;
-wire        [16:0] average_step;
+wire        [17:0] power_high;
 wire        [15:0] spectrum_new;
 
 assign average_difference = {1'b0, power} - {1'b0, spectrum_old};
-assign average_step       = average_difference >>> avg_shift;
+assign power_high         = combine_high + {{13{combine_low[20]}}, combine_low[20:16]};
 assign spectrum_new       = spectrum_old + average_step[15:0];
 
 always @(posedge clk or negedge rst_n) begin
@@ -560,7 +634,7 @@ always @(posedge clk or negedge rst_n) begin
             end
             UPDATE_SQUARE: begin
                 square_step <= square_step + 3'd1;
-                if (square_step == 3'd4)
+                if (square_step == 3'd7)
                     update_state <= UPDATE_POWER;
             end
             UPDATE_POWER: begin
@@ -583,42 +657,40 @@ always @(posedge clk) begin
         power_input <= ws_rdata;
     if (spec_read_age[1])
         spectrum_old <= spec_rdata;
-    if (update_state == UPDATE_SQUARE && square_step == 3'd2)
-        square_sum <= product;
-    if (update_state == UPDATE_SQUARE && square_step == 3'd3)
-        square_sum <= square_sum + product;
-    if (update_state == UPDATE_SQUARE && square_step == 3'd4)
-        power <= (|square_sum[31:16]) ? 16'hffff : square_sum[15:0];
+    if (update_state == UPDATE_SQUARE && square_step == 3'd6)
+        power <= (power_high != 18'd0) ? 16'hffff : combine_low[15:0];
+    if (update_state == UPDATE_SQUARE && square_step == 3'd7)
+        average_step <= average_difference >>> avg_shift;
 end
 
-// multiplier operands
+// multiplier operands, registered
 
-always @* begin
+always @(posedge clk) begin
     if (fft_running) begin
         case (fft_phase)
             2'd1: begin
-                multiply_a = butterfly_x[15:0];
-                multiply_b = twiddle_real;
+                multiply_a <= butterfly_x[15:0];
+                multiply_b <= twiddle_real;
             end
             2'd2: begin
-                multiply_a = butterfly_x[31:16];
-                multiply_b = twiddle_imag;
+                multiply_a <= butterfly_x[31:16];
+                multiply_b <= twiddle_imag_negated;
             end
             2'd3: begin
-                multiply_a = butterfly_x[15:0];
-                multiply_b = twiddle_imag;
+                multiply_a <= butterfly_x[15:0];
+                multiply_b <= twiddle_imag;
             end
             default: begin
-                multiply_a = butterfly_x[31:16];
-                multiply_b = twiddle_real;
+                multiply_a <= butterfly_x[31:16];
+                multiply_b <= twiddle_real;
             end
         endcase
     end else if (square_step == 3'd0) begin
-        multiply_a = power_input[15:0];
-        multiply_b = power_input[15:0];
+        multiply_a <= power_input[15:0];
+        multiply_b <= power_input[15:0];
     end else begin
-        multiply_a = power_input[31:16];
-        multiply_b = power_input[31:16];
+        multiply_a <= power_input[31:16];
+        multiply_b <= power_input[31:16];
     end
 end
 
@@ -639,10 +711,10 @@ always @(posedge clk or negedge rst_n) begin
         if (r1_valid && r1_last) begin
             ws_req  <= 1'b1;
             ws_addr <= finished_leader;
-        end else if (r2_read) begin
+        end else if (r3_read) begin
             ws_req  <= 1'b1;
             ws_addr <= reverse8(finished_leader);
-        end else if (r5_last) begin
+        end else if (r7_last) begin
             ws_req   <= 1'b1;
             ws_write <= 1'b1;
             ws_addr  <= reverse8(finished_leader);
@@ -653,22 +725,22 @@ always @(posedge clk or negedge rst_n) begin
         end else if (fft_running) begin
             case (fft_phase)
                 2'd0: begin
-                    ws_req  <= read_slot;
-                    ws_addr <= butterfly_addr(read_butterfly, fft_stage);
+                    ws_req  <= read_a_slot;
+                    ws_addr <= butterfly_addr(previous_butterfly, fft_stage);
                 end
                 2'd1: begin
-                    ws_req  <= read_slot;
-                    ws_addr <= butterfly_addr(read_butterfly, fft_stage) | (8'd1 << fft_stage);
+                    ws_req  <= read_x_slot;
+                    ws_addr <= butterfly_addr(current_butterfly, fft_stage) | (8'd1 << fft_stage);
                 end
                 2'd2: begin
-                    ws_req   <= write_a_slot;
+                    ws_req   <= write_slot;
                     ws_write <= 1'b1;
-                    ws_addr  <= butterfly_addr(write_a_butterfly, fft_stage);
+                    ws_addr  <= butterfly_addr(write_butterfly, fft_stage);
                 end
                 default: begin
-                    ws_req   <= write_x_slot;
+                    ws_req   <= write_slot;
                     ws_write <= 1'b1;
-                    ws_addr  <= butterfly_addr(write_x_butterfly, fft_stage) | (8'd1 << fft_stage);
+                    ws_addr  <= butterfly_addr(write_butterfly, fft_stage) | (8'd1 << fft_stage);
                 end
             endcase
         end else if (updating && update_state == UPDATE_READ) begin
@@ -692,14 +764,14 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 always @(posedge clk) begin
-    if (r5_last)
+    if (r7_last)
         ws_wdata <= residual_a;
     else if (swap_step == 2'd2)
         ws_wdata <= residual_b;
     else if (fft_phase == 2'd2)
         ws_wdata <= result_a;
     else
-        ws_wdata <= {difference_imag[16:1], difference_real[16:1]};
+        ws_wdata <= result_x;
     if (updating && update_state == UPDATE_POWER)
         spec_wdata <= spec_first ? power : spectrum_new;
 end
@@ -715,9 +787,11 @@ always @(posedge clk or negedge rst_n) begin
         rebuild_drain <= 1'b0;
 end
 
+reg  fft_ending;
 wire fft_finishing;
 wire update_finishing;
 
+// the last x' write is presented in the cycle after the last phase
 assign fft_finishing    = fft_running && fft_stage == 3'd7 && fft_last_period && fft_phase == 2'd3;
 assign update_finishing = updating && update_state == UPDATE_WRITE && spec_req && spec_write && spec_grant &&
                           bin == 8'd255;
@@ -725,10 +799,12 @@ assign update_finishing = updating && update_state == UPDATE_WRITE && spec_req &
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         busy        <= 1'b0;
+        fft_ending  <= 1'b0;
         fft_done    <= 1'b0;
         update_done <= 1'b0;
     end else begin
-        fft_done    <= fft_finishing;
+        fft_ending  <= fft_finishing;
+        fft_done    <= fft_ending;
         update_done <= update_finishing;
         if ((start || update_start) && !busy)
             busy <= 1'b1;

@@ -28,7 +28,8 @@ def busy_cycles(lanes, final):
     reads = (lanes + 2) // 3
     groups = (258 + lanes - 1) // lanes
     slots = PATHS + (2 if final else 1)
-    return groups * slots * reads + lanes + 27
+    drain = max(lanes, 3) if final else lanes
+    return groups * slots * reads + drain + 30
 
 
 def signed(value, width):

@@ -19,7 +19,7 @@ PATHS = model.PATHS
 def fft_cycles():
     """Busy cycles from start to fft_done."""
     leaders = sum(1 for n in range(LAGS) if model.bit_reverse8(n) >= n)
-    return leaders * PATHS + (LAGS - leaders) + 8 + 8 * 131 * 4 + 1
+    return leaders * PATHS + (LAGS - leaders) + 9 + 8 * 132 * 4 + 3
 
 
 def read_hex(path):
