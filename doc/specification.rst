@@ -196,20 +196,20 @@ RTL at ``CANCEL_LANES`` = 2, measured by the sequencer's unit test and the chip 
    * - Step
      - Cycles, PN420
      - Cycles, PN945
-   * - Estimate and path selection, E (16 sweeps of Nm cycles, 43 cycles of pipeline, path
-       selector tail)
-     - 4,211
-     - 8,307
-   * - Last estimate of the frame, which also writes the CIR memory
-     - 4,227
-     - 8,323
-   * - Cancellation pass, C = 25 G R + L + 27 with L lanes, G = ceil(258 / L) lane groups and
+   * - Estimate and path selection, E = 16 Nm + 132 (16 sweeps of Nm cycles, pipeline and
+       path selector tail)
+     - 4,212
+     - 8,308
+   * - Last estimate of the frame, which also writes the CIR memory, 16 Nm + 148
+     - 4,228
+     - 8,324
+   * - Cancellation pass, C = 25 G R + L + 30 with L lanes, G = ceil(258 / L) lane groups and
        R = ceil(L / 3) reads per group
-     - 3,254
-     - 3,254
-   * - Final correction, F = 26 G R + L + 27
-     - 3,383
-     - 3,383
+     - 3,257
+     - 3,257
+   * - Final correction, F = 26 G R + max(L, 3) + 30
+     - 3,387
+     - 3,387
    * - Sequencer overhead, 2P + 5 for P passes
      - 11
      - 9
@@ -217,7 +217,9 @@ RTL at ``CANCEL_LANES`` = 2, measured by the sequencer's unit test and the chip 
 With P passes, ready to output start is P E + E_last + P C + F + 2P + 5. The testbench
 measures the latency at the ports, from the ``adc_clk`` edge that completes the last header
 sample to the first ``clk`` edge that shows ``dec_sof``, which adds about 22 cycles for the
-sample FIFO and the output registers.
+sample FIFO and the output registers. At two lanes the testbench measures 30,055 cycles in
+PN420 with three passes and 34,873 in PN945 with two. Before the multipliers were pipelined
+(Size and lane count, below) the same runs gave these latencies:
 
 .. list-table::
    :header-rows: 1
@@ -242,9 +244,9 @@ lanes visit all 24 path-list entries in every group whether a path is active or 
 counts do not depend on the data.
 
 While frame k is sent (3,780 samples at four cycles each, 15,132 cycles with the start
-alignment), the residual unit rebuilds the residual and runs its FFT in 7,585 cycles. The
-spectrum update follows the last body sample and takes 3,073 cycles. The whole frame is
-therefore finished 48,244 cycles (PN420) or 53,063 cycles (PN945) after it became ready,
+alignment), the residual unit rebuilds the residual and runs its FFT in 7,620 cycles. The
+spectrum update follows the last body sample and takes 3,841 cycles. The whole frame is
+therefore finished 49,028 cycles (PN420) or 53,846 cycles (PN945) after it became ready,
 well before the next frame becomes ready 65,000 or 73,125 cycles later, so frames never
 overlap.
 
@@ -253,10 +255,10 @@ Frame-buffer occupancy
 
 The ring holds 9,216 samples. When frame k becomes ready it holds B(k) and H(k+1), 4,200
 (PN420) or 4,725 (PN945) samples. Until output starts, new samples arrive at one per 15.48
-cycles, 1,941 (PN420) or 2,252 (PN945) of them at two lanes, and nothing leaves. From then on
+cycles, 1,942 (PN420) or 2,253 (PN945) of them at two lanes, and nothing leaves. From then on
 the body leaves at one sample per four cycles, faster than samples arrive, and each body word
-is released as it is sent. The peak is therefore at the output start: 6,141 samples in PN420
-and 6,977 in PN945, leaving 2,239 samples (34,600 cycles) of margin in PN945. The received
+is released as it is sent. The peak is therefore at the output start: 6,142 samples in PN420
+and 6,978 in PN945, leaving 2,238 samples (34,600 cycles) of margin in PN945. The received
 head of H(k+1) is needed only until the final correction has copied its cleaned form into
 the FFT workspace.
 
@@ -297,6 +299,14 @@ buffer, the path selector (about 11,600) keeps its 24-entry sorted list in 1,776
 flip-flops with a three-way select each, and the cancellation array is 14,200 cells at two
 lanes, 18,600 at three. The chip is therefore about 1.6 times the plan's 35,000 cells, within
 the specification's ceiling of 70,000.
+
+The synthesis estimate of that netlist missed the clock by up to 1.28 ns on single-cycle
+multipliers, which the synthesis built with ripple carries of up to 31 levels. The
+multipliers and wide sums of the cancellation array, the residual unit, the correlator and
+the path selector were then split into two stages, so that no carry chain in a stage is
+longer than about 18 bits. At two lanes this gives 64,718 cells, 10,232 flip-flops and
+1,015,247 um2 of cells, and the worst synthesis estimate in those units is +0.32 ns. The
+latency grew by 15 cycles.
 
 Units
 -----
