@@ -28,3 +28,13 @@ a figure that the stage does not give.
      - n/a
      - 881,907 (2 lanes)
      - 001_first_synthesis.rst
+   * - 2
+     - d86d7e3
+     - global route
+     - +0.893 (placement +0.882)
+     - 0
+     - n/a (ideal clocks)
+     - 24 tracks on 23 edges
+     - n/a
+     - 1,210,526 (placed)
+     - 002_first_placement.rst
