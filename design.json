@@ -48,6 +48,8 @@
       "+test=pn420",
       "+test=multipath",
       "+test=lag0",
+      "+test=cluster",
+      "+test=preecho",
       "+test=resets",
       "+test=spi_first",
       "+test=bist",

@@ -31,13 +31,13 @@ SETTLE = {
 }
 
 
-def configuration(mode, path_threshold=4, passes=0x23):
+def configuration(mode, path_threshold=4, passes=0x23, lock_threshold=0x0100):
     return [
         (0x01, 1 if mode is PN945 else 0),
         (0x02, passes),
         (0x03, PN_INV),
         (0x04, 0x0080),
-        (0x05, 0x0100),
+        (0x05, lock_threshold),
         (0x06, path_threshold),
         (0x07, 0x8422),
         (0x08, 0x000F),
@@ -161,6 +161,42 @@ def case_lag0(rng):
     return case
 
 
+# eight strong paths fill list entries 0 to 7 before lag 8, the first weaker lag, arrives
+CLUSTER_CHANNEL = [(lag, (1.0 - 0.06 * lag) * np.exp(0.9j * lag)) for lag in range(8)] + [
+    (30, 0.3 * np.exp(0.5j)),
+    (70, 0.28 * np.exp(2.5j)),
+    (140, 0.25 * np.exp(-1.0j)),
+    (210, 0.22 * np.exp(1.7j)),
+]
+
+
+def case_cluster(rng):
+    mode = PN420
+    case = Case("cluster", "PN420, eight strong paths at lags 0 to 7 and four weaker ones "
+                           "further out, which the path list must keep.",
+                configuration(mode))
+    segment(case, rng, mode, Channel(CLUSTER_CHANNEL, noise=2.0), 1)
+    return case
+
+
+# The partial correlation of the search favours the later of two near-equal paths, so the
+# earlier one is estimated at lag 254 and is the peak. The lock threshold lies between them.
+PREECHO_CHANNEL = [(0, 1.0 * np.exp(0.3j)), (1, 0.99 * np.exp(0.3j))]
+PREECHO_LOCK_THRESHOLD = 1220
+
+
+def case_preecho(rng):
+    mode = PN420
+    case = Case("preecho", "PN420, two paths one sample apart. The search locks on the later "
+                           "one, the earlier one is the peak at lag 254, and LOCK_THRESHOLD lies "
+                           "between their powers.",
+                configuration(mode, lock_threshold=PREECHO_LOCK_THRESHOLD))
+    segment(case, rng, mode, Channel(PREECHO_CHANNEL, noise=2.0), 1, tail=MARGIN)
+    # frame timing follows the later path
+    case.expected_ready = [line + 1 for line in case.expected_ready]
+    return case
+
+
 def small_channel(rng):
     return random_channel(rng, 6, echo_range=(0.15, 0.35), max_lag=200, noise=2.0,
                           tone_amplitude=30.0, tone_frequency=0.21)
@@ -231,13 +267,15 @@ def case_idle(rng):
     return case
 
 
-CASES = (case_workload, case_pn420, case_multipath, case_lag0, case_resets, case_bist,
-         case_mode, case_idle)
+CASES = (case_workload, case_pn420, case_multipath, case_lag0, case_cluster, case_preecho,
+         case_resets, case_bist, case_mode, case_idle)
 SEEDS = {
     "workload": 945,
     "pn420": 420,
     "multipath": 3,
     "lag0": 255,
+    "cluster": 8,
+    "preecho": 254,
     "resets": 101,
     "bist": 202,
     "mode": 303,
@@ -283,6 +321,28 @@ def check(case):
             lists = [set(estimate.paths.lags) for estimate in frame.result.estimates]
             if frame.passes != 3 or lists[0] == lists[-1]:
                 problems.append(f"frame {frame.frame}: passes do not change the path list")
+    if case.name == "cluster":
+        for frame in chip.frames:
+            for estimate in frame.result.estimates:
+                paths = estimate.paths
+                magnitudes = [value_i * value_i + value_q * value_q
+                              for value_i, value_q in zip(paths.smooth_i, paths.smooth_q)]
+                if magnitudes[8] > min(magnitudes[:8]):
+                    problems.append(f"frame {frame.frame}: lag 8 beats one of lags 0 to 7")
+                if sorted(lag for lag, _, _ in paths.active_paths()) != \
+                        sorted(lag for lag, _ in CLUSTER_CHANNEL):
+                    problems.append(f"frame {frame.frame}: active paths differ from the channel")
+    if case.name == "preecho":
+        for frame in chip.frames:
+            estimate = frame.result.estimates[0]
+            powers = [(value_i * value_i + value_q * value_q) >> 12
+                      for value_i, value_q in zip(estimate.gain_i, estimate.gain_q)]
+            others = max(powers[:254])
+            if not others < PREECHO_LOCK_THRESHOLD <= powers[254] == estimate.paths.peak:
+                problems.append(f"frame {frame.frame}: lag 254 power {powers[254]}, others up "
+                                f"to {others}, threshold {PREECHO_LOCK_THRESHOLD}")
+    if case.name in ("cluster", "preecho") and len(chip.frames) != 1:
+        problems.append(f"{len(chip.frames)} frames out, not 1")
     for frame in chip.frames:
         for estimate in frame.result.estimates:
             if frame.mode is PN420 and 255 in estimate.paths.lags:
