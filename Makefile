@@ -79,7 +79,7 @@ images: $(PLACE_DB)
 # the early sign-off of the placed layout and the floorplan targets
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/$(DESIGN).def
