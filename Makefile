@@ -40,7 +40,7 @@ export SRAM_SLOW_LIBS := $(call sram_views,lib,_slow_1p08V_125C.lib)
 export SRAM_FAST_LIBS := $(call sram_views,lib,_fast_1p32V_m55C.lib)
 export SRAM_TYP_LIBS := $(call sram_views,lib,_typ_1p20V_25C.lib)
 
-.PHONY: all synth floorplan place grt equiv images check_floorplan ci clean FORCE
+.PHONY: all synth floorplan place grt cts route final equiv images check_floorplan ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: grt
@@ -53,6 +53,9 @@ synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 grt: $(GRT_DB)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DB)
 
 # floorplan and scan targets on the placed layout
 check_floorplan: $(PLACE_DB)
@@ -86,8 +89,122 @@ ci:
 	$(MAKE) check_floorplan
 
 clean:
-	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/grt $(FLOW_DIR)/images $(FLOW_DIR)/equiv
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/grt $(FLOW_DIR)/images $(FLOW_DIR)/equiv \
+	    $(FLOW_DIR)/spares $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final \
+	    $(GDS_WORK) $(HANDOFF_DIR)
 
 # simulation checks
 .PHONY: check_reset_x check_scan_shift check_bist_netlist
 include tools/sim.mk
+
+# own checks
+# targets that the sign-off command does not measure, on the DEF of one stage
+CHECKS_DIR := build/checks
+CHECK_STAGE ?= place
+CHECK_DEF ?= $(FLOW_DIR)/$(CHECK_STAGE)/$(DESIGN).def
+CHECK_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)
+PAD_LIST := $(CHECKS_DIR)/$(DESIGN).pads.txt
+
+.PHONY: check_utilization check_pads check_spares check_idle_power check_selftest
+
+check_utilization:
+	python3 -B scripts/checks/check_utilization.py $(CHECK_DEF) $(CHECK_LEFS)
+
+check_pads:
+	python3 -B scripts/checks/check_pads.py $(CHECK_DEF) $(PAD_LIST) $(CHECK_LEFS)
+
+check_spares:
+	python3 -B scripts/checks/check_spares.py $(CHECK_DEF) $(CHECK_LEFS)
+
+# activity of the testbench's workload and idle runs on the netlist of CHECK_DEF, and
+# the extracted parasitics once the design is routed
+WORKLOAD_ACTIVITY ?= $(CHECKS_DIR)/activity/workload.vcd
+IDLE_ACTIVITY ?= $(CHECKS_DIR)/activity/idle.vcd
+ACTIVITY_SCOPE ?= pnie_tb/dut
+CHECK_SPEF ?=
+
+check_idle_power:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/power_workload.txt $(CHECKS_DIR)/power_idle.txt
+	@for run in workload idle; do \
+	    activity=$$( [ $$run = workload ] && echo $(WORKLOAD_ACTIVITY) || echo $(IDLE_ACTIVITY) ); \
+	    POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(CHECK_SPEF) POWER_ACTIVITY=$$activity POWER_SCOPE=$(ACTIVITY_SCOPE) \
+	    POWER_REPORT=$(CHECKS_DIR)/power_$$run.txt \
+	        $(PIN) openroad -no_splash -exit scripts/checks/power_report.tcl > $(CHECKS_DIR)/power_$$run.log 2>&1 \
+	        || { grep -m 3 -E '^(\[ERROR|Error)' $(CHECKS_DIR)/power_$$run.log; }; \
+	done
+	python3 -B scripts/checks/check_idle_power.py $(CHECKS_DIR)/power_workload.txt $(CHECKS_DIR)/power_idle.txt
+
+# Every check must fail on its deliberately wrong input in tests/checks, and print each
+# of the reasons given with it.
+SELFTEST_LOG := $(CHECKS_DIR)/selftest.log
+expect_failure = if $(1) > $(SELFTEST_LOG) 2>&1; then echo "check_selftest: $(2) passed a wrong input"; exit 1; fi; \
+    for reason in $(3); do \
+        grep -q -- "$$reason" $(SELFTEST_LOG) || { tail -n 3 $(SELFTEST_LOG); echo "check_selftest: $(2) did not say '$$reason'"; exit 1; }; \
+    done; \
+    echo "$(2): $$(tail -n 1 $(SELFTEST_LOG))"
+
+check_selftest:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call expect_failure,python3 -B scripts/checks/check_utilization.py tests/checks/utilization_high.def $(CHECK_LEFS),utilization,'54.56% is outside 52% +-1')
+	@$(call expect_failure,python3 -B scripts/checks/check_utilization.py $(CHECKS_DIR)/missing.def $(CHECK_LEFS),missing DEF,'cannot read')
+	@$(call expect_failure,python3 -B scripts/checks/check_pads.py tests/checks/pads_wrong_side.def $(CHECKS_DIR)/selftest.pads.txt $(CHECK_LEFS),pads,'adc_valid is on the south side' 'u_pad_clk has no bond pad' 'not 59')
+	@$(call expect_failure,python3 -B scripts/checks/check_spares.py tests/checks/spares_short.def $(CHECK_LEFS),spares,'holds 1 scan flop' 'nand0/A is not tied off' 'u_tie lies 315.2 um')
+	@$(call expect_failure,python3 -B scripts/checks/check_idle_power.py tests/checks/power_workload.txt tests/checks/power_idle_high.txt,idle power,'over 15%')
+	@$(call expect_failure,python3 -B scripts/checks/check_idle_power.py tests/checks/power_workload.txt tests/checks/power_idle_cut.txt,cut power report,'has no Clock row')
+
+# final GDS: the routed layout streamed with the kit's cells, then seal ring and fill
+PYTHON_EXE ?= python3
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+GDS_WORK := build/gds
+FINAL_DEF := $(FLOW_DIR)/final/$(DESIGN).def
+FINAL_GDS := $(FLOW_DIR)/final/$(DESIGN).gds
+LAYOUT_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)
+KIT_GDS := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell) $(call view,gds,sg13g2_io.gds,sg13g2_io) \
+    $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(call sram_views,gds,.gds)
+
+.PHONY: gds handoff signoff
+
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_DB) flow/gds/merge.py flow/gds/fill.py
+	@mkdir -p $(GDS_WORK)
+	$(PYTHON_EXE) flow/gds/merge.py --def $(FINAL_DEF) --map $(PLATFORM_DIR)/sg13g2.map \
+	    --lef $(LAYOUT_LEFS) --gds $(KIT_GDS) --output $(GDS_WORK)/$(DESIGN).merged.gds
+	ring=$$(awk '/^UNITS DISTANCE/ {units = $$4} /^DIEAREA/ {printf "-rd offset_x=%g -rd offset_y=%g -rd width=%g -rd height=%g", \
+	    $$3 / units, $$4 / units, ($$7 - $$3) / units, ($$8 - $$4) / units; exit}' $(FINAL_DEF)); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py $$ring \
+	    -rd input=$(GDS_WORK)/$(DESIGN).merged.gds -rd output=$(GDS_WORK)/$(DESIGN).sealed.gds \
+	    > $(GDS_WORK)/sealring.log 2>&1 || { tail -5 $(GDS_WORK)/sealring.log; exit 1; }
+	$(PYTHON_EXE) flow/gds/fill.py --input $(GDS_WORK)/$(DESIGN).sealed.gds --output $@
+
+# hand-off views
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := slow typ fast
+VIEW_SDC := $(GDS_WORK)/$(DESIGN).views.sdc
+CDL_MASTERS := $(call view,cdl,sg13g2_stdcell.cdl,sg13g2_stdcell) $(call view,cdl,sg13g2_io.cdl,sg13g2_io) \
+    $(call sram_views,cdl,.cdl)
+HANDOFF_LAYOUT := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.lef .lvs.v .cdl)
+HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(addprefix $(HANDOFF_DIR)/$(DESIGN)_$(corner),.lib .spef))
+
+include tools/handoff.mk
+
+# The timing views leave out the board's driving cell, which would count into every arc.
+$(VIEW_SDC): $(FUNC_SDC)
+	@mkdir -p $(GDS_WORK)
+	grep -v '^set_driving_cell' $< > $@
+
+handoff: $(FINAL_GDS) $(HANDOFF_LAYOUT) $(HANDOFF_TIMING)
+	cp $(FINAL_GDS) $(FLOW_DIR)/final/$(DESIGN).v $(FUNC_SDC) $(SCAN_SDC) $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
+
+# sign-off from a clean checkout: every stage through the GDS, the sign-off command in
+# full and the project's own checks on the final layout
+SIGNOFF_CHECKS := check_floorplan check_utilization check_pads check_spares check_idle_power \
+    check_reset_x check_scan_shift check_bist_netlist
+signoff:
+	$(MAKE) synth floorplan place grt cts route final gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) CHECK_STAGE=final CHECK_SPEF=$(FLOW_DIR)/final/$(DESIGN).spef || status=1; \
+	exit $$status

@@ -41,3 +41,62 @@ proc check_supplies {} {
         check_power_grid -net $net
     }
 }
+
+# worst and total slack of every scene, setup and hold, in ns
+proc scene_slacks {} {
+    set figures {}
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        lappend figures \
+            setup_wns_${name}_ns [format %.3f [expr {1e9 * [sta::worst_slack_scene $scene max]}]] \
+            setup_tns_${name}_ns [format %.3f [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}]] \
+            hold_wns_${name}_ns [format %.3f [expr {1e9 * [sta::worst_slack_scene $scene min]}]] \
+            hold_tns_${name}_ns [format %.3f [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+    }
+    return $figures
+}
+
+# figures of a stage for the run table, one per line
+proc report_stage {stage started args} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * double([$core dy]) / $dbu ** 2}]
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu ** 2}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {[string match CORE* [$master getType]] && [$master getType] ne "CORE_SPACER"} {
+            set cell_area [expr {$cell_area + $area}]
+            incr cells
+        }
+    }
+    set figures [list \
+        cells $cells \
+        cell_area_um2 [format %.0f $cell_area] \
+        utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
+        {*}$args \
+        runtime_s [expr {[clock seconds] - $started}]]
+    set file [open $::flow_dir/$stage/summary.txt w]
+    foreach {key value} $figures {
+        puts $file [format "%-28s %s" $key $value]
+    }
+    close $file
+    puts "$stage: [join $figures { }]"
+}
+
+# entries of a global or detailed router's violation report, such as gcell edges
+# over their adjusted capacity or rule violations
+proc violation_count {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}

@@ -16,6 +16,57 @@ set scan_chains 8
 set scan_flop sg13g2_sdfrbpq_1
 set lockup_latch sg13g2_dllrq_1
 
+# spare cells
+# Groups stand on a checkerboard of the pitch, which reaches every point within
+# one pitch along x plus y, and legalization may move a group by a few microns.
+set spare_gates {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_buf_2}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_tie sg13g2_tielo
+set spare_tie_pin L_LO
+set spare_tie_fanout 8
+set spare_pitch 140.0
+set spare_reach 140.0
+set spare_limit 150.0
+set spare_sample_step 10.0
+
+# clock tree
+set clock_gate_cell sg13g2_slgcp_1
+set cts_fanout 8
+set cts_buffer_distance 150.0
+set clock_buffer_cell sg13g2_buf_4
+set clock_delay_cell sg13g2_buf_1
+set divider_buffer_cell sg13g2_buf_1
+# SRAM clock pins run ahead of their registers (planned 0.3 to 0.6 ns at the slow
+# corner), which gives the read its margin and halves the hold repair on the inputs
+set sram_clock_pins {A_CLK A_BIST_CLK}
+set sram_driver_cell sg13g2_buf_8
+set sram_advance 0.45
+set sram_advance_step 0.1
+set sram_output_buffer_cell sg13g2_buf_2
+set sram_output_span 100.0
+# registers on port paths must lie within 3% of the scan period of their clock's
+# mean, so no register leads it by more than half that
+set register_lead_limit 0.6
+# repair margins after the tree; the hold margin covers the SRAM inputs
+set cts_setup_margin 0.1
+set cts_hold_margin 0.1
+set repair_cap_margin 10
+set repair_slew_margin 10
+set output_delay_cell sg13g2_dlygate4sd3_1
+set output_hold_margin 0.25
+
 # routing
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
+# The vertical layers Metal2 and Metal4 hold back fewer tracks, as the channels
+# between the macros carry all the traffic between the logic regions.
+set route_layer_adjustments {Metal2 0.2 Metal3 0.3 Metal4 0.05 Metal5 0.3}
+# Sign-off extracts the slow corner at maximum RC, which leaves up to 0.4 ns less
+# setup slack than the global routes show on long nets of small cells, so repair
+# aims past that.
+set route_setup_margin 0.5
+set route_hold_margin 0.05
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+# fill cells only: decap cells placed before the router break Metal1 spacing
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
