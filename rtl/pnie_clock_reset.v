@@ -16,6 +16,9 @@ module pnie_clock_reset (
     input  wire       resid_clk_en,
     input  wire       out_clk_en,
     input  wire       bist_clk_en,
+    input  wire       sequencer_clk_en,
+    input  wire       regs_clk_en,
+    input  wire       sample_clk_en,
     output wire       gclk_fb,
     output wire       gclk_corr,
     output wire       gclk_path,
@@ -23,6 +26,9 @@ module pnie_clock_reset (
     output wire       gclk_resid,
     output wire       gclk_out,
     output wire       gclk_bist,
+    output wire       gclk_sequencer,
+    output wire       gclk_regs,
+    output wire       gclk_sample,
     output wire       clk_div4,
     output wire [1:0] div_phase,
     output wire       clk_div4_rise,
@@ -259,6 +265,27 @@ module pnie_clock_reset (
         .en        (bist_clk_en | gate_open),
         .test_mode (test_mode),
         .gclk      (gclk_bist)
+    );
+
+    pnie_clock_gate u_gate_sequencer (
+        .clk       (clk),
+        .en        (sequencer_clk_en | gate_open),
+        .test_mode (test_mode),
+        .gclk      (gclk_sequencer)
+    );
+
+    pnie_clock_gate u_gate_regs (
+        .clk       (clk),
+        .en        (regs_clk_en | gate_open),
+        .test_mode (test_mode),
+        .gclk      (gclk_regs)
+    );
+
+    pnie_clock_gate u_gate_sample (
+        .clk       (clk),
+        .en        (sample_clk_en | gate_open),
+        .test_mode (test_mode),
+        .gclk      (gclk_sample)
     );
 
 endmodule

@@ -34,6 +34,9 @@ module pnie_core #(
     wire        gclk_resid;
     wire        gclk_out;
     wire        gclk_bist;
+    wire        gclk_sequencer;
+    wire        gclk_regs;
+    wire        gclk_sample;
     wire        clk_div4;
     wire [1:0]  div_phase;
     wire        clk_div4_rise;
@@ -54,6 +57,12 @@ module pnie_core #(
     wire        resid_clk_en;
     wire        out_clk_en;
     wire        bist_clk_en;
+    wire        sequencer_clk_en;
+    wire        regs_clk_en;
+    wire        sample_clk_en;
+    wire        sequencer_busy;
+    wire        regs_busy;
+    wire        sample_busy;
 
     // register fields and status
     wire        mode;
@@ -268,6 +277,9 @@ module pnie_core #(
     assign resid_clk_en = resid_start | resid_update_start | resid_busy | ws_req | ws_read_tail | spec_req | spec_read_tail | bist_running;
     assign out_clk_en = out_start | out_busy | bist_running;
     assign bist_clk_en = bist_start_sync | spi_bist_start | bist_running;
+    assign sequencer_clk_en = sequencer_busy | bist_running;
+    assign regs_clk_en = regs_busy | bist_running;
+    assign sample_clk_en = sample_busy | bist_running;
 
     pnie_clock_reset u_clock_reset (
         .clk               (clk),
@@ -287,6 +299,9 @@ module pnie_core #(
         .resid_clk_en      (resid_clk_en),
         .out_clk_en        (out_clk_en),
         .bist_clk_en       (bist_clk_en),
+        .sequencer_clk_en  (sequencer_clk_en),
+        .regs_clk_en       (regs_clk_en),
+        .sample_clk_en     (sample_clk_en),
         .gclk_fb           (gclk_fb),
         .gclk_corr         (gclk_corr),
         .gclk_path         (gclk_path),
@@ -294,6 +309,9 @@ module pnie_core #(
         .gclk_resid        (gclk_resid),
         .gclk_out          (gclk_out),
         .gclk_bist         (gclk_bist),
+        .gclk_sequencer    (gclk_sequencer),
+        .gclk_regs         (gclk_regs),
+        .gclk_sample       (gclk_sample),
         .clk_div4          (clk_div4),
         .div_phase         (div_phase),
         .clk_div4_rise     (clk_div4_rise),
@@ -316,6 +334,7 @@ module pnie_core #(
         .adc_valid         (adc_valid),
         .adc_data          (adc_data),
         .clk               (clk),
+        .gclk              (gclk_sample),
         .sample_core_rst_n (sample_core_rst_n),
         .dp_rst_n          (dp_rst_n),
         .sample_valid      (sample_valid),
@@ -325,7 +344,8 @@ module pnie_core #(
         .fb_wr_addr        (fb_wr_addr),
         .fb_wr_data        (fb_wr_data),
         .ring_written      (ring_written),
-        .fifo_busy         (fifo_busy)
+        .fifo_busy         (fifo_busy),
+        .busy              (sample_busy)
     );
 
     // frame buffer read port, one client at a time, data to every client
@@ -359,7 +379,7 @@ module pnie_core #(
     );
 
     pnie_sequencer u_sequencer (
-        .clk                     (clk),
+        .clk                     (gclk_sequencer),
         .rst_n                   (dp_rst_n),
         .mode_pn945              (mode),
         .sample_reset            (sample_reset_bit),
@@ -412,7 +432,8 @@ module pnie_core #(
         .last_active_paths       (last_active_paths),
         .frame_sent              (frame_sent),
         .lock_acquired           (lock_acquired),
-        .lock_lost               (lock_lost)
+        .lock_lost               (lock_lost),
+        .busy                    (sequencer_busy)
     );
 
     pnie_correlator u_correlator (
@@ -590,6 +611,7 @@ module pnie_core #(
         .spi_mosi            (spi_mosi),
         .spi_miso            (spi_miso),
         .clk                 (clk),
+        .gclk                (gclk_regs),
         .core_rst_n          (core_rst_n),
         .mode                (mode),
         .dp_reset_bit        (dp_reset_bit),
@@ -628,7 +650,8 @@ module pnie_core #(
         .spi_cir_req         (spi_cir_req),
         .spi_cir_addr        (spi_cir_addr),
         .spi_cir_grant       (1'b1),
-        .spi_cir_rdata       (cir_rdata)
+        .spi_cir_rdata       (cir_rdata),
+        .busy                (regs_busy)
     );
 
     pnie_bist u_bist (

@@ -5,6 +5,7 @@ module pnie_sample_if (
     input  wire        adc_valid,
     input  wire [9:0]  adc_data,
     input  wire        clk,
+    input  wire        gclk,
     input  wire        sample_core_rst_n,
     input  wire        dp_rst_n,
     output reg         sample_valid,
@@ -14,7 +15,8 @@ module pnie_sample_if (
     output reg  [11:0] fb_wr_addr,
     output reg  [63:0] fb_wr_data,
     output reg  [13:0] ring_written,
-    output wire        fifo_busy
+    output wire        fifo_busy,
+    output wire        busy
 );
 
     localparam [13:0] LAST_SAMPLE = 14'd9215;
@@ -109,7 +111,7 @@ module pnie_sample_if (
     assign fifo_empty = (write_gray_sync == read_gray);
     assign read_ptr_next = read_ptr + 4'd1;
 
-    always @(posedge clk or negedge sample_core_rst_n) begin
+    always @(posedge gclk or negedge sample_core_rst_n) begin
         if (!sample_core_rst_n) begin
             read_ptr <= 4'd0;
             read_gray <= 4'd0;
@@ -123,7 +125,7 @@ module pnie_sample_if (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gclk) begin
         if (!fifo_empty) begin
             pop_data <= fifo_mem[read_ptr[2:0]];
         end
@@ -132,7 +134,7 @@ module pnie_sample_if (
     // packer
     // The ring position survives a sample reset, so a frame that is already complete
     // in the buffers is not overwritten by the samples that follow the reset.
-    always @(posedge clk or negedge dp_rst_n) begin
+    always @(posedge gclk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             slot <= 2'd0;
             word_addr <= 12'd0;
@@ -170,7 +172,7 @@ module pnie_sample_if (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge gclk) begin
         if (pop_valid) begin
             if (slot == 2'd0) begin
                 word_head[20:0] <= pop_data;
@@ -187,7 +189,7 @@ module pnie_sample_if (
     end
 
     // ring_written advances once the frame buffer has taken the word
-    always @(posedge clk or negedge dp_rst_n) begin
+    always @(posedge gclk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             write_age <= 8'd0;
             ring_written <= 14'd0;
@@ -204,5 +206,10 @@ module pnie_sample_if (
     end
 
     assign fifo_busy = ~fifo_empty | pop_valid | fb_wr_req;
+
+    // packer clock request
+    // The write pointer synchronizer stays on the free clock, so a sample that arrives
+    // while the gate is closed still opens it.
+    assign busy = fifo_busy | sample_valid | (write_age != 8'd0);
 
 endmodule

@@ -61,7 +61,9 @@ module pnie_sequencer (
     output reg  [7:0]  last_active_paths,
     output reg         frame_sent,
     output reg         lock_acquired,
-    output reg         lock_lost
+    output reg         lock_lost,
+
+    output wire        busy
 );
 
     localparam [14:0] RING_SIZE = 15'd9216;
@@ -136,6 +138,7 @@ module pnie_sequencer (
     reg  [13:0] search_next;
     reg  [13:0] next_addr;
     reg  [1:0]  settle;
+    reg  [1:0]  commit_wait;
     reg  [13:0] written_sample;
     reg  [13:0] pending_samples;
     reg  signed [14:0] position_snapshot;
@@ -238,14 +241,22 @@ module pnie_sequencer (
 
     // committed position, every sample before it is in the ring
     wire settled = settle == 2'd0;
+    wire written_moved = written_sample != ring_written;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            commit_wait <= 2'd0;
             written_sample <= 14'd0;
             pending_samples <= 14'd0;
             position_snapshot <= 15'sd0;
             committed <= 16'sd0;
         end else begin
+            if (sample_valid | rebase_now | written_moved) begin
+                commit_wait <= 2'd3;
+            end else if (commit_wait != 2'd0) begin
+                commit_wait <= commit_wait - 2'd1;
+            end
+
             written_sample <= ring_written;
             pending_samples <= ring_sub(next_addr, written_sample);
             position_snapshot <= position;
@@ -687,5 +698,13 @@ module pnie_sequencer (
             end
         end
     end
+
+    // clock request
+    // peak_low can go stale while the gate is closed. It is read only in PROC_CHECK,
+    // which is entered from clocked PROC_ESTIMATE cycles, so no decision changes.
+    assign busy = sample_valid | restart | (proc_state != PROC_IDLE) | ready_pending | dropping |
+                  flags_pending | (acq_state == ACQ_DECIDE) | corr_start | corr_running | sweep_go |
+                  (settle != 2'd0) | (commit_wait != 2'd0) | written_moved | (acquiring == locked) |
+                  lock_acquired | lock_lost | frame_sent | (lost_step != 3'd0);
 
 endmodule

@@ -4,6 +4,7 @@ module pnie_spi_regs (
     input  wire        spi_mosi,
     output reg         spi_miso,
     input  wire        clk,
+    input  wire        gclk,
     input  wire        core_rst_n,
     output wire        mode,
     output wire        dp_reset_bit,
@@ -42,7 +43,8 @@ module pnie_spi_regs (
     output reg         spi_cir_req,
     output reg  [7:0]  spi_cir_addr,
     input  wire        spi_cir_grant,
-    input  wire [63:0] spi_cir_rdata
+    input  wire [63:0] spi_cir_rdata,
+    output wire        busy
 );
 
     localparam [6:0] ADDR_ID = 7'h00;
@@ -185,7 +187,7 @@ module pnie_spi_regs (
         .data_out (read_done_toggle_sync)
     );
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge gclk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             write_toggle_seen <= 1'b0;
             read_toggle_seen <= 1'b0;
@@ -201,6 +203,12 @@ module pnie_spi_regs (
     wire read_strobe = read_toggle_sync ^ read_toggle_seen;
     wire read_done_strobe = read_done_toggle_sync ^ read_done_toggle_seen;
 
+    // register file clock request
+    assign busy = write_strobe | read_strobe | read_done_strobe | spi_bist_start |
+                  event_frame_sent | event_lock_acquired | event_lock_lost |
+                  (bist_done != bist_done_last) | (irq != |(irq_status & irq_enable)) |
+                  spi_spec_req | spi_cir_req | (spec_pipe != 2'd0) | (cir_pipe != 2'd0);
+
     // register file
     assign mode = control[0];
     assign dp_reset_bit = control[1];
@@ -209,7 +217,7 @@ module pnie_spi_regs (
     assign passes_pn945 = passes_pn945_reg;
     assign irq_events = {bist_done & ~bist_done_last, event_lock_lost, event_lock_acquired, event_frame_sent};
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge gclk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             control <= 3'd0;
             passes_pn420_reg <= 2'd3;
@@ -308,7 +316,7 @@ module pnie_spi_regs (
         endcase
     end
 
-    always @(posedge clk or negedge core_rst_n) begin
+    always @(posedge gclk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             read_data <= 16'd0;
             read_is_cir_i <= 1'b0;

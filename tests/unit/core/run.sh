@@ -1,6 +1,6 @@
-#!/usr/bin/env bash
+#!/bin/sh
 # usage: tests/unit/core/run.sh [build folder]
-set -euo pipefail
+set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${1:-$root/build/unit/core}
@@ -18,23 +18,27 @@ if ! iverilog -g2012 -o "$build/tb_sequencer.vvp" $sources > "$build/iverilog.lo
     exit 1
 fi
 
+# a sample every 4 cycles keeps the schedule busy, every 15 cycles (the chip's rate)
+# leaves the clock gate closed between samples
 passed=0
 failed=0
-for test in $tests; do
-    for simulator in verilator icarus; do
-        log="$build/$test.$simulator.log"
-        if [ $simulator = verilator ]; then
-            command=("$build/verilator/tb_sequencer" "+test=$test")
-        else
-            command=(vvp -n "$build/tb_sequencer.vvp" "+test=$test")
-        fi
-        if timeout 600 "${command[@]}" > "$log" 2>&1 && grep -q "^PASS $test" "$log"; then
-            passed=$((passed + 1))
-        else
-            failed=$((failed + 1))
-            echo "failed: $test ($simulator), see $log"
-            grep -E "^(ERROR|FAIL)" "$log" | head -5 || true
-        fi
+for period in 4 15; do
+    for test in $tests; do
+        for simulator in verilator icarus; do
+            log="$build/$test.$period.$simulator.log"
+            if [ $simulator = verilator ]; then
+                set -- "$build/verilator/tb_sequencer"
+            else
+                set -- vvp -n "$build/tb_sequencer.vvp"
+            fi
+            if timeout 600 "$@" "+test=$test" "+sample_period=$period" > "$log" 2>&1 && grep -q "^PASS $test" "$log"; then
+                passed=$((passed + 1))
+            else
+                failed=$((failed + 1))
+                echo "failed: $test, sample period $period ($simulator), see $log"
+                grep -E "^(ERROR|FAIL)" "$log" | head -5 || true
+            fi
+        done
     done
 done
 

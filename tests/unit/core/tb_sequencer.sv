@@ -241,9 +241,27 @@ module tb_sequencer;
     wire        frame_sent;
     wire        lock_acquired;
     wire        lock_lost;
+    wire        busy;
+
+    // clock gate as in the core, latch open while clk is low
+    reg  gate_enable = 1'b0;
+    wire gated_clk = clk & gate_enable;
+    integer gated_cycles = 0;
+
+    always @(clk or busy) begin
+        if (!clk) begin
+            gate_enable <= busy;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!gate_enable) begin
+            gated_cycles <= gated_cycles + 1;
+        end
+    end
 
     pnie_sequencer dut (
-        .clk                     (clk),
+        .clk                     (gated_clk),
         .rst_n                   (rst_n),
         .mode_pn945              (mode_pn945),
         .sample_reset            (sample_reset),
@@ -296,8 +314,120 @@ module tb_sequencer;
         .last_active_paths       (last_active_paths),
         .frame_sent              (frame_sent),
         .lock_acquired           (lock_acquired),
-        .lock_lost               (lock_lost)
+        .lock_lost               (lock_lost),
+        .busy                    (busy)
     );
+
+    // the same unit on the free clock, every output must match cycle by cycle
+    wire        free_corr_start;
+    wire        free_corr_acquire;
+    wire        free_corr_pn945;
+    wire [13:0] free_corr_base;
+    wire [12:0] free_corr_offset;
+    wire        free_corr_clear_peak;
+    wire        free_corr_use_workspace;
+    wire        free_path_start;
+    wire        free_path_final_estimate;
+    wire        free_cir_first;
+    wire        free_cir_written;
+    wire        free_cancel_start;
+    wire        free_cancel_final_correction;
+    wire        free_resid_start;
+    wire        free_resid_update_start;
+    wire        free_spec_first;
+    wire        free_out_start;
+    wire        free_spectrum_valid;
+    wire        free_frame_pn945;
+    wire [13:0] free_body_start;
+    wire [1:0]  free_fb_owner;
+    wire [1:0]  free_ws_owner;
+    wire        free_locked;
+    wire        free_acquiring;
+    wire        free_mode_in_use;
+    wire [15:0] free_frames_out;
+    wire [15:0] free_frames_lost;
+    wire [1:0]  free_last_passes;
+    wire [7:0]  free_last_active_paths;
+    wire        free_frame_sent;
+    wire        free_lock_acquired;
+    wire        free_lock_lost;
+
+    wire [109:0] gated_outputs = {corr_start, corr_acquire, corr_pn945, corr_base, corr_offset, corr_clear_peak, corr_use_workspace,
+                                 path_start, path_final_estimate, cir_first, cir_written, cancel_start, cancel_final_correction,
+                                 resid_start, resid_update_start, spec_first, out_start, spectrum_valid, frame_pn945, body_start,
+                                 fb_owner, ws_owner, locked, acquiring, mode_in_use, frames_out, frames_lost, last_passes,
+                                 last_active_paths, frame_sent, lock_acquired, lock_lost};
+    wire [109:0] free_outputs = {free_corr_start, free_corr_acquire, free_corr_pn945, free_corr_base, free_corr_offset,
+                                free_corr_clear_peak, free_corr_use_workspace, free_path_start, free_path_final_estimate,
+                                free_cir_first, free_cir_written, free_cancel_start, free_cancel_final_correction,
+                                free_resid_start, free_resid_update_start, free_spec_first, free_out_start, free_spectrum_valid,
+                                free_frame_pn945, free_body_start, free_fb_owner, free_ws_owner, free_locked, free_acquiring,
+                                free_mode_in_use, free_frames_out, free_frames_lost, free_last_passes, free_last_active_paths,
+                                free_frame_sent, free_lock_acquired, free_lock_lost};
+
+    pnie_sequencer reference (
+        .clk                     (clk),
+        .rst_n                   (rst_n),
+        .mode_pn945              (mode_pn945),
+        .sample_reset            (sample_reset),
+        .passes_pn420            (passes_pn420),
+        .passes_pn945            (passes_pn945),
+        .acq_threshold           (acq_threshold),
+        .lock_threshold          (lock_threshold),
+        .sample_valid            (sample_valid),
+        .sample_addr             (sample_addr),
+        .sample_flag             (sample_flag),
+        .ring_written            (ring_written),
+        .corr_start              (free_corr_start),
+        .corr_acquire            (free_corr_acquire),
+        .corr_pn945              (free_corr_pn945),
+        .corr_base               (free_corr_base),
+        .corr_offset             (free_corr_offset),
+        .corr_clear_peak         (free_corr_clear_peak),
+        .corr_use_workspace      (free_corr_use_workspace),
+        .corr_done               (corr_done),
+        .corr_peak_addr          (corr_peak_addr),
+        .corr_peak_mag           (corr_peak_mag),
+        .path_start              (free_path_start),
+        .path_final_estimate     (free_path_final_estimate),
+        .cir_first               (free_cir_first),
+        .cir_written             (free_cir_written),
+        .path_done               (path_done),
+        .path_peak               (path_peak),
+        .path_active             (path_active),
+        .cancel_start            (free_cancel_start),
+        .cancel_final_correction (free_cancel_final_correction),
+        .cancel_done             (cancel_done),
+        .resid_start             (free_resid_start),
+        .resid_update_start      (free_resid_update_start),
+        .spec_first              (free_spec_first),
+        .resid_fft_done          (resid_fft_done),
+        .resid_update_done       (resid_update_done),
+        .out_start               (free_out_start),
+        .spectrum_valid          (free_spectrum_valid),
+        .out_done                (out_done),
+        .frame_pn945             (free_frame_pn945),
+        .body_start              (free_body_start),
+        .fb_owner                (free_fb_owner),
+        .ws_owner                (free_ws_owner),
+        .locked                  (free_locked),
+        .acquiring               (free_acquiring),
+        .mode_in_use             (free_mode_in_use),
+        .frames_out              (free_frames_out),
+        .frames_lost             (free_frames_lost),
+        .last_passes             (free_last_passes),
+        .last_active_paths       (free_last_active_paths),
+        .frame_sent              (free_frame_sent),
+        .lock_acquired           (free_lock_acquired),
+        .lock_lost               (free_lock_lost),
+        .busy                    ()
+    );
+
+    always @(negedge clk) begin
+        if (rst_n && gated_outputs !== free_outputs) begin
+            fail("gated sequencer differs from the free-running one");
+        end
+    end
 
     // correlator stand-in
     reg     corr_busy = 1'b0;
@@ -872,6 +1002,7 @@ module tb_sequencer;
     task automatic finish_run;
         begin
             pause_stream(200);
+            $display("clock gate closed in %0d of %0d cycles", gated_cycles, cycle);
             $display("frames out %0d (expected %0d), lost %0d (expected %0d), locks %0d (expected %0d), losses %0d (expected %0d)",
                      frames_out, expected_out, frames_lost, expected_lost, seen_locks, expected_locks, seen_losses, expected_losses);
             if (frames_out != expected_out[15:0]) fail("frames_out differs at the end");
@@ -889,9 +1020,11 @@ module tb_sequencer;
 
     initial begin
         if (!$value$plusargs("test=%s", test_name)) test_name = "pn420";
+        if ($value$plusargs("sample_period=%d", sample_period)) $display("sample period %0d cycles", sample_period);
         repeat (4) @(negedge clk);
         rst_n = 1'b1;
         repeat (4) @(negedge clk);
+        if (gate_enable) fail("clock gate open with no samples");
 
         if (test_name == "pn420") begin
             add_segment(0, 0, 1000, 1);

@@ -12,7 +12,7 @@ module tb_clock_reset;
     logic dp_reset_bit = 1'b0;
     logic sample_reset_bit = 1'b0;
     logic bist_hold = 1'b0;
-    logic [6:0] gate_en = 7'd0;
+    logic [9:0] gate_en = 10'd0;
     logic [7:0] scan_data = 8'ha5;
 
     always #4.2735 clk = ~clk;
@@ -22,7 +22,7 @@ module tb_clock_reset;
         forever #66.1375 adc_clk = ~adc_clk;
     end
 
-    wire [6:0] gclk;
+    wire [9:0] gclk;
     wire clk_div4;
     wire [1:0] div_phase;
     wire clk_div4_rise;
@@ -56,6 +56,9 @@ module tb_clock_reset;
         .resid_clk_en      (gate_en[4]),
         .out_clk_en        (gate_en[5]),
         .bist_clk_en       (gate_en[6]),
+        .sequencer_clk_en  (gate_en[7]),
+        .regs_clk_en       (gate_en[8]),
+        .sample_clk_en     (gate_en[9]),
         .gclk_fb           (gclk[0]),
         .gclk_corr         (gclk[1]),
         .gclk_path         (gclk[2]),
@@ -63,6 +66,9 @@ module tb_clock_reset;
         .gclk_resid        (gclk[4]),
         .gclk_out          (gclk[5]),
         .gclk_bist         (gclk[6]),
+        .gclk_sequencer    (gclk[7]),
+        .gclk_regs         (gclk[8]),
+        .gclk_sample       (gclk[9]),
         .clk_div4          (clk_div4),
         .div_phase         (div_phase),
         .clk_div4_rise     (clk_div4_rise),
@@ -126,12 +132,12 @@ module tb_clock_reset;
     end
 
     // gated clock edge counters
-    integer gclk_edges [0:6];
+    integer gclk_edges [0:9];
     integer gate;
 
     generate
         genvar gate_index;
-        for (gate_index = 0; gate_index < 7; gate_index = gate_index + 1) begin : gen_count
+        for (gate_index = 0; gate_index < 10; gate_index = gate_index + 1) begin : gen_count
             always @(posedge gclk[gate_index]) begin
                 gclk_edges[gate_index] = gclk_edges[gate_index] + 1;
             end
@@ -139,7 +145,7 @@ module tb_clock_reset;
     endgenerate
 
     task automatic clear_edges();
-        for (gate = 0; gate < 7; gate = gate + 1) begin
+        for (gate = 0; gate < 10; gate = gate + 1) begin
             gclk_edges[gate] = 0;
         end
     endtask
@@ -182,18 +188,21 @@ module tb_clock_reset;
 
         // gates
         clear_edges();
-        gate_en = 7'b0000101;
+        gate_en = 10'b1010000101;
         cycles(20);
         check("fb gate open", gclk_edges[0] == 20);
         check("corr gate closed", gclk_edges[1] == 0);
         check("path gate open", gclk_edges[2] == 20);
         check("out gate closed", gclk_edges[5] == 0);
-        gate_en = 7'd0;
+        check("sequencer gate open", gclk_edges[7] == 20);
+        check("register file gate closed", gclk_edges[8] == 0);
+        check("sample gate open", gclk_edges[9] == 20);
+        gate_en = 10'd0;
         cycles(2);
         clear_edges();
         cycles(20);
-        check("every gate closed", gclk_edges[0] + gclk_edges[1] + gclk_edges[2] + gclk_edges[3] +
-                                  gclk_edges[4] + gclk_edges[5] + gclk_edges[6] == 0);
+        check("every gate closed", gclk_edges[0] + gclk_edges[1] + gclk_edges[2] + gclk_edges[3] + gclk_edges[4] +
+                                  gclk_edges[5] + gclk_edges[6] + gclk_edges[7] + gclk_edges[8] + gclk_edges[9] == 0);
 
         // datapath reset with units clocked and divider running
         dp_reset_bit = 1'b1;
@@ -204,7 +213,8 @@ module tb_clock_reset;
         clear_edges();
         rises_before = div4_rises;
         cycles(40);
-        check("gates open during the datapath reset", gclk_edges[3] == 40 && gclk_edges[6] == 40);
+        check("gates open during the datapath reset", gclk_edges[3] == 40 && gclk_edges[6] == 40 &&
+                                                      gclk_edges[7] == 40 && gclk_edges[9] == 40);
         check("adc side held", adc_rst_n === 1'b0);
         check("divider runs during the datapath reset", div4_rises - rises_before == 10);
         dp_reset_bit = 1'b0;
@@ -283,7 +293,7 @@ module tb_clock_reset;
 
         // test mode makes every clock clk and every reset rst_n
         test_mode = 1'b1;
-        gate_en = 7'd0;
+        gate_en = 10'd0;
         #1;
         check("scan mux selects the chain ends", scan_out === 8'h00);
         check("resets bypassed", core_rst_n === 1'b1 && dp_rst_n === 1'b1 && adc_rst_n === 1'b1 &&
@@ -304,7 +314,7 @@ module tb_clock_reset;
             check("test clocks low with clk", adc_clk_rise === 1'b0 && adc_clk_fall === 1'b0 && spi_clk === 1'b0 &&
                                               clk_div4_rise === 1'b0 && clk_div4_fall === 1'b0);
         end
-        check("gates transparent in test mode", gclk_edges[0] == 10 && gclk_edges[6] == 10);
+        check("gates transparent in test mode", gclk_edges[0] == 10 && gclk_edges[6] == 10 && gclk_edges[8] == 10);
         test_mode = 1'b0;
 
         $display("%0d passed, %0d failed", passed, failed);

@@ -33,6 +33,8 @@ module tb_sample_if;
     wire [63:0] fb_wr_data;
     wire [13:0] ring_written;
     wire fifo_busy;
+    wire sample_busy;
+    wire gclk_sample;
 
     pnie_clock_reset u_clock_reset (
         .clk               (clk),
@@ -52,6 +54,9 @@ module tb_sample_if;
         .resid_clk_en      (1'b0),
         .out_clk_en        (1'b0),
         .bist_clk_en       (1'b0),
+        .sequencer_clk_en  (1'b0),
+        .regs_clk_en       (1'b0),
+        .sample_clk_en     (sample_busy),
         .gclk_fb           (),
         .gclk_corr         (),
         .gclk_path         (),
@@ -59,6 +64,9 @@ module tb_sample_if;
         .gclk_resid        (),
         .gclk_out          (),
         .gclk_bist         (),
+        .gclk_sequencer    (),
+        .gclk_regs         (),
+        .gclk_sample       (gclk_sample),
         .clk_div4          (),
         .div_phase         (),
         .clk_div4_rise     (),
@@ -81,6 +89,7 @@ module tb_sample_if;
         .adc_valid         (adc_valid),
         .adc_data          (adc_data),
         .clk               (clk),
+        .gclk              (gclk_sample),
         .sample_core_rst_n (sample_core_rst_n),
         .dp_rst_n          (dp_rst_n),
         .sample_valid      (sample_valid),
@@ -90,8 +99,58 @@ module tb_sample_if;
         .fb_wr_addr        (fb_wr_addr),
         .fb_wr_data        (fb_wr_data),
         .ring_written      (ring_written),
-        .fifo_busy         (fifo_busy)
+        .fifo_busy         (fifo_busy),
+        .busy              (sample_busy)
     );
+
+    // the same unit on the free clock, every output must match cycle by cycle
+    wire        free_sample_valid;
+    wire [13:0] free_sample_addr;
+    wire        free_sample_flag;
+    wire        free_fb_wr_req;
+    wire [11:0] free_fb_wr_addr;
+    wire [63:0] free_fb_wr_data;
+    wire [13:0] free_ring_written;
+    wire        free_fifo_busy;
+
+    pnie_sample_if reference (
+        .adc_clk_rise      (adc_clk_rise),
+        .adc_clk_fall      (adc_clk_fall),
+        .adc_rst_n         (adc_rst_n),
+        .adc_valid         (adc_valid),
+        .adc_data          (adc_data),
+        .clk               (clk),
+        .gclk              (clk),
+        .sample_core_rst_n (sample_core_rst_n),
+        .dp_rst_n          (dp_rst_n),
+        .sample_valid      (free_sample_valid),
+        .sample_addr       (free_sample_addr),
+        .sample_flag       (free_sample_flag),
+        .fb_wr_req         (free_fb_wr_req),
+        .fb_wr_addr        (free_fb_wr_addr),
+        .fb_wr_data        (free_fb_wr_data),
+        .ring_written      (free_ring_written),
+        .fifo_busy         (free_fifo_busy),
+        .busy              ()
+    );
+
+    integer gated_cycles = 0;
+    integer compared_cycles = 0;
+    integer mismatches = 0;
+
+    always @(negedge clk) begin
+        if (rst_n) begin
+            compared_cycles = compared_cycles + 1;
+            if (!sample_busy) begin
+                gated_cycles = gated_cycles + 1;
+            end
+            if ({sample_valid, sample_addr, sample_flag, fb_wr_req, fb_wr_addr, ring_written, fifo_busy} !==
+                {free_sample_valid, free_sample_addr, free_sample_flag, free_fb_wr_req, free_fb_wr_addr,
+                 free_ring_written, free_fifo_busy} || (fb_wr_req && fb_wr_data !== free_fb_wr_data)) begin
+                mismatches = mismatches + 1;
+            end
+        end
+    end
 
     integer passed = 0;
     integer failed = 0;
@@ -321,7 +380,14 @@ module tb_sample_if;
         if (delivered < 9300) begin
             fail($sformatf("only %0d samples delivered", delivered));
         end
+        if (mismatches != 0) begin
+            fail($sformatf("gated sample interface differs from the free-running one in %0d cycles", mismatches));
+        end
+        if (sample_busy !== 1'b0) begin
+            fail("clock gate open with no samples");
+        end
         $display("samples accepted %0d, delivered %0d, words %0d", accepted_total, delivered, words);
+        $display("clock request low in %0d of %0d cycles", gated_cycles, compared_cycles);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed == 0) begin
             $display("TEST PASS tb_sample_if");

@@ -34,6 +34,8 @@ module tb_spi_regs;
     wire [7:0] spi_spec_addr;
     wire spi_cir_req;
     wire [7:0] spi_cir_addr;
+    wire regs_busy;
+    wire gclk_regs;
 
     logic spectrum_valid = 1'b0;
     logic cir_written = 1'b0;
@@ -64,6 +66,9 @@ module tb_spi_regs;
         .resid_clk_en      (1'b0),
         .out_clk_en        (1'b0),
         .bist_clk_en       (1'b0),
+        .sequencer_clk_en  (1'b0),
+        .regs_clk_en       (regs_busy),
+        .sample_clk_en     (1'b0),
         .gclk_fb           (),
         .gclk_corr         (),
         .gclk_path         (),
@@ -71,6 +76,9 @@ module tb_spi_regs;
         .gclk_resid        (),
         .gclk_out          (),
         .gclk_bist         (),
+        .gclk_sequencer    (),
+        .gclk_regs         (gclk_regs),
+        .gclk_sample       (),
         .clk_div4          (),
         .div_phase         (),
         .clk_div4_rise     (),
@@ -92,6 +100,7 @@ module tb_spi_regs;
         .spi_mosi            (spi_mosi),
         .spi_miso            (spi_miso),
         .clk                 (clk),
+        .gclk                (gclk_regs),
         .core_rst_n          (core_rst_n),
         .mode                (mode),
         .dp_reset_bit        (dp_reset_bit),
@@ -130,8 +139,104 @@ module tb_spi_regs;
         .spi_cir_req         (spi_cir_req),
         .spi_cir_addr        (spi_cir_addr),
         .spi_cir_grant       (cir_grant),
-        .spi_cir_rdata       (cir_rdata)
+        .spi_cir_rdata       (cir_rdata),
+        .busy                (regs_busy)
     );
+
+    // the same unit on the free clock, every output must match cycle by cycle
+    wire free_spi_miso;
+    wire free_mode;
+    wire free_dp_reset_bit;
+    wire free_sample_reset_bit;
+    wire [1:0] free_passes_pn420;
+    wire [1:0] free_passes_pn945;
+    wire [15:0] free_pn_inv;
+    wire [15:0] free_acq_threshold;
+    wire [15:0] free_lock_threshold;
+    wire [15:0] free_path_threshold;
+    wire [1:0] free_smooth_shift;
+    wire [1:0] free_avg_shift;
+    wire [3:0] free_csi_shift;
+    wire [3:0] free_csi_default;
+    wire free_spi_bist_start;
+    wire free_irq;
+    wire free_spi_spec_req;
+    wire [7:0] free_spi_spec_addr;
+    wire free_spi_cir_req;
+    wire [7:0] free_spi_cir_addr;
+
+    wire [103:0] gated_outputs = {spi_miso, mode, dp_reset_bit, sample_reset_bit, passes_pn420, passes_pn945, pn_inv,
+                                  acq_threshold, lock_threshold, path_threshold, smooth_shift, avg_shift, csi_shift, csi_default,
+                                  spi_bist_start, irq, spi_spec_req, spi_spec_addr, spi_cir_req, spi_cir_addr};
+    wire [103:0] free_outputs = {free_spi_miso, free_mode, free_dp_reset_bit, free_sample_reset_bit, free_passes_pn420,
+                                 free_passes_pn945, free_pn_inv, free_acq_threshold, free_lock_threshold, free_path_threshold,
+                                 free_smooth_shift, free_avg_shift, free_csi_shift, free_csi_default, free_spi_bist_start,
+                                 free_irq, free_spi_spec_req, free_spi_spec_addr, free_spi_cir_req, free_spi_cir_addr};
+
+    pnie_spi_regs reference (
+        .spi_clk             (spi_clk),
+        .spi_rst_n           (spi_rst_n),
+        .spi_mosi            (spi_mosi),
+        .spi_miso            (free_spi_miso),
+        .clk                 (clk),
+        .gclk                (clk),
+        .core_rst_n          (core_rst_n),
+        .mode                (free_mode),
+        .dp_reset_bit        (free_dp_reset_bit),
+        .sample_reset_bit    (free_sample_reset_bit),
+        .passes_pn420        (free_passes_pn420),
+        .passes_pn945        (free_passes_pn945),
+        .pn_inv              (free_pn_inv),
+        .acq_threshold       (free_acq_threshold),
+        .lock_threshold      (free_lock_threshold),
+        .path_threshold      (free_path_threshold),
+        .smooth_shift        (free_smooth_shift),
+        .avg_shift           (free_avg_shift),
+        .csi_shift           (free_csi_shift),
+        .csi_default         (free_csi_default),
+        .spi_bist_start      (free_spi_bist_start),
+        .irq                 (free_irq),
+        .status_locked       (1'b1),
+        .status_acquiring    (1'b0),
+        .spectrum_valid      (spectrum_valid),
+        .cir_written         (cir_written),
+        .mode_in_use         (1'b1),
+        .bist_running        (1'b0),
+        .bist_done           (bist_done),
+        .bist_fail           (1'b1),
+        .frames_out          (16'h1234),
+        .frames_lost         (16'h0042),
+        .last_passes         (2'd3),
+        .last_paths          (8'd17),
+        .event_frame_sent    (event_frame_sent),
+        .event_lock_acquired (event_lock_acquired),
+        .event_lock_lost     (event_lock_lost),
+        .spi_spec_req        (free_spi_spec_req),
+        .spi_spec_addr       (free_spi_spec_addr),
+        .spi_spec_grant      (spec_grant),
+        .spi_spec_rdata      (spec_rdata),
+        .spi_cir_req         (free_spi_cir_req),
+        .spi_cir_addr        (free_spi_cir_addr),
+        .spi_cir_grant       (cir_grant),
+        .spi_cir_rdata       (cir_rdata),
+        .busy                ()
+    );
+
+    integer gated_cycles = 0;
+    integer compared_cycles = 0;
+    integer mismatches = 0;
+
+    always @(negedge clk) begin
+        if (core_rst_n) begin
+            compared_cycles = compared_cycles + 1;
+            if (!regs_busy) begin
+                gated_cycles = gated_cycles + 1;
+            end
+            if (gated_outputs !== free_outputs) begin
+                mismatches = mismatches + 1;
+            end
+        end
+    end
 
     // memory stand-ins: data two cycles after a granted request
     logic spec_taken = 1'b0;
@@ -428,6 +533,15 @@ module tb_spi_regs;
         spi_write(7'h04, 16'h0abc, 1);
         read_expect(7'h04, 16'h0abc);
 
+        if (mismatches != 0) begin
+            failed = failed + 1;
+            $display("FAIL gated register file differs from the free-running one in %0d cycles", mismatches);
+        end
+        if (regs_busy !== 1'b0) begin
+            failed = failed + 1;
+            $display("FAIL clock gate open with the SPI idle");
+        end
+        $display("clock request low in %0d of %0d cycles", gated_cycles, compared_cycles);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed == 0) begin
             $display("TEST PASS tb_spi_regs");
