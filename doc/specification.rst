@@ -442,9 +442,12 @@ whose select is ``clk_div4`` joins them, and ``dec_clk`` leaves through an ident
 with constant inputs, so data and forwarded clock see matched delays.
 
 Each unit's clock passes through its own gate (``sg13g2_slgcp_1``, test enable on
-``test_mode``) next to the clock root, enabled while the unit is started or busy. With no
-samples arriving, only the root, the divider, the sample interface, the sequencer, the
-register file and the synchronizers keep toggling.
+``test_mode``) next to the clock root, enabled while the unit is started or busy. Ten gates
+serve the frame buffer, correlator, path selector, cancellation array, residual unit, output
+formatter, BIST, sequencer, register file and sample packer. The sequencer, register file and
+packer ask for their clock only in a cycle in which one of their registers would change, so
+with no samples arriving only the root, the gates, the divider, the synchronizers and about
+40 reset and divider flip-flops keep toggling.
 
 ``rst_n`` is asserted asynchronously and released through a synchronizer in the ``clk`` and
 ``adc_clk`` domains. The datapath reset (``CONTROL[1]``) holds the core datapath and both
