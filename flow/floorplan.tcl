@@ -38,9 +38,10 @@ foreach inst [$block getInsts] {
 set scan_growth [expr {$flop_count * ([master_area [[ord::get_db] findMaster $scan_flop]] \
     - [master_area [[ord::get_db] findMaster sg13g2_dfrbpq_1]])}]
 set placed_area [expr {($cell_area + $scan_growth) * (1.0 + $placement_growth)}]
-set core_side [expr {sqrt(($placed_area + $macro_area) / $core_utilization)}]
-puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, placed %.0f um2, macros %.0f um2, core side %.1f um" \
-    $cell_area $scan_growth $placed_area $macro_area $core_side]
+set final_area [expr {$placed_area * (1.0 + $backend_growth)}]
+set core_side [expr {sqrt(($final_area + $macro_area) / $core_utilization)}]
+puts [format "floorplan: cells %.0f um2, scan growth %.0f um2, placed %.0f um2, final %.0f um2, macros %.0f um2, core side %.1f um" \
+    $cell_area $scan_growth $placed_area $final_area $macro_area $core_side]
 if {$core_side < $least_core_side} {
     puts "floorplan: the core is under $least_core_side um, below what the macro rows need"
 }

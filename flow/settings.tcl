@@ -2,6 +2,9 @@
 set core_utilization 0.52
 # share of cell area that placement adds in buffers, tie cells and sizing
 set placement_growth 0.06
+# share that spare cells, the clock tree and hold repair add after placement, so that the
+# routed layout lands on the 52% (6.9% on the first routed layout, d822948)
+set backend_growth 0.07
 set least_core_side 1850.0
 set pad_ring_offset 140.0
 set pad_depth 180.0

@@ -57,9 +57,11 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set target [expr {100.0 * $core_utilization}]
-set text [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.0f%% +-1" \
-    $utilization $cell_area $macro_area $core_area $target]
+# the back end still adds its share, so the placed layout stands below the final 52%
+set final_share [expr {1.0 + $backend_growth}]
+set target [expr {100.0 * ($macro_area + ($core_utilization * $core_area - $macro_area) / $final_share) / $core_area}]
+set text [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.1f%% +-1 at placement for %.0f%% routed" \
+    $utilization $cell_area $macro_area $core_area $target [expr {100.0 * $core_utilization}]]
 if {abs($utilization - $target) > 1.0} {
     fail $text
 } else {
