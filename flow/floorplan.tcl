@@ -62,6 +62,21 @@ set core_x [expr {round((($die_side - $core_width) / 2.0) / $site_width) * $site
 set core_y [expr {round((($die_side - $core_height) / 2.0) / $row_height) * $row_height}]
 set core_right [expr {$core_x + $core_width}]
 set core_top [expr {$core_y + $core_height}]
+
+# the frozen outline never grows: a design that needs more core stops here
+lassign $frozen_core frozen_x frozen_y frozen_right frozen_top
+if {$core_width > $frozen_right - $frozen_x + 1e-6 || $core_height > $frozen_top - $frozen_y + 1e-6} {
+    puts [format "floorplan: the design needs a core of %.2f x %.2f um, more than the frozen outline" \
+        $core_width $core_height]
+    exit 1
+}
+set die_side $frozen_die_side
+set core_x $frozen_x
+set core_y $frozen_y
+set core_right $frozen_right
+set core_top $frozen_top
+set core_width [expr {$core_right - $core_x}]
+set core_height [expr {$core_top - $core_y}]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_side $die_side] \
     -core_area [list $core_x $core_y $core_right $core_top]
 puts [format "floorplan: die %.0f um, core %.2f x %.2f um at (%.2f, %.2f)" \

@@ -29,7 +29,7 @@ detailed_placement
 global_route -end_incremental
 
 # the repaired design routed afresh, which clears what the incremental routes overfill
-global_route -verbose
+global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_final.rpt -verbose
 
 # antennas on the global routes, then fill in every free site
 repair_antennas $antenna_cell -ratio_margin $antenna_margin

@@ -6,6 +6,9 @@ set placement_growth 0.06
 # routed layout lands on the 52% (6.9% on the first routed layout, d822948)
 set backend_growth 0.07
 set least_core_side 1850.0
+# outline frozen with the RTL at c82a887: die and core as that design's 52% gives them
+set frozen_die_side 2908
+set frozen_core {381.60 381.78 2526.24 2528.82}
 set pad_ring_offset 140.0
 set pad_depth 180.0
 set pad_to_core 60.0
@@ -62,8 +65,10 @@ set output_hold_margin 0.25
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
 # The vertical layers Metal2 and Metal4 hold back fewer tracks, as the channels
-# between the macros carry all the traffic between the logic regions.
-set route_layer_adjustments {Metal2 0.2 Metal3 0.3 Metal4 0.05 Metal5 0.3}
+# between the macros carry all the traffic between the logic regions. The horizontal
+# layers hold back a quarter: at 0.3 one edge at the corridor corner of FB2 overflowed
+# by a track after repair.
+set route_layer_adjustments {Metal2 0.2 Metal3 0.25 Metal4 0.05 Metal5 0.25}
 # Sign-off extracts the slow corner at maximum RC, which leaves up to 0.4 ns less
 # setup slack than the global routes show on long nets of small cells, so repair
 # aims past that.
