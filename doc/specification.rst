@@ -308,6 +308,28 @@ longer than about 18 bits. At two lanes this gives 64,718 cells, 10,232 flip-flo
 1,015,247 um2 of cells, and the worst synthesis estimate in those units is +0.32 ns. The
 latency grew by 15 cycles.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit a077e1b. After it, an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
+
+The outline follows from the frozen design at 52% utilization of the core, counting standard
+cells, spare cells and macros. Synthesis gives 1,015,549 um2 of cells with 10,232 flip-flops.
+Swapping every flip-flop for its scan twin adds 148,520 um2. Placement adds 6% in buffers,
+ties and sizing (1,233,912 um2), and spare cells, the clock tree and hold repair add another
+7% (6.9% on the first routed layout), for 1,320,286 um2 of standard cells. With the
+1,071,411 um2 of macros, 52% needs a core of 4.60 mm2, 2,144.6 um a side, which the row and
+site grid round to 2,144.64 x 2,147.04 um. The pad ring adds 380 um a side (140 um to the
+pads' outer edge for the seal ring and bond pads, the 180 um pads, and 60 um to the core for
+the power ring), so the die is 2,908 um square, 8,456,464 um2.
+
+The ring has room for the pads. Each side of the die leaves 2,268 um between the 320 um
+corners, 25 slots at the 90 um pad pitch, against 21 pads on the busiest (east) side. The
+core is above the 1,850 um that rows B and C need, and leaves a corridor of 2,144.64 - 2 x
+784.48 - 2 x 10 = 555.7 um between FB2 and the CIR macro. The outline is fixed in the flow's
+settings and never grows: a design that needs a larger core stops at the floorplan.
+
 Units
 -----
 
