@@ -40,7 +40,7 @@ export SRAM_SLOW_LIBS := $(call sram_views,lib,_slow_1p08V_125C.lib)
 export SRAM_FAST_LIBS := $(call sram_views,lib,_fast_1p32V_m55C.lib)
 export SRAM_TYP_LIBS := $(call sram_views,lib,_typ_1p20V_25C.lib)
 
-.PHONY: all synth floorplan place grt cts route final equiv images check_floorplan ci clean FORCE
+.PHONY: all synth floorplan place grt cts route final equiv images layout_image check_floorplan ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: grt
@@ -77,6 +77,14 @@ images: $(PLACE_DB)
 	        || { tail -n 5 $(FLOW_DIR)/images/$$image.log; exit 1; }; \
 	    test -s $(FIGURES_DIR)/$$image.png || { tail -n 3 $(FLOW_DIR)/images/$$image.log; exit 1; }; \
 	done
+
+# the routed layout for the README
+layout_image: $(FINAL_DB)
+	@mkdir -p -m 700 $(FLOW_DIR)/images/runtime
+	IMAGE=layout FIGURES_DIR=$(FIGURES_DIR) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(FLOW_DIR)/images/runtime \
+	    $(PIN) openroad -no_splash -exit flow/images.tcl > $(FLOW_DIR)/images/layout.log 2>&1 \
+	    || { tail -n 5 $(FLOW_DIR)/images/layout.log; exit 1; }
+	@test -s $(FIGURES_DIR)/layout.png
 
 # checks of every landing: the bench, the flow through global placement, equivalence,
 # the early sign-off of the placed layout and the floorplan targets

@@ -31,6 +31,10 @@ switch $image {
         drop_grid
         save_image -width 1400 $figures/placement.png
     }
+    layout {
+        read_def $flow_dir/final/$design.def
+        save_image -width 1400 $figures/layout.png
+    }
     congestion_corridor {
         # openroad draws congestion only from its own global route, so the
         # placed design is routed again here with the flow's layer settings
