@@ -6,6 +6,7 @@
     "rtl/pnie_clock_reset.v",
     "rtl/pnie_clock_gate.v",
     "rtl/pnie_clock_mux.v",
+    "rtl/pnie_reset_mux.v",
     "rtl/pnie_reset_sync.v",
     "rtl/pnie_sync2.v",
     "rtl/pnie_sample_if.v",
@@ -31,16 +32,36 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.547, "target_ns": 8.547},
-    {"port": "adc_clk", "period_ns": 132.275, "target_ns": 132.275},
-    {"port": "spi_sclk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 8.547,
+      "target_ns": 8.547
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 132.275,
+      "target_ns": 132.275
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "pnie_tb",
-    "files": ["tb/pnie_tb.sv"],
+    "files": [
+      "tb/pnie_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -66,7 +87,19 @@
     "RM_IHPSG13_1P_256x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/pnie_chip.func.sdc", "constraints/pnie_chip.scan.sdc"]},
-  "goal": {"figure": "bench_pn945_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/pnie_chip.func.sdc",
+      "constraints/pnie_chip.scan.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pn945_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -48,6 +48,8 @@ module pnie_clock_reset (
     wire adc_sync_rst_n;
     wire adc_hold;
     wire adc_hold_rst_n;
+    wire adc_hold_clear_n;
+    wire spi_run_n;
     wire adc_clk_inverted;
     wire clk_div4_inverted;
     wire spi_cs_n_sync;
@@ -69,7 +71,13 @@ module pnie_clock_reset (
         .sync_rst_n (core_sync_rst_n)
     );
 
-    assign core_rst_n = test_mode ? rst_n : core_sync_rst_n;
+
+    pnie_reset_mux u_core_reset_mux (
+        .rst_in_n   (core_sync_rst_n),
+        .test_rst_n (rst_n),
+        .test_mode  (test_mode),
+        .rst_out_n  (core_rst_n)
+    );
 
     // divider
     always @(posedge clk or negedge core_rst_n) begin
@@ -106,15 +114,34 @@ module pnie_clock_reset (
         end
     end
 
-    assign dp_rst_n = test_mode ? rst_n : dp_run;
-    assign sample_core_rst_n = test_mode ? rst_n : sample_core_run;
+
+    pnie_reset_mux u_dp_reset_mux (
+        .rst_in_n   (dp_run),
+        .test_rst_n (rst_n),
+        .test_mode  (test_mode),
+        .rst_out_n  (dp_rst_n)
+    );
+
+    pnie_reset_mux u_sample_reset_mux (
+        .rst_in_n   (sample_core_run),
+        .test_rst_n (rst_n),
+        .test_mode  (test_mode),
+        .rst_out_n  (sample_core_rst_n)
+    );
 
     // hold the adc side from the same register as the core side, so both fifo
     // pointers clear at the same edge and the reader never sees a stale pointer
     // in test_mode the synchronizer's clear comes from the pad alone, because
     // sample_core_run is a scan flop and shifting data through it would clear the chain
     assign adc_hold = ~sample_core_run;
-    assign adc_hold_rst_n = test_mode ? rst_n : (rst_n & ~adc_hold);
+    assign adc_hold_clear_n = rst_n & ~adc_hold;
+
+    pnie_reset_mux u_adc_hold_reset_mux (
+        .rst_in_n   (adc_hold_clear_n),
+        .test_rst_n (rst_n),
+        .test_mode  (test_mode),
+        .rst_out_n  (adc_hold_rst_n)
+    );
 
     pnie_reset_sync u_adc_reset_sync (
         .clk        (adc_clk_rise),
@@ -122,7 +149,13 @@ module pnie_clock_reset (
         .sync_rst_n (adc_sync_rst_n)
     );
 
-    assign adc_rst_n = test_mode ? rst_n : adc_sync_rst_n;
+
+    pnie_reset_mux u_adc_reset_mux (
+        .rst_in_n   (adc_sync_rst_n),
+        .test_rst_n (rst_n),
+        .test_mode  (test_mode),
+        .rst_out_n  (adc_rst_n)
+    );
 
     // spi reset, released by spi_cs_n falling once armed
     pnie_sync2 u_spi_cs_n_sync (
@@ -147,7 +180,14 @@ module pnie_clock_reset (
         end
     end
 
-    assign spi_rst_n = test_mode ? rst_n : (spi_release_pulse | (spi_armed & ~spi_cs_n));
+    assign spi_run_n = spi_release_pulse | (spi_armed & ~spi_cs_n);
+
+    pnie_reset_mux u_spi_reset_mux (
+        .rst_in_n   (spi_run_n),
+        .test_rst_n (rst_n),
+        .test_mode  (test_mode),
+        .rst_out_n  (spi_rst_n)
+    );
 
     // bist start edge
     pnie_sync2 u_bist_start_sync (

@@ -15,13 +15,13 @@ benches=${*:-"tb_spi_regs tb_sample_if tb_clock_reset tb_output"}
 sources() {
     case $1 in
         tb_spi_regs)
-            echo "pnie_spi_regs pnie_clock_reset pnie_clock_gate pnie_clock_mux pnie_reset_sync pnie_sync2" ;;
+            echo "pnie_spi_regs pnie_clock_reset pnie_clock_gate pnie_clock_mux pnie_reset_mux pnie_reset_sync pnie_sync2" ;;
         tb_sample_if)
-            echo "pnie_sample_if pnie_clock_reset pnie_clock_gate pnie_clock_mux pnie_reset_sync pnie_sync2" ;;
+            echo "pnie_sample_if pnie_clock_reset pnie_clock_gate pnie_clock_mux pnie_reset_mux pnie_reset_sync pnie_sync2" ;;
         tb_clock_reset)
-            echo "pnie_clock_reset pnie_clock_gate pnie_clock_mux pnie_reset_sync pnie_sync2 pnie_scan_mux" ;;
+            echo "pnie_clock_reset pnie_clock_gate pnie_clock_mux pnie_reset_mux pnie_reset_sync pnie_sync2 pnie_scan_mux" ;;
         tb_output)
-            echo "pnie_csi_out pnie_ddr_out pnie_ddr_mux pnie_clock_reset pnie_clock_gate pnie_clock_mux pnie_reset_sync pnie_sync2" ;;
+            echo "pnie_csi_out pnie_ddr_out pnie_ddr_mux pnie_clock_reset pnie_clock_gate pnie_clock_mux pnie_reset_mux pnie_reset_sync pnie_sync2" ;;
     esac
 }
 
