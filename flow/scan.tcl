@@ -110,6 +110,16 @@ proc scan_out_bit {tie} {
     error "scan: [$tie getName] reaches no dec_data pad"
 }
 
+proc synchronizer_second_stage {first} {
+    foreach iterm [[output_net $first Q] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $::scan_flop && [[$iterm getMTerm] getName] eq "D"} {
+            return $inst
+        }
+    }
+    return ""
+}
+
 proc scan_stitch_chains {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -149,6 +159,7 @@ proc scan_stitch_chains {} {
     set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
     set row [expr {100 * $dbu}]
     set latches 0
+    set orders {}
     for {set chain 0} {$chain < $chains} {incr chain} {
         # within a band, one clock branch after the other from west to east,
         # each in rows of 100 um that turn at their ends
@@ -179,12 +190,57 @@ proc scan_stitch_chains {} {
             }
         }
 
-        # a chain may not end on the first stage of a synchronizer
-        set last [expr {[llength $order] - 1}]
-        while {$last > 0 && [string match *stage1* [[lindex $order $last 0] getName]]} {
-            set order [lreplace $order [expr {$last - 1}] $last [lindex $order $last] [lindex $order [expr {$last - 1}]]]
-            incr last -1
+        lappend orders $order
+    }
+
+    # A synchronizer's first stage may feed only its second stage, so the second stage
+    # follows it in the chain. Where it sits in another place, it trades places with the
+    # flop after the first stage, and every chain keeps its length.
+    set places [dict create]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set index 0
+        foreach member [lindex $orders $chain] {
+            dict set places [lindex $member 0] [list $chain $index]
+            incr index
         }
+    }
+    foreach first [dict keys $places] {
+        if {![string match *stage1* [$first getName]]} {
+            continue
+        }
+        set second [synchronizer_second_stage $first]
+        if {$second eq ""} {
+            continue
+        }
+        lassign [dict get $places $first] chain index
+        set order [lindex $orders $chain]
+        set next [expr {$index + 1}]
+        if {$next >= [llength $order]} {
+            # the first stage ends its chain: it trades places with the flop before it
+            set next [expr {$index - 1}]
+            set moved [lindex $order $next]
+            lset orders $chain $next [lindex $order $index]
+            lset orders $chain $index $moved
+            dict set places [lindex $order $index 0] [list $chain $next]
+            dict set places [lindex $moved 0] [list $chain $index]
+            lassign [dict get $places $first] chain index
+            set order [lindex $orders $chain]
+            set next [expr {$index + 1}]
+        }
+        if {[lindex $order $next 0] eq $second} {
+            continue
+        }
+        lassign [dict get $places $second] other_chain other_index
+        set displaced [lindex $order $next]
+        set second_member [lindex $orders $other_chain $other_index]
+        lset orders $chain $next $second_member
+        lset orders $other_chain $other_index $displaced
+        dict set places $second [list $chain $next]
+        dict set places [lindex $displaced 0] [list $other_chain $other_index]
+    }
+
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set order [lindex $orders $chain]
 
         set serial_in [output_net [$block findInst u_pad_adc_data_$chain] p2c]
         set previous ""
