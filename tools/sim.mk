@@ -22,3 +22,10 @@ check_bist_netlist: $(filter $(SYNTH_NETLIST),$(GATESIM_NETLIST))
 
 check_scan_shift: $(if $(filter $(FLOW_DIR)/place/$(DESIGN).v,$(SCAN_NETLIST)),$(PLACE_DB))
 	@NETLIST=$(SCAN_NETLIST) $(call sim_check,scan_shift)
+
+# activity of the bench's workload and idle runs for the idle-power check, dumped only within
+# the windows that the bench prints
+activity: $(filter $(SYNTH_NETLIST),$(GATESIM_NETLIST))
+	@NETLIST=$(GATESIM_NETLIST) WORKLOAD_ACTIVITY=$(WORKLOAD_ACTIVITY) IDLE_ACTIVITY=$(IDLE_ACTIVITY) \
+	    SIMULATE=tools/simulate.sh SIM_THREADS=$(SIM_THREADS) SIM_MODELS="$(SIM_MODELS)" SIM_WORK=$(SIM_DIR)/activity \
+	    $(PIN) scripts/sim/write_activity.sh
