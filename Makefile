@@ -102,7 +102,7 @@ clean:
 	    $(GDS_WORK) $(HANDOFF_DIR)
 
 # simulation checks
-.PHONY: check_reset_x check_scan_shift check_bist_netlist
+.PHONY: check_reset_x check_scan_shift check_bist_netlist activity
 include tools/sim.mk
 
 # own checks
