@@ -208,7 +208,7 @@ handoff: $(FINAL_GDS) $(HANDOFF_LAYOUT) $(HANDOFF_TIMING)
 
 # sign-off from a clean checkout: every stage through the GDS, the sign-off command in
 # full and the project's own checks on the final layout
-SIGNOFF_CHECKS := check_floorplan check_utilization check_pads check_spares check_idle_power \
+SIGNOFF_CHECKS := check_floorplan check_utilization check_pads check_spares activity check_idle_power \
     check_reset_x check_scan_shift check_bist_netlist
 signoff:
 	$(MAKE) synth floorplan place grt cts route final gds

@@ -38,3 +38,23 @@ a figure that the stage does not give.
      - n/a
      - 1,210,526 (placed)
      - 002_first_placement.rst
+   * - 3
+     - 06159bc
+     - full sign-off, stopped in DRC
+     - +1.093 (flow, extracted)
+     - 0
+     - +0.104
+     - 0
+     - 0 (router)
+     - 1,288,113
+     - 003_first_full_signoff.rst
+   * - 4
+     - 48956da
+     - full sign-off, stopped in DRC
+     - +1.303 (sign-off)
+     - 0
+     - +0.029 (scan, fast)
+     - 0
+     - 0 (router); 849 deck markers when stopped
+     - 1,288,052
+     - 004_second_full_signoff.rst

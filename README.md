@@ -6,43 +6,55 @@ PN945 frame header, cancels the header's tail from the body and the body's tail 
 header, and sends the cyclically reconstructed 3,780-sample body to an FPGA decoder with a
 4-bit weight per carrier. The core runs at 117 MHz, with nine SRAM macros and a 59-pad ring.
 
-<img src="doc/figures/placement.png" alt="placed layout" width="360">
+<img src="doc/figures/layout.png" alt="routed layout" width="360">
 
 ## Targets and results
 
-The figures below come from commit d86d7e3, run from a fresh clone through the CI sequence
-and global route (run 2 in [runs/runs.rst](runs/runs.rst)), unless a row names another run.
+The figures below come from commit 48956da, built from a fresh clone through GDS and judged by
+one whole sign-off run (run 4 in [runs/runs.rst](runs/runs.rst)), unless a row names another
+run. The RTL is frozen at a077e1b; two later RTL commits carry the reasons from a sign-off
+report that the specification's freeze rule asks for.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, 117 MHz (8.547 ns) | no negative slack at the slow corner with 5% OCV and 0.26 ns uncertainty | WNS +0.882 ns after placement, +0.893 ns after global route, ideal clocks, scan flops and clock gates in | run 2 |
-| PN945 latency, 2 passes | at most 42,000 cycles | 34,873 | testbench `+test=workload`, run 2 |
-| PN420 latency, 3 passes | at most 42,000 cycles | 30,055 | testbench `+test=pn420`, run 2 |
-| Frames lost in sustained traffic | 0, at least 3 frames out | 0 lost, 3 out in PN945 and in PN420 | testbench, run 2 |
-| Cells | about 35,000, ceiling 70,000 | 64,578 at synthesis (59,931 without buffers and ties) | run 2 |
-| Core utilization | 52% counting spare cells | 51.48% after placement, before the clock tree and spare cells | run 2 |
-| Die | square, from 52% utilization | 2,866 um (core 2,105 um), not frozen | run 2 |
-| Scan | eight chains balanced within one flop | 8 chains of 1,278 to 1,279 flops | run 2 |
-| Equivalence of the placed netlist with the RTL | proved | proved | run 2 |
-| Global route | no overflow before detailed routing | 24 tracks over the reduced capacity on 23 edges | run 2 |
-| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30) and passed in control; listed in `signoff/pending` | sign-off `mutants` at d86d7e3 |
-| Idle power | at most 15% of full load | 25.3% on the placed netlist, estimated parasitics | own check, on an earlier placement |
-| Timing after the clock tree, IR drop, DRC, LVS, antennas | see the specification | not run to a final layout yet | |
+| Core clock, 117 MHz (8.547 ns), every mode and corner | no negative setup or hold slack, 5% OCV, 0.26 ns setup and 0.05 ns hold uncertainty | worst setup +1.303 ns (func, slow), worst hold +0.029 ns (scan, fast); slack 42 of 42 items | run 4 |
+| PN945 latency, 2 passes | at most 42,000 cycles | 34,873 | testbench `+test=workload`, run 4 |
+| PN420 latency, 3 passes | at most 42,000 cycles | 30,055 | testbench `+test=pn420`, run 4 |
+| Frames lost in sustained traffic | 0, at least 3 frames out | 0 lost, 3 out in PN945 and in PN420 | testbench, run 4 |
+| Cells | about 35,000, ceiling 70,000 | 64,578 at synthesis, 78,510 in the final layout with scan, tree, hold cells and spares | run 4 |
+| Core utilization, spare cells and macros counted | 52% | 51.24% | run 4, `make check_utilization` |
+| Die | square, fixed at RTL freeze | 2,908 um (core 2,144.64 x 2,147.04 um) | specification, RTL freeze and outline |
+| Static IR drop per rail | at most 1.6% at the workload's power | 0.21% on VDD, 0.16% on VSS | run 4 |
+| Idle standard-cell power | at most 15% of full load | 4.7% (1.275 of 27.230 mW, extracted parasitics) | run 3 layout, `make check_idle_power` |
+| Spare cells | 1.5% of instances, every cell within 150 um | 1.60%, farthest cell 146.6 um | run 3, `make check_spares` |
+| Scan | eight chains, balanced within one flop | 8 chains of 1,279 flops, shift simulated through all | run 4, `make check_scan_shift` |
+| Memory BIST on the final netlist | passes | passes | run 4, `make check_bist_netlist` |
+| DRC, LVS, antennas on the final GDS | clean, no waiver | LVS passes (27 of 27 items), antennas and router DRC clean; the kit's DRC deck reported 779 pad-rule and 70 fill-spacing markers before the run was stopped, open | run 4 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and control passed | run 4 |
+| Coverage | 90% of lines and branches | 97.1% of lines, 96.0% of branches | sign-off `coverage` at 4c984b0 |
 
 The design has one level, so flat timing across levels does not apply.
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model and its cases, the full RTL at two
-cancellation lanes, the chip testbench (nine runs, all passing against the model), the
-constraints of both modes, synthesis, and the layout flow through global route on the
-planned floorplan with scan chains stitched.
+The design is not signed off. The last whole sign-off run (run 4) passed every check it
+finished except routing, whose only miss is the ports' layer, and it was stopped during DRC,
+so goals, faults and record were not reached. Open items stand in `signoff/pending`: the
+ports drawn on the bond pads' TopMetal2 instead of their Metal5 shape, the DRC markers
+around the bond pads and of the fill, and the figures that `--record` has yet to write.
 
-Open: the mutant score (83.3% against 85%), global-route overflow in the north logic region,
-idle power (25.3% against 15%), the clock tree, spare cells, routing, GDS and the full
-sign-off run, RTL freeze and the outline. The design is not signed off. Two algorithm
-approximations are open in the specification (Known limitations): the body tail is rebuilt
-from received samples, and paths beyond the header prefix are under-estimated.
+Closed: the specification and its review table, the reference model and its cases, the RTL
+at two cancellation lanes (frozen), the testbench (eleven runs against the model), both modes'
+constraints, and the flow from synthesis to a routed, filled and sealed GDS on the frozen
+outline, with timing met in both modes at every corner, no overflow, no router DRC or antenna
+violation, LVS clean, static IR drop under 0.25%, idle power at 4.7% of full load, and every
+project check passing: utilization, pad order, spare cells, scan shift, four-state reset and
+the BIST run of the final netlist.
+
+Two algorithm approximations are open in the specification (Known limitations): the body
+tail is rebuilt from received samples, and paths beyond the header prefix are under-estimated.
+The locked routing limit counts the bond pads' TopMetal2 ports as signal nets above Metal5;
+this stands in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -68,6 +80,15 @@ the IHP SG13G2 kit in `$PDK_ROOT`, and the synthesis, layout, simulation and equ
 named in [tools/README.rst](tools/README.rst), with Verilator, OpenROAD and KLayout.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock,
-design, bench and mutant checks, the flow through global placement with its checks,
+design, bench, coverage and mutant checks, the flow through placement with its checks,
 equivalence of the placed netlist with the RTL, the early sign-off of the placed layout and
-the floorplan check.
+the floorplan check. The mutant check takes most of its time (about half an hour on eight
+loaded cores), so CI runs past the 20 minutes it aims at.
+
+`make signoff` rebuilds everything from a clean checkout to the sealed and filled GDS, runs
+the sign-off command in full and then the project's own checks (`check_floorplan`,
+`check_utilization`, `check_pads`, `check_spares`, `check_idle_power` after `activity`,
+`check_reset_x`, `check_scan_shift`, `check_bist_netlist`). Each own check fails on its
+deliberately wrong input (`make check_selftest` for the layout checks). The hand-off views
+(GDS, LEF, Liberty per corner, netlist, SPEF, SDC) come from `make handoff` into
+`build/handoff/`, and the pad list in bond order from `make check_pads`.
