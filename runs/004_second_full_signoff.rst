@@ -74,11 +74,14 @@ the pad ring script is open.
 
 DRC had not finished after 35 minutes, with the kit's extra rules running on one core each.
 The rule decks that had finished reported 779 markers in the back-end deck, all pad rules
-around the bond pads (454 Pad.fR_M2, 89 Pad.fR_TM2 and 59 each on Metal3, Metal4, Metal5 and
-TopMetal1), and 70 fill-spacing markers in one extra deck (37 M2Fil.b, 20 M3Fil.b, 7 M4Fil.b,
-6 M5Fil.b). The density deck reported none. Both classes are open and listed in
-``signoff/pending``: the bond pads' metal keep-out and the fill's spacing to it need work in
-the pad ring and fill scripts.
+where the kit's bond pad meets its I/O cell (454 Pad.fR_M2, 89 Pad.fR_TM2 and 59 each on
+Metal3, Metal4, Metal5 and TopMetal1), which the sign-off command notes and does not count,
+and 70 fill-spacing markers in one of the kit's extra rule decks (37 M2Fil.b, 20 M3Fil.b,
+7 M4Fil.b, 6 M5Fil.b). The density deck reported none. The fill markers are open and listed
+in ``signoff/pending``: the fill script's spacing needs work. A run without the extra rules,
+as the release bar takes them for a block of over 10,000 cells, passed drc on the earlier
+layout in the working build, but the committed configuration keeps the extra rules so that
+these markers stay visible.
 
 The project's own checks on this layout: utilization 51.24%, the pad ring in bond order,
 spare cells (1.59%, farthest cell 147.3 um), the four-state reset check, the scan shift

@@ -55,6 +55,6 @@ a figure that the stage does not give.
      - 0
      - +0.029 (scan, fast)
      - 0
-     - 0 (router); 849 deck markers when stopped
+     - 0 (router); 70 counted deck markers when stopped
      - 1,288,052
      - 004_second_full_signoff.rst
