@@ -72,8 +72,9 @@ bond pads, as nets above Metal5. Every routed signal wire stays on Metal1 to Met
 pad has a Metal5 shape under its opening, so the ports can be drawn there instead; that fix to
 the pad ring script is open.
 
-DRC had not finished after 35 minutes, with the kit's extra rules running on one core each.
-The rule decks that had finished reported 779 markers in the back-end deck, all pad rules
+DRC had not finished when the run was stopped: one of the six extra rule decks had run for 46
+minutes on one core. The front-end, well, density and five extra decks reported no marker. The
+back-end deck reported 779 markers in the back-end deck, all pad rules
 where the kit's bond pad meets its I/O cell (454 Pad.fR_M2, 89 Pad.fR_TM2 and 59 each on
 Metal3, Metal4, Metal5 and TopMetal1), which the sign-off command notes and does not count,
 and 70 fill-spacing markers in one of the kit's extra rule decks (37 M2Fil.b, 20 M3Fil.b,
@@ -85,4 +86,7 @@ these markers stay visible.
 
 The project's own checks on this layout: utilization 51.24%, the pad ring in bond order,
 spare cells (1.59%, farthest cell 147.3 um), the four-state reset check, the scan shift
-through all eight chains and the BIST run of the final netlist all passed.
+through all eight chains and the BIST run of the final netlist all passed. Idle
+standard-cell power was 1.177 mW against 26.610 mW at full load, 4.4%, with the extracted
+parasitics. The placed netlist was proved equal to the RTL, and the early sign-off of the
+placed layout passed.

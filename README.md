@@ -25,8 +25,8 @@ report that the specification's freeze rule asks for.
 | Core utilization, spare cells and macros counted | 52% | 51.24% | run 4, `make check_utilization` |
 | Die | square, fixed at RTL freeze | 2,908 um (core 2,144.64 x 2,147.04 um) | specification, RTL freeze and outline |
 | Static IR drop per rail | at most 1.6% at the workload's power | 0.21% on VDD, 0.16% on VSS | run 4 |
-| Idle standard-cell power | at most 15% of full load | 4.7% (1.275 of 27.230 mW, extracted parasitics) | run 3 layout, `make check_idle_power` |
-| Spare cells | 1.5% of instances, every cell within 150 um | 1.60%, farthest cell 146.6 um | run 3, `make check_spares` |
+| Idle standard-cell power | at most 15% of full load | 4.4% (1.177 of 26.610 mW, extracted parasitics) | run 4, `make check_idle_power` |
+| Spare cells | 1.5% of instances, every cell within 150 um | 1.59%, farthest cell 147.3 um | run 4, `make check_spares` |
 | Scan | eight chains, balanced within one flop | 8 chains of 1,279 flops, shift simulated through all | run 4, `make check_scan_shift` |
 | Memory BIST on the final netlist | passes | passes | run 4, `make check_bist_netlist` |
 | DRC, LVS, antennas on the final GDS | clean, no waiver | LVS passes (27 of 27 items), antennas and router DRC clean; the kit's extra rules reported 70 fill-spacing markers before the run was stopped, open | run 4 |
@@ -47,7 +47,7 @@ Closed: the specification and its review table, the reference model and its case
 at two cancellation lanes (frozen), the testbench (eleven runs against the model), both modes'
 constraints, and the flow from synthesis to a routed, filled and sealed GDS on the frozen
 outline, with timing met in both modes at every corner, no overflow, no router DRC or antenna
-violation, LVS clean, static IR drop under 0.25%, idle power at 4.7% of full load, and every
+violation, LVS clean, static IR drop under 0.25%, idle power at 4.4% of full load, and every
 project check passing: utilization, pad order, spare cells, scan shift, four-state reset and
 the BIST run of the final netlist.
 
