@@ -31,7 +31,7 @@ report that the specification's freeze rule asks for.
 | Memory BIST on the final netlist | passes | passes | run 4, `make check_bist_netlist` |
 | DRC, LVS, antennas on the final GDS | clean, no waiver | LVS passes (27 of 27 items), antennas and router DRC clean; the kit's extra rules reported 70 fill-spacing markers before the run was stopped, open | run 4 |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and control passed | run 4 |
-| Coverage | 90% of lines and branches | 97.1% of lines, 96.0% of branches | sign-off `coverage` at 4c984b0 |
+| Coverage | 90% of lines and branches | passes in run 4; 97.1% of lines and 96.0% of branches at 4c984b0 | run 4, sign-off `coverage` |
 
 The design has one level, so flat timing across levels does not apply.
 
