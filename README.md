@@ -21,7 +21,7 @@ report that the specification's freeze rule asks for.
 | PN945 latency, 2 passes | at most 42,000 cycles | 34,873 | testbench `+test=workload`, run 4 |
 | PN420 latency, 3 passes | at most 42,000 cycles | 30,055 | testbench `+test=pn420`, run 4 |
 | Frames lost in sustained traffic | 0, at least 3 frames out | 0 lost, 3 out in PN945 and in PN420 | testbench, run 4 |
-| Cells | about 35,000, ceiling 70,000 | 64,578 at synthesis, 78,510 in the final layout with scan, tree, hold cells and spares | run 4 |
+| Cells | about 35,000, ceiling 70,000 | 64,596 at synthesis (59,940 without buffers and ties), 78,510 in the final layout with scan, tree, hold cells and spares | run 4 |
 | Core utilization, spare cells and macros counted | 52% | 51.24% | run 4, `make check_utilization` |
 | Die | square, fixed at RTL freeze | 2,908 um (core 2,144.64 x 2,147.04 um) | specification, RTL freeze and outline |
 | Static IR drop per rail | at most 1.6% at the workload's power | 0.21% on VDD, 0.16% on VSS | run 4 |
