@@ -12,8 +12,8 @@ header, and sends the cyclically reconstructed 3,780-sample body to an FPGA deco
 
 The figures below come from commit 48956da, built from a fresh clone through GDS and judged by
 one whole sign-off run (run 4 in [runs/runs.rst](runs/runs.rst)), unless a row names another
-run. The RTL is frozen at a077e1b; two later RTL commits carry the reasons from a sign-off
-report that the specification's freeze rule asks for.
+run. The RTL is frozen at a077e1b; the one later RTL commit (67f7ffd) names the sign-off report
+that called for it, as the specification's freeze rule asks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -53,8 +53,8 @@ the BIST run of the final netlist.
 
 Two algorithm approximations are open in the specification (Known limitations): the body
 tail is rebuilt from received samples, and paths beyond the header prefix are under-estimated.
-The locked routing limit counts the bond pads' TopMetal2 ports as signal nets above Metal5;
-this stands in `signoff/pending`.
+One surviving mutant, the BIST pad's edge detect turned into a level, could be caught by a
+run that holds `bist_start` high across the end of a BIST run; no run does yet.
 
 ## Layout of the repository
 
