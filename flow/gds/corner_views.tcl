@@ -1,6 +1,3 @@
-# Timing model and parasitics of the chip at one corner. Each corner has a session
-# of its own, because with several corners loaded a generated clock's latency and
-# the written clock-to-output mix them.
 set design $::env(DESIGN)
 set corner $::env(CORNER)
 set views $::env(HANDOFF_DIR)
@@ -14,6 +11,9 @@ read_lef $::env(BONDPAD_LEF)
 foreach lef $::env(SRAM_LEFS) {
     read_lef $lef
 }
+
+# One corner a session. With several corners loaded, a generated clock's latency
+# and the written clock-to-output mix them.
 set upper [string toupper $corner]
 read_liberty $::env(STDCELL_${upper}_LIB)
 read_liberty $::env(IO_${upper}_LIB)

@@ -7,6 +7,8 @@ import klayout.db as db
 
 EDGE_SEAL = (39, 0)
 FILL = 22
+ACTIV = 1
+GATPOLY = 5
 
 # masters by the room that they leave for fill
 ROW_FILLER = re.compile(r"sg13g2_fill_\d+$")
@@ -25,6 +27,8 @@ tops = layout.top_cells()
 if len(tops) != 1:
     sys.exit(f"fill: expected one top cell, found {', '.join(cell.name for cell in tops)}")
 top = tops[0]
+die_area = top.bbox().area() * layout.dbu ** 2
+started = time.time()
 
 
 def um(value):
@@ -42,11 +46,10 @@ seal = db.Region(top.begin_shapes_rec(layout.layer(*EDGE_SEAL)))
 if seal.is_empty():
     sys.exit("fill: no seal ring in the layout")
 area = seal.holes().sized(-um(seal_margin))
-area.merged_semantics = True
 
 # instance outlines by class
 placed = {"row_filler": db.Region(), "cell": db.Region(), "macro": db.Region(), "pad_ring": db.Region()}
-masters = {key: set() for key in placed}
+masters = {kind: set() for kind in placed}
 for instance in top.each_inst():
     name = instance.cell.name
     if ROW_FILLER.match(name):
@@ -83,46 +86,66 @@ def shapes_of(number, skipped_kinds):
         if skipped:
             shapes.unselect_cells(skipped)
         region.insert(shapes)
+    region.merged_semantics = False
     return region
 
 
-def fill_cell(name, layers):
-    cell = layout.create_cell(name)
-    for number, shape in layers:
-        cell.shapes(layout.layer(number, FILL)).insert(shape)
-    return cell
+def fill(fillable, patterns, spacing):
+    """Fill shapes by layer number: each pattern in turn, the later ones in what the earlier ones left.
 
-
-def fill(fillable, passes, number):
-    """Fills with each pattern in turn, the later ones in what the earlier ones left."""
-    added = 0.0
-    for cell, footprint, pitch_x, pitch_y, margin in passes:
+    A pattern is a list of (layer number, box) with the box of its footprint first, and its pitch.
+    """
+    scratch = layout.create_cell("pnie_fill_scratch")
+    templates = []
+    for shapes, pitch_x, pitch_y in patterns:
+        template = layout.create_cell(f"pnie_fill_{len(templates)}")
+        for number, shape in shapes:
+            template.shapes(layout.layer(number, FILL)).insert(shape)
+        templates.append(template)
         remaining = db.Region()
-        top.fill_region(fillable, cell.cell_index(), footprint, db.Vector(um(pitch_x), 0), db.Vector(0, um(pitch_y)),
-                        None, remaining, db.Vector(um(margin), um(margin)), None)
-        count = sum(parent.inst().size() for parent in cell.each_parent_inst())
-        added += count * cell.bbox(layout.layer(number, FILL)).area() * layout.dbu ** 2
+        scratch.fill_region(fillable, template.cell_index(), shapes[0][1], db.Vector(um(pitch_x), 0),
+                            db.Vector(0, um(pitch_y)), None, remaining, db.Vector(um(spacing), um(spacing)), None)
         fillable = remaining
-    return added
+    found = {}
+    for number in {number for shapes, _, _ in patterns for number, _ in shapes}:
+        found[number] = db.Region()
+        found[number].insert(scratch.begin_shapes_rec(layout.layer(number, FILL)))
+        found[number].merged_semantics = False
+    layout.delete_cell(scratch.cell_index())
+    for template in templates:
+        layout.delete_cell(template.cell_index())
+    return found
 
 
-die_area = top.bbox().area() * layout.dbu ** 2
-started = time.time()
+def too_close(shapes, spacing):
+    """The later shape of each pair that stands closer than the spacing.
+
+    Each polygon of the fill area takes its own pattern origin, so where two polygons
+    meet their patterns can come closer than the pitch allows.
+    """
+    pairs = shapes.space_check(um(spacing))
+    return shapes.interacting(pairs.second_edges())
+
+
+def insert(number, shapes):
+    top.shapes(layout.layer(number, FILL)).insert(shapes)
+    return shapes.area() * layout.dbu ** 2 / die_area * 100
+
 
 # active and poly
 # Poly fill squares stand over the active squares with 0.2 um of end cap (GFil.j).
 # Cell, macro and pad outlines are kept out whole, so no fill meets a well or an implant.
 feol_spacing = 1.5
-feol_cell = fill_cell("pnie_fill_feol", [(1, box(0.2, 0.2, 3.6, 3.6)), (5, box(0.0, 0.0, 3.8, 3.8))])
 blocked = outlines("row_filler", "cell", "macro", "pad_ring").sized(um(feol_spacing))
-fillable = area - blocked
-added = fill(fillable, [(feol_cell, box(0.0, 0.0, 3.8, 3.8), 5.0, 5.0, 1.2)], 1)
-print(f"fill: Activ and GatPoly in {fillable.area() * layout.dbu ** 2 / die_area * 100:.1f}% of the die, "
-      f"Activ fill {added / die_area * 100:.1f}% ({time.time() - started:.0f} s)", flush=True)
+found = fill(area - blocked, [([(GATPOLY, box(0.0, 0.0, 3.8, 3.8)), (ACTIV, box(0.2, 0.2, 3.6, 3.6))], 5.0, 5.0)], 1.2)
+dropped = too_close(found[GATPOLY], 1.2)
+activ = insert(ACTIV, found[ACTIV].not_interacting(dropped))
+gatpoly = insert(GATPOLY, found[GATPOLY] - dropped)
+print(f"fill: Activ {activ:.1f}%, GatPoly {gatpoly:.1f}% ({time.time() - started:.0f} s)", flush=True)
 
 # metals
 # Fill keeps MFil.c (0.42 um) from the layer, with an allowance for the corners of
-# sized shapes, and MFil.b (0.6 um) between patterns. Metal1 carries no routing, so
+# sized shapes, and MFil.b (0.6 um) between fill shapes. Metal1 carries no routing, so
 # it takes dense patterns, also between the rails over the row fillers. Metal2 has
 # the fewest wires and needs narrow patterns between them to reach the global minimum
 # of 35%. The upper routing layers take patterns of about 44%, which keeps them under
@@ -142,16 +165,12 @@ metals = [("Metal1", 8, ["cell", "macro", "pad_ring"], 0.45, 0.6, dense),
           ("Metal5", 67, ["pad_ring"], 0.45, 0.6, sparse),
           ("TopMetal1", 126, ["pad_ring"], 3.05, 3.0, thick),
           ("TopMetal2", 134, ["pad_ring"], 3.05, 3.0, thick)]
-for name, number, blocked_kinds, spacing, margin, patterns in metals:
-    keepout = shapes_of(number, blocked_kinds)
-    keepout.merged_semantics = False
-    blocked = keepout.sized(um(spacing)) + outlines(*blocked_kinds).sized(um(spacing))
-    passes = []
-    for width, height, pitch_x, pitch_y in patterns:
-        cell = fill_cell(f"pnie_fill_{name.lower()}_{width:g}x{height:g}", [(number, box(0.0, 0.0, width, height))])
-        passes.append((cell, box(0.0, 0.0, width, height), pitch_x, pitch_y, margin))
-    added = fill(area - blocked, passes, number)
-    print(f"fill: {name} fill {added / die_area * 100:.1f}% ({time.time() - started:.0f} s)", flush=True)
+for name, number, blocked_kinds, clearance, spacing, sizes in metals:
+    blocked = shapes_of(number, blocked_kinds).sized(um(clearance)) + outlines(*blocked_kinds).sized(um(clearance))
+    patterns = [([(number, box(0.0, 0.0, width, height))], pitch_x, pitch_y) for width, height, pitch_x, pitch_y in sizes]
+    shapes = fill(area - blocked, patterns, spacing)[number]
+    added = insert(number, shapes - too_close(shapes, spacing))
+    print(f"fill: {name} {added:.1f}% ({time.time() - started:.0f} s)", flush=True)
 
 save = db.SaveLayoutOptions()
 save.format = "GDS2"

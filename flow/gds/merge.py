@@ -1,5 +1,6 @@
 import argparse
 import collections
+import os
 import re
 import sys
 
@@ -21,16 +22,16 @@ arguments = parser.parse_args()
 failures = []
 
 # reader settings
-# LEF files are given by full path and read_lef_with_def is off: a DEF that is read
-# from another folder than the flow's finds no LEF there and drops its routing vias
-# with only a warning.
+# The reader takes relative paths from the DEF's folder, and read_lef_with_def would
+# look for LEF files there too. A DEF read with LEF files it cannot find loses its
+# routing vias with only a warning, so every path is made absolute.
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.dbu = 0.001
-config.map_file = arguments.map
-config.lef_files = arguments.lef
+config.map_file = os.path.abspath(arguments.map)
+config.lef_files = [os.path.abspath(path) for path in arguments.lef]
 config.read_lef_with_def = False
-config.macro_layout_files = arguments.gds
+config.macro_layout_files = [os.path.abspath(path) for path in arguments.gds]
 config.macro_resolution_mode = 0
 config.produce_via_geometry = True
 config.via_cellname_prefix = VIA_PREFIX
@@ -85,7 +86,7 @@ if missing:
 print(f"merge: {len(masters)} masters, {sum(wanted.values())} vias in the DEF, "
       f"{sum(counts[VIA_PREFIX + via] for via in wanted)} in the GDS")
 
-# top-level pins must be drawn on the metal itself as well
+# The decks read metal from the drawing datatype alone, so every pin is drawn there too.
 for name, number in METALS.items():
     pins = db.Region(top.shapes(layout.layer(number, PIN)))
     drawn = db.Region(top.shapes(layout.layer(number, DRAWING)))

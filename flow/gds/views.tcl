@@ -9,6 +9,7 @@ write_abstract_lef -bloat_occupied_layers $views/$design.lef
 
 # netlists for LVS, every cell with its supplies
 write_verilog -include_pwr_gnd $views/$design.lvs.v
+
 # The bond pad is metal alone and the kit has no netlist of it, so it goes in as an
 # empty subcircuit and its pin joins the pad's net.
 set bondpad_cdl $::env(WORK_DIR)/bondpad_70x70.cdl
