@@ -208,11 +208,12 @@ handoff: $(FINAL_GDS) $(HANDOFF_LAYOUT) $(HANDOFF_TIMING)
 
 # sign-off from a clean checkout: every stage through the GDS, the sign-off command in
 # full and the project's own checks on the final layout
+SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := check_floorplan check_utilization check_pads check_spares activity check_idle_power \
     check_reset_x check_scan_shift check_bist_netlist
 signoff:
 	$(MAKE) synth floorplan place grt cts route final gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) CHECK_STAGE=final CHECK_SPEF=$(FLOW_DIR)/final/$(DESIGN).spef || status=1; \
 	exit $$status

@@ -237,6 +237,32 @@ connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} [get_cells u_pad_*]
 remove_io_rows
 
+# Signal wires end at Metal5, and so do the signal ports: each is drawn on its bond pad's
+# Metal5 shape, which the bond pad's own vias join to the top metal that is bonded. The
+# supply ports stay on TopMetal2, where the supply limit allows them.
+set port_layer [[$block getTech] findLayer Metal5]
+set moved_ports 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set boxes [$bpin getBoxes]
+        if {[llength $boxes] != 1} {
+            error "floorplan: port [$bterm getName] has [llength $boxes] shapes, not the bond pad's one"
+        }
+        set box [lindex $boxes 0]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set status [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $port_layer {*}$rect
+        $pin setPlacementStatus $status
+        incr moved_ports
+    }
+}
+puts "floorplan: $moved_ports signal ports drawn on Metal5"
+
 # scan flops go in before the power grid
 scan_replace_flops
 
