@@ -105,7 +105,9 @@ Second review
      - Open. The model and the chip both take the received body tail, so the testbench
        cannot show the error. An estimate of the transmitted tail needs its own cycles and
        storage in the schedule.
-     - Listed as open in the specification
+     - Listed as open in the specification. ``model/check_model.py``
+       (``check_body_tail_against_transmitter``) shows the error against a transmitter and
+       channel model and fails.
    * - C2
      - "I on the rising edge" does not say whether the edge launches or captures, so the
        chip could pair Q(n-1) with I(n).

@@ -168,6 +168,13 @@ chip run also checks that a single-path stream locks with k0 = 1, sends its fram
 default weights and loses two frames on a one-sample gap. The script ends with a line of
 passed and failed counts and exits non-zero on any failure.
 
+One check fails and is kept as a known miss. ``check_body_tail_against_transmitter``
+rebuilds the body tail of paths of gain 1 at lag 0 and 0.5 at lag 100 with exact gains,
+as the model and the chip do, from the received body, and compares it with the leak of the
+transmitted body. The rebuilt tail is off by 6 dB below the tail itself (review case C1),
+against the 20 dB that the check asks for, so the script exits non-zero with 13 passed
+and 1 failed.
+
 Running
 -------
 

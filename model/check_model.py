@@ -212,6 +212,27 @@ def check_chip_lock_and_gap():
     assert chip.frames_lost == 2, f"{chip.frames_lost} frames lost"
 
 
+def check_body_tail_against_transmitter():
+    # The tail of body k that leaks into header k + 1 is rebuilt from the buffered samples,
+    # which are received ones and hold the channel already. Against the transmitted body,
+    # with exact path gains, the rebuilt tail must come within 20 dB of the true leak.
+    # This fails at -6 dB for the two paths below and is listed as open.
+    rng = np.random.default_rng(11)
+    paths = [(0, 1.0), (100, 0.5)]
+    symbols, starts = transmit(rng, PN420, AMPLITUDE, [("frames", 2)])
+    received = np.convolve(symbols, Channel(paths).taps())[LAGS:len(symbols)]
+    transmitted = symbols[LAGS:]
+    body = starts[0] + PN420.header
+    true_tail = np.zeros(LAGS, dtype=complex)
+    rebuilt_tail = np.zeros(LAGS, dtype=complex)
+    for lag, gain in paths:
+        for n in range(lag):
+            true_tail[n] += gain * transmitted[body + BODY + n - lag]
+            rebuilt_tail[n] += gain * received[body + BODY + n - lag]
+    error_db = 10 * np.log10(np.sum(np.abs(rebuilt_tail - true_tail) ** 2) / np.sum(np.abs(true_tail) ** 2))
+    assert error_db <= -20.0, f"rebuilt body tail error {error_db:.1f} dB against the transmitted tail"
+
+
 CHECKS = [value for name, value in sorted(globals().items()) if name.startswith("check_")]
 
 
