@@ -14,6 +14,10 @@ netlist (also the LVS netlist), the extracted SPEF for each corner and the two S
 ``constraints/``. ``make check_pads`` writes the pad list in bond order with each bond pad's
 centre. The chip's own figures are in the README and in ``runs/``.
 
+In the LEF, the DEF and the GDS, each signal port is a pin on its bond pad's Metal5 shape
+and each supply port a pin on its bond pad's TopMetal2 shape. The kit's bond pad has one
+pin with a shape on every metal from Metal2 to TopMetal2, so both are the pad itself.
+
 Pads in bond order
 ------------------
 

@@ -58,3 +58,13 @@ a figure that the stage does not give.
      - 0 (router); 70 counted deck markers when stopped
      - 1,288,052
      - 004_second_full_signoff.rst
+   * - 5
+     - 4d3fb97
+     - full sign-off, SIGNOFF PASS
+     - +1.303 (sign-off)
+     - 0
+     - +0.029 (scan, fast)
+     - 0
+     - 0 (router and every kit deck)
+     - 1,288,052
+     - 005_first_signoff_pass.rst

@@ -10,51 +10,56 @@ header, and sends the cyclically reconstructed 3,780-sample body to an FPGA deco
 
 ## Targets and results
 
-The figures below come from commit 48956da, built from a fresh clone through GDS and judged by
-one whole sign-off run (run 4 in [runs/runs.rst](runs/runs.rst)), unless a row names another
-run. The RTL is frozen at a077e1b; the one later RTL commit (67f7ffd) names the sign-off report
-that called for it, as the specification's freeze rule asks.
+The design is signed off. The figures below come from commit 4d3fb97, built through GDS and
+judged by one whole sign-off run that ended in `SIGNOFF PASS` (run 5 in
+[runs/runs.rst](runs/runs.rst)), unless a row names another run. The RTL is frozen at
+a077e1b; the one later RTL commit (67f7ffd) names the sign-off report that called for it, as
+the specification's freeze rule asks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, 117 MHz (8.547 ns), every mode and corner | no negative setup or hold slack, 5% OCV, 0.26 ns setup and 0.05 ns hold uncertainty | worst setup +1.303 ns (func, slow), worst hold +0.029 ns (scan, fast); slack 42 of 42 items | run 4 |
-| PN945 latency, 2 passes | at most 42,000 cycles | 34,873 | testbench `+test=workload`, run 4 |
-| PN420 latency, 3 passes | at most 42,000 cycles | 30,055 | testbench `+test=pn420`, run 4 |
-| Frames lost in sustained traffic | 0, at least 3 frames out | 0 lost, 3 out in PN945 and in PN420 | testbench, run 4 |
-| Cells | about 35,000, ceiling 70,000 | 64,596 at synthesis (59,940 without buffers and ties), 78,510 in the final layout with scan, tree, hold cells and spares | run 4 |
-| Core utilization, spare cells and macros counted | 52% | 51.24% | run 4, `make check_utilization` |
+| Core clock, 117 MHz (8.547 ns), every mode and corner | no negative setup or hold slack, 5% OCV, 0.26 ns setup and 0.05 ns hold uncertainty | worst setup +1.303 ns (func, slow), worst hold +0.029 ns (scan, fast); slack 42 of 42 items | run 5 |
+| PN945 latency, 2 passes | at most 42,000 cycles | 34,873 | testbench `+test=workload`, run 5 |
+| PN420 latency, 3 passes | at most 42,000 cycles | 30,055 | testbench `+test=pn420`, run 5 |
+| Frames lost in sustained traffic | 0, at least 3 frames out | 0 lost, 3 out in PN945 and in PN420 | testbench, run 5 |
+| Cells | about 35,000, ceiling 70,000 | 64,635 at synthesis (sign-off count), 78,510 in the final layout with scan, tree, hold cells and spares | run 5 |
+| Core utilization, spare cells and macros counted | 52% | 51.24% | run 5, `make check_utilization` |
 | Die | square, fixed at RTL freeze | 2,908 um (core 2,144.64 x 2,147.04 um) | specification, RTL freeze and outline |
-| Static IR drop per rail | at most 1.6% at the workload's power | 0.21% on VDD, 0.16% on VSS | run 4 |
-| Idle standard-cell power | at most 15% of full load | 4.4% (1.177 of 26.610 mW, extracted parasitics) | run 4, `make check_idle_power` |
-| Spare cells | 1.5% of instances, every cell within 150 um | 1.59%, farthest cell 147.3 um | run 4, `make check_spares` |
-| Scan | eight chains, balanced within one flop | 8 chains of 1,279 flops, shift simulated through all | run 4, `make check_scan_shift` |
-| Memory BIST on the final netlist | passes | passes | run 4, `make check_bist_netlist` |
-| DRC, LVS, antennas on the final GDS | clean, no waiver | LVS passes (27 of 27 items), antennas and router DRC clean; the kit's extra rules reported 70 fill-spacing markers before the run was stopped, open | run 4 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%) and control passed | run 4 |
-| Coverage | 90% of lines and branches | passes in run 4; 97.1% of lines and 96.0% of branches at 4c984b0 | run 4, sign-off `coverage` |
+| Static IR drop per rail | at most 1.6% at the workload's power | 0.21% on VDD, 0.16% on VSS at 38.79 mW | run 5 |
+| Idle standard-cell power | at most 15% of full load | 4.4% (1.177 of 26.610 mW, extracted parasitics) | run 5, `make check_idle_power` |
+| Spare cells | 1.5% of instances, every cell within 150 um | 1.59%, farthest cell 147.3 um | run 5, `make check_spares` |
+| Scan | eight chains, balanced within one flop | 8 chains of 1,279 flops, shift simulated through all | run 5, `make check_scan_shift` |
+| Memory BIST on the final netlist | passes | passes | run 5, `make check_bist_netlist` |
+| DRC, LVS, antennas on the final GDS | clean, no waiver | clean with the kit's main, extra and density decks; LVS 27 of 27 items; no antenna violation | run 5 |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), control 18 of 20 (90%) | run 5 |
+| Coverage | 90% of lines and branches | 97.1% of lines, 96.0% of branches | run 5 |
 
-The design has one level, so flat timing across levels does not apply.
+The design has one level, so flat timing across levels does not apply. The DRC markers of
+the kit's bond pad against its own I/O cell (779 Pad.fR markers) lie inside the kit's cells,
+which the sign-off command notes and does not count.
 
 ## What is closed and what is open
 
-The design is not signed off. The last whole sign-off run (run 4) passed every check it
-finished except routing, whose only miss is the ports' layer, and it was stopped during DRC,
-so goals, faults and record were not reached. Open items stand in `signoff/pending`: the
-ports drawn on the bond pads' TopMetal2 instead of their Metal5 shape, the fill-spacing
-markers of the kit's extra DRC rules, and the figures that `--record` has yet to write.
-
 Closed: the specification and its review table, the reference model and its cases, the RTL
-at two cancellation lanes (frozen), the testbench (eleven runs against the model), both modes'
-constraints, and the flow from synthesis to a routed, filled and sealed GDS on the frozen
-outline, with timing met in both modes at every corner, no overflow, no router DRC or antenna
-violation, LVS clean, static IR drop under 0.25%, idle power at 4.4% of full load, and every
-project check passing: utilization, pad order, spare cells, scan shift, four-state reset and
-the BIST run of the final netlist.
+at two cancellation lanes (frozen), the testbench (eleven runs against the model), both
+modes' constraints, and the flow from synthesis to a routed, filled and sealed GDS on the
+frozen outline. The whole sign-off run passed every check: timing in both modes at every
+corner, electrical rules, clock tree and port skew, crossings, equivalence with the RTL,
+gate-level simulation, power, IR drop, routing, antennas, DRC with the extra rules, LVS and
+the recorded figures in `runs/signoff.csv`. Every project check passed on the same layout.
+`signoff/pending` is empty.
 
-Two algorithm approximations are open in the specification (Known limitations): the body
-tail is rebuilt from received samples, and paths beyond the header prefix are under-estimated.
-One surviving mutant, the BIST pad's edge detect turned into a level, could be caught by a
-run that holds `bist_start` high across the end of a BIST run; no run does yet.
+Open, and listed in the specification's known limitations and the review table:
+
+- The body tail that leaks into the next header is rebuilt from received samples, which
+  already hold the channel (review case C1). `model/check_model.py` compares the rebuild
+  with the transmitted tail and fails at -6 dB against the 20 dB it asks for; the script
+  therefore exits non-zero, with 13 checks passed and this one failed.
+- Paths beyond the header prefix are under-estimated (review case D1).
+- Three mutants survive that no test at the pads can tell apart, and one that only delays
+  the lock report by 4 to 5 cycles, which the specification leaves free. The testbench notes
+  give the reason for each.
+- The kit's own LVS script has not been run on the hand-off CDL netlist.
 
 ## Layout of the repository
 
@@ -82,13 +87,16 @@ named in [tools/README.rst](tools/README.rst), with Verilator, OpenROAD and KLay
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off command's lock,
 design, bench, coverage and mutant checks, the flow through placement with its checks,
 equivalence of the placed netlist with the RTL, the early sign-off of the placed layout and
-the floorplan check. The mutant check takes most of its time (about half an hour on eight
-loaded cores), so CI runs past the 20 minutes it aims at.
+the floorplan check. From a fresh clone it took 6 minutes on 15 cores, most of it in the
+mutant check.
 
 `make signoff` rebuilds everything from a clean checkout to the sealed and filled GDS, runs
 the sign-off command in full and then the project's own checks (`check_floorplan`,
 `check_utilization`, `check_pads`, `check_spares`, `check_idle_power` after `activity`,
-`check_reset_x`, `check_scan_shift`, `check_bist_netlist`). Each own check fails on its
+`check_reset_x`, `check_scan_shift`, `check_bist_netlist`). In run 5 the flow from synthesis
+to GDS took 6 minutes, the sign-off command 98 (most of it in the DRC decks) and the
+project's checks 10. `make signoff SIGNOFF_ARGS=--record`
+renews `runs/signoff.csv`. Each own check fails on its
 deliberately wrong input (`make check_selftest` for the layout checks). The hand-off views
 (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) come from `make handoff` into
 `build/handoff/`, and the pad list in bond order from `make check_pads`.
