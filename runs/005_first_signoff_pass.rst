@@ -81,7 +81,15 @@ scan shift through all eight chains of 1,279 flops, and the BIST run on the fina
 Not run here
 ------------
 
-The ``resets`` test gained a test-mode check after this run (commit 78dc03b). The bench
-passed with it on the RTL, and the gate-level runs of the sign-off command were repeated on
-the same final netlist afterwards (see the run table). The kit's own LVS script was not run
-on the hand-off CDL netlist.
+The ``resets`` test gained a test-mode check after this run (commit 78dc03b). It passed on
+the RTL, but ``signoff run --only gatesim`` on the same final netlist then failed
+``final/test=resets`` from every start::
+
+   ERROR 8628640.944 ns: decoder bus changed inside a dec_clk half: 0064 then 0000
+
+On the netlist the decoder bus carries the scan chain ends while ``test_mode`` is high, and
+the check turned the bus checks on in the cycle in which ``test_mode`` fell. With the bus
+checks resumed four cycles later (commit 0b38782), bench and gatesim passed 22 of 22 on the
+same netlist, and the mutant that the check was written for still fails the ``resets`` test.
+
+The kit's own LVS script was not run on the hand-off CDL netlist.
