@@ -93,3 +93,13 @@ checks resumed four cycles later (commit 0b38782), bench and gatesim passed 22 o
 same netlist, and the mutant that the check was written for still fails the ``resets`` test.
 
 The kit's own LVS script was not run on the hand-off CDL netlist.
+
+Run 6
+-----
+
+``make signoff`` ran again at commit 2e3c02d, with the final testbench and the layout of
+run 5 unchanged. The command ended with ``SIGNOFF PASS pnie_chip: 30 passed; not
+applicable: frozen, rebuilt, levels, faults``, the record check held all 28 figures of
+``runs/signoff.csv``, and every project check passed with the figures above. The mutant
+check caught 28 of 30 (93.3%) and 18 of 20 in control; bench and gatesim passed 16 of 16
+and 22 of 22. DRC took 96 minutes of the run.

@@ -68,3 +68,13 @@ a figure that the stage does not give.
      - 0 (router and every kit deck)
      - 1,288,052
      - 005_first_signoff_pass.rst
+   * - 6
+     - 2e3c02d
+     - full sign-off, SIGNOFF PASS, record held
+     - +1.303 (sign-off)
+     - 0
+     - +0.029 (scan, fast)
+     - 0
+     - 0 (router and every kit deck)
+     - 1,288,052
+     - 005_first_signoff_pass.rst (run 6)

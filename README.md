@@ -10,29 +10,31 @@ header, and sends the cyclically reconstructed 3,780-sample body to an FPGA deco
 
 ## Targets and results
 
-The design is signed off. The figures below come from commit 4d3fb97, built through GDS and
-judged by one whole sign-off run that ended in `SIGNOFF PASS` (run 5 in
-[runs/runs.rst](runs/runs.rst)), unless a row names another run. The RTL is frozen at
+The design is signed off. The figures below come from commit 2e3c02d, built through GDS and
+judged by one whole `make signoff` run that ended in `SIGNOFF PASS` with every project check
+passing (run 6 in [runs/runs.rst](runs/runs.rst)), unless a row names another run. Run 6
+repeats run 5 (commit 4d3fb97, which wrote `runs/signoff.csv`) with the final testbench, and
+held every recorded figure. The RTL is frozen at
 a077e1b; the one later RTL commit (67f7ffd) names the sign-off report that called for it, as
 the specification's freeze rule asks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, 117 MHz (8.547 ns), every mode and corner | no negative setup or hold slack, 5% OCV, 0.26 ns setup and 0.05 ns hold uncertainty | worst setup +1.303 ns (func, slow), worst hold +0.029 ns (scan, fast); slack 42 of 42 items | run 5 |
-| PN945 latency, 2 passes | at most 42,000 cycles | 34,873 | testbench `+test=workload`, run 5 |
-| PN420 latency, 3 passes | at most 42,000 cycles | 30,055 | testbench `+test=pn420`, run 5 |
-| Frames lost in sustained traffic | 0, at least 3 frames out | 0 lost, 3 out in PN945 and in PN420 | testbench, run 5 |
-| Cells | about 35,000, ceiling 70,000 | 64,635 at synthesis (sign-off count), 78,510 in the final layout with scan, tree, hold cells and spares | run 5 |
-| Core utilization, spare cells and macros counted | 52% | 51.24% | run 5, `make check_utilization` |
+| Core clock, 117 MHz (8.547 ns), every mode and corner | no negative setup or hold slack, 5% OCV, 0.26 ns setup and 0.05 ns hold uncertainty | worst setup +1.303 ns (func, slow), worst hold +0.029 ns (scan, fast); slack 42 of 42 items | run 6 |
+| PN945 latency, 2 passes | at most 42,000 cycles | 34,873 | testbench `+test=workload`, run 6 |
+| PN420 latency, 3 passes | at most 42,000 cycles | 30,055 | testbench `+test=pn420`, run 6 |
+| Frames lost in sustained traffic | 0, at least 3 frames out | 0 lost, 3 out in PN945 and in PN420 | testbench, run 6 |
+| Cells | about 35,000, ceiling 70,000 | 64,635 at synthesis (sign-off count), 78,510 in the final layout with scan, tree, hold cells and spares | run 6 |
+| Core utilization, spare cells and macros counted | 52% | 51.24% | run 6, `make check_utilization` |
 | Die | square, fixed at RTL freeze | 2,908 um (core 2,144.64 x 2,147.04 um) | specification, RTL freeze and outline |
-| Static IR drop per rail | at most 1.6% at the workload's power | 0.21% on VDD, 0.16% on VSS at 38.79 mW | run 5 |
-| Idle standard-cell power | at most 15% of full load | 4.4% (1.177 of 26.610 mW, extracted parasitics) | run 5, `make check_idle_power` |
-| Spare cells | 1.5% of instances, every cell within 150 um | 1.59%, farthest cell 147.3 um | run 5, `make check_spares` |
-| Scan | eight chains, balanced within one flop | 8 chains of 1,279 flops, shift simulated through all | run 5, `make check_scan_shift` |
-| Memory BIST on the final netlist | passes | passes | run 5, `make check_bist_netlist` |
-| DRC, LVS, antennas on the final GDS | clean, no waiver | clean with the kit's main, extra and density decks; LVS 27 of 27 items; no antenna violation | run 5 |
-| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), control 18 of 20 (90%) | run 5 |
-| Coverage | 90% of lines and branches | 97.1% of lines, 96.0% of branches | run 5 |
+| Static IR drop per rail | at most 1.6% at the workload's power | 0.21% on VDD, 0.16% on VSS at 38.79 mW | run 6 |
+| Idle standard-cell power | at most 15% of full load | 4.4% (1.177 of 26.610 mW, extracted parasitics) | run 6, `make check_idle_power` |
+| Spare cells | 1.5% of instances, every cell within 150 um | 1.59%, farthest cell 147.3 um | run 6, `make check_spares` |
+| Scan | eight chains, balanced within one flop | 8 chains of 1,279 flops, shift simulated through all | run 6, `make check_scan_shift` |
+| Memory BIST on the final netlist | passes | passes | run 6, `make check_bist_netlist` |
+| DRC, LVS, antennas on the final GDS | clean, no waiver | clean with the kit's main, extra and density decks; LVS 27 of 27 items; no antenna violation | run 6 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93.3%), control 18 of 20 (90%) | run 6 |
+| Coverage | 90% of lines and branches | 97.1% of lines, 96.0% of branches | run 6 |
 
 The design has one level, so flat timing across levels does not apply. The DRC markers of
 the kit's bond pad against its own I/O cell (779 Pad.fR markers) lie inside the kit's cells,
@@ -56,9 +58,9 @@ Open, and listed in the specification's known limitations and the review table:
   with the transmitted tail and fails at -6 dB against the 20 dB it asks for; the script
   therefore exits non-zero, with 13 checks passed and this one failed.
 - Paths beyond the header prefix are under-estimated (review case D1).
-- Three mutants survive that no test at the pads can tell apart, and one that only delays
-  the lock report by 4 to 5 cycles, which the specification leaves free. The testbench notes
-  give the reason for each.
+- Two of the 30 mutants and two of the 20 control mutants survived run 6. No test at the
+  pads can tell three of them apart, and the fourth only delays the lock report by 4 to 5
+  cycles, which the specification leaves free. The testbench notes give the reason for each.
 - The kit's own LVS script has not been run on the hand-off CDL netlist.
 
 ## Layout of the repository
