@@ -113,7 +113,7 @@ CHECK_DEF ?= $(FLOW_DIR)/$(CHECK_STAGE)/$(DESIGN).def
 CHECK_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)
 PAD_LIST := $(CHECKS_DIR)/$(DESIGN).pads.txt
 
-.PHONY: check_utilization check_pads check_spares check_idle_power check_selftest
+.PHONY: check_utilization check_pads check_spares check_fill check_idle_power check_selftest
 
 check_utilization:
 	python3 -B scripts/checks/check_utilization.py $(CHECK_DEF) $(CHECK_LEFS)
@@ -143,6 +143,22 @@ check_idle_power:
 	done
 	python3 -B scripts/checks/check_idle_power.py $(CHECKS_DIR)/power_workload.txt $(CHECKS_DIR)/power_idle.txt
 
+# decap and fill in every free row site, with the decap capacitance from a SPICE
+# run of the kit's cell netlists
+DECAP_DIR := $(CHECKS_DIR)/decap
+NGSPICE_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice
+DECAP_CAPACITANCE := $(DECAP_DIR)/capacitance.txt
+
+$(DECAP_CAPACITANCE): scripts/decap/decap_capacitance.sp
+	@mkdir -p $(DECAP_DIR)
+	printf '%s\n' "set sourcepath = ( $(NGSPICE_MODELS)/models $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/spice )" \
+	    "osdi $(NGSPICE_MODELS)/osdi/psp103.osdi" > $(DECAP_DIR)/.spiceinit
+	cd $(DECAP_DIR) && ngspice -b $(abspath $<) > $(abspath $@).log 2>&1 || { tail -n 5 $(abspath $@).log; exit 1; }
+	mv $@.log $@
+
+check_fill: $(DECAP_CAPACITANCE)
+	python3 -B scripts/checks/check_fill.py $(CHECK_DEF) $(DECAP_CAPACITANCE) $(CHECK_LEFS)
+
 # Every check must fail on its deliberately wrong input in tests/checks, and print each
 # of the reasons given with it.
 SELFTEST_LOG := $(CHECKS_DIR)/selftest.log
@@ -152,12 +168,14 @@ expect_failure = if $(1) > $(SELFTEST_LOG) 2>&1; then echo "check_selftest: $(2)
     done; \
     echo "$(2): $$(tail -n 1 $(SELFTEST_LOG))"
 
-check_selftest:
+check_selftest: $(DECAP_CAPACITANCE)
 	@mkdir -p $(CHECKS_DIR)
 	@$(call expect_failure,python3 -B scripts/checks/check_utilization.py tests/checks/utilization_high.def $(CHECK_LEFS),utilization,'54.56% is outside 52% +-1')
 	@$(call expect_failure,python3 -B scripts/checks/check_utilization.py $(CHECKS_DIR)/missing.def $(CHECK_LEFS),missing DEF,'cannot read')
 	@$(call expect_failure,python3 -B scripts/checks/check_pads.py tests/checks/pads_wrong_side.def $(CHECKS_DIR)/selftest.pads.txt $(CHECK_LEFS),pads,'adc_valid is on the south side' 'u_pad_clk has no bond pad' 'not 59')
 	@$(call expect_failure,python3 -B scripts/checks/check_spares.py tests/checks/spares_short.def $(CHECK_LEFS),spares,'holds 1 scan flop' 'nand0/A is not tied off' 'u_tie lies 315.2 um')
+	@$(call expect_failure,python3 -B scripts/checks/check_fill.py tests/checks/fill_gaps.def $(DECAP_CAPACITANCE) $(CHECK_LEFS),fill,'2 gaps in the rows' 'runs of fill cells would take a decap cell' 'the first 6 sites at')
+	@$(call expect_failure,python3 -B scripts/checks/check_fill.py tests/checks/fill_gaps.def tests/checks/decap_capacitance_cut.txt $(CHECK_LEFS),decap capacitance,'gives no capacitance of sg13g2_decap_4')
 	@$(call expect_failure,python3 -B scripts/checks/check_idle_power.py tests/checks/power_workload.txt tests/checks/power_idle_high.txt,idle power,'over 15%')
 	@$(call expect_failure,python3 -B scripts/checks/check_idle_power.py tests/checks/power_workload.txt tests/checks/power_idle_cut.txt,cut power report,'has no Clock row')
 
@@ -209,7 +227,7 @@ handoff: $(FINAL_GDS) $(HANDOFF_LAYOUT) $(HANDOFF_TIMING)
 # sign-off from a clean checkout: every stage through the GDS, the sign-off command in
 # full and the project's own checks on the final layout
 SIGNOFF_ARGS ?=
-SIGNOFF_CHECKS := check_floorplan check_utilization check_pads check_spares activity check_idle_power \
+SIGNOFF_CHECKS := check_floorplan check_utilization check_pads check_spares check_fill activity check_idle_power \
     check_reset_x check_scan_shift check_bist_netlist
 signoff:
 	$(MAKE) synth floorplan place grt cts route final gds

@@ -31,7 +31,9 @@ global_route -end_incremental
 # the repaired design routed afresh, which clears what the incremental routes overfill
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion_final.rpt -verbose
 
-# antennas on the global routes, then fill in every free site
+# antennas on the global routes, then decap and fill in every free site
+# The decap cells stand in the rows before detailed routing, so that the router
+# keeps its Metal1 clear of their supply fingers.
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 detailed_placement
 check_placement

@@ -76,5 +76,6 @@ set route_setup_margin 0.5
 set route_hold_margin 0.05
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
-# fill cells only: decap cells placed before the router break Metal1 spacing
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# The row fill takes the widest cell that fits first, so decap cells fill every
+# gap of four sites or more and fill cells only the rest.
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
