@@ -178,6 +178,9 @@ check_selftest: $(DECAP_CAPACITANCE)
 	@$(call expect_failure,python3 -B scripts/checks/check_fill.py tests/checks/fill_gaps.def tests/checks/decap_capacitance_cut.txt $(CHECK_LEFS),decap capacitance,'gives no capacitance of sg13g2_decap_4')
 	@$(call expect_failure,python3 -B scripts/checks/check_idle_power.py tests/checks/power_workload.txt tests/checks/power_idle_high.txt,idle power,'over 15%')
 	@$(call expect_failure,python3 -B scripts/checks/check_idle_power.py tests/checks/power_workload.txt tests/checks/power_idle_cut.txt,cut power report,'has no Clock row')
+	@$(call expect_failure,python3 -B scripts/checks/check_lvs_netlist.py tests/checks/lvs_netlist.def --config $(SIGNOFF_CONFIG) --verilog tests/checks/lvs_netlist_wrong.v --cdl tests/checks/lvs_netlist_wrong.cdl --cdl-masters $(CDL_MASTERS) --lef $(CHECK_LEFS),LVS netlists,'the sign-off compares the layout with' 'missing: u_fill' 'another master: u_buf' 'another direction: y' 'not in the DEF: u_spare' 'joined to other pins')
+	@$(call expect_failure,$(PYTHON_EXE) tests/checks/pad_labels_wrong.py $(CHECKS_DIR)/pad_labels_wrong.gds && $(PYTHON_EXE) -B scripts/checks/check_pad_labels.py $(CHECKS_DIR)/pad_labels_wrong.gds $(PAD_TABLE) $(CHECKS_DIR)/selftest.labels.txt,pad labels,'pad 3 is bist_done' 'has no label' 'VDD is labelled on Metal5' 'lies at x = 115.0' 'is on no bond pad')
+	@$(call expect_failure,$(PYTHON_EXE) -B scripts/checks/check_pad_labels.py $(CHECKS_DIR)/pad_labels_wrong.gds tests/checks/pad_table_cut.rst $(CHECKS_DIR)/selftest.labels.txt,pad table,'cannot parse')
 
 # final GDS: the routed layout streamed with the kit's cells, then seal ring and fill
 PYTHON_EXE ?= python3
@@ -189,7 +192,7 @@ LAYOUT_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)
 KIT_GDS := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell) $(call view,gds,sg13g2_io.gds,sg13g2_io) \
     $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(call sram_views,gds,.gds)
 
-.PHONY: gds handoff signoff
+.PHONY: gds handoff check_lvs_netlist check_pad_labels signoff
 
 gds: $(FINAL_GDS)
 
@@ -221,17 +224,30 @@ $(VIEW_SDC): $(FUNC_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
 handoff: $(FINAL_GDS) $(HANDOFF_LAYOUT) $(HANDOFF_TIMING)
-	cp $(FINAL_GDS) $(FLOW_DIR)/final/$(DESIGN).v $(FUNC_SDC) $(SCAN_SDC) $(HANDOFF_DIR)/
+	cp $(FINAL_GDS) $(FLOW_DIR)/final/$(DESIGN).v $(FUNC_SDC) $(SCAN_SDC) $(GDS_WORK)/bondpad_70x70.cdl $(HANDOFF_DIR)/
 	@ls $(HANDOFF_DIR)
 
-# sign-off from a clean checkout: every stage through the GDS, the sign-off command in
-# full and the project's own checks on the final layout
+# the hand-off LVS netlists against the DEF that the sign-off compares with the GDS, and
+# the pad list in bond order from the GDS's port labels against the integration notes
+PAD_TABLE := doc/integration.rst
+
+check_lvs_netlist:
+	python3 -B scripts/checks/check_lvs_netlist.py $(FINAL_DEF) --config $(SIGNOFF_CONFIG) \
+	    --verilog $(HANDOFF_DIR)/$(DESIGN).lvs.v --cdl $(HANDOFF_DIR)/$(DESIGN).cdl \
+	    --cdl-masters $(CDL_MASTERS) $(GDS_WORK)/bondpad_70x70.cdl --lef $(CHECK_LEFS)
+
+check_pad_labels:
+	$(PYTHON_EXE) -B scripts/checks/check_pad_labels.py $(FINAL_GDS) $(PAD_TABLE) $(HANDOFF_DIR)/$(DESIGN).pads.txt
+
+# sign-off from a clean checkout: every stage through the GDS, the hand-off views, the
+# sign-off command in full and the project's own checks on the final layout
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := check_floorplan check_utilization check_pads check_spares check_fill activity check_idle_power \
-    check_reset_x check_scan_shift check_bist_netlist
+    check_reset_x check_scan_shift check_bist_netlist check_lvs_netlist check_pad_labels
 signoff:
 	$(MAKE) synth floorplan place grt cts route final gds
 	status=0; \
+	$(MAKE) handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) CHECK_STAGE=final CHECK_SPEF=$(FLOW_DIR)/final/$(DESIGN).spef || status=1; \
 	exit $$status

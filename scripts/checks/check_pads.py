@@ -2,7 +2,7 @@
 import argparse
 import os
 
-from layout import CheckError, read_def, read_lef, run
+from layout import BOND_SIDES, CheckError, bond_order, read_def, read_lef, run
 
 parser = argparse.ArgumentParser(description="pad ring against the plan, and the pad list in bond order")
 parser.add_argument("def_file")
@@ -40,7 +40,6 @@ def planned_side(signal):
 def check():
     masters, sites = read_lef(arguments.lef_files)
     design = read_def(arguments.def_file, masters, sites, with_nets=True)
-    left, bottom, right, top = design.die
 
     # port behind each pad pin
     ports = {}
@@ -52,31 +51,23 @@ def check():
                     ports[inst] = names[0]
 
     # pads by side, walked counter-clockwise from the south-west corner
-    sides = {side: [] for side in SUPPLIES}
-    for component in design.components.values():
-        kind = component.master.kind
-        if not kind.startswith("PAD") or kind == "PAD SPACER":
-            continue
-        x, y = component.centre()
-        distances = {"west": x - left, "east": right - x, "south": y - bottom, "north": top - y}
-        side = min(distances, key=distances.get)
-        position = {"south": x, "east": y, "north": -x, "west": -y}[side]
-        sides[side].append((position, component))
+    ring = [component for component in design.components.values()
+            if component.master.kind.startswith("PAD") and component.master.kind != "PAD SPACER"]
+    sides = bond_order([(*component.centre(), component) for component in ring], design.die)
 
     # each bond pad belongs to its nearest pad
     bonds = {}
     for bond in design.components.values():
         if bond.master.kind.startswith("COVER"):
             bond_x, bond_y = bond.centre()
-            nearest = min((component for entries in sides.values() for position, component in entries),
-                          key=lambda pad: abs(pad.centre()[0] - bond_x) + abs(pad.centre()[1] - bond_y),
-                          default=None)
+            nearest = min(ring, default=None,
+                          key=lambda pad: abs(pad.centre()[0] - bond_x) + abs(pad.centre()[1] - bond_y))
             if nearest:
                 bonds[nearest.name] = (bond_x, bond_y)
 
     pads = []
-    for side in ("south", "east", "north", "west"):
-        for position, component in sorted(sides[side], key=lambda entry: entry[0]):
+    for side in BOND_SIDES:
+        for component in sides[side]:
             signal = SUPPLY_CELLS.get(component.master.name) or ports.get(component.name)
             pads.append((side, component, signal, bonds.get(component.name)))
 

@@ -11,6 +11,7 @@ class Master:
         self.kind = ""
         self.width = None
         self.height = None
+        self.pins = []
         self.inputs = []
         self.outputs = []
 
@@ -58,6 +59,7 @@ class Design:
         self.components = {}
         self.nets = {}
         self.supplies = set()
+        self.ports = {}
 
     def core(self):
         if not self.rows:
@@ -110,6 +112,7 @@ def read_lef(paths):
                 master.height = float(words[3])
             elif key == "PIN":
                 pin = words[1]
+                master.pins.append(pin)
                 direction = None
                 use = "SIGNAL"
             elif key == "DIRECTION" and pin is not None:
@@ -178,6 +181,10 @@ def read_def(path, masters, sites, with_nets=False):
         design.components[name] = Component(name, masters[words[2]], x, y, words[index + 5])
 
     if with_nets:
+        if re.search(r"^\s*PINS\s+\d+", text, re.M):
+            for words in section(text, "PINS"):
+                direction = words[words.index("DIRECTION") + 1] if "DIRECTION" in words else None
+                design.ports[plain(words[1])] = direction
         for kind in ("NETS", "SPECIALNETS"):
             for words in section(text, kind):
                 name = plain(words[1])
@@ -187,6 +194,23 @@ def read_def(path, masters, sites, with_nets=False):
                 if kind == "SPECIALNETS" or "POWER" in words or "GROUND" in words:
                     design.supplies.add(name)
     return design
+
+
+BOND_SIDES = ("south", "east", "north", "west")
+
+
+def bond_order(pads, die):
+    # Each pad goes to the side of its nearest die edge, and the sides run
+    # counter-clockwise from the south-west corner.
+    left, bottom, right, top = die
+    sides = {side: [] for side in BOND_SIDES}
+    for x, y, item in pads:
+        distances = {"west": x - left, "east": right - x, "south": y - bottom, "north": top - y}
+        side = min(distances, key=distances.get)
+        position = {"south": x, "east": y, "north": -x, "west": -y}[side]
+        sides[side].append((position, item))
+    return {side: [item for position, item in sorted(entries, key=lambda entry: entry[0])]
+            for side, entries in sides.items()}
 
 
 def run(check, body):
