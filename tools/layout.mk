@@ -40,12 +40,15 @@ ROUTE_DB := $(FLOW_DIR)/route/$(DESIGN).odb
 FINAL_DB := $(FLOW_DIR)/final/$(DESIGN).odb
 TIMING_SETUP := flow/timing.tcl flow/checks.tcl
 
-# timing and clock arrivals of a stage in each mode at the slow and fast corners,
-# a session each
-corner_report = @for mode in func scan; do for corner in slow fast; do \
-    STAGE=$(1) MODE=$$mode CORNER=$$corner $(PIN) laypnr -exit flow/corner_report.tcl \
-        > $(FLOW_DIR)/$(1)/corner_$${mode}_$${corner}.log 2>&1 \
-    || { tail -20 $(FLOW_DIR)/$(1)/corner_$${mode}_$${corner}.log; exit 1; }; done; done
+# timing, worst paths by class and clock arrivals of a stage, a session for each mode
+# at the slow and fast corners, and at typical too for the final stage. Reports and
+# logs go to CORNER_REPORT_DIR, the stage folder by default. A second argument names a
+# folder of extracted parasitics by corner, which is read in place of the stage's own.
+corner_report = @dir=$(or $(CORNER_REPORT_DIR),$(FLOW_DIR)/$(1)); mkdir -p $$dir && \
+    for mode in func scan; do for corner in slow $(if $(filter final,$(1)),typ) fast; do \
+    STAGE=$(1) MODE=$$mode CORNER=$$corner REPORT_DIR=$$dir PARASITICS_DIR=$(2) \
+        $(PIN) laypnr -exit flow/corner_report.tcl > $$dir/corner_$${mode}_$${corner}.log 2>&1 \
+    || { tail -20 $$dir/corner_$${mode}_$${corner}.log; exit 1; }; done; done
 
 $(FLOW_DIR)/spares/inputs.sha: FORCE | $(PLACE_DB)
 	@scripts/stamp.sh $@ $(PLACE_DB) $(FUNC_SDC) $(LAYOUT_SETUP) flow/spares.tcl flow/checks.tcl
@@ -78,3 +81,21 @@ $(FLOW_DIR)/final/inputs.sha: FORCE | $(ROUTE_DB)
 $(FINAL_DB): $(FLOW_DIR)/final/inputs.sha
 	$(call layout_stage,final)
 	$(call corner_report,final)
+
+# the final stage's reports again on the sign-off command's extraction of each corner,
+# once that command has run
+.PHONY: final_corner_report
+final_corner_report:
+	$(call corner_report,final,build/signoff/$(DESIGN)/parasitics)
+
+# The corner report must stop on a corner that it has no views for, and on a routed
+# stage without parasitics, rather than write a report.
+CORNER_SELFTEST_DIR = $(CHECKS_DIR)/corner_report
+.PHONY: corner_report_selftest
+corner_report_selftest:
+	@mkdir -p $(CORNER_SELFTEST_DIR)/final
+	@ln -sf $(abspath $(FINAL_DB)) $(CORNER_SELFTEST_DIR)/final/
+	@$(call expect_failure,env STAGE=final MODE=func CORNER=worst REPORT_DIR=$(CORNER_SELFTEST_DIR) \
+	    $(PIN) laypnr -exit flow/corner_report.tcl,wrong corner,'corner worst is none of')
+	@$(call expect_failure,env STAGE=final MODE=func CORNER=slow FLOW_DIR=$(CORNER_SELFTEST_DIR) \
+	    $(PIN) laypnr -exit flow/corner_report.tcl,no parasitics,'the routed stage final has no SPEF')
