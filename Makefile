@@ -239,6 +239,17 @@ check_lvs_netlist:
 check_pad_labels:
 	$(PYTHON_EXE) -B scripts/checks/check_pad_labels.py $(FINAL_GDS) $(PAD_TABLE) $(HANDOFF_DIR)/$(DESIGN).pads.txt
 
+# static IR drop maps of the sign-off command's last run
+IR_RESULTS := build/signoff/$(DESIGN)/ir
+.PHONY: ir_figures
+ir_figures: $(FIGURES_DIR)/ir_vdd.png $(FIGURES_DIR)/ir_vss.png
+
+$(FIGURES_DIR)/ir_vdd.png: $(IR_RESULTS)/VDD.voltage.csv scripts/ir_map.py
+	$(PYTHON_EXE) -B scripts/ir_map.py $< $@
+
+$(FIGURES_DIR)/ir_vss.png: $(IR_RESULTS)/VSS.voltage.csv scripts/ir_map.py
+	$(PYTHON_EXE) -B scripts/ir_map.py $< $@
+
 # sign-off from a clean checkout: every stage through the GDS, the hand-off views, the
 # sign-off command in full and the project's own checks on the final layout
 SIGNOFF_ARGS ?=
@@ -249,5 +260,6 @@ signoff:
 	status=0; \
 	$(MAKE) handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k final_corner_report ir_figures || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) CHECK_STAGE=final CHECK_SPEF=$(FLOW_DIR)/final/$(DESIGN).spef || status=1; \
 	exit $$status

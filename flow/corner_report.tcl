@@ -5,6 +5,12 @@ set flow_dir $::env(FLOW_DIR)
 set stage $::env(STAGE)
 set mode $::env(MODE)
 set corner $::env(CORNER)
+if {$mode ni {func scan}} {
+    error "mode $mode is neither func nor scan"
+}
+if {$corner ni {slow typ fast}} {
+    error "corner $corner is none of slow, typ and fast"
+}
 source flow/settings.tcl
 set_thread_count $::env(THREADS)
 
@@ -21,17 +27,46 @@ read_liberty $::env(IO_${upper}_LIB)
 foreach lib $::env(SRAM_${upper}_LIBS) {
     read_liberty $lib
 }
-read_db $flow_dir/$stage/$design.odb
+set database $flow_dir/$stage/$design.odb
+read_db $database
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env([string toupper $mode]_SDC)
 set_propagated_clock [all_clocks]
+if {![llength [all_clocks]]} {
+    error "mode $mode has no clock"
+}
 
-# extracted wires once the stage has them, else the placement's estimate
+# parasitics
+# PARASITICS_DIR holds an extraction of each corner (CORNER_*.spef) from a later run.
+# Where it has none for this corner the stage's own SPEF is read. A file older than
+# the database belongs to an earlier layout and stops the report.
 set spef $flow_dir/$stage/$design.spef
+if {[info exists ::env(PARASITICS_DIR)] && $::env(PARASITICS_DIR) ne ""} {
+    set extracted [glob -nocomplain $::env(PARASITICS_DIR)/${corner}_*.spef]
+    if {[llength $extracted] > 1} {
+        error "$::env(PARASITICS_DIR) holds more than one SPEF of corner $corner"
+    }
+    if {[llength $extracted]} {
+        set spef [lindex $extracted 0]
+        if {[file mtime $spef] < [file mtime $database]} {
+            error "$spef is older than $database"
+        }
+    }
+}
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
 if {[file exists $spef]} {
     read_spef $spef
+} elseif {$routed} {
+    error "the routed stage $stage has no SPEF ($spef)"
 } else {
+    set spef "placement estimate"
     estimate_parasitics -placement
 }
 
@@ -50,10 +85,18 @@ proc latency {pin clock} {
     expr {$rise - [get_property $clock period] / 2.0}
 }
 
-set report [open $flow_dir/$stage/corner_${mode}_$corner.txt w]
+# The report is written under a temporary name and renamed once every section is
+# in, so that a session that stops leaves no report that looks whole.
+set report_dir $flow_dir/$stage
+if {[info exists ::env(REPORT_DIR)] && $::env(REPORT_DIR) ne ""} {
+    set report_dir $::env(REPORT_DIR)
+}
+set report_file $report_dir/corner_${mode}_$corner.txt
+set report [open $report_file.part w]
 
 # slack
 puts $report "slack, mode $mode, corner $corner, ns"
+puts $report "parasitics $spef"
 foreach {kind delay} {setup max hold min} {
     set worst [expr {[sta::worst_slack_cmd $delay] * 1e9}]
     set total [expr {[sta::total_negative_slack_cmd $delay] * 1e9}]
@@ -61,35 +104,187 @@ foreach {kind delay} {setup max hold min} {
     puts $report [format "%-6s worst %8.3f  total %9.3f  failing endpoints %d" $kind $worst $total $failing]
 }
 
-# every clock at the clock pins of its registers, macros and clock gates left out
-puts $report "\nclock arrivals at the register clock pins, late, ns"
-puts $report [format "%-34s %6s %8s %8s %8s %8s" clock pins least mean most skew]
+proc worst_path {delay args} {
+    set worst {}
+    foreach path [find_timing_paths {*}$args -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+        set worst [worse $worst $path]
+    }
+    return $worst
+}
+
+proc worse {first second} {
+    if {$first eq {}} {
+        return $second
+    }
+    if {$second eq {} || [get_property $first slack] <= [get_property $second slack]} {
+        return $first
+    }
+    return $second
+}
+
+proc clock_name {clock} {
+    expr {[llength $clock] ? [get_name $clock] : "none"}
+}
+
+proc path_row {report class kind path} {
+    if {$path eq {}} {
+        puts $report [format "%-28s %-5s  no path" $class $kind]
+        return
+    }
+    set clocks "[clock_name [get_property $path startpoint_clock]]>[clock_name [get_property $path endpoint_clock]]"
+    puts $report [format "%-28s %-5s %8.3f  %-18s %s  %s" $class $kind [get_property $path slack] $clocks \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+# SRAM macros
+set macros [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set macros [string map {\\ {}} [$inst getName]] 1
+    }
+}
+if {![dict size $macros]} {
+    error "$design has no SRAM macro"
+}
+
+# Registers are sorted by the clocks at their clock pins, because all_registers
+# -clock takes the registers of a generated clock for those of its master too.
+set registers_of [dict create]
 set latencies [dict create]
 set by_clock [dict create]
 foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell ref_name] eq $clock_gate_cell || [string match RM_* [get_property $cell ref_name]]} {
+    if {[get_property $cell ref_name] eq $clock_gate_cell || [dict exists $macros [get_full_name $cell]]} {
         continue
     }
     foreach clock [get_property $pin clocks] {
         set value [latency $pin $clock]
         dict set latencies [get_full_name $pin] $value
         dict lappend by_clock [get_name $clock] $value
+        dict lappend registers_of [get_name $clock] $cell
     }
 }
+
+# worst path of each class
+puts $report "\nworst path of each class, ns"
+puts $report [format "%-28s %-5s %8s  %-18s %s" class check slack clocks "startpoint  endpoint"]
+set sram_outputs {}
+set sram_inputs {}
+set bist_inputs {}
+foreach name [dict keys $macros] {
+    lappend sram_outputs {*}[get_pins $name/A_DOUT*]
+    lappend sram_inputs {*}[get_pins [list $name/A_ADDR* $name/A_DIN* $name/A_MEN $name/A_WEN $name/A_REN]]
+    lappend bist_inputs {*}[get_pins [list $name/A_BIST_EN $name/A_BIST_ADDR* $name/A_BIST_DIN* $name/A_BIST_BM* \
+        $name/A_BIST_MEN $name/A_BIST_WEN $name/A_BIST_REN]]
+}
+foreach {class selection} [list "sram read" [list -from $sram_outputs] "sram write and address" [list -to $sram_inputs] \
+                               "sram bist port" [list -to $bist_inputs]] {
+    foreach {kind delay} {setup max hold min} {
+        path_row $report $class $kind [worst_path $delay {*}$selection]
+    }
+}
+
+# register to register within each clock
+dict for {name cells} $registers_of {
+    foreach {kind delay} {setup max hold min} {
+        path_row $report "datapath $name" $kind [worst_path $delay -from $cells -to $cells]
+    }
+}
+
+# Ports are taken one at a time, because a path group holds the paths of the
+# asynchronous ports beside those of the clocked ones.
+set port_worst [dict create]
+foreach {direction ports} [list input [all_inputs -no_clocks] output [all_outputs]] {
+    foreach port $ports {
+        foreach {kind delay} {setup max hold min} {
+            set option [expr {$direction eq "input" ? "-from" : "-to"}]
+            set path [worst_path $delay $option $port]
+            if {$path eq {}} {
+                continue
+            }
+            set clock [get_property $path [expr {$direction eq "input" ? "startpoint_clock" : "endpoint_clock"}]]
+            set class [expr {[llength $clock] ? "${direction}s" : "asynchronous ${direction}s"}]
+            set current [expr {[dict exists $port_worst $class $kind] ? [dict get $port_worst $class $kind] : {}}]
+            dict set port_worst $class $kind [worse $current $path]
+        }
+    }
+}
+foreach class {inputs "asynchronous inputs" outputs "asynchronous outputs"} {
+    foreach kind {setup hold} {
+        set path [expr {[dict exists $port_worst $class $kind] ? [dict get $port_worst $class $kind] : {}}]
+        path_row $report $class $kind $path
+    }
+}
+
+# register to register between clocks
+set crossings 0
+dict for {from from_cells} $registers_of {
+    dict for {to to_cells} $registers_of {
+        if {$from eq $to} {
+            continue
+        }
+        set setup [worst_path max -from $from_cells -to $to_cells]
+        set hold [worst_path min -from $from_cells -to $to_cells]
+        if {$setup eq {} && $hold eq {}} {
+            continue
+        }
+        path_row $report "crossing $from>$to" setup $setup
+        path_row $report "crossing $from>$to" hold $hold
+        incr crossings
+    }
+}
+if {!$crossings} {
+    path_row $report "crossings" setup {}
+    path_row $report "crossings" hold {}
+}
+
+# arrivals at the SRAM clock pins
+set sram_arrivals [dict create]
+set sram_by_clock [dict create]
+foreach name [dict keys $macros] {
+    foreach pin_name $sram_clock_pins {
+        set pin [get_pins $name/$pin_name]
+        set clocks [get_property $pin clocks]
+        if {![llength $clocks]} {
+            error "no clock reaches $name/$pin_name"
+        }
+        set value [latency $pin [lindex $clocks 0]]
+        dict set sram_arrivals $name/$pin_name $value
+        dict lappend sram_by_clock [get_name [lindex $clocks 0]] $value
+    }
+}
+
+# every clock at its sinks: register clock pins, SRAM clock pins and, for a
+# forwarded clock, the output port it is defined on
+puts $report "\nclock arrivals at their sinks, late, ns"
+puts $report [format "%-10s %-18s %8s %6s %8s %8s %8s %8s" clock sinks period pins least mean most skew]
 set means [dict create]
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    if {![dict exists $by_clock $name]} {
-        puts $report [format "%-34s %6d" $name 0]
-        continue
+    set rows {}
+    if {[dict exists $by_clock $name]} {
+        set values [dict get $by_clock $name]
+        dict set means $name [mean $values]
+        lappend rows registers $values
     }
-    set values [dict get $by_clock $name]
-    set least [tcl::mathfunc::min {*}$values]
-    set most [tcl::mathfunc::max {*}$values]
-    dict set means $name [mean $values]
-    puts $report [format "%-34s %6d %8.3f %8.3f %8.3f %8.3f" $name [llength $values] $least [mean $values] $most \
-        [expr {$most - $least}]]
+    if {[dict exists $sram_by_clock $name]} {
+        lappend rows "SRAM clock pins" [dict get $sram_by_clock $name]
+    }
+    foreach source [get_property $clock sources] {
+        set port [get_ports -quiet [get_full_name $source]]
+        if {[llength $port] && [get_property $port direction] eq "output"} {
+            lappend rows "port [get_full_name $port]" [list [latency $port $clock]]
+        }
+    }
+    if {![llength $rows]} {
+        error "clock $name reaches no register, SRAM or output port"
+    }
+    foreach {sinks values} $rows {
+        set least [tcl::mathfunc::min {*}$values]
+        set most [tcl::mathfunc::max {*}$values]
+        puts $report [format "%-10s %-18s %8.3f %6d %8.3f %8.3f %8.3f %8.3f" $name $sinks [get_property $clock period] \
+            [llength $values] $least [mean $values] $most [expr {$most - $least}]]
+    }
 }
 
 # registers on the paths of ports with a clock, which leaves out the asynchronous
@@ -128,11 +323,7 @@ dict for {name values} $offsets {
 puts $report "\nSRAM clock pins against their registers, ns"
 puts $report [format "%-44s %8s %8s %8s" pin arrival registers advance]
 set advances {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set name [string map {\\ {}} [$inst getName]]
+foreach name [dict keys $macros] {
     set inputs [get_pins [list $name/A_ADDR* $name/A_DIN* $name/A_MEN $name/A_WEN $name/A_REN]]
     set registers [concat \
         [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
@@ -145,9 +336,11 @@ foreach inst [[ord::get_db_block] getInsts] {
             }
         }
     }
+    if {![llength $values]} {
+        error "no register feeds or captures $name"
+    }
     foreach pin_name $sram_clock_pins {
-        set pin [get_pins $name/$pin_name]
-        set arrival [latency $pin [lindex [get_property $pin clocks] 0]]
+        set arrival [dict get $sram_arrivals $name/$pin_name]
         set advance [expr {[mean $values] - $arrival}]
         lappend advances $advance
         puts $report [format "%-44s %8.3f %8.3f %8.3f" $name/$pin_name $arrival [mean $values] $advance]
@@ -159,5 +352,5 @@ puts $report [format "SRAM clock advance least %.3f ns, most %.3f ns" \
 # worst failing endpoints
 puts $report ""
 close $report
-report_checks -path_delay min_max -slack_max 0 -format end -group_path_count 20 -digits 3 \
-    >> $flow_dir/$stage/corner_${mode}_$corner.txt
+report_checks -path_delay min_max -slack_max 0 -format end -group_path_count 20 -digits 3 >> $report_file.part
+file rename -force $report_file.part $report_file
