@@ -20,6 +20,9 @@ check_reset_x: $(filter $(SYNTH_NETLIST),$(GATESIM_NETLIST))
 check_bist_netlist: $(filter $(SYNTH_NETLIST),$(GATESIM_NETLIST))
 	@NETLIST=$(GATESIM_NETLIST) $(call sim_check,bist_netlist)
 
+check_clock_gates: $(filter $(SYNTH_NETLIST),$(GATESIM_NETLIST))
+	@RTL_FILES="$(RTL)" NETLIST=$(GATESIM_NETLIST) $(call sim_check,clock_gates)
+
 check_scan_shift: $(if $(filter $(FLOW_DIR)/place/$(DESIGN).v,$(SCAN_NETLIST)),$(PLACE_DB))
 	@NETLIST=$(SCAN_NETLIST) $(call sim_check,scan_shift)
 
