@@ -102,7 +102,7 @@ clean:
 	    $(GDS_WORK) $(HANDOFF_DIR)
 
 # simulation checks
-.PHONY: check_reset_x check_scan_shift check_bist_netlist activity
+.PHONY: check_reset_x check_scan_shift check_bist_netlist check_clock_gates activity
 include tools/sim.mk
 
 # own checks
@@ -254,7 +254,7 @@ $(FIGURES_DIR)/ir_vss.png: $(IR_RESULTS)/VSS.voltage.csv scripts/ir_map.py
 # sign-off command in full and the project's own checks on the final layout
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := check_floorplan check_utilization check_pads check_spares check_fill activity check_idle_power \
-    check_reset_x check_scan_shift check_bist_netlist check_lvs_netlist check_pad_labels
+    check_reset_x check_scan_shift check_bist_netlist check_clock_gates check_lvs_netlist check_pad_labels
 signoff:
 	$(MAKE) synth floorplan place grt cts route final gds
 	status=0; \
