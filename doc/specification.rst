@@ -483,6 +483,56 @@ through the test clock muxes, and eight chains run from ``adc_data[7:0]`` to
 ``dec_data[7:0]``. The test clock mux of each inverted domain stands after the local
 inverter, so every flip-flop shifts on the rising edge of ``clk``.
 
+Power
+-----
+
+The core runs from VDD at 1.2 V, timed from 1.08 to 1.32 V, through six VDD and six VSS
+pads with at least one of each on every side. A ring of 10 um on TopMetal1 and TopMetal2
+runs around the core, straps of 4 um at a pitch of 75.6 um cross it on both layers, and the
+rows take their rails on Metal1. Over each SRAM, Metal5 stripes of 2 um at a 40 um pitch
+join the macro's Metal4 supply pins to TopMetal1.
+
+The static drop on each rail must stay within 1.6% of VDD at the power of the sustained
+PN945 workload. That is 2% at 1.25 times the workload's power, since a static drop scales
+with current.
+
+Every free gap of four sites or more in the rows holds decoupling cells,
+``sg13g2_decap_8`` or ``sg13g2_decap_4``, and fill cells take only the narrower gaps and the
+remainders. The decap cells are placed before detailed routing, so the router treats their
+Metal1 supply fingers as obstructions. The cells' capacitance between VDD and VSS comes
+from an AC analysis of the kit's cell netlists with its typical models at 1.2 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Sites
+     - Capacitance (fF)
+     - Placed
+     - Capacitance (nF)
+   * - ``sg13g2_decap_8``
+     - 7
+     - 35.5
+     - 135,011
+     - 4.79
+   * - ``sg13g2_decap_4``
+     - 4
+     - 17.9
+     - 15,662
+     - 0.28
+   * - Total
+     -
+     -
+     - 150,673
+     - 5.07
+
+The decap cells fill 94.9% of the 1,061,927 free sites and the fill cells the rest. They
+leak about 0.11 mW at the typical corner, which the power figures include.
+
+With the configuration written, the clocks running and no valid samples, the standard cells
+must draw at most 15% of their power under the workload. The unit clock gates of the
+previous section keep every unit's clock stopped then.
+
 Test
 ----
 
