@@ -3,16 +3,46 @@ Integration notes
 
 PNIE is delivered as one flat chip, ``pnie_chip``, in IHP SG13G2 with the kit's I/O cells,
 bond pads of 70 x 70 um and a seal ring. The die is 2,908 um square. This document gives
-what the package, the board and the system need from the chip.
+what the package, the board, the tester and the system need from the chip. Figures from
+layout and sign-off come from run 6 (commit 2e3c02d), the last whole sign-off run, and the
+results against every target are in the tape-out checklist.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view into ``build/handoff/``: the final GDS (sealed and
-filled), the LEF abstract, a Liberty timing model for each of the three corners, the routed
-netlist (also the LVS netlist), the extracted SPEF for each corner and the two SDC files of
-``constraints/``. ``make check_pads`` writes the pad list in bond order with each bond pad's
-centre. The chip's own figures are in the README and in ``runs/``.
+``make signoff`` builds every view into ``build/handoff/`` beside the sign-off run, and
+``make handoff`` builds them alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``pnie_chip.gds``
+     - Final layout, sealed and filled, with the kit's cells and macros
+   * - ``pnie_chip.lvs.v``, ``pnie_chip.cdl``
+     - LVS netlists with supplies and every physical cell, and the bond pad's empty
+       subcircuit (``bondpad_70x70.cdl``) that the CDL names
+   * - ``pnie_chip.lef``
+     - Abstract of the chip
+   * - ``pnie_chip_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing model of each corner, from a session of that corner alone
+   * - ``pnie_chip_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Extracted parasitics of each corner
+   * - ``pnie_chip.v``
+     - Routed netlist without the pad ring's physical cells
+   * - ``pnie_chip.func.sdc``, ``pnie_chip.scan.sdc``
+     - Constraints of the two modes
+   * - ``pnie_chip.pads.txt``
+     - Pad list in bond order, read from the port labels of the final GDS
+
+The sign-off LVS compares the extracted GDS with the final DEF, which it reads as the
+layout's netlist. ``make check_lvs_netlist`` holds both hand-off LVS netlists to that DEF:
+every instance with its master, every port, and the grouping of pins into nets, with no cell
+left out. ``make check_pad_labels`` writes the pad list from the GDS's port labels, which
+stand on Metal5 for signals and on TopMetal2 for supplies, and compares it with the table
+below.
 
 In the LEF, the DEF and the GDS, each signal port is a pin on its bond pad's Metal5 shape
 and each supply port a pin on its bond pad's TopMetal2 shape. The kit's bond pad has one
@@ -50,27 +80,316 @@ sample bus, so that each clock's bond wire is close in length to its data's.
 Supplies
 --------
 
-The core runs at 1.2 V from six VDD and six VSS pads, at least one of each on every side,
-joined by a core ring on TopMetal1 and TopMetal2. The I/O cells run at 3.3 V from four IOVDD
-and four IOVSS pads on the west, east and south sides; the north side has none because it has
-no signal pads. Every supply pad must be bonded. The static drop at the workload's power was
-0.21% on VDD and 0.16% on VSS with every core supply pad fed.
+.. list-table::
+   :header-rows: 1
 
-Board
------
+   * - Supply
+     - Pads
+     - Nominal
+     - Timed at
+     - Feeds
+   * - VDD, VSS
+     - 6 and 6, two of each on the south and north sides, one on the east and west
+     - 1.2 V
+     - 1.08 to 1.32 V
+     - Core logic, the nine SRAM macros and the core side of every I/O cell
+   * - IOVDD, IOVSS
+     - 4 and 4, two of each on the east side, one on the south and west
+     - 3.3 V
+     - 3.0 to 3.6 V
+     - Pad side of every I/O cell: input receivers, output drivers and protection diodes
 
-Every output drives 10 pF and is timed for it. The sample bus and ``dec_*`` follow the
-interface document's timing, with ``dec_clk`` forwarded beside its data, so the FPGA
-captures on ``dec_clk`` with an input delay of at most 8.5 ns before each edge and a hold of
-0 ns. ``rst_n``, ``bist_start``, ``test_mode`` and ``scan_en`` are asynchronous to every
-clock. ``test_mode`` and ``scan_en`` must be tied low in the application. The interface
-document gives the registers and the start-up sequence.
+Every signal pin is an I/O cell of the kit, ``sg13g2_IOPadIn`` for inputs and
+``sg13g2_IOPadOut16mA`` for outputs. Each cell takes all four supplies. Its core side works
+from VDD and its pad side from IOVDD, with the level shifter inside the cell, so every signal
+pin is a 3.3 V pin. The four supplies run as rings through every pad cell, pad filler and
+corner cell, and each supply pad joins its bond pad to one of them. The north side has no
+I/O supply pad and takes IOVDD and IOVSS through the ring. A core ring on TopMetal1 and
+TopMetal2 joins the six VDD and six VSS pads to the core grid. The input cells have no pull
+resistor, so every input must be driven or tied on the board.
+
+Every supply pad must be bonded. The static drop of 0.21% on VDD and 0.16% on VSS at the
+workload's power (run 6) holds with every core supply pad fed. IOVDD and IOVSS were not
+analysed for drop or for simultaneous switching of the outputs.
+
+At the typical corner the sustained PN945 workload draws 38.79 mW, 9.68 mW of it in the I/O
+cells driving their 10 pF loads, and the idle chip (clocks running, no samples) draws
+4.81 mW, 3.63 mW of it in the I/O cells (run 6). Both come from simulations without cell
+delays, so glitch power is not included.
+
+Power-up and reset
+------------------
+
+The kit's I/O library states no power-up order between VDD and IOVDD, and no order has been
+simulated for PNIE. Pin levels are defined only once both supplies are within range, so the
+board holds ``rst_n`` low until then. The start-up sequence is:
+
+#. Raise VDD and IOVDD with ``rst_n`` low, ``spi_cs_n`` high, ``spi_sclk`` low, and
+   ``test_mode`` and ``scan_en`` low.
+#. Start ``clk`` and ``adc_clk``. ``rst_n`` clears the chip asynchronously and is released
+   through two-stage synchronizers, so ``clk`` must run when ``rst_n`` rises. The testbench
+   holds ``rst_n`` low for 1 us with both clocks running, and shorter pulses were not
+   simulated.
+#. Raise ``rst_n``. The core leaves reset two ``clk`` edges later and ``dec_clk`` restarts
+   with a full period. The sample interface follows two ``adc_clk`` edges after the core has
+   released it, so samples are taken only while ``adc_clk`` runs.
+#. Keep ``spi_cs_n`` high for at least 100 ns after ``rst_n`` rises, then write the
+   configuration over SPI. Every writable register has a reset value. The header mode
+   (``CONTROL[0]``) must match the transmitter and ``PN_INV`` the header amplitude at the
+   ADC.
+#. Send samples. Acquisition starts at the next valid sample, and the first frame leaves with
+   the default weight on every carrier.
+
+Besides ``rst_n`` there are three partial resets and the hold of a BIST run. The interface
+document's Resets section gives what each one clears. What the board sees is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - Reset
+     - Asserted by
+     - Effect at the pins
+   * - ``rst_n``
+     - pin low
+     - Every register returns to its reset value. Outputs are low and ``dec_clk`` stops
+       until release. SPI is held in reset until ``spi_cs_n`` has been high after release.
+   * - Datapath reset
+     - ``CONTROL[1]`` written 1
+     - ``dec_valid`` falls at the next ``dec_clk`` period and ``dec_clk`` runs on. Samples
+       arriving meanwhile are discarded, lock is lost and ``FRAMES_OUT`` and
+       ``FRAMES_LOST`` are cleared. The other registers and SPI are untouched. Writing 0
+       releases it, and the chip acquires from the next sample.
+   * - Sample reset
+     - ``CONTROL[2]`` written 1
+     - No samples reach the core and lock is lost. A frame already complete is still sent.
+       Writing 0 releases it, and the first sample after release counts as after a gap.
+   * - SPI reset
+     - ``spi_cs_n`` high
+     - The SPI shift register and bit counter only. A completed write is kept.
+   * - BIST
+     - ``bist_start`` rising or ``BIST[0]`` written 1
+     - As the datapath reset for the length of the run, then re-acquisition.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 14 12 52
+
+   * - Clock
+     - Dir
+     - Frequency
+     - Period (ns)
+     - Use
+   * - ``clk``
+     - in
+     - 117 MHz
+     - 8.547
+     - Core, SRAMs, BIST and registers. Shift clock at up to 25 MHz in scan mode.
+   * - ``adc_clk``
+     - in
+     - 7.56 MHz
+     - 132.275
+     - From the ADC. Both edges carry data.
+   * - ``spi_sclk``
+     - in
+     - up to 20 MHz
+     - 50.0
+     - SPI, running only during a transfer.
+   * - ``dec_clk``
+     - out
+     - 29.25 MHz
+     - 34.188
+     - ``clk`` divided by four and forwarded beside the decoder data. Runs whenever ``clk``
+       runs and ``rst_n`` is high.
+
+The three input clocks are mutually asynchronous. Sign-off took each with a 50% duty cycle,
+0.26 ns of setup and 0.05 ns of hold uncertainty, and 5% on-chip variation, so the period
+jitter of the board's sources has to fit within that uncertainty. ``adc_clk`` carries data on
+both edges, and its budget below assumes the 50% duty cycle.
+
+Pin timing
+----------
+
+The budgets below are those of the functional constraints, and sign-off timed the chip
+against them at every corner in run 6. Each is what the board and the device at the other
+end may use, measured at the chip's pins against the named clock at its own pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Pins
+     - Reference
+     - Budget at the pins
+   * - ``adc_data[9:0]``, ``adc_valid``
+     - both edges of ``adc_clk``
+     - Valid at most 26 ns after the edge that launches the value and held until the next
+       edge (input delay 0 to 26 ns of the 66.1 ns half period).
+   * - ``dec_data[9:0]``, ``dec_csi[1:0]``, ``dec_valid``, ``dec_sof``
+     - both edges of ``dec_clk``
+     - Each value is valid at least 8.5 ns before its capturing edge, for board skew and
+       the FPGA's setup, and changes no earlier than that edge (output delay 0 to 8.5 ns of
+       the 17.094 ns half period).
+   * - ``spi_mosi``
+     - rising ``spi_sclk``
+     - Launched by the host from a rising edge, valid at most 20 ns after it and not changed
+       before it (input delay 0 to 20 ns). Captured at the next rising edge. A mode 0 host
+       that changes MOSI on the falling edge at 20 MHz arrives 25 ns after the rising edge
+       plus its board delay, outside this budget. The capture path had 26.2 ns of setup
+       slack at the slow corner against the 20 ns budget (run 6), so such a host works,
+       but only the 20 ns budget is signed off.
+   * - ``spi_miso``
+     - rising ``spi_sclk``
+     - Launched by the chip from a rising edge and valid 20 ns before the next rising edge,
+       for board delay and the host's setup. Held until after the launching edge (output
+       delay 0 to 20 ns).
+   * - ``rst_n``, ``spi_cs_n``, ``bist_start``
+     - none
+     - Asynchronous. The paths inside the chip are bounded to 8.5 ns.
+   * - ``irq``, ``bist_done``, ``bist_fail``
+     - none
+     - Levels that the host reads at any time. The paths inside the chip are bounded to
+       8.5 ns.
+
+Every output was timed into 10 pF with the delay tables of ``sg13g2_IOPadOut16mA``, which
+reach 15 pF. The cell's own Liberty capacitance limit is lower (2.1 pF at the slow corner),
+so sign-off holds the load to the delay tables and does not judge the edge rate at the pins.
+Every input was timed as driven by the kit's ``sg13g2_buf_4``, and slower board edges were
+not analysed.
+
+The decoder bus gives the FPGA no hold time at the pins. In run 6 its data changed at the
+earliest 0.198 ns after the ``dec_clk`` edge (fast corner, ``dec_csi[0]``). The board must
+therefore match the trace lengths of ``dec_clk`` and its data, and the FPGA must capture
+with a hold requirement of at most 0 ns at its pins.
+
+SPI access
+----------
+
+The SPI port is a mode 0 slave, most significant bit first, at up to 20 MHz. The interface
+document's SPI section gives the bit order of a transfer. The host keeps to these rules:
+
+* ``spi_sclk`` stays low while ``spi_cs_n`` is high.
+* A write is 24 clocks (read/write bit 0, 7-bit address, 16 data bits). It takes effect once
+  its 24th bit has been sampled, and ``spi_cs_n`` may rise any time after the 24th rising
+  edge.
+* A read is 32 clocks (read/write bit 1, address, eight dummy bits, 16 data bits). The host
+  samples data bit 15 at rising edge 17. The value is taken in one core cycle and is
+  consistent over all 16 bits.
+* A transfer cut short by ``spi_cs_n`` changes nothing.
+* ``spi_cs_n`` stays high for at least 100 ns between transfers and after ``rst_n`` rises.
+* The testbench host lowers ``spi_cs_n`` half a period (25 ns) before the first rising
+  edge. A shorter lead was not simulated.
+* SPI stays available during the datapath reset, the sample reset and BIST.
+
+``spi_miso`` is driven at all times, low outside the read data bits, so it cannot share a
+line with another device's MISO without a buffer that the board enables by ``spi_cs_n``.
+
+Sign-off times MOSI as launched from the rising edge, as the chip launches MISO. A host that shifts MOSI out on the falling edge, as many mode 0 hosts
+do, puts it at the pin 25 ns or more after the rising edge at 20 MHz, outside the 20 ns
+budget, so such a host is not covered by sign-off at that rate. The testbench host works that
+way, which shows the function and not the timing.
 
 Test
 ----
 
-With ``test_mode`` and ``scan_en`` high, eight scan chains of 1,279 flip-flops shift from
-``adc_data[7:0]`` to ``dec_data[7:0]`` on ``clk`` at up to 25 MHz, with 10 ns input and output
-budgets against ``clk`` at its pad. ``rst_n`` then clears every flip-flop directly. Memory BIST
-runs from the ``bist_start`` pad or the ``BIST`` register and reports on ``bist_done`` and
-``bist_fail``.
+Scan
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Pin
+     - Use in scan
+   * - ``test_mode``
+     - 1 for the whole test. Every flip-flop is clocked by ``clk`` and every reset comes
+       from ``rst_n``.
+   * - ``scan_en``
+     - 1 to shift.
+   * - ``clk``
+     - Shift clock, at up to 25 MHz (40 ns).
+   * - ``rst_n``
+     - Clears every flip-flop directly while ``test_mode`` is high.
+   * - ``adc_data[7:0]``
+     - Scan inputs of chains 0 to 7.
+   * - ``dec_data[7:0]``
+     - Scan outputs of chains 0 to 7.
+
+Eight chains of 1,279 flip-flops hold all 10,232 flip-flops of the design (run 6, final
+netlist). The 250 scan flip-flops of the spare cells are on no chain. Every flip-flop shifts
+on the rising edge of ``clk``, and no chain inverts its data. A chain loads in 1,279 shift
+cycles, 51.2 us at 25 MHz. Shift through every chain was simulated on the final netlist in
+run 6. Only shift is signed off. A capture cycle (``scan_en`` low with ``test_mode`` high)
+was not timed, and the project generates no test patterns.
+
+The scan constraints time every input but ``clk`` against the rising edge of ``clk`` at its
+pin, with an input delay of at most 10 ns and at least 0 ns, and leave the tester 10 ns of
+the 40 ns period on every output (output delay 0 to 10 ns), with 10 pF loads. The smallest
+hold slack of the scan mode, +0.029 ns at ``bist_start`` into the first stage of its
+synchronizer (run 6, fast corner), rests on that minimum input delay of 0 ns. A tester must
+therefore not change ``bist_start`` before the rising edge of ``clk`` at the pin, that is,
+no earlier than 0 ns after the edge. The same rule holds for every scan input, and
+``bist_start`` has the least margin. Holding ``bist_start`` low through the scan test meets
+it.
+
+``adc_clk`` and ``spi_sclk`` are not used in scan mode. After a scan test, ``test_mode`` and
+``scan_en`` go low and ``rst_n`` is pulsed before the chip is configured, because shifting
+leaves test data in every register.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST runs March C- on all nine macros in about 5,200 ``clk`` cycles (44 us at 117 MHz). It
+starts on a rising edge of ``bist_start``, held high for at least 100 ns, or when 1 is
+written to ``BIST[0]``. ``bist_start`` passes a synchronizer on ``clk``, so ``clk`` must run.
+During the run the datapath and the sample interface are held, ``dec_valid`` is low,
+``STATUS[3]`` is high, SPI stays available and a further start is ignored. At the end the
+chip acquires again and ``IRQ_STATUS[3]`` is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - ``bist_done``
+     - ``bist_fail``
+     - Meaning
+   * - 0
+     - not valid
+     - No run has ended since ``rst_n`` or the last start.
+   * - 1
+     - 0
+     - Every macro passed.
+   * - 1
+     - 1
+     - At least one macro failed.
+
+``bist_done`` is a level, cleared by the next start or by ``rst_n``. The same results read
+as ``STATUS[4]`` and ``STATUS[5]``. In run 6 BIST passed in simulation of the final netlist,
+with the kit's behavioural SRAM models.
+
+Known limitations
+-----------------
+
+The chip supports the constant-phase header mode only, and the header mode (PN420 or PN945)
+is set over SPI and not detected.
+
+The body tail that leaks into the next header is rebuilt from received body samples, which
+already contain the channel (review case C1). For paths of gain 1 at lag 0 and 0.5 at lag
+100 the error is only 6 dB below the tail, and no pass removes it. It reaches the
+re-estimate, the residual spectrum and the reconstructed body head.
+
+A path beyond the header prefix is under-estimated, to about (Nm - (l - Np)) / Nm of its
+gain, 34% at lag 250 in PN420 (review case D1). With C1 this leaves a residual of about 58
+LSB rms in the ``multipath`` case and 200 LSB rms in the ``workload`` case against 2 LSB of
+noise, so the interference spectrum, and with it the weights, also shows cancellation
+error. The specification's Known limitations section gives both cases.
+
+The chip does not track timing drift. A gap in ``adc_valid`` or a failed lock check ends the
+lock, and the chip acquires again. A frame whose next header was not complete is lost and
+counted in ``FRAMES_LOST``. A pre-echo stronger than the main path is taken as the main
+path. The first frame after every acquisition carries the default weight on every carrier.
+
+Sign-off items still open on the final GDS are listed in the tape-out checklist.
