@@ -78,3 +78,23 @@ a figure that the stage does not give.
      - 0 (router and every kit deck)
      - 1,288,052
      - 005_first_signoff_pass.rst (run 6)
+   * - 7
+     - 1152881
+     - full sign-off from an empty build, SIGNOFF PASS, decap in the free sites
+     - +1.303 (sign-off)
+     - 0
+     - +0.029 (scan, fast)
+     - 0
+     - 0 (router and every kit deck)
+     - 1,288,052
+     - 006_decap_and_empty_build.rst
+   * - 8
+     - 58595a2
+     - full sign-off from an empty build, SIGNOFF PASS, release 1.0
+     - +1.303 (sign-off)
+     - 0
+     - +0.029 (scan, fast)
+     - 0
+     - 0 (router and every kit deck)
+     - 1,288,052
+     - 006_decap_and_empty_build.rst

@@ -20,7 +20,7 @@ pnie_chip,exceptions,17
 pnie_chip,hold_slack_ns,0.029195
 pnie_chip,max_delays_ns,8.5
 pnie_chip,period_ns,8.547
-pnie_chip,power_mw,38.7863
+pnie_chip,power_mw,38.8993
 pnie_chip,setup_slack_ns,1.30259
 pnie_chip,synth_cells,64635
 pnie_chip,timed_endpoints,38249
