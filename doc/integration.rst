@@ -4,8 +4,8 @@ Integration notes
 PNIE is delivered as one flat chip, ``pnie_chip``, in IHP SG13G2 with the kit's I/O cells,
 bond pads of 70 x 70 um and a seal ring. The die is 2,908 um square. This document gives
 what the package, the board, the tester and the system need from the chip. Figures from
-layout and sign-off come from run 6 (commit 2e3c02d), the last whole sign-off run, and the
-results against every target are in the tape-out checklist.
+layout and sign-off come from run 8 (commit 58595a2), the release run from an empty build,
+and the results against every target are in the tape-out checklist.
 
 Hand-off views
 --------------
@@ -108,13 +108,14 @@ I/O supply pad and takes IOVDD and IOVSS through the ring. A core ring on TopMet
 TopMetal2 joins the six VDD and six VSS pads to the core grid. The input cells have no pull
 resistor, so every input must be driven or tied on the board.
 
-Every supply pad must be bonded. The static drop of 0.21% on VDD and 0.16% on VSS at the
-workload's power (run 6) holds with every core supply pad fed. IOVDD and IOVSS were not
+Every supply pad must be bonded. The static drop of 0.20% on VDD and 0.16% on VSS at the
+workload's power (run 8) holds with every core supply pad fed. The free row sites hold
+5.07 nF of decap cells between VDD and VSS (specification, Power). IOVDD and IOVSS were not
 analysed for drop or for simultaneous switching of the outputs.
 
-At the typical corner the sustained PN945 workload draws 38.79 mW, 9.68 mW of it in the I/O
+At the typical corner the sustained PN945 workload draws 38.90 mW, 9.68 mW of it in the I/O
 cells driving their 10 pF loads, and the idle chip (clocks running, no samples) draws
-4.81 mW, 3.63 mW of it in the I/O cells (run 6). Both come from simulations without cell
+4.92 mW, 3.63 mW of it in the I/O cells (run 8). Both come from simulations without cell
 delays, so glitch power is not included.
 
 Power-up and reset
@@ -214,7 +215,7 @@ Pin timing
 ----------
 
 The budgets below are those of the functional constraints, and sign-off timed the chip
-against them at every corner in run 6. Each is what the board and the device at the other
+against them at every corner in run 8. Each is what the board and the device at the other
 end may use, measured at the chip's pins against the named clock at its own pin.
 
 .. list-table::
@@ -239,7 +240,7 @@ end may use, measured at the chip's pins against the named clock at its own pin.
        before it (input delay 0 to 20 ns). Captured at the next rising edge. A mode 0 host
        that changes MOSI on the falling edge at 20 MHz arrives 25 ns after the rising edge
        plus its board delay, outside this budget. The capture path had 26.2 ns of setup
-       slack at the slow corner against the 20 ns budget (run 6), so such a host works,
+       slack at the slow corner against the 20 ns budget (run 8), so such a host works,
        but only the 20 ns budget is signed off.
    * - ``spi_miso``
      - rising ``spi_sclk``
@@ -260,7 +261,7 @@ so sign-off holds the load to the delay tables and does not judge the edge rate 
 Every input was timed as driven by the kit's ``sg13g2_buf_4``, and slower board edges were
 not analysed.
 
-The decoder bus gives the FPGA no hold time at the pins. In run 6 its data changed at the
+The decoder bus gives the FPGA no hold time at the pins. In run 8 its data changed at the
 earliest 0.198 ns after the ``dec_clk`` edge (fast corner, ``dec_csi[0]``). The board must
 therefore match the trace lengths of ``dec_clk`` and its data, and the FPGA must capture
 with a hold requirement of at most 0 ns at its pins.
@@ -318,18 +319,18 @@ Scan
    * - ``dec_data[7:0]``
      - Scan outputs of chains 0 to 7.
 
-Eight chains of 1,279 flip-flops hold all 10,232 flip-flops of the design (run 6, final
+Eight chains of 1,279 flip-flops hold all 10,232 flip-flops of the design (run 8, final
 netlist). The 250 scan flip-flops of the spare cells are on no chain. Every flip-flop shifts
 on the rising edge of ``clk``, and no chain inverts its data. A chain loads in 1,279 shift
 cycles, 51.2 us at 25 MHz. Shift through every chain was simulated on the final netlist in
-run 6. Only shift is signed off. A capture cycle (``scan_en`` low with ``test_mode`` high)
+run 8. Only shift is signed off. A capture cycle (``scan_en`` low with ``test_mode`` high)
 was not timed, and the project generates no test patterns.
 
 The scan constraints time every input but ``clk`` against the rising edge of ``clk`` at its
 pin, with an input delay of at most 10 ns and at least 0 ns, and leave the tester 10 ns of
 the 40 ns period on every output (output delay 0 to 10 ns), with 10 pF loads. The smallest
 hold slack of the scan mode, +0.029 ns at ``bist_start`` into the first stage of its
-synchronizer (run 6, fast corner), rests on that minimum input delay of 0 ns. A tester must
+synchronizer (run 8, fast corner), rests on that minimum input delay of 0 ns. A tester must
 therefore not change ``bist_start`` before the rising edge of ``clk`` at the pin, that is,
 no earlier than 0 ns after the edge. The same rule holds for every scan input, and
 ``bist_start`` has the least margin. Holding ``bist_start`` low through the scan test meets
@@ -367,7 +368,7 @@ chip acquires again and ``IRQ_STATUS[3]`` is set.
      - At least one macro failed.
 
 ``bist_done`` is a level, cleared by the next start or by ``rst_n``. The same results read
-as ``STATUS[4]`` and ``STATUS[5]``. In run 6 BIST passed in simulation of the final netlist,
+as ``STATUS[4]`` and ``STATUS[5]``. In run 8 BIST passed in simulation of the final netlist,
 with the kit's behavioural SRAM models.
 
 Known limitations
