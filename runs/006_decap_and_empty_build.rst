@@ -33,9 +33,9 @@ trials on run 6's clock-tree database settled it. In the first, the row fill too
 as the flow now does. In the second, the fill cells of run 6's routed database were
 replaced by the same mix after detailed routing, as a fill step after the router would do.
 The kit's Metal1 rule table (``run_drc.py --table=metal1``, rules M1.a to M1.i) reported no
-marker on either GDS, and the kit's density deck none on the first. The router takes its
-signals on Metal2 to Metal5 and reaches every pin with a via, so it leaves no Metal1 in a free
-site for the decap cells' supply fingers to come near. The detailed routes came out nearly
+marker on either GDS, and the kit's density deck none on the first. The flow routes signals
+on Metal2 to Metal5 only, which is the likely reason: no router Metal1 lies in a free site
+for the decap cells' supply fingers to come near. The detailed routes came out nearly
 as in run 6 (4,700,404 against 4,700,400 um of wire, 598,139 against 598,145 vias), and
 every slack of the sign-off command was the same to the picosecond.
 
