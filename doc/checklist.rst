@@ -402,7 +402,8 @@ Layout and final GDS
      - The kit's ``run_lvs.py`` on the final GDS against the hand-off CDL
      - Not run
      - None
-     - The sign-off LVS and the hand-off netlist check stand for it.
+     - One trial on the same layout had not finished its device extraction after 113
+       minutes. The sign-off LVS and the hand-off netlist check stand for it.
    * - Hand-off LVS netlist
      - The hand-off CDL and Verilog equal the netlist that passed sign-off
      - Equal to the final DEF that the sign-off LVS compared: 266,068 instances with their

@@ -269,8 +269,13 @@ the same in both, apart from the simulation time.
 Not run
 -------
 
-* The kit's own LVS script on the hand-off CDL. The sign-off LVS (27 of 27) compares the GDS
-  with the final DEF, and ``check_lvs_netlist`` shows that the hand-off netlists equal it.
+* The kit's own LVS script on the hand-off CDL. One trial on run 7's GDS, with the hand-off
+  CDL joined to the kit's SPICE netlists of the cells and pads and the CDL of the macros, in
+  the script's deep mode, had not finished its ESD device extraction after 113 minutes and
+  was stopped, so it has no result. The sign-off LVS (27 of 27) compares the GDS with the
+  final DEF, and ``check_lvs_netlist`` shows that the hand-off netlists equal it. Note that
+  the script printed a status of PASS on an earlier attempt whose netlist it could not read,
+  so its summary line alone is no verdict.
 * Drop and simultaneous switching on IOVDD and IOVSS, which feed no core cell.
 * A stricter antenna deck than the kit's own; the sign-off antenna check passed.
 * The ``tail_valid`` test of the frame buffer's queue that the mutant asks for: the queue

@@ -75,8 +75,9 @@ testbench notes:
   caught by `make check_clock_gates`, which the sign-off command's runs cannot include. The
   testbench notes give the reason for each.
 
-Not run: the kit's own LVS script on the hand-off CDL (the sign-off LVS compares the GDS with
-the final DEF, which the hand-off netlists equal), drop and simultaneous switching on the
+Not run: the kit's own LVS script on the hand-off CDL (one trial had not finished its device
+extraction after 113 minutes; the sign-off LVS compares the GDS with the final DEF, which the
+hand-off netlists equal), drop and simultaneous switching on the
 I/O supplies, scan capture and test patterns, and a power-up sequence between VDD and IOVDD.
 
 ## Layout of the repository
