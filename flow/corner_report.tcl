@@ -147,21 +147,69 @@ if {![dict size $macros]} {
     error "$design has no SRAM macro"
 }
 
+# the first cell up a clock net that is not a buffer or an inverter, or NULL
+# where a port drives it
+proc clock_root {net} {
+    for {set depth 0} {$depth < 100} {incr depth} {
+        if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $inputs] != 1 || [$master isSequential] || [$master isBlock] || [$master isPad]} {
+            return $inst
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+    error "the clock net [$net getName] loops"
+}
+
+# A register's branch starts at a clock gate or another cell with more than one
+# input, such as a test clock mux. Registers that the pad reaches through buffers
+# alone are ungated.
+set block [ord::get_db_block]
+set via_roots [dict create]
+proc branch_of {pin} {
+    set iterm [$::block findITerm [string map {\\ {}} [get_full_name $pin]]]
+    if {$iterm eq "NULL"} {
+        error "[get_full_name $pin] is not in the database"
+    }
+    set root [clock_root [$iterm getNet]]
+    if {$root eq "NULL" || [[$root getMaster] isPad]} {
+        return ungated
+    }
+    set name [string map {\\ {}} [$root getName]]
+    if {[[$root getMaster] getName] eq $::clock_gate_cell} {
+        return "gated $name"
+    }
+    dict set ::via_roots $name $root
+    return "via $name"
+}
+
 # Registers are sorted by the clocks at their clock pins, because all_registers
 # -clock takes the registers of a generated clock for those of its master too.
 set registers_of [dict create]
 set latencies [dict create]
 set by_clock [dict create]
+set branches [dict create]
+set pins_of [dict create]
 foreach pin [all_registers -clock_pins] {
     set cell [get_cells -of_objects $pin]
     if {[get_property $cell ref_name] eq $clock_gate_cell || [dict exists $macros [get_full_name $cell]]} {
         continue
     }
-    foreach clock [get_property $pin clocks] {
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks]} {
+        continue
+    }
+    dict set branches [get_full_name $pin] [list [get_full_name $cell] [branch_of $pin]]
+    foreach clock $clocks {
         set value [latency $pin $clock]
         dict set latencies [get_full_name $pin] $value
         dict lappend by_clock [get_name $clock] $value
         dict lappend registers_of [get_name $clock] $cell
+        dict lappend pins_of [get_name $clock] [get_full_name $pin]
     }
 }
 
@@ -254,6 +302,41 @@ foreach name [dict keys $macros] {
     }
 }
 
+# registers that feed and capture each SRAM, at its functional pins for the clock
+# advance and at every pin, the BIST port's included, for the groups of sinks
+proc facing_registers {inputs outputs} {
+    set cells [concat \
+        [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
+        [get_fanout -from $outputs -endpoints_only -only_cells -flat]]
+    set pins {}
+    foreach cell [lsort -unique $cells] {
+        foreach pin [get_pins -quiet [get_full_name $cell]/* -filter "is_register_clock==1"] {
+            if {[dict exists $::latencies [get_full_name $pin]]} {
+                lappend pins [get_full_name $pin]
+            }
+        }
+    }
+    return $pins
+}
+
+set facing [dict create]
+set facing_any {}
+foreach name [dict keys $macros] {
+    set outputs [get_pins $name/* -filter "direction==output"]
+    set pins [facing_registers [get_pins [list $name/A_ADDR* $name/A_DIN* $name/A_MEN $name/A_WEN $name/A_REN]] \
+        [get_pins $name/A_DOUT*]]
+    if {![llength $pins]} {
+        error "no register feeds or captures $name"
+    }
+    dict set facing $name $pins
+    set clock_pins [lmap pin_name $sram_clock_pins {string cat $name/ $pin_name}]
+    set inputs [lmap pin [get_pins $name/* -filter "direction==input"] {
+        expr {[get_full_name $pin] in $clock_pins ? [continue] : $pin}
+    }]
+    lappend facing_any {*}[facing_registers $inputs $outputs]
+}
+set facing_any [lsort -unique $facing_any]
+
 # every clock at its sinks: register clock pins, SRAM clock pins and, for a
 # forwarded clock, the output port it is defined on
 puts $report "\nclock arrivals at their sinks, late, ns"
@@ -284,6 +367,64 @@ foreach clock [all_clocks] {
         set most [tcl::mathfunc::max {*}$values]
         puts $report [format "%-10s %-18s %8.3f %6d %8.3f %8.3f %8.3f %8.3f" $name $sinks [get_property $clock period] \
             [llength $values] $least [mean $values] $most [expr {$most - $least}]]
+    }
+}
+
+# A register that divides a clock sits behind a branch root, or is one. The tree
+# takes it early to balance the divided clock against its master, so it is
+# shown apart from its branch.
+set dividers [dict create]
+dict for {name root} $via_roots {
+    set sources [list $root]
+    foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sources [clock_root [$iterm getNet]]
+        }
+    }
+    foreach source $sources {
+        if {$source ne "NULL" && [[$source getMaster] isSequential] && ![[$source getMaster] isBlock]
+            && [[$source getMaster] getName] ne $clock_gate_cell} {
+            dict set dividers [string map {\\ {}} [$source getName]] 1
+        }
+    }
+}
+
+# The skew over all registers of a clock holds the lead of its gated branches,
+# of the registers that face the SRAMs and of the dividers, and the advance of
+# the SRAM clock pins. Taken one group at a time, the spread is the tree's own
+# imbalance. Registers that face the SRAMs are counted in their branch too.
+puts $report "\nclock arrivals by group of sinks, late, ns"
+puts $report [format "%-10s %-50s %6s %8s %8s %8s %8s" clock group pins least mean most skew]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set groups [dict create]
+    set pins [expr {[dict exists $pins_of $name] ? [dict get $pins_of $name] : {}}]
+    foreach pin $pins {
+        lassign [dict get $branches $pin] cell branch
+        if {[dict exists $dividers $cell]} {
+            set branch "clock dividers"
+        }
+        dict lappend groups $branch [dict get $latencies $pin]
+    }
+    set names [lsort [dict keys $groups]]
+    set rows {}
+    foreach group [list ungated {*}[lsearch -all -inline -regexp $names {^(gated|via) }] "clock dividers"] {
+        if {[dict exists $groups $group]} {
+            lappend rows $group [dict get $groups $group]
+        }
+    }
+    set values [lmap pin $facing_any {expr {$pin in $pins ? [dict get $latencies $pin] : [continue]}}]
+    if {[llength $values]} {
+        lappend rows "registers facing the SRAMs" $values
+    }
+    if {[dict exists $sram_by_clock $name]} {
+        lappend rows "SRAM clock pins" [dict get $sram_by_clock $name]
+    }
+    foreach {group values} $rows {
+        set least [tcl::mathfunc::min {*}$values]
+        set most [tcl::mathfunc::max {*}$values]
+        puts $report [format "%-10s %-50s %6d %8.3f %8.3f %8.3f %8.3f" $name $group [llength $values] \
+            $least [mean $values] $most [expr {$most - $least}]]
     }
 }
 
@@ -323,22 +464,8 @@ dict for {name values} $offsets {
 puts $report "\nSRAM clock pins against their registers, ns"
 puts $report [format "%-44s %8s %8s %8s" pin arrival registers advance]
 set advances {}
-foreach name [dict keys $macros] {
-    set inputs [get_pins [list $name/A_ADDR* $name/A_DIN* $name/A_MEN $name/A_WEN $name/A_REN]]
-    set registers [concat \
-        [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
-        [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -only_cells -flat]]
-    set values {}
-    foreach cell [lsort -unique $registers] {
-        foreach pin [get_pins -quiet [get_full_name $cell]/* -filter "is_register_clock==1"] {
-            if {[dict exists $latencies [get_full_name $pin]]} {
-                lappend values [dict get $latencies [get_full_name $pin]]
-            }
-        }
-    }
-    if {![llength $values]} {
-        error "no register feeds or captures $name"
-    }
+dict for {name pins} $facing {
+    set values [lmap pin $pins {dict get $latencies $pin}]
     foreach pin_name $sram_clock_pins {
         set arrival [dict get $sram_arrivals $name/$pin_name]
         set advance [expr {[mean $values] - $arrival}]
