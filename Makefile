@@ -251,15 +251,20 @@ $(FIGURES_DIR)/ir_vss.png: $(IR_RESULTS)/VSS.voltage.csv scripts/ir_map.py
 	$(PYTHON_EXE) -B scripts/ir_map.py $< $@
 
 # sign-off from a clean checkout: every stage through the GDS, the hand-off views, the
-# sign-off command in full and the project's own checks on the final layout
+# sign-off command's release run and the project's own checks on the final layout.
+# A release run compares its figures with runs/signoff.csv and refuses --record, so
+# SIGNOFF_ARGS=--record first renews the record in a run of the checks that give its figures.
 SIGNOFF_ARGS ?=
+RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
 SIGNOFF_CHECKS := check_floorplan check_utilization check_pads check_spares check_fill activity check_idle_power \
     check_reset_x check_scan_shift check_bist_netlist check_clock_gates check_lvs_netlist check_pad_labels
 signoff:
 	$(MAKE) synth floorplan place grt cts route final gds
 	status=0; \
 	$(MAKE) handoff || status=1; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(if $(filter --record,$(SIGNOFF_ARGS)),signoff run $(SIGNOFF_CONFIG) --only $(RECORD_CHECKS) \
+	    --out build/signoff_record $(SIGNOFF_ARGS) || status=1;) \
+	signoff run $(SIGNOFF_CONFIG) --release $(filter-out --record,$(SIGNOFF_ARGS)) || status=1; \
 	$(MAKE) -k final_corner_report ir_figures || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) CHECK_STAGE=final CHECK_SPEF=$(FLOW_DIR)/final/$(DESIGN).spef || status=1; \
 	exit $$status
