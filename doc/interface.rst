@@ -187,7 +187,8 @@ All registers are 16 bits. Unlisted addresses read 0 and ignore writes. Reserved
      - ``PN_INV``
      - RW
      - 0x8000
-     - round(2^22 / A), where A is the header amplitude per component in ADC LSBs.
+     - Kept for software written for release 1.0. Reads back what was written and has no
+       effect, since release 1.1 rebuilds the body tail from the next header's samples.
    * - 0x04
      - ``ACQ_THRESHOLD``
      - RW
@@ -270,11 +271,17 @@ All registers are 16 bits. Unlisted addresses read 0 and ignore writes. Reserved
      - R
      - 0x0000
      - [1:0] passes run on the last frame sent. [15:8] active paths of its final estimate.
+   * - 0x14
+     - ``ECHO_BOUNDARY``
+     - RW
+     - 0x00FC
+     - [7:0] lowest PN420 lag taken as a pre-echo of delay lag - 255. Values below 165 act
+       as 165, and 255 takes no lag as a pre-echo. PN945 ignores it.
 
 Changing the header mode while acquiring or locked ends the lock. The frame being sent is
 finished, work on other frames is dropped, and acquisition starts again in the new mode.
 The ``PASSES``, thresholds and ``AVERAGING`` fields are read at the start of each frame's
-processing. ``PN_INV`` and ``PATH_THRESHOLD`` are read by every pass.
+processing. ``PATH_THRESHOLD`` and ``ECHO_BOUNDARY`` are read by every pass.
 
 Acquisition and lock
 --------------------

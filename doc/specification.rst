@@ -76,18 +76,25 @@ y_B(n) is body sample n and y_H(n) is sample n of H(k+1).
 Channel estimate
 ~~~~~~~~~~~~~~~~
 
-The correlator correlates the window w(i) = sample Np + i of H(k+1), i = 0 to Nm - 1,
-cyclically with the m-sequence::
+Nm consecutive header samples starting at position s hold a whole cyclic shift of the
+m-sequence from a path of lag l exactly when s - l >= 0 and s - l + Nm <= Nh. The
+correlator's window therefore starts as late as the header allows the paths it computes,
+at s = 164 in PN420 and s = 255 in PN945, and the local sequence's phase is moved by s - Np
+so that lags still count from the header start::
 
-   r(l) = sum_i c((i - l) mod Nm) w(i),      l = 0 .. 255
+   w(i) = sample s + i of H(k+1),            i = 0 .. Nm - 1
+   r(l) = sum_i c((i + s - Np - l) mod Nm) w(i),   l = 0 .. 255
    g(l) = sat_16(round_S(r(l))),             S = 4 (PN420), 5 (PN945)
 
-Within the header's cyclic extension the result is the channel times 16 A (1 + j). For lags
-beyond the prefix the previous body's tail leaks into the window, which the passes remove.
-From the second estimate of a frame on, window positions below 256 are read from the
-cleaned header head in the FFT workspace instead of the ring. The 16 lanes work on 16 lags
-at a time, with the window samples broadcast to all of them, so an estimate is 16 sweeps
-over the window.
+Within the header the result is the channel times 16 A (1 + j), the estimate's scale. In
+PN945 every computed lag sees a clean window, and 179 samples remain after it for
+pre-echoes. In PN420 lags up to 164 do. A later path puts body samples B(k) into the first
+l - 164 window positions, so its first estimate is (255 - (l - 164)) / 255 of its gain, which
+the passes restore. The window's last position is 418, so a pre-echo of one sample keeps a
+clean window too.
+
+The 16 lanes work on 16 lags at a time, with the window samples broadcast to all of them,
+so an estimate is 16 sweeps over the window.
 
 Path selection
 ~~~~~~~~~~~~~~
@@ -104,38 +111,70 @@ equals lag 0 cyclically, so it is computed but never selected. The frame's final
 writes s_new and g of every lag into the CIR memory. The lock check takes the largest
 (g_I^2 + g_Q^2) >> 12 of the frame's first estimate.
 
+In PN420 the m-sequence repeats every 255 samples, so a pre-echo of delay -d shows at lag
+255 - d, where a late path could stand as well. The boundary B = max(``ECHO_BOUNDARY``, 165)
+tells them apart: an active lag l >= B is a pre-echo of delay l - 255, and an active lag
+below B is a late path. The default of 252 keeps lags up to 251 as late paths and takes
+pre-echoes of up to three samples. In PN945 every lag is a late path. Two figures of the
+path list are used below::
+
+   Lmax = largest active late lag, 0 if none
+   D    = largest 255 - l over the active pre-echoes, 0 if none (always 0 in PN945)
+
 Tail rebuild and passes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The body tail leaks into the first samples of the next header and the header tail into the
-first samples of the body. Both are rebuilt for n = 0 to 255 from the active paths j::
+Header positions from m, rebuilt from the active paths j with the header extended
+cyclically, are::
 
-   hq_j   = sat_16(round_13((g_j (1 - j)) PN_INV))                 path gain in Q2.14
-   TB(n)  = round_14(sum over l_j > n of hq_j y_B(3780 + n - l_j))
-   TH(n)  = round_4(sum over l_j > n of g_j cH(Nh + n - l_j))
+   R(m) = round_4(sum over j of g_j c((m - l_j - Np) mod Nm))
 
-The body tail is taken from the received body, which still contains the channel (see Known
-limitations). A pass writes the cleaned header head z(n) = sat_16(y_H(n) - TB(n)) into the
-FFT workspace, estimates again and selects the paths again. The received samples are not
-changed by a pass. ``PASSES`` sets the number of passes per mode (3 for PN420 and 2 for
-PN945 by default).
+In PN420 the one formula holds for late paths and pre-echoes alike, because 255 = 0 modulo
+Nm. A pre-echo carries no header chips into the body head and no body samples into the
+header head, so it has no tail term of its own.
 
-The final correction rebuilds both tails with the last path list, writes z(n) into the
-workspace for the residual unit, and rewrites the body head in the ring as the cyclically
-reconstructed body::
+Before each PN420 re-estimate, a pass writes sat_16(R(m)) into the FFT workspace for the
+window positions that body samples may have reached, m = 164 to 255 at address m, and, for
+D >= 2, the positions m = 420 - D to 418 that a deeper pre-echo fills with samples of
+B(k+1), at address m - 255. The re-estimate reads those positions from the workspace and
+every other position from the ring. The received samples are not changed by a pass. Each
+path's estimate error then shrinks by the rebuilt share of the window, 92 / 255 = 0.36 for
+every pass, so the first estimate's 34% error at lag 250 falls to about 1.6% after three
+passes. A PN945 pass writes nothing, and its estimate repeats the first. ``PASSES`` sets the
+number of passes per mode (3 for PN420 and 2 for PN945 by default).
 
-   out(n) = sat_10(y_B(n) - TH(n) + TB(n)),   n = 0 .. 255
+The final correction rebuilds the body head as the cyclic reconstruction of the body. The
+body tail that leaks into H(k+1) is taken as the received head of H(k+1) less its rebuilt
+header, TB(n) = y_H(n) - P(n), with P over the late paths of lag at most n and every
+pre-echo. That is the overlap-add of cyclic reconstruction. It needs no earlier frame, no
+storage and no inverse of the channel, and it is exact but for the noise and interference
+of those samples. The header tail TH(n) of H(k) comes from the late paths of lag above n::
+
+   Q(n)   = sum over j of g_j c((n - l_j - Np + Nh [late and l_j > n]) mod Nm)
+   out(n) = sat_10(y_B(n) + y_H(n) - round_4(Q(n))),   n < Lmax
+   out(n) = y_B(n),                                   n >= Lmax
+
+for n = 0 to 257, the 86 whole words of the body head. TH and P share one rounding. Where
+n >= Lmax no body tail reaches the header, so the header's noise is not added. The final
+correction also copies the header's last 256 received samples into the workspace for the
+residual unit. ``PN_INV`` is no longer used.
 
 Residual spectrum
 ~~~~~~~~~~~~~~~~~
 
-While frame k is sent, the residual unit removes the rebuilt header from the cleaned head
-and takes its 256-point FFT::
+While frame k is sent, the residual unit takes the header positions that no body sample
+reaches, the last 256 of the header (m = Nh - 256 + i, 689 to 944 in PN945, 164 to 419 in
+PN420), removes the header rebuilt from every active path and takes the 256-point FFT::
 
-   P(n) = round_4(sum over l_j <= n of g_j cH(n - l_j))
-   e(n) = sat_16(z(n) - P(n))
+   e(i) = sat_16(y_H(m) - R(m))                       m = Nh - 256 + i
+   e(i) = 0      in PN420 where m < Lmax or m >= 420 - D
 
-The FFT is radix 2, decimation in time, in place on the workspace, with e(n) written at the
+In PN945 that measures noise and interference alone. In PN420 a late path puts body
+samples into the positions below its lag, and a pre-echo into the last D positions. Those
+positions are set to zero without a power correction, so the spectrum of a PN420 channel
+with a late path at lag 250 averages 170 of 256 samples and reads 1.8 dB low.
+
+The FFT is radix 2, decimation in time, in place on the workspace, with e(i) written at the
 bit-reversed address. Each butterfly of stage s (half = 2^s) takes a = X[b+k], x = X[b+k+half]
 and the twiddle W(t) = (round(16384 cos(2 pi t/256)), round(-16384 sin(2 pi t/256))) with
 t = k 128/half::

@@ -124,8 +124,8 @@ def check_fft_against_float():
     assert error.max() < 5 and error.mean() < 1.5, f"fft error {error.max()}, {error.mean()}"
 
 
-def two_path_frame(mode, echo_lag, echo_gain):
-    rng = np.random.default_rng(11)
+def two_path_frame(mode, echo_lag, echo_gain, seed=11):
+    rng = np.random.default_rng(seed)
     channel = Channel([(0, 1.0), (echo_lag, echo_gain)])
     symbols, starts = transmit(rng, mode, AMPLITUDE, [("data", 300), ("frames", 1),
                                                       ("header",)])
@@ -143,24 +143,26 @@ def two_path_frame(mode, echo_lag, echo_gain):
     ideal_header = clean_i[header:header + LAGS] + 1j * clean_q[header:header + LAGS]
     transmitted_body = symbols[history + body:history + body + BODY]
     cyclic = np.zeros(BODY, dtype=complex)
+    true_tail = np.zeros(LAGS, dtype=complex)
     for lag, gain in channel.paths:
         cyclic += gain * np.roll(transmitted_body, lag)
+        true_tail[:lag] += gain * transmitted_body[BODY - lag:]
     result = model.process_frame(
         mode, config(mode), sample_i[header:header + mode.header],
         sample_q[header:header + mode.header], sample_i[body:body + BODY],
         sample_q[body:body + BODY], True, [0] * LAGS, [0] * LAGS)
     received_body = sample_i[body:body + LAGS] + 1j * sample_q[body:body + LAGS]
-    return result, received_header, ideal_header, received_body, cyclic[:LAGS]
+    return result, received_header, ideal_header, received_body, cyclic[:LAGS], true_tail
 
 
 def check_cancellation():
     for mode in model.MODES:
-        result, received, ideal, received_body, cyclic = two_path_frame(mode, 150, 0.3)
+        result, received, ideal, received_body, cyclic, _ = two_path_frame(mode, 150, 0.3)
         lags = [lag for lag, _, _ in result.final.paths.active_paths()]
         assert sorted(lags) == [0, 150], f"{mode.name}: active lags {lags}"
-        clean = np.array(result.clean_i) + 1j * np.array(result.clean_q)
+        tail = np.array(result.body_tail[0]) + 1j * np.array(result.body_tail[1])
         before = np.sum(np.abs(received - ideal) ** 2)
-        after = np.sum(np.abs(clean - ideal) ** 2)
+        after = np.sum(np.abs(received - tail - ideal) ** 2)
         assert after * 4 < before, f"{mode.name}: header tail error {before:.0f} -> {after:.0f}"
         head = np.array(result.head_i) + 1j * np.array(result.head_q)
         before = np.sum(np.abs(received_body - cyclic) ** 2)
@@ -213,24 +215,15 @@ def check_chip_lock_and_gap():
 
 
 def check_body_tail_against_transmitter():
-    # The tail of body k that leaks into header k + 1 is rebuilt from the buffered samples,
-    # which are received ones and hold the channel already. Against the transmitted body,
-    # with exact path gains, the rebuilt tail must come within 20 dB of the true leak.
-    # This fails at -6 dB for the two paths below and is listed as open.
-    rng = np.random.default_rng(11)
-    paths = [(0, 1.0), (100, 0.5)]
-    symbols, starts = transmit(rng, PN420, AMPLITUDE, [("frames", 2)])
-    received = np.convolve(symbols, Channel(paths).taps())[LAGS:len(symbols)]
-    transmitted = symbols[LAGS:]
-    body = starts[0] + PN420.header
-    true_tail = np.zeros(LAGS, dtype=complex)
-    rebuilt_tail = np.zeros(LAGS, dtype=complex)
-    for lag, gain in paths:
-        for n in range(lag):
-            true_tail[n] += gain * transmitted[body + BODY + n - lag]
-            rebuilt_tail[n] += gain * received[body + BODY + n - lag]
-    error_db = 10 * np.log10(np.sum(np.abs(rebuilt_tail - true_tail) ** 2) / np.sum(np.abs(true_tail) ** 2))
-    assert error_db <= -20.0, f"rebuilt body tail error {error_db:.1f} dB against the transmitted tail"
+    # review case C1: the subtracted body tail, y_H - P over the estimated paths, within
+    # 20 dB of the tail that the transmitted body leaves in the next header
+    result, _, _, _, _, true_tail = two_path_frame(PN420, 100, 0.5)
+    lags = sorted(lag for lag, _, _ in result.final.paths.active_paths())
+    assert lags == [0, 100], f"active lags {lags}"
+    tail = np.array(result.body_tail[0]) + 1j * np.array(result.body_tail[1])
+    error_db = 10 * np.log10(np.sum(np.abs(tail - true_tail) ** 2)
+                             / np.sum(np.abs(true_tail) ** 2))
+    assert error_db <= -20.0, f"body tail error {error_db:.1f} dB against the transmitted tail"
 
 
 CHECKS = [value for name, value in sorted(globals().items()) if name.startswith("check_")]

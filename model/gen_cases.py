@@ -197,6 +197,21 @@ def case_preecho(rng):
     return case
 
 
+# Timing follows the main path at channel lag 1, so the earlier path is a pre-echo at lag 254
+# and the last one a late path at lag 250, on either side of the default ECHO_BOUNDARY.
+ECHOES_CHANNEL = [(0, 0.4 * np.exp(0.5j)), (1, 1.0 * np.exp(-0.2j)), (251, 0.35 * np.exp(-1.1j))]
+
+
+def case_echoes(rng):
+    mode = PN420
+    case = Case("echoes", "PN420, a pre-echo at lag 254 and a late path at lag 250 under the "
+                          "default ECHO_BOUNDARY, three passes.",
+                configuration(mode))
+    segment(case, rng, mode, Channel(ECHOES_CHANNEL, noise=2.0), 2, tail=MARGIN)
+    case.expected_ready = [line + 1 for line in case.expected_ready]
+    return case
+
+
 def small_channel(rng):
     return random_channel(rng, 6, echo_range=(0.15, 0.35), max_lag=200, noise=2.0,
                           tone_amplitude=30.0, tone_frequency=0.21)
@@ -268,7 +283,7 @@ def case_idle(rng):
 
 
 CASES = (case_workload, case_pn420, case_multipath, case_lag0, case_cluster, case_preecho,
-         case_resets, case_bist, case_mode, case_idle)
+         case_echoes, case_resets, case_bist, case_mode, case_idle)
 SEEDS = {
     "workload": 945,
     "pn420": 420,
@@ -276,6 +291,7 @@ SEEDS = {
     "lag0": 255,
     "cluster": 8,
     "preecho": 254,
+    "echoes": 250,
     "resets": 101,
     "bist": 202,
     "mode": 303,
@@ -318,9 +334,9 @@ def check(case):
         problems.append("fewer than 3 frames out")
     if case.name == "multipath":
         for frame in chip.frames:
-            lists = [set(estimate.paths.lags) for estimate in frame.result.estimates]
+            lists = [sorted(estimate.paths.active_paths()) for estimate in frame.result.estimates]
             if frame.passes != 3 or lists[0] == lists[-1]:
-                problems.append(f"frame {frame.frame}: passes do not change the path list")
+                problems.append(f"frame {frame.frame}: passes do not change the estimate")
     if case.name == "cluster":
         for frame in chip.frames:
             for estimate in frame.result.estimates:
@@ -341,6 +357,15 @@ def check(case):
             if not others < PREECHO_LOCK_THRESHOLD <= powers[254] == estimate.paths.peak:
                 problems.append(f"frame {frame.frame}: lag 254 power {powers[254]}, others up "
                                 f"to {others}, threshold {PREECHO_LOCK_THRESHOLD}")
+    if case.name == "echoes":
+        boundary = model.Config(model.registers_after(case.writes)).echo_boundary
+        for frame in chip.frames:
+            paths = frame.result.final.paths
+            lags = sorted(lag for lag, _, _ in paths.active_paths())
+            bounds = model.path_bounds(paths, PN420, boundary)
+            if lags != [0, 250, 254] or bounds != (250, 1) or frame.passes != 3:
+                problems.append(f"frame {frame.frame}: active lags {lags}, late_max and echo "
+                                f"depth {bounds}, {frame.passes} passes")
     if case.name in ("cluster", "preecho") and len(chip.frames) != 1:
         problems.append(f"{len(chip.frames)} frames out, not 1")
     for frame in chip.frames:

@@ -41,7 +41,14 @@ REGISTER_RESET = {
     0x08: 0x0000,
     0x0E: 0x0000,
     0x10: 0x0000,
+    0x14: 0x00FC,
 }
+
+REVISIONS = ("1.0", "1.1")
+
+# first header position of the estimate window, and the lowest PN420 pre-echo boundary
+WINDOW_START = {"pn420": 164, "pn945": 255}
+BOUNDARY_MIN = 165
 
 
 class AmbiguousTiming(Exception):
@@ -124,8 +131,11 @@ TWIDDLE_REAL, TWIDDLE_IMAGINARY = twiddles()
 class Config:
     """Register fields as the datapath sees them."""
 
-    def __init__(self, registers):
+    def __init__(self, registers, revision="1.1"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
         self.registers = dict(registers)
+        self.revision = revision
 
     @property
     def mode(self):
@@ -151,6 +161,10 @@ class Config:
     @property
     def path_threshold(self):
         return self.registers[0x06]
+
+    @property
+    def echo_boundary(self):
+        return max(self.registers[0x14] & 0xFF, BOUNDARY_MIN)
 
     @property
     def smooth_shift(self):
@@ -195,23 +209,43 @@ def acquisition_search(span_i, span_q, mode):
 
 # estimate (correlator)
 
-def estimate_window(header_i, header_q, workspace_i, workspace_q, use_workspace, mode):
-    window_i = []
-    window_q = []
-    for index in range(mode.sequence):
-        position = mode.prefix + index
-        if use_workspace and position < LAGS:
-            window_i.append(workspace_i[position])
-            window_q.append(workspace_q[position])
-        else:
-            window_i.append(int(header_i[position]))
-            window_q.append(int(header_q[position]))
+def window_start(mode, revision):
+    return mode.prefix if revision == "1.0" else WINDOW_START[mode.name]
+
+
+def restore_addresses(mode, echo_depth):
+    """Window positions that a PN420 re-estimate reads from the workspace, with addresses."""
+    if mode is PN945:
+        return []
+    positions = [(position, position) for position in range(WINDOW_START["pn420"], LAGS)]
+    if echo_depth >= 2:
+        positions += [(position, position - (LAGS - 1))
+                      for position in range(mode.header - echo_depth, mode.header - 1)]
+    return positions
+
+
+def estimate_window(header_i, header_q, workspace_i, workspace_q, use_workspace, mode,
+                    revision="1.0", echo_depth=0):
+    start = window_start(mode, revision)
+    window_i = [int(value) for value in header_i[start:start + mode.sequence]]
+    window_q = [int(value) for value in header_q[start:start + mode.sequence]]
+    if not use_workspace:
+        return window_i, window_q
+    if revision == "1.0":
+        sources = [(position, position) for position in range(start, LAGS)]
+    else:
+        sources = restore_addresses(mode, echo_depth)
+    for position, address in sources:
+        window_i[position - start] = workspace_i[address]
+        window_q[position - start] = workspace_q[address]
     return window_i, window_q
 
 
-def correlate(window_i, window_q, mode):
-    """Return g_i, g_q for lags 0..255."""
+def correlate(window_i, window_q, mode, revision="1.0"):
+    """Return g_i, g_q for lags 0..255, counted from the header start."""
     circulant = _tables(mode)[2]
+    phase = window_start(mode, revision) - mode.prefix
+    circulant = np.roll(circulant, -phase, axis=1) if phase else circulant
     sum_i = circulant @ np.asarray(window_i, dtype=np.int64)
     sum_q = circulant @ np.asarray(window_q, dtype=np.int64)
     gain_i = [saturate(round_shift(int(value), mode.shift), 16) for value in sum_i]
@@ -334,6 +368,111 @@ def correct_body_head(body_i, body_q, body_tail, header_tail):
     )
 
 
+# revision 1.1: path classes, rebuilt header, overlap-add body tail
+
+def path_bounds(paths, mode, boundary):
+    """Return late_max, the largest active late lag, and echo_depth, the deepest pre-echo.
+
+    In PN420 an active lag at or above the boundary is a pre-echo of delay lag - 255.
+    """
+    late_max = 0
+    echo_depth = 0
+    for lag, _, _ in paths.active_paths():
+        if mode is PN420 and lag >= boundary:
+            echo_depth = max(echo_depth, mode.sequence - lag)
+        else:
+            late_max = max(late_max, lag)
+    return late_max, echo_depth
+
+
+def rebuild_header(paths, positions, mode, saturated=True):
+    """Header at the given positions as every active path puts it, cyclically extended."""
+    sequence = _tables(mode)[0]
+    rebuilt_i = []
+    rebuilt_q = []
+    for position in positions:
+        sum_i = sum_q = 0
+        for lag, gain_i, gain_q in paths.active_paths():
+            chip = int(sequence[(position - lag - mode.prefix) % mode.sequence])
+            sum_i += gain_i * chip
+            sum_q += gain_q * chip
+        rebuilt_i.append(round_shift(sum_i, 4))
+        rebuilt_q.append(round_shift(sum_q, 4))
+    if saturated:
+        rebuilt_i = [saturate(value, 16) for value in rebuilt_i]
+        rebuilt_q = [saturate(value, 16) for value in rebuilt_q]
+    return rebuilt_i, rebuilt_q
+
+
+def head_terms(paths, mode, boundary, n):
+    """Q(n): the header tail of H(k) from later paths plus the rebuilt H(k+1) head P(n)."""
+    sequence = _tables(mode)[0]
+    tail_i = tail_q = rebuilt_i = rebuilt_q = 0
+    for lag, gain_i, gain_q in paths.active_paths():
+        late = mode is PN945 or lag < boundary
+        if late and lag > n:
+            chip = int(sequence[(n - lag - mode.prefix + mode.header) % mode.sequence])
+            tail_i += gain_i * chip
+            tail_q += gain_q * chip
+        else:
+            chip = int(sequence[(n - lag - mode.prefix) % mode.sequence])
+            rebuilt_i += gain_i * chip
+            rebuilt_q += gain_q * chip
+    return tail_i, tail_q, rebuilt_i, rebuilt_q
+
+
+HEAD_SAMPLES = 258
+
+
+def final_head(paths, mode, boundary, header_i, header_q, body_i, body_q):
+    """Body head with overlap-add: y_B - TH + TB, TB = y_H - P, up to the last late lag."""
+    late_max, _ = path_bounds(paths, mode, boundary)
+    head_i = []
+    head_q = []
+    tail_i = []
+    tail_q = []
+    for n in range(HEAD_SAMPLES):
+        if n >= late_max:
+            head_i.append(int(body_i[n]))
+            head_q.append(int(body_q[n]))
+            if n < LAGS:
+                tail_i.append(0)
+                tail_q.append(0)
+            continue
+        header_tail_i, header_tail_q, rebuilt_i, rebuilt_q = head_terms(paths, mode, boundary, n)
+        head_i.append(saturate(int(body_i[n]) + int(header_i[n])
+                               - round_shift(header_tail_i + rebuilt_i, 4), 10))
+        head_q.append(saturate(int(body_q[n]) + int(header_q[n])
+                               - round_shift(header_tail_q + rebuilt_q, 4), 10))
+        tail_i.append(int(header_i[n]) - round_shift(rebuilt_i, 4))
+        tail_q.append(int(header_q[n]) - round_shift(rebuilt_q, 4))
+    return head_i, head_q, tail_i, tail_q
+
+
+def residual_input(header_i, header_q, mode):
+    """The header's last 256 received samples, at workspace addresses 0..255."""
+    base = mode.header - LAGS
+    return ([int(value) for value in header_i[base:]],
+            [int(value) for value in header_q[base:]])
+
+
+def residual_11(workspace_i, workspace_q, paths, mode, late_max, echo_depth):
+    """e(i) over header positions Nh - 256 + i, zero where a body sample reaches in PN420."""
+    base = mode.header - LAGS
+    positions = [base + index for index in range(LAGS)]
+    rebuilt_i, rebuilt_q = rebuild_header(paths, positions, mode, saturated=False)
+    error_i = []
+    error_q = []
+    for index, position in enumerate(positions):
+        if mode is PN420 and (position < late_max or position >= mode.header - echo_depth):
+            error_i.append(0)
+            error_q.append(0)
+        else:
+            error_i.append(saturate(workspace_i[index] - rebuilt_i[index], 16))
+            error_q.append(saturate(workspace_q[index] - rebuilt_q[index], 16))
+    return error_i, error_q
+
+
 # residual and spectrum
 
 def residual(clean_i, clean_q, paths, mode):
@@ -447,49 +586,78 @@ class FrameResult:
 
 
 def process_frame(mode, config, header_i, header_q, body_i, body_q, cir_first,
-                  smooth_prev_i, smooth_prev_q):
+                  smooth_prev_i, smooth_prev_q, given_paths=None):
     """Estimate, lock check, passes, final correction and residual FFT of one frame.
 
-    header_* hold the Nh samples of H(k+1), body_* the 3780 samples of B(k).
+    header_* hold the Nh samples of H(k+1), body_* the 3780 samples of B(k). With
+    given_paths the estimate is skipped and the final correction and residual use that
+    path list (the genie run of the revision's checks).
     """
+    revision = config.revision
     result = FrameResult()
-    workspace_i = workspace_q = None
+    workspace_i = [0] * LAGS
+    workspace_q = [0] * LAGS
+    echo_depth = 0
 
     def estimate(pass_index):
-        window = estimate_window(header_i, header_q, workspace_i, workspace_q,
-                                 pass_index > 0, mode)
-        gains = correlate(window[0], window[1], mode)
+        use_workspace = pass_index > 0 and (revision == "1.0" or mode is PN420)
+        window = estimate_window(header_i, header_q, workspace_i, workspace_q, use_workspace,
+                                 mode, revision, echo_depth)
+        gains = correlate(window[0], window[1], mode, revision)
         paths = select_paths(gains[0], gains[1], smooth_prev_i, smooth_prev_q, cir_first,
                              mode, config.smooth_shift, config.path_threshold)
         result.estimates.append(Estimate(pass_index, window, gains, paths))
         return paths
 
-    paths = estimate(0)
-    if paths.peak < config.lock_threshold:
-        return result
+    if given_paths is None:
+        paths = estimate(0)
+        if paths.peak < config.lock_threshold:
+            return result
+    else:
+        paths = given_paths
     result.locked = True
 
-    for pass_index in range(1, config.passes + 1):
-        gains = body_gains(paths, config.pn_inv)
-        tail_i, tail_q, _, _ = tails(paths, gains, body_i, body_q, mode)
-        workspace_i, workspace_q = clean_header(header_i, header_q, (tail_i, tail_q))
-        result.cancel_passes.append((paths, gains, (tail_i, tail_q),
-                                     (workspace_i, workspace_q)))
+    for pass_index in range(1, config.passes + 1 if given_paths is None else 1):
+        if revision == "1.0":
+            gains = body_gains(paths, config.pn_inv)
+            tail_i, tail_q, _, _ = tails(paths, gains, body_i, body_q, mode)
+            workspace_i, workspace_q = clean_header(header_i, header_q, (tail_i, tail_q))
+            result.cancel_passes.append((paths, gains, (tail_i, tail_q),
+                                         (workspace_i, workspace_q)))
+        else:
+            _, echo_depth = path_bounds(paths, mode, config.echo_boundary)
+            restored = restore_addresses(mode, echo_depth)
+            rebuilt_i, rebuilt_q = rebuild_header(paths, [position for position, _ in restored],
+                                                  mode)
+            for (_, address), value_i, value_q in zip(restored, rebuilt_i, rebuilt_q):
+                workspace_i[address] = value_i
+                workspace_q[address] = value_q
+            result.cancel_passes.append((paths, restored, (rebuilt_i, rebuilt_q)))
         paths = estimate(pass_index)
 
-    # final correction
-    result.gains = body_gains(paths, config.pn_inv)
-    tail_i, tail_q, header_tail_i, header_tail_q = tails(paths, result.gains, body_i,
-                                                         body_q, mode)
-    result.body_tail = (tail_i, tail_q)
-    result.header_tail = (header_tail_i, header_tail_q)
-    result.clean_i, result.clean_q = clean_header(header_i, header_q, result.body_tail)
-    result.head_i, result.head_q = correct_body_head(body_i, body_q, result.body_tail,
-                                                     result.header_tail)
+    result.final_paths = paths
+    if revision == "1.0":
+        result.gains = body_gains(paths, config.pn_inv)
+        tail_i, tail_q, header_tail_i, header_tail_q = tails(paths, result.gains, body_i,
+                                                             body_q, mode)
+        result.body_tail = (tail_i, tail_q)
+        result.header_tail = (header_tail_i, header_tail_q)
+        result.clean_i, result.clean_q = clean_header(header_i, header_q, result.body_tail)
+        result.head_i, result.head_q = correct_body_head(body_i, body_q, result.body_tail,
+                                                         result.header_tail)
+        result.residual_i, result.residual_q = residual(result.clean_i, result.clean_q,
+                                                        paths, mode)
+    else:
+        result.late_max, result.echo_depth = path_bounds(paths, mode, config.echo_boundary)
+        head_i, head_q, tail_i, tail_q = final_head(paths, mode, config.echo_boundary,
+                                                    header_i, header_q, body_i, body_q)
+        result.head_i, result.head_q = head_i[:LAGS], head_q[:LAGS]
+        result.body_tail = (tail_i, tail_q)
+        result.clean_i, result.clean_q = residual_input(header_i, header_q, mode)
+        result.residual_i, result.residual_q = residual_11(
+            result.clean_i, result.clean_q, paths, mode, result.late_max, result.echo_depth)
 
     # residual fft
-    result.residual_i, result.residual_q = residual(result.clean_i, result.clean_q, paths,
-                                                    mode)
     result.fft_in = workspace_order(result.residual_i, result.residual_q)
     result.fft_out = fft256(*result.fft_in)
     result.powers = power(*result.fft_out)
@@ -555,7 +723,8 @@ class Acquisition:
 
 
 class Chip:
-    def __init__(self, config_writes, timing=None):
+    def __init__(self, config_writes, timing=None, revision="1.1"):
+        self.revision = revision
         self.config_writes = list(config_writes)
         self.timing = timing or Timing()
         self.registers = registers_after(self.config_writes)
@@ -567,7 +736,7 @@ class Chip:
 
     @property
     def config(self):
-        return Config(self.registers)
+        return Config(self.registers, self.revision)
 
     # state changes
 

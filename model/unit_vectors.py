@@ -28,16 +28,18 @@ units and files:
   acq      span (Nf + Lacq - 1 samples from S), mag (Nf magnitudes, 31 bits),
            peak (offset, then magnitude). Keys pn945, offset, peak
   corr     header (Nh samples of H(k+1)), workspace (256 pairs, z), g (256 pairs).
-           Keys pn945, use_workspace
+           Keys pn945, use_workspace, echo_depth
   paths    g, sprev (256 pairs each), list (24 entries), cir (256 cir words, which the
            memory receives only when final=1), peak (20 bits). Keys pn945, cir_first,
            smooth_shift, path_threshold, final
-  cancel   body (3780 samples of B(k)), header (first 256 samples of H(k+1)), list,
-           hq (24 pairs), tail (256 wide, TB), z (256 pairs), and for final=1 also
-           header_tail (256 wide, TH) and head (256 samples). Keys pn945, pn_inv, final
-  resid    z, list, residual (256 pairs e(n), natural order), workspace (256 pairs,
-           e at bitrev8(n)), fft (256 pairs E(b)), power (256 x 16 bits), spectrum_in,
-           spectrum_out (256 x 16 bits). Keys pn945, spec_first, avg_shift
+  cancel   body (3780 samples of B(k)), header (Nh samples of H(k+1)), list, z (256 pairs,
+           the workspace after the unit, 0 where it writes nothing), written (256 bits, 1
+           where it writes), and for final=1 also head (258 samples). Keys pn945, final,
+           late_max, echo_depth, echo_boundary
+  resid    z, list, residual (256 pairs e(i), natural order), workspace (256 pairs,
+           e at bitrev8(i)), fft (256 pairs E(b)), power (256 x 16 bits), spectrum_in,
+           spectrum_out (256 x 16 bits). Keys pn945, spec_first, avg_shift, late_max,
+           echo_depth
   fft      in (256 pairs, workspace order), out (256 pairs, natural order)
   csi      spectrum (256 x 16 bits), weights (3780 x 4 bits). Keys spectrum_valid,
            csi_shift, csi_default
@@ -86,9 +88,9 @@ def cir_words(paths, gain_i, gain_q):
 # frame sources
 
 def frame_sources():
-    """Output frames of the multipath (PN420) and workload (PN945) cases, in order."""
+    """Output frames of the multipath, echoes (PN420) and workload (PN945) cases, in order."""
     sources = []
-    for builder in (gen_cases.case_multipath, gen_cases.case_workload):
+    for builder in (gen_cases.case_multipath, gen_cases.case_echoes, gen_cases.case_workload):
         name = builder.__name__[5:]
         case = builder(np.random.default_rng(gen_cases.SEEDS[name]))
         chip = case.run()
@@ -125,14 +127,16 @@ def write_acquisition(writer, tag, mode, span_i, span_q):
     writer.test("acq", tag, pn945=mode is PN945, offset=offset, peak=magnitude)
 
 
-def write_correlator(writer, tag, mode, header_i, header_q, workspace, use_workspace):
+def write_correlator(writer, tag, mode, header_i, header_q, workspace, use_workspace,
+                     echo_depth=0):
     window = model.estimate_window(header_i, header_q, workspace[0], workspace[1],
-                                   use_workspace, mode)
-    gain_i, gain_q = model.correlate(window[0], window[1], mode)
+                                   use_workspace and mode is PN420, mode, "1.1", echo_depth)
+    gain_i, gain_q = model.correlate(window[0], window[1], mode, "1.1")
     writer.file(f"{tag}_header", samples(header_i, header_q), 20)
     writer.file(f"{tag}_workspace", pairs(*workspace), 32)
     writer.file(f"{tag}_g", pairs(gain_i, gain_q), 32)
-    writer.test("corr", tag, pn945=mode is PN945, use_workspace=use_workspace)
+    writer.test("corr", tag, pn945=mode is PN945, use_workspace=use_workspace,
+                echo_depth=echo_depth)
     return gain_i, gain_q
 
 
@@ -150,28 +154,39 @@ def write_paths(writer, tag, mode, gains, smooth_prev, cir_first, smooth_shift,
     return paths
 
 
-def write_cancel(writer, tag, mode, paths, pn_inv, header_i, header_q, body_i, body_q,
+def write_cancel(writer, tag, mode, paths, boundary, header_i, header_q, body_i, body_q,
                  final):
-    gains = model.body_gains(paths, pn_inv)
-    tail_i, tail_q, header_tail_i, header_tail_q = model.tails(paths, gains, body_i, body_q,
-                                                               mode)
-    clean = model.clean_header(header_i, header_q, (tail_i, tail_q))
-    writer.file(f"{tag}_body", samples(body_i, body_q), 20)
-    writer.file(f"{tag}_header", samples(header_i[:LAGS], header_q[:LAGS]), 20)
-    writer.file(f"{tag}_list", gen_cases.path_words(paths), 44)
-    writer.file(f"{tag}_hq", pairs(*zip(*gains)), 32)
-    writer.file(f"{tag}_tail", wide(tail_i, tail_q), 48)
-    writer.file(f"{tag}_z", pairs(*clean), 32)
+    late_max, echo_depth = model.path_bounds(paths, mode, boundary)
+    workspace = ([0] * LAGS, [0] * LAGS)
+    written = [0] * LAGS
     if final:
-        head = model.correct_body_head(body_i, body_q, (tail_i, tail_q),
-                                       (header_tail_i, header_tail_q))
-        writer.file(f"{tag}_header_tail", wide(header_tail_i, header_tail_q), 48)
-        writer.file(f"{tag}_head", samples(*head), 20)
-    writer.test("cancel", tag, pn945=mode is PN945, pn_inv=pn_inv, final=final)
+        head_i, head_q, _, _ = model.final_head(paths, mode, boundary, header_i, header_q,
+                                                body_i, body_q)
+        workspace = model.residual_input(header_i, header_q, mode)
+        written = [1] * LAGS
+    elif mode is PN420:
+        restored = model.restore_addresses(mode, echo_depth)
+        rebuilt = model.rebuild_header(paths, [position for position, _ in restored], mode)
+        for (_, address), value_i, value_q in zip(restored, *rebuilt):
+            workspace[0][address] = value_i
+            workspace[1][address] = value_q
+            written[address] = 1
+    writer.file(f"{tag}_body", samples(body_i, body_q), 20)
+    writer.file(f"{tag}_header", samples(header_i, header_q), 20)
+    writer.file(f"{tag}_list", gen_cases.path_words(paths), 44)
+    writer.file(f"{tag}_z", pairs(*workspace), 32)
+    writer.file(f"{tag}_written", written, 1)
+    if final:
+        writer.file(f"{tag}_head", samples(head_i, head_q), 20)
+    writer.test("cancel", tag, pn945=mode is PN945, final=final, late_max=late_max,
+                echo_depth=echo_depth, echo_boundary=boundary)
+    return workspace, written
 
 
-def write_residual(writer, tag, mode, clean, paths, spectrum, spec_first, avg_shift):
-    residual = model.residual(clean[0], clean[1], paths, mode)
+def write_residual(writer, tag, mode, clean, paths, boundary, spectrum, spec_first,
+                   avg_shift):
+    late_max, echo_depth = model.path_bounds(paths, mode, boundary)
+    residual = model.residual_11(clean[0], clean[1], paths, mode, late_max, echo_depth)
     ordered = model.workspace_order(*residual)
     transformed = model.fft256(*ordered)
     powers = model.power(*transformed)
@@ -184,7 +199,8 @@ def write_residual(writer, tag, mode, clean, paths, spectrum, spec_first, avg_sh
     writer.file(f"{tag}_power", powers, 16)
     writer.file(f"{tag}_spectrum_in", spectrum, 16)
     writer.file(f"{tag}_spectrum_out", updated, 16)
-    writer.test("resid", tag, pn945=mode is PN945, spec_first=spec_first, avg_shift=avg_shift)
+    writer.test("resid", tag, pn945=mode is PN945, spec_first=spec_first, avg_shift=avg_shift,
+                late_max=late_max, echo_depth=echo_depth)
     return updated
 
 
@@ -211,7 +227,7 @@ def frame_tests(writer):
         config = model.Config(chip.registers)
         result = frame.result
         header_i, header_q, body_i, body_q = frame_samples(chip, frame)
-        base = f"{mode.name}_frame{frame.frame}"
+        base = f"{mode.name}_frame{frame.frame}" if name != "echoes" else f"echoes_frame{frame.frame}"
         cir_first = previous is None
         if cir_first:
             smooth_prev = ([0] * LAGS, [0] * LAGS)
@@ -219,7 +235,7 @@ def frame_tests(writer):
             smooth_prev = (previous.result.final.paths.smooth_i,
                            previous.result.final.paths.smooth_q)
 
-        if previous is None:
+        if previous is None and name != "echoes":
             acquisition = chip.acquisitions[0]
             end = acquisition.start + mode.frame + mode.search - 1
             write_acquisition(writer, f"acq_{mode.name}", mode,
@@ -228,26 +244,33 @@ def frame_tests(writer):
 
         workspace = ([0] * LAGS, [0] * LAGS)
         paths = None
+        echo_depth = 0
         last = len(result.estimates) - 1
         for estimate in result.estimates:
             index = estimate.pass_index
             if index > 0:
-                write_cancel(writer, f"cancel_{base}_pass{index}", mode, paths, config.pn_inv,
-                             header_i, header_q, body_i, body_q, False)
-                workspace = result.cancel_passes[index - 1][3]
+                written_workspace, written = write_cancel(
+                    writer, f"cancel_{base}_pass{index}", mode, paths, config.echo_boundary,
+                    header_i, header_q, body_i, body_q, False)
+                for address in range(LAGS):
+                    if written[address]:
+                        workspace[0][address] = written_workspace[0][address]
+                        workspace[1][address] = written_workspace[1][address]
+                echo_depth = model.path_bounds(paths, mode, config.echo_boundary)[1]
             gains = write_correlator(writer, f"corr_{base}_pass{index}", mode, header_i,
-                                     header_q, workspace, index > 0)
+                                     header_q, workspace, index > 0, echo_depth)
             assert list(gains) == [estimate.gain_i, estimate.gain_q]
             paths = write_paths(writer, f"paths_{base}_pass{index}", mode, gains, smooth_prev,
                                 cir_first, config.smooth_shift, config.path_threshold,
                                 index == last)
-        write_cancel(writer, f"cancel_{base}_final", mode, paths, config.pn_inv, header_i,
-                     header_q, body_i, body_q, True)
+        write_cancel(writer, f"cancel_{base}_final", mode, paths, config.echo_boundary,
+                     header_i, header_q, body_i, body_q, True)
 
         spectrum = spectra.get(name, [0] * LAGS)
         spectra[name] = write_residual(writer, f"resid_{base}", mode,
-                                       (result.clean_i, result.clean_q), paths, spectrum,
-                                       cir_first, config.avg_shift)
+                                       (result.clean_i, result.clean_q), paths,
+                                       config.echo_boundary, spectrum, cir_first,
+                                       config.avg_shift)
         write_fft(writer, f"fft_{base}", result.fft_in)
         write_csi(writer, f"csi_{base}", spectrum, not cir_first, config.csi_shift,
                   config.csi_default)
@@ -298,8 +321,10 @@ def edge_tests(writer, spectra):
         body[1][n] = int(rng.integers(-512, 512))
     header = ([int(value) for value in rng.integers(-512, 512, PN420.header)],
               [int(value) for value in rng.integers(-512, 512, PN420.header)])
-    write_cancel(writer, "cancel_pn420_saturate", PN420, paths, 65535, header[0], header[1],
+    write_cancel(writer, "cancel_pn420_saturate", PN420, paths, 165, header[0], header[1],
                  body[0], body[1], True)
+    write_cancel(writer, "cancel_pn420_restore", PN420, paths, 165, header[0], header[1],
+                 body[0], body[1], False)
 
     # fft
     angle = 2 * np.pi * 37 * np.arange(LAGS) / LAGS

@@ -16,7 +16,7 @@ done
 mkdir -p "$SIM_WORK"
 
 # every run driven by a case has a window, spi_first has none
-runs="workload pn420 multipath lag0 cluster preecho resets bist mode idle"
+runs="workload pn420 multipath lag0 cluster preecho echoes resets bist mode idle"
 
 for view in rtl netlist; do
     design=$NETLIST
