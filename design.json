@@ -19,6 +19,7 @@
     "rtl/pnie_correlator.v",
     "rtl/pnie_pn_table.v",
     "rtl/pnie_path_select.v",
+    "rtl/pnie_path_bounds.v",
     "rtl/pnie_cancel.v",
     "rtl/pnie_residual.v",
     "rtl/pnie_twiddle_table.v",
@@ -71,6 +72,7 @@
       "+test=lag0",
       "+test=cluster",
       "+test=preecho",
+      "+test=echoes",
       "+test=resets",
       "+test=spi_first",
       "+test=bist",

@@ -8,7 +8,9 @@ module pnie_cancel #(
     input  wire         final_correction,
     input  wire         pn945,
     input  wire [13:0]  body_start,
-    input  wire [15:0]  pn_inv,
+    input  wire [7:0]   late_max,
+    input  wire [7:0]   echo_depth,
+    input  wire [7:0]   echo_boundary,
     input  wire [23:0]  path_active,
     input  wire [191:0] path_lag,
     input  wire [383:0] path_gain_i,
@@ -33,29 +35,29 @@ module pnie_cancel #(
     output wire [31:0]  ws_wdata
 );
 
-// lane groups start on a word boundary of the body head and cover 86 whole
-// words (258 samples), so the final correction rewrites whole words only
+// lane groups of the final correction start on a word boundary of the body head
+// and cover 86 whole words (258 samples), so the body head is rewritten in whole
+// words only
 localparam LANES  = CANCEL_LANES;
 
-// a read returns three samples, so four lanes take two reads a slot
+// a read returns three samples, so four lanes take two reads of each kind
 localparam READS  = (LANES + 2) / 3;
-localparam WINDOW = 3 * READS;
-localparam GROUPS = (258 + LANES - 1) / LANES;
 localparam PATHS  = 24;
 localparam BUFFER = (LANES == 3) ? 3 : LANES + 2;
 
-localparam integer LAST_GROUP_INDEX = GROUPS - 1;
-
-localparam [0:0]  LAST_PART   = (READS > 1) ? 1'b1 : 1'b0;
-localparam [7:0]  LAST_GROUP  = LAST_GROUP_INDEX[7:0];
+localparam [4:0]  READ_SLOTS  = 3 * READS;
 localparam [9:0]  LANE_STEP   = LANES[9:0];
 localparam [2:0]  LANE_COUNT  = LANES[2:0];
 localparam [14:0] RING_SIZE   = 15'd9216;
 localparam [14:0] BODY_LENGTH = 15'd3780;
 
-localparam [1:0] KIND_PATH        = 2'd0;
+// next header start plus Nh - 256, where the residual's samples begin
+localparam [14:0] HEADER_END_PN420 = 15'd3944;
+localparam [14:0] HEADER_END_PN945 = 15'd4469;
+
+localparam [1:0] KIND_BODY_HEAD   = 2'd0;
 localparam [1:0] KIND_NEXT_HEADER = 2'd1;
-localparam [1:0] KIND_BODY_HEAD   = 2'd2;
+localparam [1:0] KIND_HEADER_END  = 2'd2;
 
 assign ws_write = 1'b1;
 
@@ -70,12 +72,10 @@ function [13:0] ring_wrap;
 endfunction
 
 function [15:0] saturate16;
-    input [20:0] value;
+    input [16:0] value;
     begin
-        if (!value[20] && (|value[19:15]))
-            saturate16 = 16'h7fff;
-        else if (value[20] && !(&value[19:15]))
-            saturate16 = 16'h8000;
+        if (value[16] != value[15])
+            saturate16 = value[16] ? 16'h8000 : 16'h7fff;
         else
             saturate16 = value[15:0];
     end
@@ -93,7 +93,33 @@ function [9:0] saturate10;
     end
 endfunction
 
-// body start divided by three
+// run settings, taken at start because the path list changes at the end of every estimate
+
+reg       correcting;
+reg [7:0] late_limit;
+reg [7:0] boundary;
+
+wire       starting;
+wire [9:0] restore_start;
+
+assign starting      = start && !busy;
+assign restore_start = (echo_depth >= 8'd2) ? 10'd165 - {2'd0, echo_depth} : 10'd164;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+        correcting <= 1'b0;
+    else if (starting)
+        correcting <= final_correction;
+end
+
+always @(posedge clk) begin
+    if (starting) begin
+        late_limit <= late_max;
+        boundary   <= echo_boundary;
+    end
+end
+
+// body start divided by three, final correction only
 
 reg        setting_up;
 reg [3:0]  setup_step;
@@ -111,7 +137,7 @@ always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         setting_up <= 1'b0;
         setup_step <= 4'd0;
-    end else if (start && !busy) begin
+    end else if (starting && final_correction) begin
         setting_up <= 1'b1;
         setup_step <= 4'd0;
     end else if (setting_up) begin
@@ -126,7 +152,7 @@ wire dividing;
 assign dividing = setting_up && (setup_step < 4'd14);
 
 always @(posedge clk) begin
-    if (start && !busy) begin
+    if (starting) begin
         start_shift <= body_start;
         remainder   <= 2'd0;
     end else if (dividing) begin
@@ -139,67 +165,124 @@ always @(posedge clk) begin
     end
 end
 
-// slot issue
+// slot issue, one path a cycle for every lane
 
 reg        issuing;
 reg [4:0]  slot;
-reg        part;
-reg [7:0]  group;
+reg [9:0]  group_n;
+reg [9:0]  last_n;
 reg [13:0] head_base;
 reg [13:0] tail_base;
-reg [9:0]  group_n;
+reg [13:0] header_end_base;
 
-wire [4:0] last_slot;
-wire       last_part;
+wire [9:0] next_n;
+wire       last_group;
 wire       group_end;
-wire [1:0] slot_kind;
 
-assign last_slot = final_correction ? 5'd25 : 5'd24;
-assign last_part = (part == LAST_PART);
-assign group_end = issuing && last_part && (slot == last_slot);
-assign slot_kind = (slot == 5'd24) ? KIND_NEXT_HEADER : ((slot == 5'd25) ? KIND_BODY_HEAD : KIND_PATH);
+assign next_n     = group_n + LANE_STEP;
+assign last_group = ($signed(next_n) > $signed(last_n));
+assign group_end  = issuing && (slot == 5'd23);
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         issuing <= 1'b0;
         slot    <= 5'd0;
-        part    <= 1'b0;
-        group   <= 8'd0;
-    end else if (setting_up && setup_step == 4'd15) begin
+    end else if ((starting && !final_correction && !pn945) || (setting_up && setup_step == 4'd15)) begin
         issuing <= 1'b1;
         slot    <= 5'd0;
-        part    <= 1'b0;
-        group   <= 8'd0;
     end else if (issuing) begin
-        if (!last_part) begin
-            part <= 1'b1;
+        if (slot == 5'd23) begin
+            slot <= 5'd0;
+            if (last_group)
+                issuing <= 1'b0;
         end else begin
-            part <= 1'b0;
-            if (slot == last_slot) begin
-                slot  <= 5'd0;
-                group <= group + 8'd1;
-                if (group == LAST_GROUP)
-                    issuing <= 1'b0;
-            end else begin
-                slot <= slot + 5'd1;
-            end
+            slot <= slot + 5'd1;
         end
     end
 end
 
+// a pass rebuilds workspace addresses restore_start to 255, and the final
+// correction covers the body head from the word boundary. Addresses below 164
+// hold header positions 255 higher, which have the same chips in PN420.
 always @(posedge clk) begin
+    if (starting) begin
+        group_n <= restore_start;
+        last_n  <= 10'd255;
+    end
     if (setting_up && setup_step == 4'd14) begin
         head_base <= {1'b0, first_word, 1'b0} + {2'b00, first_word};
         group_n   <= 10'd0 - {8'd0, remainder};
+        last_n    <= 10'd257 - {8'd0, remainder};
     end
-    if (setting_up && setup_step == 4'd15)
-        tail_base <= ring_wrap({1'b0, head_base} + BODY_LENGTH);
+    if (setting_up && setup_step == 4'd15) begin
+        tail_base       <= ring_wrap({1'b0, head_base} + BODY_LENGTH);
+        header_end_base <= ring_wrap({1'b0, head_base} + (pn945 ? HEADER_END_PN945 : HEADER_END_PN420));
+    end
     if (group_end) begin
-        head_base <= ring_wrap({1'b0, head_base} + {5'd0, LANE_STEP});
-        tail_base <= ring_wrap({1'b0, tail_base} + {5'd0, LANE_STEP});
-        group_n   <= group_n + LANE_STEP;
+        head_base       <= ring_wrap({1'b0, head_base} + {5'd0, LANE_STEP});
+        tail_base       <= ring_wrap({1'b0, tail_base} + {5'd0, LANE_STEP});
+        header_end_base <= ring_wrap({1'b0, header_end_base} + {5'd0, LANE_STEP});
+        group_n         <= next_n;
     end
 end
+
+// frame-buffer reads in the first slots of a group
+
+wire       read_slot;
+wire [1:0] read_kind;
+wire       read_part;
+reg [13:0] read_base;
+
+assign read_slot = issuing && correcting && (slot < READ_SLOTS);
+assign read_kind = (READS > 1) ? slot[2:1] : slot[1:0];
+assign read_part = (READS > 1) ? slot[0] : 1'b0;
+
+always @* begin
+    case (read_kind)
+        KIND_BODY_HEAD:   read_base = head_base;
+        KIND_NEXT_HEADER: read_base = tail_base;
+        default:          read_base = header_end_base;
+    endcase
+end
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        fb_rd_req  <= 1'b0;
+        fb_rd_addr <= 14'd0;
+    end else begin
+        fb_rd_req <= read_slot;
+        if (read_part)
+            fb_rd_addr <= ring_wrap({1'b0, read_base} + 15'd3);
+        else
+            fb_rd_addr <= read_base;
+    end
+end
+
+// read tags until the data arrives five cycles after the request
+reg [6:1] read_valid;
+reg [2:0] read_tag [1:6];
+integer   stage;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+        read_valid <= 6'd0;
+    else
+        read_valid <= {read_valid[5:1], read_slot};
+end
+
+always @(posedge clk) begin
+    read_tag[1] <= {read_part, read_kind};
+    for (stage = 2; stage <= 6; stage = stage + 1)
+        read_tag[stage] <= read_tag[stage-1];
+end
+
+wire       data_arrive;
+wire       arrive_part;
+wire [1:0] arrive_kind;
+
+assign data_arrive = read_valid[6] && fb_rd_valid;
+assign arrive_part = read_tag[6][2];
+assign arrive_kind = read_tag[6][1:0];
 
 // path list selects
 
@@ -221,20 +304,13 @@ end
 // stage 1 path fields
 
 reg        s1_valid;
-reg [1:0]  s1_kind;
-reg        s1_part;
-reg [4:0]  s1_path;
 reg        s1_first;
-reg        s1_last_path;
-reg        s1_last_slot;
+reg        s1_last;
+reg [4:0]  s1_path;
 reg [7:0]  s1_lag;
 reg        s1_active;
-reg [13:0] s1_base;
+reg        s1_cyclic;
 reg [9:0]  s1_n;
-
-wire [13:0] base_select;
-
-assign base_select = (slot_kind == KIND_BODY_HEAD) ? head_base : tail_base;
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -243,110 +319,59 @@ always @(posedge clk or negedge rst_n) begin
         s1_valid <= issuing;
 end
 
+// in a pass every path takes the cyclic chip index, in the final correction
+// the late paths take the header tail of H(k) where the lag exceeds n
 always @(posedge clk) begin
-    s1_kind      <= slot_kind;
-    s1_part      <= part;
-    s1_path      <= slot;
-    s1_first     <= (slot == 5'd0);
-    s1_last_path <= (slot == 5'd23);
-    s1_last_slot <= (slot == last_slot);
-    s1_n         <= group_n;
-    if (slot_kind == KIND_PATH) begin
-        s1_lag    <= lag_select;
-        s1_active <= active_select;
-    end else begin
-        s1_lag    <= 8'd0;
-        s1_active <= 1'b0;
-    end
-    if (part)
-        s1_base <= ring_wrap({1'b0, base_select} + 15'd3);
-    else
-        s1_base <= base_select;
-end
-
-// stage 2 frame-buffer read
-
-wire [14:0] read_difference;
-
-assign read_difference = {1'b0, s1_base} - {7'd0, s1_lag};
-
-always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-        fb_rd_req  <= 1'b0;
-        fb_rd_addr <= 14'd0;
-    end else begin
-        fb_rd_req <= s1_valid;
-        if (read_difference[14])
-            fb_rd_addr <= read_difference[13:0] + RING_SIZE[13:0];
-        else
-            fb_rd_addr <= read_difference[13:0];
-    end
+    s1_first  <= (slot == 5'd0);
+    s1_last   <= (slot == 5'd23);
+    s1_path   <= slot;
+    s1_lag    <= lag_select;
+    s1_active <= active_select;
+    s1_cyclic <= !correcting || (!pn945 && (lag_select >= boundary));
+    s1_n      <= group_n;
 end
 
 // slot tags
 
-reg [11:2] stage_valid;
-reg [1:0]  stage_kind [2:11];
-reg        stage_part [2:11];
-reg        stage_first [2:11];
-reg        stage_last_path [2:11];
-reg        stage_last_slot [2:11];
-reg [4:0]  s2_path;
-integer    stage;
+reg  [5:2] stage_valid;
+reg  [3:2] stage_first;
+reg  [5:2] stage_last;
+reg  [4:0] s2_path;
+reg        header_first;
+reg        sums_ready;
+reg        result_trigger;
+
+wire       sums_taken;
 
 always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-        stage_valid <= 10'd0;
-    else
-        stage_valid <= {stage_valid[10:2], s1_valid};
-end
-
-always @(posedge clk) begin
-    stage_kind[2]      <= s1_kind;
-    stage_part[2]      <= s1_part;
-    stage_first[2]     <= s1_first;
-    stage_last_path[2] <= s1_last_path;
-    stage_last_slot[2] <= s1_last_slot;
-    for (stage = 3; stage <= 11; stage = stage + 1) begin
-        stage_kind[stage]      <= stage_kind[stage-1];
-        stage_part[stage]      <= stage_part[stage-1];
-        stage_first[stage]     <= stage_first[stage-1];
-        stage_last_path[stage] <= stage_last_path[stage-1];
-        stage_last_slot[stage] <= stage_last_slot[stage-1];
+    if (!rst_n) begin
+        stage_valid    <= 4'd0;
+        sums_ready     <= 1'b0;
+        result_trigger <= 1'b0;
+    end else begin
+        stage_valid    <= {stage_valid[4:2], s1_valid};
+        sums_ready     <= sums_taken;
+        result_trigger <= sums_ready;
     end
-    s2_path <= s1_path;
 end
 
-reg  header_first;
-wire body_starting;
-wire header_done;
-wire data_arrive;
-wire output_trigger;
-
-assign header_done       = stage_valid[6] && (stage_kind[6] == KIND_PATH) && (stage_part[6] == LAST_PART) &&
-                           stage_last_path[6];
-assign data_arrive       = stage_valid[7] && fb_rd_valid;
-assign output_trigger    = stage_valid[11] && stage_last_slot[11] && (stage_part[11] == LAST_PART);
-
-// group start flags
 always @(posedge clk) begin
-    header_first <= stage_valid[3] && (stage_kind[3] == KIND_PATH) && (stage_part[3] == LAST_PART) &&
-                    stage_first[3];
+    stage_first  <= {stage_first[2], s1_first};
+    stage_last   <= {stage_last[4:2], s1_last};
+    s2_path      <= s1_path;
+    header_first <= stage_valid[3] && stage_first[3];
 end
 
-// each lane keeps its own copies of this flag and of its path mask, one per sum
-// half, because of their fan-out
-assign body_starting = stage_valid[9] && (stage_kind[9] == KIND_PATH) && (stage_part[9] == LAST_PART) &&
-                       stage_first[9];
+assign sums_taken = stage_valid[5] && stage_last[5];
 
-// path gain, registered ahead of the header sums and the hq rows
+// path gain, registered twice ahead of the lane sums
 
 reg [15:0] gain_select_i;
 reg [15:0] gain_select_q;
 reg [15:0] gain_i;
 reg [15:0] gain_q;
-reg [15:0] header_gain_i;
-reg [15:0] header_gain_q;
+reg [15:0] lane_gain_i;
+reg [15:0] lane_gain_q;
 
 always @* begin
     gain_select_i = 16'd0;
@@ -360,136 +385,36 @@ always @* begin
 end
 
 always @(posedge clk) begin
-    gain_i        <= gain_select_i;
-    gain_q        <= gain_select_q;
-    header_gain_i <= gain_i;
-    header_gain_q <= gain_q;
-end
-
-// body tail gain hq
-
-// the PN_INV product is taken in rows of four-bit digits, and the rows are summed
-// in two halves split at bit 16, so that every carry chain stays short
-reg [16:0] rotated_i;
-reg [16:0] rotated_q;
-reg [5:0]  scaled_low_i;
-reg [5:0]  scaled_low_q;
-reg [17:0] scaled_high_i;
-reg [17:0] scaled_high_q;
-reg [15:0] hq_i;
-reg [15:0] hq_q;
-
-wire signed [16:0] rotated_signed_i;
-wire signed [16:0] rotated_signed_q;
-wire        [83:0] digit_rows_i;
-wire        [83:0] digit_rows_q;
-wire        [18:0] scaled_low_next_i;
-wire        [18:0] scaled_low_next_q;
-wire        [17:0] scaled_high_next_i;
-wire        [17:0] scaled_high_next_q;
-wire        [20:0] scaled_i;
-wire        [20:0] scaled_q;
-
-assign rotated_signed_i = rotated_i;
-assign rotated_signed_q = rotated_q;
-
-// PN_INV is static while busy, and each component's rows take their own copy
-// of it to keep its fan-out low
-reg [15:0] inverse_i;
-reg [15:0] inverse_q;
-
-always @(posedge clk) begin
-    inverse_i <= pn_inv;
-    inverse_q <= pn_inv;
-end
-
-genvar digit;
-generate
-    for (digit = 0; digit < 4; digit = digit + 1) begin : digits
-        reg  [20:0] row_i;
-        reg  [20:0] row_q;
-
-        wire signed [4:0] inverse_digit_i;
-        wire signed [4:0] inverse_digit_q;
-
-        assign inverse_digit_i = {1'b0, inverse_i[4 * digit +: 4]};
-        assign inverse_digit_q = {1'b0, inverse_q[4 * digit +: 4]};
-
-        always @(posedge clk) begin
-            row_i <= rotated_signed_i * inverse_digit_i;
-            row_q <= rotated_signed_q * inverse_digit_q;
-        end
-
-        assign digit_rows_i[21 * digit +: 21] = row_i;
-        assign digit_rows_q[21 * digit +: 21] = row_q;
-    end
-endgenerate
-
-assign scaled_low_next_i  = {3'd0, digit_rows_i[15:0]} + {3'd0, digit_rows_i[32:21], 4'd0} +
-                            {3'd0, digit_rows_i[49:42], 8'd0} + {3'd0, digit_rows_i[66:63], 12'd0} + 19'd4096;
-assign scaled_low_next_q  = {3'd0, digit_rows_q[15:0]} + {3'd0, digit_rows_q[32:21], 4'd0} +
-                            {3'd0, digit_rows_q[49:42], 8'd0} + {3'd0, digit_rows_q[66:63], 12'd0} + 19'd4096;
-assign scaled_high_next_i = {{13{digit_rows_i[20]}}, digit_rows_i[20:16]} +
-                            {{9{digit_rows_i[41]}}, digit_rows_i[41:33]} +
-                            {{5{digit_rows_i[62]}}, digit_rows_i[62:50]} + {digit_rows_i[83], digit_rows_i[83:67]};
-assign scaled_high_next_q = {{13{digit_rows_q[20]}}, digit_rows_q[20:16]} +
-                            {{9{digit_rows_q[41]}}, digit_rows_q[41:33]} +
-                            {{5{digit_rows_q[62]}}, digit_rows_q[62:50]} + {digit_rows_q[83], digit_rows_q[83:67]};
-assign scaled_i           = {scaled_high_i, 3'd0} + {15'd0, scaled_low_i};
-assign scaled_q           = {scaled_high_q, 3'd0} + {15'd0, scaled_low_q};
-
-always @(posedge clk) begin
-    rotated_i               <= {gain_i[15], gain_i} + {gain_q[15], gain_q};
-    rotated_q               <= {gain_q[15], gain_q} - {gain_i[15], gain_i};
-    scaled_low_i            <= scaled_low_next_i[18:13];
-    scaled_low_q            <= scaled_low_next_q[18:13];
-    scaled_high_i           <= scaled_high_next_i;
-    scaled_high_q           <= scaled_high_next_q;
-    hq_i                    <= saturate16(scaled_i);
-    hq_q                    <= saturate16(scaled_q);
+    gain_i      <= gain_select_i;
+    gain_q      <= gain_select_q;
+    lane_gain_i <= gain_i;
+    lane_gain_q <= gain_q;
 end
 
 // frame-buffer samples
 
-wire [20:0] arriving [0:WINDOW-1];
-reg  [19:0] next_header_hold [0:WINDOW-1];
-reg  [20:0] body_head_hold [0:WINDOW-1];
+wire [20:0] arriving [0:2];
+reg  [20:0] body_head_hold [0:LANES-1];
+reg  [19:0] next_header_hold [0:LANES-1];
+reg  [19:0] header_end_hold [0:LANES-1];
+
+assign arriving[0] = fb_rd_sample0;
+assign arriving[1] = fb_rd_sample1;
+assign arriving[2] = fb_rd_sample2;
 
 genvar position;
 generate
-    for (position = 0; position < WINDOW; position = position + 1) begin : window
+    for (position = 0; position < LANES; position = position + 1) begin : window
         localparam [0:0] POSITION_PART = (position >= 3) ? 1'b1 : 1'b0;
 
-        if (position % 3 == 0) begin : first
-            assign arriving[position] = fb_rd_sample0;
-        end else if (position % 3 == 1) begin : second
-            assign arriving[position] = fb_rd_sample1;
-        end else begin : third
-            assign arriving[position] = fb_rd_sample2;
-        end
-
-        if (position < LANES) begin : hold
-            always @(posedge clk) begin
-                if (data_arrive && stage_part[7] == POSITION_PART) begin
-                    if (stage_kind[7] == KIND_NEXT_HEADER)
-                        next_header_hold[position] <= arriving[position][19:0];
-                    if (stage_kind[7] == KIND_BODY_HEAD)
-                        body_head_hold[position] <= arriving[position];
-                end
-            end
-        end
-    end
-endgenerate
-
-// first read of a two-read slot
-generate
-    if (READS > 1) begin : early_reads
-        reg [19:0] path_window [0:2];
-
-        for (position = 0; position < 3; position = position + 1) begin : capture
-            always @(posedge clk) begin
-                if (data_arrive && stage_kind[7] == KIND_PATH && !stage_part[7])
-                    path_window[position] <= arriving[position][19:0];
+        always @(posedge clk) begin
+            if (data_arrive && arrive_part == POSITION_PART) begin
+                if (arrive_kind == KIND_BODY_HEAD)
+                    body_head_hold[position] <= arriving[position % 3];
+                if (arrive_kind == KIND_NEXT_HEADER)
+                    next_header_hold[position] <= arriving[position % 3][19:0];
+                if (arrive_kind == KIND_HEADER_END)
+                    header_end_hold[position] <= arriving[position % 3][19:0];
             end
         end
     end
@@ -498,49 +423,49 @@ endgenerate
 // lanes
 
 reg  [9:0]  out_n;
-wire [31:0] lane_cleaned [0:LANES-1];
+wire [31:0] lane_data [0:LANES-1];
 wire [20:0] lane_word [0:LANES-1];
 wire        lane_inside [0:LANES-1];
 
 genvar lane;
 generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
-        localparam [9:0] LANE_OFFSET  = lane;
-        localparam [0:0] SAMPLE_EARLY = (lane < 3 * (READS - 1));
+        localparam [9:0] LANE_OFFSET = lane;
 
-        // header chip at Nh + n - lag
+        // chip index of n - lag - Np, or of Nh + n - lag - Np for a header tail,
+        // taken modulo Nm with one correction
         reg  [9:0]  delta;
+        reg         cyclic;
         reg  [8:0]  chip_index;
-        reg         chip_late;
-        reg  [9:4]  mask;
+        reg         chip_value;
+        reg         mask_early;
+        reg         mask_index;
+        reg         mask_sum;
 
         wire [9:0]  delta_next;
+        wire [9:0]  chip_offset;
         wire [9:0]  shifted;
         wire [8:0]  period;
         wire        chip;
 
-        assign delta_next = s1_n + LANE_OFFSET - {2'b00, s1_lag};
-        assign shifted    = delta + (pn945 ? 10'd217 : 10'd83);
-        assign period     = pn945 ? 9'd511 : 9'd255;
+        assign delta_next  = s1_n + LANE_OFFSET - {2'b00, s1_lag};
+        assign chip_offset = !delta[9] ? (pn945 ? -10'd217 : -10'd82) :
+                             cyclic    ? (pn945 ? 10'd294 : 10'd173) :
+                                         (pn945 ? 10'd217 : 10'd83);
+        assign shifted     = delta + chip_offset;
+        assign period      = pn945 ? 9'd511 : 9'd255;
 
         always @(posedge clk) begin
-            delta     <= delta_next;
-            chip_late <= chip;
+            delta      <= delta_next;
+            cyclic     <= s1_cyclic;
+            chip_value <= chip;
             if (shifted[9])
                 chip_index <= shifted[8:0] + period;
             else
                 chip_index <= shifted[8:0];
-        end
-
-        // paths with lag above n
-        reg mask_early;
-        reg mask_index;
-
-        always @(posedge clk) begin
-            mask_early <= s1_valid && s1_active && delta_next[9] && (s1_part == LAST_PART);
+            mask_early <= s1_valid && s1_active;
             mask_index <= mask_early;
-            mask[4]    <= mask_index;
-            mask[9:5]  <= mask[8:4];
+            mask_sum   <= mask_index;
         end
 
         pnie_pn_table u_chip (
@@ -549,271 +474,83 @@ generate
             .chip  (chip)
         );
 
-        // header tail sums, bits 10:0 with their carry and bits 20:11
-        reg  [11:0] header_low_i;
-        reg  [11:0] header_low_q;
-        reg  [9:0]  header_high_i;
-        reg  [9:0]  header_high_q;
-        reg  [16:0] header_tail_i;
-        reg  [16:0] header_tail_q;
+        // chip sums, bits 10:0 with their carry and bits 20:11. The next group may
+        // start right after the last path, so the last carry is added while the
+        // rounded sums are taken.
+        reg  [11:0] sum_low_i;
+        reg  [11:0] sum_low_q;
+        reg  [9:0]  sum_high_i;
+        reg  [9:0]  sum_high_q;
+        reg  [16:0] total_i;
+        reg  [16:0] total_q;
 
-        wire [20:0] gain_wide_i;
-        wire [20:0] gain_wide_q;
-        wire [20:0] header_term_i;
-        wire [20:0] header_term_q;
-        wire [11:0] header_low_start_i;
-        wire [11:0] header_low_start_q;
-        wire [9:0]  header_high_start_i;
-        wire [9:0]  header_high_start_q;
-        wire        header_carry;
+        wire [20:0] term_i;
+        wire [20:0] term_q;
+        wire [11:0] sum_low_start_i;
+        wire [11:0] sum_low_start_q;
+        wire [9:0]  sum_high_start_i;
+        wire [9:0]  sum_high_start_q;
+        wire        term_carry;
 
-        assign gain_wide_i    = {{5{header_gain_i[15]}}, header_gain_i};
-        assign gain_wide_q    = {{5{header_gain_q[15]}}, header_gain_q};
-        assign header_term_i  = mask[4] ? (gain_wide_i ^ {21{chip_late}}) : 21'd0;
-        assign header_term_q  = mask[4] ? (gain_wide_q ^ {21{chip_late}}) : 21'd0;
-        assign header_carry   = mask[4] && chip_late;
+        assign term_i     = mask_sum ? ({{5{lane_gain_i[15]}}, lane_gain_i} ^ {21{chip_value}}) : 21'd0;
+        assign term_q     = mask_sum ? ({{5{lane_gain_q[15]}}, lane_gain_q} ^ {21{chip_value}}) : 21'd0;
+        assign term_carry = mask_sum && chip_value;
 
-        assign header_low_start_i  = header_first ? 12'd8 : {1'b0, header_low_i[10:0]};
-        assign header_low_start_q  = header_first ? 12'd8 : {1'b0, header_low_q[10:0]};
-        assign header_high_start_i = header_first ? 10'd0 : header_high_i;
-        assign header_high_start_q = header_first ? 10'd0 : header_high_q;
+        assign sum_low_start_i  = header_first ? 12'd8 : {1'b0, sum_low_i[10:0]};
+        assign sum_low_start_q  = header_first ? 12'd8 : {1'b0, sum_low_q[10:0]};
+        assign sum_high_start_i = header_first ? 10'd0 : sum_high_i;
+        assign sum_high_start_q = header_first ? 10'd0 : sum_high_q;
 
         // masked slots add zero, so the sums need no load enable
         always @(posedge clk) begin
-            header_low_i  <= header_low_start_i + {1'b0, header_term_i[10:0]} + {11'd0, header_carry};
-            header_low_q  <= header_low_start_q + {1'b0, header_term_q[10:0]} + {11'd0, header_carry};
-            header_high_i <= header_high_start_i + header_term_i[20:11] + {9'd0, header_low_i[11] & ~header_first};
-            header_high_q <= header_high_start_q + header_term_q[20:11] + {9'd0, header_low_q[11] & ~header_first};
-            if (header_done) begin
-                header_tail_i <= {header_high_i, header_low_i[10:4]};
-                header_tail_q <= {header_high_q, header_low_q[10:4]};
+            sum_low_i  <= sum_low_start_i + {1'b0, term_i[10:0]} + {11'd0, term_carry};
+            sum_low_q  <= sum_low_start_q + {1'b0, term_q[10:0]} + {11'd0, term_carry};
+            sum_high_i <= sum_high_start_i + term_i[20:11] + {9'd0, sum_low_i[11] & ~header_first};
+            sum_high_q <= sum_high_start_q + term_q[20:11] + {9'd0, sum_low_q[11] & ~header_first};
+            if (sums_taken) begin
+                total_i <= {sum_high_i + {9'd0, sum_low_i[11]}, sum_low_i[10:4]};
+                total_q <= {sum_high_q + {9'd0, sum_low_q[11]}, sum_low_q[10:4]};
             end
         end
 
-        // body tail
-        wire [19:0] sample;
-
-        if (SAMPLE_EARLY) begin : early_sample
-            assign sample = early_reads.path_window[lane];
-        end else begin : late_sample
-            assign sample = arriving[lane][19:0];
-        end
-
-        reg  [9:0]  sample_i;
-        reg  [9:0]  sample_q;
-        reg  [10:0] sample_sum;
-
-        always @(posedge clk) begin
-            sample_i   <= sample[9:0];
-            sample_q   <= sample[19:10];
-            sample_sum <= {sample[9], sample[9:0]} + {sample[19], sample[19:10]};
-        end
-
-        // each product is taken as four sub-products of the coefficient's low byte
-        // and signed high part and the sample's five low bits and signed high part,
-        // then summed in halves split at bit 14. The low halves' carries enter the
-        // high halves of the body sums one cycle later.
-        // lane copies of the coefficients, to keep the fan-out of the sub-product
-        // rows low
-        reg  [15:0] coefficient_i;
-        reg  [17:0] coefficient_negated_sum;
-        reg  [16:0] coefficient_difference;
-
-        always @(posedge clk) begin
-            coefficient_i           <= hq_i;
-            coefficient_negated_sum <= 18'd0 - {{2{hq_i[15]}}, hq_i} - {{2{hq_q[15]}}, hq_q};
-            coefficient_difference  <= {hq_q[15], hq_q} - {hq_i[15], hq_i};
-        end
-
-        wire signed [8:0] common_coefficient_low;
-        wire signed [7:0] common_coefficient_high;
-        wire signed [8:0] quadrature_coefficient_low;
-        wire signed [9:0] quadrature_coefficient_high;
-        wire signed [8:0] in_phase_coefficient_low;
-        wire signed [8:0] in_phase_coefficient_high;
-        wire signed [5:0] common_sample_low;
-        wire signed [5:0] common_sample_high;
-        wire signed [5:0] quadrature_sample_low;
-        wire signed [4:0] quadrature_sample_high;
-        wire signed [5:0] in_phase_sample_low;
-        wire signed [4:0] in_phase_sample_high;
-
-        assign common_coefficient_low      = {1'b0, coefficient_i[7:0]};
-        assign common_coefficient_high     = coefficient_i[15:8];
-        assign quadrature_coefficient_low  = {1'b0, coefficient_negated_sum[7:0]};
-        assign quadrature_coefficient_high = coefficient_negated_sum[17:8];
-        assign in_phase_coefficient_low    = {1'b0, coefficient_difference[7:0]};
-        assign in_phase_coefficient_high   = coefficient_difference[16:8];
-        assign common_sample_low           = {1'b0, sample_sum[4:0]};
-        assign common_sample_high          = sample_sum[10:5];
-        assign quadrature_sample_low       = {1'b0, sample_q[4:0]};
-        assign quadrature_sample_high      = sample_q[9:5];
-        assign in_phase_sample_low         = {1'b0, sample_i[4:0]};
-        assign in_phase_sample_high        = sample_i[9:5];
-
-        // sub-products, named by coefficient part then sample part
-        reg  [13:0] common_low_low;
-        reg  [13:0] common_low_high;
-        reg  [13:0] common_high_low;
-        reg  [13:0] common_high_high;
-        reg  [13:0] quadrature_low_low;
-        reg  [13:0] quadrature_low_high;
-        reg  [13:0] quadrature_high_low;
-        reg  [13:0] quadrature_high_high;
-        reg  [13:0] in_phase_low_low;
-        reg  [13:0] in_phase_low_high;
-        reg  [13:0] in_phase_high_low;
-        reg  [13:0] in_phase_high_high;
-
-        always @(posedge clk) begin
-            common_low_low       <= common_coefficient_low * common_sample_low;
-            common_low_high      <= common_coefficient_low * common_sample_high;
-            common_high_low      <= common_coefficient_high * common_sample_low;
-            common_high_high     <= common_coefficient_high * common_sample_high;
-            quadrature_low_low   <= quadrature_coefficient_low * quadrature_sample_low;
-            quadrature_low_high  <= quadrature_coefficient_low * quadrature_sample_high;
-            quadrature_high_low  <= quadrature_coefficient_high * quadrature_sample_low;
-            quadrature_high_high <= quadrature_coefficient_high * quadrature_sample_high;
-            in_phase_low_low     <= in_phase_coefficient_low * in_phase_sample_low;
-            in_phase_low_high    <= in_phase_coefficient_low * in_phase_sample_high;
-            in_phase_high_low    <= in_phase_coefficient_high * in_phase_sample_low;
-            in_phase_high_high   <= in_phase_coefficient_high * in_phase_sample_high;
-        end
-
-        // product = low_low + low_high * 2^5 + high_low * 2^8 + high_high * 2^13,
-        // where low_low is below 2^13
-        reg  [15:0] common_low;
-        reg  [15:0] quadrature_low;
-        reg  [15:0] in_phase_low;
-        reg  [13:0] common_high;
-        reg  [13:0] quadrature_high;
-        reg  [13:0] in_phase_high;
-
-        always @(posedge clk) begin
-            common_low      <= {2'd0, common_low_low} + {2'd0, common_low_high[8:0], 5'd0} +
-                               {2'd0, common_high_low[5:0], 8'd0} + {2'd0, common_high_high[0], 13'd0};
-            quadrature_low  <= {2'd0, quadrature_low_low} + {2'd0, quadrature_low_high[8:0], 5'd0} +
-                               {2'd0, quadrature_high_low[5:0], 8'd0} + {2'd0, quadrature_high_high[0], 13'd0};
-            in_phase_low    <= {2'd0, in_phase_low_low} + {2'd0, in_phase_low_high[8:0], 5'd0} +
-                               {2'd0, in_phase_high_low[5:0], 8'd0} + {2'd0, in_phase_high_high[0], 13'd0};
-            common_high     <= {{9{common_low_high[13]}}, common_low_high[13:9]} +
-                               {{6{common_high_low[13]}}, common_high_low[13:6]} +
-                               {common_high_high[13], common_high_high[13:1]};
-            quadrature_high <= {{9{quadrature_low_high[13]}}, quadrature_low_high[13:9]} +
-                               {{6{quadrature_high_low[13]}}, quadrature_high_low[13:6]} +
-                               {quadrature_high_high[13], quadrature_high_high[13:1]};
-            in_phase_high   <= {{9{in_phase_low_high[13]}}, in_phase_low_high[13:9]} +
-                               {{6{in_phase_high_low[13]}}, in_phase_high_low[13:6]} +
-                               {in_phase_high_high[13], in_phase_high_high[13:1]};
-        end
-
-        // body tail sums, bits 13:0 with their carries and bits 30:14
-        reg  [17:0] body_low_i;
-        reg  [17:0] body_low_q;
-        reg  [16:0] body_high_i;
-        reg  [16:0] body_high_q;
-        reg         first_low_i;
-        reg         first_low_q;
-        reg         first_high_i;
-        reg         first_high_q;
-        reg         mask_low_i;
-        reg         mask_low_q;
-        reg         mask_high_i;
-        reg         mask_high_q;
-
-        always @(posedge clk) begin
-            first_low_i  <= body_starting;
-            first_low_q  <= body_starting;
-            first_high_i <= body_starting;
-            first_high_q <= body_starting;
-            mask_low_i   <= mask[9];
-            mask_low_q   <= mask[9];
-            mask_high_i  <= mask[9];
-            mask_high_q  <= mask[9];
-        end
-
-        wire [17:0] body_low_start_i;
-        wire [17:0] body_low_start_q;
-        wire [16:0] body_high_start_i;
-        wire [16:0] body_high_start_q;
-        wire [3:0]  body_carry_i;
-        wire [3:0]  body_carry_q;
-        wire [15:0] common_low_i;
-        wire [15:0] common_low_q;
-        wire [15:0] quadrature_low_i;
-        wire [15:0] in_phase_low_q;
-        wire [13:0] common_high_i;
-        wire [13:0] common_high_q;
-        wire [13:0] quadrature_high_i;
-        wire [13:0] in_phase_high_q;
-
-        assign body_low_start_i       = first_low_i ? 18'd8192 : {4'd0, body_low_i[13:0]};
-        assign body_low_start_q       = first_low_q ? 18'd8192 : {4'd0, body_low_q[13:0]};
-        assign body_high_start_i      = first_high_i ? 17'd0 : body_high_i;
-        assign body_high_start_q      = first_high_q ? 17'd0 : body_high_q;
-        assign body_carry_i           = first_high_i ? 4'd0 : body_low_i[17:14];
-        assign body_carry_q           = first_high_q ? 4'd0 : body_low_q[17:14];
-        assign common_low_i           = mask_low_i ? common_low : 16'd0;
-        assign common_low_q           = mask_low_q ? common_low : 16'd0;
-        assign quadrature_low_i       = mask_low_i ? quadrature_low : 16'd0;
-        assign in_phase_low_q         = mask_low_q ? in_phase_low : 16'd0;
-        assign common_high_i          = mask_high_i ? common_high : 14'd0;
-        assign common_high_q          = mask_high_q ? common_high : 14'd0;
-        assign quadrature_high_i      = mask_high_i ? quadrature_high : 14'd0;
-        assign in_phase_high_q        = mask_high_q ? in_phase_high : 14'd0;
-
-        always @(posedge clk) begin
-            body_low_i  <= body_low_start_i + {2'd0, common_low_i} + {2'd0, quadrature_low_i};
-            body_low_q  <= body_low_start_q + {2'd0, common_low_q} + {2'd0, in_phase_low_q};
-            body_high_i <= body_high_start_i + {13'd0, body_carry_i} + {{3{common_high_i[13]}}, common_high_i} +
-                           {{3{quadrature_high_i[13]}}, quadrature_high_i};
-            body_high_q <= body_high_start_q + {13'd0, body_carry_q} + {{3{common_high_q[13]}}, common_high_q} +
-                           {{3{in_phase_high_q[13]}}, in_phase_high_q};
-        end
-
-        // cleaned header head and corrected body head, saturated one cycle later
-        reg  [17:0] cleaned_i;
-        reg  [17:0] cleaned_q;
+        // corrected body head, saturated one cycle later
         reg  [18:0] corrected_i;
         reg  [18:0] corrected_q;
 
-        wire [19:0] next_header;
         wire [20:0] body_head;
+        wire [19:0] next_header;
+        wire [19:0] header_end;
         wire [9:0]  lane_n;
+        wire        lane_late;
 
-        assign next_header = next_header_hold[lane];
         assign body_head   = body_head_hold[lane];
+        assign next_header = next_header_hold[lane];
+        assign header_end  = header_end_hold[lane];
         assign lane_n      = out_n + LANE_OFFSET;
+        assign lane_late   = (lane_n < {2'b00, late_limit});
 
         always @(posedge clk) begin
-            cleaned_i   <= {{8{next_header[9]}}, next_header[9:0]} - {body_high_i[16], body_high_i};
-            cleaned_q   <= {{8{next_header[19]}}, next_header[19:10]} - {body_high_q[16], body_high_q};
-            corrected_i <= {{9{body_head[9]}}, body_head[9:0]} - {{2{header_tail_i[16]}}, header_tail_i} +
-                           {{2{body_high_i[16]}}, body_high_i};
-            corrected_q <= {{9{body_head[19]}}, body_head[19:10]} - {{2{header_tail_q[16]}}, header_tail_q} +
-                           {{2{body_high_q[16]}}, body_high_q};
+            corrected_i <= {{9{body_head[9]}}, body_head[9:0]} + {{9{next_header[9]}}, next_header[9:0]} -
+                           {{2{total_i[16]}}, total_i};
+            corrected_q <= {{9{body_head[19]}}, body_head[19:10]} + {{9{next_header[19]}}, next_header[19:10]} -
+                           {{2{total_q[16]}}, total_q};
         end
 
-        assign lane_cleaned[lane] = {saturate16({{3{cleaned_q[17]}}, cleaned_q}),
-                                     saturate16({{3{cleaned_i[17]}}, cleaned_i})};
-        assign lane_inside[lane]  = (lane_n <= 10'd255);
-        assign lane_word[lane]    = lane_inside[lane] ?
-                                    {body_head[20], saturate10(corrected_q), saturate10(corrected_i)} :
-                                    body_head;
+        // a pass writes the rebuilt header, the final correction the raw samples
+        // at the header's end for the residual
+        assign lane_data[lane]   = correcting ?
+                                   {{6{header_end[19]}}, header_end[19:10], {6{header_end[9]}}, header_end[9:0]} :
+                                   {saturate16(total_q), saturate16(total_i)};
+        assign lane_inside[lane] = (lane_n <= 10'd255);
+        assign lane_word[lane]   = lane_late ? {body_head[20], saturate10(corrected_q), saturate10(corrected_i)} :
+                                   body_head;
     end
 endgenerate
 
-reg result_trigger;
-
-always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-        result_trigger <= 1'b0;
-    else
-        result_trigger <= output_trigger;
-end
-
 always @(posedge clk) begin
-    if (setting_up && setup_step == 4'd15)
+    if (starting)
+        out_n <= restore_start;
+    else if (setting_up && setup_step == 4'd15)
         out_n <= group_n;
     else if (result_trigger)
         out_n <= out_n + LANE_STEP;
@@ -849,7 +586,7 @@ end
 always @(posedge clk) begin
     for (write_index = 0; write_index < LANES; write_index = write_index + 1) begin
         if (result_trigger)
-            write_data[write_index] <= lane_cleaned[write_index];
+            write_data[write_index] <= lane_data[write_index];
         else if (write_index < LANES - 1)
             write_data[write_index] <= write_data[write_index + 1];
     end
@@ -868,7 +605,7 @@ always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
         word_trigger <= 1'b0;
     else
-        word_trigger <= result_trigger && final_correction;
+        word_trigger <= result_trigger && correcting;
 end
 
 always @(posedge clk) begin
@@ -943,12 +680,12 @@ always @(posedge clk) begin
         word_addr <= (word_addr == 12'd3071) ? 12'd0 : word_addr + 12'd1;
 end
 
-// completion
+// completion, at once for a PN945 pass, which changes nothing
 
 wire finished;
 
-assign finished = !setting_up && !issuing && !s1_valid && (stage_valid == 10'd0) && !result_trigger && !word_trigger &&
-                  (writes_left == 3'd0) && (buffer_count < 3'd3) && !fb_cw_req;
+assign finished = !setting_up && !issuing && !s1_valid && (stage_valid == 4'd0) && !sums_ready && !result_trigger &&
+                  !word_trigger && (writes_left == 3'd0) && (buffer_count < 3'd3) && !fb_cw_req;
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -957,7 +694,7 @@ always @(posedge clk or negedge rst_n) begin
     end else if (done) begin
         busy <= 1'b0;
         done <= 1'b0;
-    end else if (start && !busy) begin
+    end else if (starting) begin
         busy <= 1'b1;
     end else if (busy && finished) begin
         done <= 1'b1;

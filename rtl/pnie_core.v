@@ -70,7 +70,6 @@ module pnie_core #(
     wire        sample_reset_bit;
     wire [1:0]  passes_pn420;
     wire [1:0]  passes_pn945;
-    wire [15:0] pn_inv;
     wire [15:0] acq_threshold;
     wire [15:0] lock_threshold;
     wire [15:0] path_threshold;
@@ -78,6 +77,7 @@ module pnie_core #(
     wire [1:0]  avg_shift;
     wire [3:0]  csi_shift;
     wire [3:0]  csi_default;
+    wire [7:0]  echo_boundary_field;
     wire        spi_bist_start;
     wire        locked;
     wire        acquiring;
@@ -116,6 +116,7 @@ module pnie_core #(
 
     // schedule
     wire        frame_pn945;
+    wire [7:0]  frame_echo_boundary;
     wire [13:0] body_start;
     wire [1:0]  fb_owner;
     wire [1:0]  ws_owner;
@@ -154,6 +155,11 @@ module pnie_core #(
     wire [383:0] path_gain_i;
     wire [383:0] path_gain_q;
     wire [19:0]  path_peak;
+    wire [7:0]   echo_boundary;
+    wire         bounds_busy;
+    wire         bounds_done;
+    wire [7:0]   late_max;
+    wire [7:0]   echo_depth;
     wire         path_cir_req;
     wire         path_cir_write;
     wire [7:0]   path_cir_addr;
@@ -272,7 +278,7 @@ module pnie_core #(
 
     assign fb_clk_en = fb_busy | fb_rd_req | fifo_busy | fb_cw_req | bist_running;
     assign corr_clk_en = corr_start | corr_busy | bist_running;
-    assign path_clk_en = path_start | path_busy | cir_req | cir_read_tail | bist_running;
+    assign path_clk_en = path_start | path_busy | bounds_busy | cir_req | cir_read_tail | bist_running;
     assign cancel_clk_en = cancel_start | cancel_busy | bist_running;
     assign resid_clk_en = resid_start | resid_update_start | resid_busy | ws_req | ws_read_tail | spec_req | spec_read_tail | bist_running;
     assign out_clk_en = out_start | out_busy | bist_running;
@@ -387,6 +393,7 @@ module pnie_core #(
         .passes_pn945            (passes_pn945),
         .acq_threshold           (acq_threshold),
         .lock_threshold          (lock_threshold),
+        .echo_boundary           (echo_boundary),
         .sample_valid            (sample_valid),
         .sample_addr             (sample_addr),
         .sample_flag             (sample_flag),
@@ -408,6 +415,7 @@ module pnie_core #(
         .path_done               (path_done),
         .path_peak               (path_peak),
         .path_active             (path_active),
+        .bounds_done             (bounds_done),
         .cancel_start            (cancel_start),
         .cancel_final_correction (cancel_final_correction),
         .cancel_done             (cancel_done),
@@ -420,6 +428,7 @@ module pnie_core #(
         .spectrum_valid          (spectrum_valid),
         .out_done                (out_done),
         .frame_pn945             (frame_pn945),
+        .frame_echo_boundary     (frame_echo_boundary),
         .body_start              (body_start),
         .fb_owner                (fb_owner),
         .ws_owner                (ws_owner),
@@ -446,6 +455,7 @@ module pnie_core #(
         .offset        (corr_offset),
         .clear_peak    (corr_clear_peak),
         .use_workspace (corr_use_workspace),
+        .echo_depth    (echo_depth),
         .busy          (corr_busy),
         .done          (corr_done),
         .fb_rd_req     (corr_fb_rd_req),
@@ -494,6 +504,25 @@ module pnie_core #(
         .cir_grant      (path_cir_grant)
     );
 
+    // effective pre-echo boundary, taken by the sequencer at each frame start
+    assign echo_boundary = (echo_boundary_field < 8'd165) ? 8'd165 : echo_boundary_field;
+
+    // The bounds follow each new path list, and the next unit starts only once they
+    // are done. Each unit latches them at its own start.
+    pnie_path_bounds u_path_bounds (
+        .clk           (gclk_path),
+        .rst_n         (dp_rst_n),
+        .start         (path_done),
+        .pn945         (frame_pn945),
+        .echo_boundary (frame_echo_boundary),
+        .path_active   (path_active),
+        .path_lag      (path_lag),
+        .busy          (bounds_busy),
+        .done          (bounds_done),
+        .late_max      (late_max),
+        .echo_depth    (echo_depth)
+    );
+
     pnie_cancel #(
         .CANCEL_LANES (CANCEL_LANES)
     ) u_cancel (
@@ -503,7 +532,9 @@ module pnie_core #(
         .final_correction (cancel_final_correction),
         .pn945            (frame_pn945),
         .body_start       (body_start),
-        .pn_inv           (pn_inv),
+        .late_max         (late_max),
+        .echo_depth       (echo_depth),
+        .echo_boundary    (frame_echo_boundary),
         .path_active      (path_active),
         .path_lag         (path_lag),
         .path_gain_i      (path_gain_i),
@@ -533,6 +564,8 @@ module pnie_core #(
         .spec_first   (spec_first),
         .pn945        (frame_pn945),
         .avg_shift    (avg_shift),
+        .late_max     (late_max),
+        .echo_depth   (echo_depth),
         .path_active  (path_active),
         .path_lag     (path_lag),
         .path_gain_i  (path_gain_i),
@@ -618,7 +651,7 @@ module pnie_core #(
         .sample_reset_bit    (sample_reset_bit),
         .passes_pn420        (passes_pn420),
         .passes_pn945        (passes_pn945),
-        .pn_inv              (pn_inv),
+        .pn_inv              (),
         .acq_threshold       (acq_threshold),
         .lock_threshold      (lock_threshold),
         .path_threshold      (path_threshold),
@@ -626,6 +659,7 @@ module pnie_core #(
         .avg_shift           (avg_shift),
         .csi_shift           (csi_shift),
         .csi_default         (csi_default),
+        .echo_boundary       (echo_boundary_field),
         .spi_bist_start      (spi_bist_start),
         .irq                 (irq),
         .status_locked       (locked),

@@ -8,6 +8,7 @@ module pnie_correlator (
     input  wire [12:0] offset,
     input  wire        clear_peak,
     input  wire        use_workspace,
+    input  wire [7:0]  echo_depth,
     output reg         busy,
     output reg         done,
 
@@ -51,6 +52,8 @@ module pnie_correlator (
     // mode constants
     wire [8:0] sequence_length = pn945 ? 9'd511 : 9'd255;
     wire [8:0] prefix_length = pn945 ? 9'd217 : 9'd82;
+    wire [8:0] window_offset = pn945 ? 9'd255 : 9'd164;
+    wire [8:0] chip_phase = window_offset - prefix_length;
     wire [8:0] acquire_length = pn945 ? 9'd256 : 9'd128;
     wire [12:0] frame_length = pn945 ? 13'd4725 : 13'd4200;
     wire [4:0] round_bias = acquire ? 5'd0 : (pn945 ? 5'd16 : 5'd8);
@@ -61,28 +64,37 @@ module pnie_correlator (
     assign ws_write = 1'b0;
 
     // beat issue. Sweep v reads the window cyclically from index 16v, so lane 0 needs
-    // chip c(t) at beat t of every sweep and the chip delay line carries over between
-    // sweeps. Only the first sweep is preceded by 15 priming beats.
+    // chip c(t + chip_phase) at beat t of every sweep and the chip delay line carries
+    // over between sweeps. Only the first sweep is preceded by 15 priming beats. The
+    // phase makes lag l count from the header start although the window starts later.
     reg         issue_active;
     reg         priming;
     reg  [8:0]  beat_count;
+    reg  [8:0]  chip_index;
     reg  [8:0]  position;
     reg  [3:0]  sweep;
     reg  [14:0] window_start;
+    reg  [8:0]  restore_start;
     reg  [4:0]  buffer_count;
 
     wire [8:0] final_beat = acquire ? (acquire_length + 9'd14) : (sequence_length - 9'd1);
     wire sweep_end = ~priming & (beat_count == final_beat);
     wire last_sweep = acquire | (sweep == 4'd15);
     wire issue = issue_active & ~(sweep_end & (buffer_count != 5'd0));
-    wire [9:0] header_position = {1'b0, prefix_length} + {1'b0, position};
-    wire from_workspace = use_workspace & ~acquire & ~priming & (header_position < 10'd256);
     wire chip_valid = ~acquire | (beat_count < acquire_length);
     wire table_chip;
 
+    // PN420 re-estimates take header positions 164..255 and, below a pre-echo, the
+    // window's last positions from the workspace (addresses p and p - 255)
+    wire [9:0] header_position = {1'b0, window_offset} + {1'b0, position};
+    wire restored_head = ~header_position[9] & ~header_position[8];
+    wire restored_tail = position >= restore_start;
+    wire from_workspace = use_workspace & ~pn945 & ~acquire & ~priming & (restored_head | restored_tail);
+    wire [7:0] workspace_address = header_position[7:0] + {7'd0, header_position[8]};
+
     pnie_pn_table u_pn_table (
         .pn945 (pn945),
-        .index (beat_count),
+        .index (chip_index),
         .chip  (table_chip)
     );
 
@@ -91,23 +103,34 @@ module pnie_correlator (
             issue_active <= 1'b0;
             priming <= 1'b0;
             beat_count <= 9'd0;
+            chip_index <= 9'd0;
             position <= 9'd0;
             sweep <= 4'd0;
             window_start <= 15'd0;
+            restore_start <= 9'd256;
         end else if (launch) begin
             issue_active <= 1'b1;
             position <= 9'd0;
             sweep <= 4'd0;
+            restore_start <= 9'd256 - {1'b0, echo_depth};
             if (acquire) begin
                 priming <= 1'b0;
                 beat_count <= 9'd0;
+                chip_index <= 9'd0;
                 window_start <= {1'b0, base};
             end else begin
                 priming <= 1'b1;
                 beat_count <= sequence_length - 9'd15;
-                window_start <= {1'b0, base} + {6'd0, prefix_length};
+                chip_index <= chip_phase - 9'd15;
+                window_start <= {1'b0, base} + {6'd0, window_offset};
             end
         end else if (issue) begin
+            if (chip_index == sequence_length - 9'd1) begin
+                chip_index <= 9'd0;
+            end else begin
+                chip_index <= chip_index + 9'd1;
+            end
+
             if (priming) begin
                 if (beat_count == sequence_length - 9'd1) begin
                     priming <= 1'b0;
@@ -156,7 +179,7 @@ module pnie_correlator (
 
     always @(posedge clk) begin
         address_sum <= window_start + {6'd0, position};
-        workspace_address1 <= header_position[7:0];
+        workspace_address1 <= workspace_address;
     end
 
     // stage 2: frame buffer request, ring wrap

@@ -7,6 +7,8 @@ module pnie_residual (
     input  wire         spec_first,
     input  wire         pn945,
     input  wire [1:0]   avg_shift,
+    input  wire [7:0]   late_max,
+    input  wire [7:0]   echo_depth,
     input  wire [23:0]  path_active,
     input  wire [191:0] path_lag,
     input  wire [383:0] path_gain_i,
@@ -121,6 +123,24 @@ always @(posedge clk or negedge rst_n) begin
     end
 end
 
+// PN420 positions that a body sample reaches are left out: header position
+// 164 + n below late_max, or at 420 - echo_depth and above
+reg [8:0] low_limit;
+reg [8:0] high_limit;
+
+always @(posedge clk) begin
+    if (start && !busy) begin
+        if (pn945 || late_max <= 8'd164)
+            low_limit <= 9'd0;
+        else
+            low_limit <= {1'b0, late_max} - 9'd164;
+        if (pn945)
+            high_limit <= 9'd256;
+        else
+            high_limit <= 9'd256 - {1'b0, echo_depth};
+    end
+end
+
 reg [7:0] lag_select;
 reg       active_select;
 integer   path_index;
@@ -180,15 +200,19 @@ reg [2:0]  rebuild_stage_valid;
 
 wire [9:0] offset_a;
 wire [9:0] offset_b;
-wire [9:0] prefix;
+wire [9:0] phase_a;
+wire [9:0] phase_b;
 wire [8:0] period;
 wire       chip_a;
 wire       chip_b;
 
-assign prefix   = pn945 ? 10'd217 : 10'd82;
+// chip of header position Nh - 256 + n - lag - Np, which is n - lag + 472 in PN945
+// and n - lag + 82 in PN420, taken modulo Nm with one correction
 assign period   = pn945 ? 9'd511 : 9'd255;
-assign offset_a = {r2_delta_a[8], r2_delta_a} - prefix;
-assign offset_b = {r2_delta_b[8], r2_delta_b} - prefix;
+assign phase_a  = pn945 ? -10'd39 : (r2_delta_a[8] ? 10'd82 : -10'd173);
+assign phase_b  = pn945 ? -10'd39 : (r2_delta_b[8] ? 10'd82 : -10'd173);
+assign offset_a = {r2_delta_a[8], r2_delta_a} + phase_a;
+assign offset_b = {r2_delta_b[8], r2_delta_b} + phase_b;
 
 reg [15:0] gain_i_select;
 reg [15:0] gain_q_select;
@@ -246,8 +270,8 @@ always @(posedge clk) begin
     r2_path    <= r1_path;
     r2_delta_a <= delta_a_next;
     r2_delta_b <= delta_b_next;
-    r2_mask_a  <= r1_valid && r1_active && !delta_a_next[8];
-    r2_mask_b  <= r1_valid && r1_active && !delta_b_next[8];
+    r2_mask_a  <= r1_valid && r1_active;
+    r2_mask_b  <= r1_valid && r1_active;
 
     r3_first   <= r2_first;
     r3_last    <= r2_last;
@@ -343,13 +367,18 @@ end
 // z(bitrev8(n)) arrives in the cycle in which both sums are final
 reg [31:0] received_a;
 reg [7:0]  finished_leader;
+reg        masked_a;
+reg        masked_b;
 reg        r2_read;
 reg        r3_read;
 reg        r4_read;
 
 always @(posedge clk) begin
-    if (slot_active && slot == 5'd23)
+    if (slot_active && slot == 5'd23) begin
         finished_leader <= leader;
+        masked_a        <= ({1'b0, leader} < low_limit) || ({1'b0, leader} >= high_limit);
+        masked_b        <= ({1'b0, partner} < low_limit) || ({1'b0, partner} >= high_limit);
+    end
     r2_read <= r1_valid && r1_last;
     r3_read <= r2_read;
     r4_read <= r3_read;
@@ -380,8 +409,8 @@ always @(posedge clk) begin
     end
 end
 
-assign residual_a = {saturate16(residual_a_q), saturate16(residual_a_i)};
-assign residual_b = {saturate16(residual_b_q), saturate16(residual_b_i)};
+assign residual_a = masked_a ? 32'd0 : {saturate16(residual_a_q), saturate16(residual_a_i)};
+assign residual_b = masked_b ? 32'd0 : {saturate16(residual_b_q), saturate16(residual_b_i)};
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n)

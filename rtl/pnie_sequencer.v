@@ -8,6 +8,7 @@ module pnie_sequencer (
     input  wire [1:0]  passes_pn945,
     input  wire [15:0] acq_threshold,
     input  wire [15:0] lock_threshold,
+    input  wire [7:0]  echo_boundary,
 
     input  wire        sample_valid,
     input  wire [13:0] sample_addr,
@@ -32,6 +33,7 @@ module pnie_sequencer (
     input  wire        path_done,
     input  wire [19:0] path_peak,
     input  wire [23:0] path_active,
+    input  wire        bounds_done,
 
     output reg         cancel_start,
     output reg         cancel_final_correction,
@@ -48,6 +50,7 @@ module pnie_sequencer (
     input  wire        out_done,
 
     output reg         frame_pn945,
+    output reg  [7:0]  frame_echo_boundary,
     output reg  [13:0] body_start,
     output reg  [1:0]  fb_owner,
     output reg  [1:0]  ws_owner,
@@ -161,7 +164,7 @@ module pnie_sequencer (
     reg  [13:0] frame_hs;
     reg  [13:0] pending_hs;
     reg         corr_seen;
-    reg         path_seen;
+    reg         bounds_seen;
     reg         output_seen;
     reg         fft_seen;
     reg  [2:0]  lost_step;
@@ -395,7 +398,9 @@ module pnie_sequencer (
     end
 
     // frame readiness and frames whose header has started
-    // the postfix of H(k+1) is never read, so the frame can start as its last sample enters
+    // The frame starts as the last sample of H(k+1) enters. The packer writes the
+    // header's last word only after up to two more samples, and the first PN420 sweep
+    // reads position 418 about 260 cycles later.
     wire ready_event = locked & ~lose_lock & ready_wait & sample_valid & (position == $signed({5'd0, header_length - 10'd1}));
 
     always @(posedge clk or negedge rst_n) begin
@@ -420,8 +425,8 @@ module pnie_sequencer (
         end
     end
 
-    // frame schedule
-    wire estimate_complete = (corr_seen | corr_done) & (path_seen | path_done);
+    // frame schedule, an estimate ends once the bounds of its new path list are taken
+    wire estimate_complete = (corr_seen | corr_done) & (bounds_seen | bounds_done);
     wire output_complete = (output_seen | out_done) & (fft_seen | resid_fft_done);
     wire frame_go = (proc_state == PROC_IDLE) & ready_pending & ~flags_pending & correlator_free & ~mode_change;
     wire [1:0] passes_in_use = mode_in_use ? passes_pn945 : passes_pn420;
@@ -434,11 +439,12 @@ module pnie_sequencer (
             frame_hs <= 14'd0;
             pending_hs <= 14'd0;
             frame_pn945 <= 1'b0;
+            frame_echo_boundary <= 8'hfc;
             body_start <= 14'd0;
             ready_pending <= 1'b0;
             dropping <= 1'b0;
             corr_seen <= 1'b0;
-            path_seen <= 1'b0;
+            bounds_seen <= 1'b0;
             output_seen <= 1'b0;
             fft_seen <= 1'b0;
             corr_running <= 1'b0;
@@ -503,10 +509,11 @@ module pnie_sequencer (
                         pass <= 2'd0;
                         frame_passes <= passes_in_use;
                         frame_pn945 <= mode_in_use;
+                        frame_echo_boundary <= echo_boundary;
                         frame_hs <= pending_hs;
                         body_start <= ring_sub(pending_hs, BODY_LENGTH);
                         corr_seen <= 1'b0;
-                        path_seen <= 1'b0;
+                        bounds_seen <= 1'b0;
                         corr_start <= 1'b1;
                         corr_acquire <= 1'b0;
                         corr_pn945 <= mode_in_use;
@@ -525,8 +532,8 @@ module pnie_sequencer (
                     if (corr_done) begin
                         corr_seen <= 1'b1;
                     end
-                    if (path_done) begin
-                        path_seen <= 1'b1;
+                    if (bounds_done) begin
+                        bounds_seen <= 1'b1;
                     end
                     if (estimate_complete) begin
                         if (dropping | drop_frame) begin
@@ -576,7 +583,7 @@ module pnie_sequencer (
                         end else begin
                             proc_state <= PROC_ESTIMATE;
                             corr_seen <= 1'b0;
-                            path_seen <= 1'b0;
+                            bounds_seen <= 1'b0;
                             corr_start <= 1'b1;
                             corr_acquire <= 1'b0;
                             corr_base <= frame_hs;

@@ -19,6 +19,7 @@ module pnie_spi_regs (
     output reg  [1:0]  avg_shift,
     output reg  [3:0]  csi_shift,
     output reg  [3:0]  csi_default,
+    output reg  [7:0]  echo_boundary,
     output reg         spi_bist_start,
     output reg         irq,
     input  wire        status_locked,
@@ -67,6 +68,7 @@ module pnie_spi_regs (
     localparam [6:0] ADDR_CIR_I = 7'h11;
     localparam [6:0] ADDR_CIR_Q = 7'h12;
     localparam [6:0] ADDR_LAST_FRAME = 7'h13;
+    localparam [6:0] ADDR_ECHO_BOUNDARY = 7'h14;
     localparam [15:0] CHIP_ID = 16'h5049;
 
     reg  [5:0]  bit_count;
@@ -230,6 +232,7 @@ module pnie_spi_regs (
             avg_shift <= 2'd2;
             csi_shift <= 4'd4;
             csi_default <= 4'd8;
+            echo_boundary <= 8'hfc;
             irq_enable <= 4'd0;
             irq_status <= 4'd0;
             spectrum_addr <= 8'd0;
@@ -284,6 +287,9 @@ module pnie_spi_regs (
                     ADDR_CIR_ADDR: begin
                         cir_addr <= write_data[7:0];
                     end
+                    ADDR_ECHO_BOUNDARY: begin
+                        echo_boundary <= write_data[7:0];
+                    end
                     default: begin
                     end
                 endcase
@@ -312,6 +318,7 @@ module pnie_spi_regs (
             ADDR_CIR_ADDR:       register_value = {8'd0, cir_addr};
             ADDR_CIR_Q:          register_value = cir_q_latched;
             ADDR_LAST_FRAME:     register_value = {last_paths, 6'd0, last_passes};
+            ADDR_ECHO_BOUNDARY:  register_value = {8'd0, echo_boundary};
             default:             register_value = 16'd0;
         endcase
     end

@@ -16,20 +16,24 @@ RING = 9216
 BODY = model.BODY
 LAGS = model.LAGS
 PATHS = model.PATHS
+HEAD = 258
 
-# body starts that put the head, the tail or the next header across the ring's
-# end, and every alignment of the body head to a word
+# body starts that put the head, the next header or its end across the ring's end,
+# and every alignment of the body head to a word
 STARTS = [0, 1, 2, RING - 1, RING - 2, RING - 3, RING - BODY, RING - BODY - 1, RING - BODY + 5,
-          RING - 256, RING - 257, RING - BODY - 200]
+          RING - 256, RING - 257, RING - BODY - 200, RING - BODY - 700, RING - BODY - 944]
 
 
-def busy_cycles(lanes, final):
+def busy_cycles(lanes, pn945, final, echo_depth):
     """Busy cycles of one run, from the cycle after start to done."""
-    reads = (lanes + 2) // 3
-    groups = (258 + lanes - 1) // lanes
-    slots = PATHS + (2 if final else 1)
-    drain = max(lanes, 3) if final else lanes
-    return groups * slots * reads + drain + 30
+    if final:
+        groups = (HEAD + lanes - 1) // lanes
+        return 16 + 24 * groups + 9 + max(lanes, 3)
+    if pn945:
+        return 2
+    first = 165 - echo_depth if echo_depth >= 2 else 164
+    groups = (LAGS - first + lanes - 1) // lanes
+    return 24 * groups + 9 + lanes
 
 
 def signed(value, width):
@@ -55,29 +59,36 @@ def path_list(entries):
     return paths
 
 
-def expected(ring, body_start, entries, pn_inv, pn945, final):
+def expected(ring, body_start, entries, boundary, pn945, final):
+    """Workspace, written addresses and ring after one run, from the model's functions."""
     mode = model.PN945 if pn945 else model.PN420
     body = [ring[(body_start + n) % RING] for n in range(BODY)]
-    header = [ring[(body_start + BODY + n) % RING] for n in range(LAGS)]
+    header = [ring[(body_start + BODY + n) % RING] for n in range(mode.header)]
     body_i = [signed(word, 10) for word in body]
     body_q = [signed(word >> 10, 10) for word in body]
     header_i = [signed(word, 10) for word in header]
     header_q = [signed(word >> 10, 10) for word in header]
 
     paths = path_list(entries)
-    gains = model.body_gains(paths, pn_inv)
-    tail_i, tail_q, header_tail_i, header_tail_q = model.tails(paths, gains, body_i, body_q, mode)
-    clean_i, clean_q = model.clean_header(header_i, header_q, (tail_i, tail_q))
-    workspace = [((q & 0xFFFF) << 16) | (i & 0xFFFF) for i, q in zip(clean_i, clean_q)]
-
+    late_max, echo_depth = model.path_bounds(paths, mode, boundary)
+    workspace = [0] * LAGS
+    written = [0] * LAGS
     corrected = list(ring)
     if final:
-        head_i, head_q = model.correct_body_head(body_i, body_q, (tail_i, tail_q),
-                                                 (header_tail_i, header_tail_q))
-        for n in range(LAGS):
+        head = model.final_head(paths, mode, boundary, header_i, header_q, body_i, body_q)
+        for n in range(HEAD):
             address = (body_start + n) % RING
-            corrected[address] = pack_sample(head_i[n], head_q[n], ring[address] >> 20)
-    return workspace, corrected
+            corrected[address] = pack_sample(head[0][n], head[1][n], ring[address] >> 20)
+        ws_i, ws_q = model.residual_input(header_i, header_q, mode)
+        workspace = [((q & 0xFFFF) << 16) | (i & 0xFFFF) for i, q in zip(ws_i, ws_q)]
+        written = [1] * LAGS
+    elif not pn945:
+        restored = model.restore_addresses(mode, echo_depth)
+        rebuilt_i, rebuilt_q = model.rebuild_header(paths, [position for position, _ in restored], mode)
+        for (_, address), value_i, value_q in zip(restored, rebuilt_i, rebuilt_q):
+            workspace[address] = ((value_q & 0xFFFF) << 16) | (value_i & 0xFFFF)
+            written[address] = 1
+    return late_max, echo_depth, workspace, written, corrected
 
 
 def filler_ring(rng):
@@ -96,7 +107,7 @@ def model_cases(folder, rng):
         keys = dict(word.split("=") for word in words[2:])
         pn945 = keys["pn945"] == "1"
         final = keys["final"] == "1"
-        pn_inv = int(keys["pn_inv"])
+        boundary = int(keys["echo_boundary"])
         entries = []
         for word in read_hex(folder / f"{tag}_list.hex"):
             entries.append(((word >> 40) & 1, (word >> 32) & 0xFF, signed(word, 16), signed(word >> 16, 16)))
@@ -108,14 +119,17 @@ def model_cases(folder, rng):
         for n, word in enumerate(read_hex(folder / f"{tag}_header.hex")):
             ring[(body_start + BODY + n) % RING] = (ring[(body_start + BODY + n) % RING] & (1 << 20)) | word
 
-        workspace, corrected = expected(ring, body_start, entries, pn_inv, pn945, final)
-        if workspace != read_hex(folder / f"{tag}_z.hex"):
-            sys.exit(f"{tag}: z from the model functions differs from the model's file")
+        late_max, echo_depth, workspace, written, corrected = expected(ring, body_start, entries, boundary,
+                                                                       pn945, final)
+        if (late_max, echo_depth) != (int(keys["late_max"]), int(keys["echo_depth"])):
+            sys.exit(f"{tag}: path bounds from the model functions differ from the model's manifest")
+        if workspace != read_hex(folder / f"{tag}_z.hex") or written != read_hex(folder / f"{tag}_written.hex"):
+            sys.exit(f"{tag}: workspace from the model functions differs from the model's files")
         if final:
-            head = [corrected[(body_start + n) % RING] & 0xFFFFF for n in range(LAGS)]
+            head = [corrected[(body_start + n) % RING] & 0xFFFFF for n in range(HEAD)]
             if head != read_hex(folder / f"{tag}_head.hex"):
                 sys.exit(f"{tag}: body head from the model functions differs from the model's file")
-        cases.append((tag, body_start, pn945, final, pn_inv, ring, entries, workspace, corrected))
+        cases.append((tag, body_start, pn945, final, boundary, ring, entries))
     if not cases:
         sys.exit(f"no cancel tests in {folder}")
     return cases
@@ -137,24 +151,33 @@ def random_cases(count, rng):
         body_start = STARTS[index] if index < len(STARTS) else rng.randrange(RING)
         style = rng.choice(["full", "moderate", "moderate", "edge"])
         ring = filler_ring(rng)
+        boundary = rng.choice([165, 166, 200, 252, 254, 255, rng.randint(165, 255)])
 
         lags = rng.sample(range(256), PATHS)
-        lags[0], lags[1], lags[2] = 255, 0, 1
+        lags[0], lags[1], lags[2], lags[3] = 255, 0, 1, boundary
         entries = [(1 if rng.random() < 0.8 else 0, lag, random_gain(rng, style), random_gain(rng, style))
                    for lag in lags]
-        pn_inv = rng.choice([0x8000, 0xFFFF, 0x0001, rng.randrange(65536), rng.randrange(1024)])
 
-        # full-scale samples and gains drive z into saturation
-        if index in (4, 5):
-            level = 511 if index == 4 else -512
+        # every path's chip at one restored address matched by its gain's sign, so that
+        # the rebuilt header saturates there, positive in I and negative in Q
+        if index in (4, 8):
+            boundary = 165
+            sequence = model.chips(model.PN420)
+            target = 200 if index == 4 else 100
+            entries = []
+            for slot in range(PATHS):
+                lag = 140 + 5 * slot
+                chip = int(sequence[(target - lag - model.PN420.prefix) % model.PN420.sequence])
+                entries.append((1, lag, 32767 * chip, -32768 if chip > 0 else 32767))
+
+        # full-scale samples and gains drive the body head into saturation
+        if index in (6, 7):
+            level = 511 if index == 6 else -512
             ring = [pack_sample(level, level, word >> 20) for word in ring]
-            gain = (32767, 0) if index == 4 else (0, 32767)
-            entries = [(1, 232 + slot) + gain for slot in range(PATHS)]
-            pn_inv = 0xFFFF
+            gain = (32767, 0) if index == 6 else (0, -32768)
+            entries = [(1, 140 + 5 * slot) + gain for slot in range(PATHS)]
 
-        workspace, corrected = expected(ring, body_start, entries, pn_inv, pn945, final)
-        cases.append(("random%02d" % index, body_start, pn945, final, pn_inv, ring, entries, workspace,
-                      corrected))
+        cases.append(("random%02d" % index, body_start, pn945, final, boundary, ring, entries))
     return cases
 
 
@@ -171,7 +194,7 @@ def main():
     parser.add_argument("--model", help="folder written by model/unit_vectors.py")
     parser.add_argument("--random", type=int, default=8, help="random cases besides the model's")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--lanes", type=int, default=3)
+    parser.add_argument("--lanes", type=int, default=2)
     parser.add_argument("--corrupt", action="store_true",
                         help="flip one expected workspace bit, so that the testbench must fail")
     args = parser.parse_args()
@@ -179,18 +202,24 @@ def main():
     rng = random.Random(args.seed)
     cases = model_cases(args.model, rng) if args.model else []
     cases += random_cases(args.random, rng)
-    for index, (tag, body_start, pn945, final, pn_inv, ring, entries, workspace, corrected) in enumerate(cases):
-        if args.corrupt and index == 0:
-            workspace[17] ^= 1 << 3
+    corrupted = False
+    for index, (tag, body_start, pn945, final, boundary, ring, entries) in enumerate(cases):
+        late_max, echo_depth, workspace, written, corrected = expected(ring, body_start, entries, boundary,
+                                                                       pn945, final)
+        if args.corrupt and not corrupted and any(written):
+            workspace[written.index(1)] ^= 1 << 3
+            corrupted = True
         folder = os.path.join(args.out, "case%02d_%s" % (index, tag))
         os.makedirs(folder, exist_ok=True)
-        params = [body_start, int(pn945), int(final), pn_inv, busy_cycles(args.lanes, final)]
+        params = [body_start, int(pn945), int(final), late_max, echo_depth, boundary,
+                  busy_cycles(args.lanes, pn945, final, echo_depth)]
         for active, lag, gain_i, gain_q in entries:
             params.append((active << 40) | (lag << 32) | ((gain_i & 0xFFFF) << 16) | (gain_q & 0xFFFF))
         write_lines(os.path.join(folder, "params.hex"), params, 11)
         write_lines(os.path.join(folder, "ring.hex"), ring, 6)
         write_lines(os.path.join(folder, "expect_ring.hex"), corrected, 6)
         write_lines(os.path.join(folder, "expect_ws.hex"), workspace, 8)
+        write_lines(os.path.join(folder, "expect_written.hex"), written, 1)
 
 
 if __name__ == "__main__":

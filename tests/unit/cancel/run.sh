@@ -7,7 +7,7 @@ set -eu
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 simulator=${1:-verilator}
-lanes=${2:-3}
+lanes=${2:-2}
 cases=${3:-8}
 seed=${4:-1}
 corrupt=${5:-}

@@ -2,7 +2,7 @@
 
 module tb_pnie_cancel;
 
-parameter LANES = 3;
+parameter LANES = 2;
 
 localparam RING = 9216;
 localparam READ_LATENCY = 5;
@@ -14,10 +14,11 @@ always #4 clk = ~clk;
 
 // stimulus and expected values
 
-reg  [40:0] params [0:28];
+reg  [40:0] params [0:30];
 reg  [20:0] ring [0:RING-1];
 reg  [20:0] expect_ring [0:RING-1];
 reg  [31:0] expect_ws [0:255];
+reg         expect_written [0:255];
 reg  [31:0] workspace [0:255];
 integer     ws_writes [0:255];
 string      folder;
@@ -26,7 +27,9 @@ reg          start = 1'b0;
 reg          final_correction = 1'b0;
 reg          pn945 = 1'b0;
 reg  [13:0]  body_start = 14'd0;
-reg  [15:0]  pn_inv = 16'd0;
+reg  [7:0]   late_max = 8'd0;
+reg  [7:0]   echo_depth = 8'd0;
+reg  [7:0]   echo_boundary = 8'd0;
 reg  [23:0]  path_active = 24'd0;
 reg  [191:0] path_lag = 192'd0;
 reg  [383:0] path_gain_i = 384'd0;
@@ -55,7 +58,9 @@ pnie_cancel #(.CANCEL_LANES(LANES)) u_dut (
     .final_correction (final_correction),
     .pn945            (pn945),
     .body_start       (body_start),
-    .pn_inv           (pn_inv),
+    .late_max         (late_max),
+    .echo_depth       (echo_depth),
+    .echo_boundary    (echo_boundary),
     .path_active      (path_active),
     .path_lag         (path_lag),
     .path_gain_i      (path_gain_i),
@@ -178,6 +183,7 @@ integer errors = 0;
 integer busy_count = 0;
 integer done_count = 0;
 integer word_writes = 0;
+integer ring_reads = 0;
 integer last_word_cycle = -100;
 integer cycle = 0;
 reg     done_seen = 1'b0;
@@ -203,6 +209,8 @@ always @(posedge clk) begin
         $display("ERROR: request while not busy at cycle %0d", cycle);
         errors = errors + 1;
     end
+    if (fb_rd_req)
+        ring_reads = ring_reads + 1;
 
     if (fb_cw_req) begin
         if (cycle - last_word_cycle < 4) begin
@@ -261,6 +269,7 @@ initial begin
     $readmemh({folder, "/ring.hex"}, ring);
     $readmemh({folder, "/expect_ring.hex"}, expect_ring);
     $readmemh({folder, "/expect_ws.hex"}, expect_ws);
+    $readmemh({folder, "/expect_written.hex"}, expect_written);
     for (index = 0; index < 256; index = index + 1) begin
         workspace[index] = 32'd0;
         ws_writes[index] = 0;
@@ -269,13 +278,15 @@ initial begin
     body_start       = params[0][13:0];
     pn945            = params[1][0];
     final_correction = params[2][0];
-    pn_inv           = params[3][15:0];
-    expected_cycles  = params[4];
+    late_max         = params[3][7:0];
+    echo_depth       = params[4][7:0];
+    echo_boundary    = params[5][7:0];
+    expected_cycles  = params[6];
     for (index = 0; index < 24; index = index + 1) begin
-        path_active[index]              = params[5 + index][40];
-        path_lag[8 * index +: 8]        = params[5 + index][39:32];
-        path_gain_i[16 * index +: 16]   = params[5 + index][31:16];
-        path_gain_q[16 * index +: 16]   = params[5 + index][15:0];
+        path_active[index]              = params[7 + index][40];
+        path_lag[8 * index +: 8]        = params[7 + index][39:32];
+        path_gain_i[16 * index +: 16]   = params[7 + index][31:16];
+        path_gain_q[16 * index +: 16]   = params[7 + index][15:0];
     end
     first_word = body_start / 3;
     expected_words = final_correction ? 86 : 0;
@@ -302,13 +313,18 @@ initial begin
 
     read_banks();
     for (index = 0; index < 256; index = index + 1) begin
-        if (ws_writes[index] != 1) begin
-            $display("ERROR: workspace address %0d written %0d times", index, ws_writes[index]);
+        if (ws_writes[index] != expect_written[index]) begin
+            $display("ERROR: workspace address %0d written %0d times, expected %0d", index, ws_writes[index],
+                     expect_written[index]);
             errors = errors + 1;
-        end else if (workspace[index] !== expect_ws[index]) begin
-            $display("ERROR: z(%0d) = %08h, expected %08h", index, workspace[index], expect_ws[index]);
+        end else if (expect_written[index] && workspace[index] !== expect_ws[index]) begin
+            $display("ERROR: workspace(%0d) = %08h, expected %08h", index, workspace[index], expect_ws[index]);
             errors = errors + 1;
         end
+    end
+    if (!final_correction && ring_reads != 0) begin
+        $display("ERROR: %0d ring reads in a pass", ring_reads);
+        errors = errors + 1;
     end
     for (index = 0; index < RING; index = index + 1) begin
         if (ring[index] !== expect_ring[index]) begin
@@ -330,7 +346,8 @@ initial begin
     end
 
     if (errors == 0)
-        $display("PASS cancel lanes=%0d final=%0d pn945=%0d cycles=%0d", LANES, final_correction, pn945, busy_count);
+        $display("PASS cancel lanes=%0d final=%0d pn945=%0d late_max=%0d echo_depth=%0d cycles=%0d", LANES,
+                 final_correction, pn945, late_max, echo_depth, busy_count);
     else
         $display("FAIL cancel lanes=%0d with %0d errors", LANES, errors);
     $finish;

@@ -19,12 +19,14 @@ module tb_sequencer;
     reg [1:0]  passes_pn945 = 2'd2;
     reg [15:0] acq_threshold = 16'h0080;
     reg [15:0] lock_threshold = 16'h0100;
+    reg [7:0]  echo_boundary = 8'd252;
 
     // stand-in timing in clk cycles
     integer sample_period = 4;
     integer sweep_cycles = 20;
     integer estimate_cycles = 300;
     integer path_tail = 4;
+    integer bounds_cycles = 25;
     integer cancel_cycles = 200;
     integer final_cycles = 220;
     integer output_cycles = 3000;
@@ -58,6 +60,10 @@ module tb_sequencer;
 
     function automatic integer sequence_length(input integer pn945);
         sequence_length = pn945 ? 511 : 255;
+    endfunction
+
+    function automatic integer window_start(input integer pn945);
+        window_start = pn945 ? 255 : 164;
     endfunction
 
     function automatic integer window_length(input integer pn945);
@@ -119,7 +125,8 @@ module tb_sequencer;
         end
     endfunction
 
-    // sample interface stand-in with word writes 8 cycles late
+    // sample interface stand-in with word writes 8 cycles late. As in the unit, a
+    // sample reset keeps the packed samples and the ring position.
     reg        stream_on = 1'b0;
     reg        sample_valid = 1'b0;
     reg [13:0] sample_addr = 14'd0;
@@ -149,7 +156,7 @@ module tb_sequencer;
 
     always @(posedge clk) begin
         sample_valid <= 1'b0;
-        if (!rst_n || sample_reset) begin
+        if (!rst_n) begin
             addr_next <= 0;
             slot <= 0;
             flag_next <= 1'b1;
@@ -172,7 +179,7 @@ module tb_sequencer;
                 ring_written <= ring_address(pipe_addr[8] + 3);
             end
 
-            if (!stream_on) begin
+            if (!stream_on || sample_reset) begin
                 flag_next <= 1'b1;
                 sample_timer <= 0;
             end else if (sample_timer == 0) begin
@@ -216,6 +223,7 @@ module tb_sequencer;
     reg         path_done = 1'b0;
     reg  [19:0] path_peak = 20'd0;
     reg  [23:0] path_active = 24'd0;
+    reg         bounds_done = 1'b0;
     wire        cancel_start;
     wire        cancel_final_correction;
     reg         cancel_done = 1'b0;
@@ -228,6 +236,7 @@ module tb_sequencer;
     wire        spectrum_valid;
     reg         out_done = 1'b0;
     wire        frame_pn945;
+    wire [7:0]  frame_echo_boundary;
     wire [13:0] body_start;
     wire [1:0]  fb_owner;
     wire [1:0]  ws_owner;
@@ -269,6 +278,7 @@ module tb_sequencer;
         .passes_pn945            (passes_pn945),
         .acq_threshold           (acq_threshold),
         .lock_threshold          (lock_threshold),
+        .echo_boundary           (echo_boundary),
         .sample_valid            (sample_valid),
         .sample_addr             (sample_addr),
         .sample_flag             (sample_flag),
@@ -290,6 +300,7 @@ module tb_sequencer;
         .path_done               (path_done),
         .path_peak               (path_peak),
         .path_active             (path_active),
+        .bounds_done             (bounds_done),
         .cancel_start            (cancel_start),
         .cancel_final_correction (cancel_final_correction),
         .cancel_done             (cancel_done),
@@ -302,6 +313,7 @@ module tb_sequencer;
         .spectrum_valid          (spectrum_valid),
         .out_done                (out_done),
         .frame_pn945             (frame_pn945),
+        .frame_echo_boundary     (frame_echo_boundary),
         .body_start              (body_start),
         .fb_owner                (fb_owner),
         .ws_owner                (ws_owner),
@@ -338,6 +350,7 @@ module tb_sequencer;
     wire        free_out_start;
     wire        free_spectrum_valid;
     wire        free_frame_pn945;
+    wire [7:0]  free_frame_echo_boundary;
     wire [13:0] free_body_start;
     wire [1:0]  free_fb_owner;
     wire [1:0]  free_ws_owner;
@@ -352,16 +365,16 @@ module tb_sequencer;
     wire        free_lock_acquired;
     wire        free_lock_lost;
 
-    wire [109:0] gated_outputs = {corr_start, corr_acquire, corr_pn945, corr_base, corr_offset, corr_clear_peak, corr_use_workspace,
+    wire [117:0] gated_outputs = {corr_start, corr_acquire, corr_pn945, corr_base, corr_offset, corr_clear_peak, corr_use_workspace,
                                  path_start, path_final_estimate, cir_first, cir_written, cancel_start, cancel_final_correction,
-                                 resid_start, resid_update_start, spec_first, out_start, spectrum_valid, frame_pn945, body_start,
+                                 resid_start, resid_update_start, spec_first, out_start, spectrum_valid, frame_pn945, frame_echo_boundary, body_start,
                                  fb_owner, ws_owner, locked, acquiring, mode_in_use, frames_out, frames_lost, last_passes,
                                  last_active_paths, frame_sent, lock_acquired, lock_lost};
-    wire [109:0] free_outputs = {free_corr_start, free_corr_acquire, free_corr_pn945, free_corr_base, free_corr_offset,
+    wire [117:0] free_outputs = {free_corr_start, free_corr_acquire, free_corr_pn945, free_corr_base, free_corr_offset,
                                 free_corr_clear_peak, free_corr_use_workspace, free_path_start, free_path_final_estimate,
                                 free_cir_first, free_cir_written, free_cancel_start, free_cancel_final_correction,
                                 free_resid_start, free_resid_update_start, free_spec_first, free_out_start, free_spectrum_valid,
-                                free_frame_pn945, free_body_start, free_fb_owner, free_ws_owner, free_locked, free_acquiring,
+                                free_frame_pn945, free_frame_echo_boundary, free_body_start, free_fb_owner, free_ws_owner, free_locked, free_acquiring,
                                 free_mode_in_use, free_frames_out, free_frames_lost, free_last_passes, free_last_active_paths,
                                 free_frame_sent, free_lock_acquired, free_lock_lost};
 
@@ -374,6 +387,7 @@ module tb_sequencer;
         .passes_pn945            (passes_pn945),
         .acq_threshold           (acq_threshold),
         .lock_threshold          (lock_threshold),
+        .echo_boundary           (echo_boundary),
         .sample_valid            (sample_valid),
         .sample_addr             (sample_addr),
         .sample_flag             (sample_flag),
@@ -395,6 +409,7 @@ module tb_sequencer;
         .path_done               (path_done),
         .path_peak               (path_peak),
         .path_active             (path_active),
+        .bounds_done             (bounds_done),
         .cancel_start            (free_cancel_start),
         .cancel_final_correction (free_cancel_final_correction),
         .cancel_done             (cancel_done),
@@ -407,6 +422,7 @@ module tb_sequencer;
         .spectrum_valid          (free_spectrum_valid),
         .out_done                (out_done),
         .frame_pn945             (free_frame_pn945),
+        .frame_echo_boundary     (free_frame_echo_boundary),
         .body_start              (free_body_start),
         .fb_owner                (free_fb_owner),
         .ws_owner                (free_ws_owner),
@@ -443,6 +459,11 @@ module tb_sequencer;
     reg [30:0] lane_mag;
     reg [30:0] best_mag;
     reg [13:0] best_addr;
+    integer window_check_cycle = -1;
+    integer window_check_addr = 0;
+    integer window_check_seq = 0;
+    integer window_check_first = 0;
+    integer window_check_count = 0;
 
     always @(posedge clk) begin
         corr_done <= 1'b0;
@@ -483,18 +504,34 @@ module tb_sequencer;
                 corr_peak_addr <= best_addr;
             end else begin
                 if (corr_use_workspace && ws_owner != 2'd0) fail("correlator started without the workspace");
+                // The last header positions can still wait in the sample packer when the
+                // frame starts. The first sweep reaches them 263 cycles after the start at
+                // the earliest, so they are checked 256 cycles after it.
                 window_seq = ring_seq[corr_base];
-                read_count = prefix_length(corr_pn945) + sequence_length(corr_pn945);
-                for (read_index = 0; read_index < read_count; read_index = read_index + 1) begin
+                read_count = window_start(corr_pn945) + sequence_length(corr_pn945);
+                window_check_first = header_length(corr_pn945) - 8;
+                for (read_index = 0; read_index < read_count && read_index < window_check_first; read_index = read_index + 1) begin
                     if (ring_seq[ring_address(corr_base + read_index)] != window_seq + read_index) begin
                         fail("estimate reads a header sample that is not in the ring");
                         read_index = read_count;
                     end
                 end
+                window_check_cycle = cycle + 256;
+                window_check_addr = corr_base;
+                window_check_seq = window_seq;
+                window_check_count = read_count;
                 estimate_seq <= window_seq;
                 estimate_peak <= is_peak(window_seq + prefix_length(corr_pn945));
             end
         end else if (corr_busy) begin
+            if (cycle == window_check_cycle) begin
+                for (read_index = window_check_first; read_index < window_check_count; read_index = read_index + 1) begin
+                    if (ring_seq[ring_address(window_check_addr + read_index)] != window_check_seq + read_index) begin
+                        fail("estimate reads a header sample that has not reached the ring");
+                        read_index = window_check_count;
+                    end
+                end
+            end
             corr_timer <= corr_timer - 1;
             if (corr_timer <= 1) begin
                 corr_done <= 1'b1;
@@ -532,6 +569,26 @@ module tb_sequencer;
                     path_peak <= estimate_peak ? 20'd5000 : 20'd10;
                     path_active <= ACTIVE_PATTERN;
                 end
+            end
+        end
+    end
+
+    // path bounds stand-in, done a fixed time after the path list
+    reg     bounds_busy = 1'b0;
+    integer bounds_timer = 0;
+
+    always @(posedge clk) begin
+        bounds_done <= 1'b0;
+        if (!rst_n) begin
+            bounds_busy <= 1'b0;
+        end else if (path_done) begin
+            bounds_busy <= 1'b1;
+            bounds_timer <= bounds_cycles;
+        end else if (bounds_busy) begin
+            bounds_timer <= bounds_timer - 1;
+            if (bounds_timer <= 1) begin
+                bounds_done <= 1'b1;
+                bounds_busy <= 1'b0;
             end
         end
     end
@@ -610,6 +667,23 @@ module tb_sequencer;
         end
     end
 
+    // echo boundary, rewritten every 37 cycles so that frames start under different values
+    integer boundary_seed = 11;
+    integer boundary_timer = 0;
+    integer frame_boundary = 252;
+    reg [7:0] boundary_previous = 8'd252;
+
+    always @(negedge clk) begin
+        boundary_timer = boundary_timer + 1;
+        if (boundary_timer % 37 == 0) begin
+            echo_boundary = 8'd165 + ({$random(boundary_seed)} % 91);
+        end
+    end
+
+    always @(posedge clk) begin
+        boundary_previous <= echo_boundary;
+    end
+
     // reference of the acquisition, lock and schedule rules
     integer expected_start = 0;
     reg     start_is_next = 1'b1;
@@ -633,6 +707,7 @@ module tb_sequencer;
     integer frame_mode = 0;
     reg     corr_finished = 1'b0;
     reg     path_finished = 1'b0;
+    reg     bounds_finished = 1'b0;
     reg     cancel_finished = 1'b0;
     reg     output_finished = 1'b0;
     reg     fft_finished = 1'b0;
@@ -877,15 +952,19 @@ module tb_sequencer;
                     start_deadline = -1;
                     frame_mode = corr_pn945;
                     frame_passes = corr_pn945 ? passes_pn945 : passes_pn420;
+                    if (frame_echo_boundary != boundary_previous) fail("echo boundary not taken at the frame start");
+                    frame_boundary = frame_echo_boundary;
                     pass = 0;
                 end else begin
                     if (step != STEP_CANCEL || !cancel_finished) fail("pass estimate out of order");
                     if (ring_seq[corr_base] != frame_header) fail("pass estimate on another header");
+                    if (frame_echo_boundary != frame_boundary) fail("echo boundary changed within a frame");
                 end
                 if (path_final_estimate != (pass == frame_passes)) fail("final_estimate flag wrong");
                 step = STEP_ESTIMATE;
                 corr_finished = 1'b0;
                 path_finished = 1'b0;
+                bounds_finished = 1'b0;
             end
             if (step == STEP_ESTIMATE && corr_done) corr_finished = 1'b1;
             if (step == STEP_ESTIMATE && path_done) begin
@@ -894,6 +973,10 @@ module tb_sequencer;
                     ref_cir_first = 1'b0;
                     ref_cir_written = 1'b1;
                 end
+            end
+            if (step == STEP_ESTIMATE && bounds_done) begin
+                if (!path_finished) fail("path bounds without a path list");
+                bounds_finished = 1'b1;
                 if (pass == 0 && path_peak < lock_threshold) begin
                     expected_lost = expected_lost + 1;
                     step = STEP_IDLE;
@@ -902,7 +985,9 @@ module tb_sequencer;
             end
             if (cancel_start) begin
                 if (step != STEP_ESTIMATE || !corr_finished || !path_finished) fail("cancellation out of order");
+                if (!bounds_finished) fail("cancellation before the path bounds");
                 if (body_start != ring_address(frame_header_addr - BODY)) fail("body_start wrong");
+                if (frame_echo_boundary != frame_boundary) fail("echo boundary changed within a frame");
                 if (cancel_final_correction) begin
                     if (pass != frame_passes) fail("final correction before the last pass");
                     step = STEP_FINAL;
@@ -919,6 +1004,13 @@ module tb_sequencer;
                 if (!resid_start) fail("residual not started with the output");
                 if (spectrum_valid != ref_spectrum_valid) fail("spectrum_valid wrong at the output");
                 if (body_start != ring_address(frame_header_addr - BODY)) fail("body_start wrong at the output");
+                if (frame_echo_boundary != frame_boundary) fail("echo boundary changed at the output");
+                for (index = 0; index < header_length(frame_mode); index = index + 1) begin
+                    if (ring_seq[ring_address(frame_header_addr + index)] != frame_header + index) begin
+                        fail("residual reads a header sample that is not in the ring");
+                        index = header_length(frame_mode);
+                    end
+                end
                 step = STEP_OUTPUT;
                 output_finished = 1'b0;
                 fft_finished = 1'b0;

@@ -25,6 +25,11 @@ READY_RANDOM = 0
 READY_HELD = 1
 READY_ALWAYS = 2
 
+REVISION = "1.1"
+
+# deepest pre-echo, lag 165 at the lowest boundary
+ECHO_DEPTH_MAX = 90
+
 
 def saturate(value, bits):
     return max(-(1 << (bits - 1)), min((1 << (bits - 1)) - 1, value))
@@ -66,13 +71,14 @@ class Set:
         values = [self.ring[(base + index) % RING_SIZE] for index in range(count)]
         return [value[0] for value in values], [value[1] for value in values]
 
-    def estimate(self, mode, base, workspace, ready, chained=False):
+    def estimate(self, mode, base, workspace, ready, chained=False, echo_depth=0):
         header_i, header_q = self.read(base, mode.header)
         use_workspace = workspace is not None
         image = self.workspaces[workspace] if use_workspace else ([0] * LAGS, [0] * LAGS)
-        window = model.estimate_window(header_i, header_q, image[0], image[1], use_workspace, mode)
-        gain_i, gain_q = model.correlate(window[0], window[1], mode)
-        self.job(0, mode, 0, int(use_workspace), ready, base, 0, workspace or 0, chained)
+        window = model.estimate_window(header_i, header_q, image[0], image[1], use_workspace, mode,
+                                       REVISION, echo_depth)
+        gain_i, gain_q = model.correlate(window[0], window[1], mode, REVISION)
+        self.job(0, mode, 0, int(use_workspace), ready, base, 0, workspace or 0, chained, echo_depth)
         self.lags.extend(zip(gain_i, gain_q))
         return gain_i, gain_q
 
@@ -91,11 +97,12 @@ class Set:
         self.peaks.append(peak)
         return peak
 
-    def job(self, acquire, mode, clear_peak, use_workspace, ready, base, offset, workspace, chained):
+    def job(self, acquire, mode, clear_peak, use_workspace, ready, base, offset, workspace, chained,
+            echo_depth=0):
         # chained: started in the done cycle of the job before
         word = acquire | int(mode is PN945) << 1 | clear_peak << 2 | use_workspace << 3 | ready << 4
         word |= int(chained) << 6
-        word |= base << 8 | offset << 24 | workspace << 40
+        word |= base << 8 | offset << 24 | workspace << 40 | echo_depth << 48
         self.jobs.append(word)
 
     def write(self, folder, inject_error):
@@ -170,8 +177,16 @@ def local_set(generator):
     local.estimate(PN420, pn420_base, None, READY_ALWAYS)
     local.estimate(PN420, pn420_base, saturating, READY_HELD)
     local.estimate(PN945, pn945_base, None, READY_ALWAYS)
-    local.estimate(PN945, RING_SIZE - 200, random_workspace, READY_RANDOM)
-    local.estimate(PN420, 100, None, READY_RANDOM, chained=True)
+    local.estimate(PN945, RING_SIZE - 200, random_workspace, READY_RANDOM, echo_depth=ECHO_DEPTH_MAX)
+    local.estimate(PN420, 100, None, READY_RANDOM, chained=True, echo_depth=ECHO_DEPTH_MAX)
+
+    # restored window end below a pre-echo: none (depth 1), shortest (2) and deepest,
+    # then windows that start past the ring end or run across it
+    for echo_depth in (1, 2, 37, ECHO_DEPTH_MAX):
+        local.estimate(PN420, pn420_base, random_workspace, READY_RANDOM, chained=echo_depth == 2,
+                       echo_depth=echo_depth)
+    local.estimate(PN420, RING_SIZE - 100, saturating, READY_ALWAYS, echo_depth=ECHO_DEPTH_MAX)
+    local.estimate(PN945, RING_SIZE - 500, random_workspace, READY_ALWAYS, echo_depth=3)
 
     # partial searches: header found, frame end, ties, full scale
     peak = None
@@ -209,7 +224,8 @@ def model_sets(folder, manifest):
             expected = unpack(read_hex(folder / f"{tag}_g.hex"), 16)
             correlator_set.place(base, header_i, header_q)
             workspace = correlator_set.workspace(workspace_i, workspace_q) if keys["use_workspace"] == "1" else None
-            gains = correlator_set.estimate(mode, base, workspace, READY_RANDOM, chained=len(correlator_set.jobs) % 2 == 1)
+            gains = correlator_set.estimate(mode, base, workspace, READY_RANDOM, chained=len(correlator_set.jobs) % 2 == 1,
+                                            echo_depth=int(keys.get("echo_depth", "0")))
             if list(gains[0]) != expected[0] or list(gains[1]) != expected[1]:
                 # the bench follows the files as the hardware sees them
                 print(f"note: {tag}: g file differs from the model run on its own header and workspace files",

@@ -19,6 +19,7 @@ module tb_correlator;
     reg  [12:0] offset = 13'd0;
     reg         clear_peak = 1'b0;
     reg         use_workspace = 1'b0;
+    reg  [7:0]  echo_depth = 8'd0;
     reg         lag_ready = 1'b0;
     wire        busy;
     wire        done;
@@ -47,6 +48,7 @@ module tb_correlator;
         .offset        (offset),
         .clear_peak    (clear_peak),
         .use_workspace (use_workspace),
+        .echo_depth    (echo_depth),
         .busy          (busy),
         .done          (done),
         .fb_rd_req     (fb_rd_req),
@@ -199,6 +201,7 @@ module tb_correlator;
             base = word[21:8];
             offset = word[36:24];
             workspace_base = word[47:40] * 256;
+            echo_depth = word[55:48];
             start = 1'b1;
             ready_always = word[5];
             lag_expected = 0;
@@ -208,6 +211,8 @@ module tb_correlator;
             end
             @(negedge clk);
             start = 1'b0;
+            // the depth counts only in the start cycle
+            echo_depth = $random(seed);
             cycles = 1;
             while (!done && cycles < JOB_TIMEOUT) begin
                 @(negedge clk);

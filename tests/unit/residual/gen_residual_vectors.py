@@ -46,11 +46,11 @@ def path_list(entries):
 
 
 # a case has two rounds, the second rebuilding the first round's FFT output
-def run_round(workspace, entries, pn945, spectrum, spec_first, avg_shift):
+def run_round(workspace, entries, bounds, pn945, spectrum, spec_first, avg_shift):
     """Return the FFT output and the updated spectrum of one round."""
     mode = model.PN945 if pn945 else model.PN420
     clean_i, clean_q = split(workspace)
-    residual = model.residual(clean_i, clean_q, path_list(entries), mode)
+    residual = model.residual_11(clean_i, clean_q, path_list(entries), mode, *bounds)
     transformed = model.fft256(*model.workspace_order(*residual))
     powers = model.power(*transformed)
     return join(*transformed), model.update_spectrum(spectrum, powers, spec_first, avg_shift)
@@ -67,6 +67,16 @@ def random_entries(rng, style):
     return entries
 
 
+# late_max and echo_depth of the list under a random boundary, or values at the mask's edges
+def random_bounds(rng, entries, pn945):
+    mode = model.PN945 if pn945 else model.PN420
+    choice = rng.randrange(4)
+    if choice == 0:
+        return rng.choice([(164, 0), (165, 1), (166, 2), (255, 255), (0, 0), (250, 90)])
+    boundary = rng.choice([165, 200, 252, 255, rng.randint(165, 255)])
+    return model.path_bounds(path_list(entries), mode, boundary)
+
+
 def model_cases(folder):
     folder = pathlib.Path(folder)
     cases = []
@@ -80,7 +90,8 @@ def model_cases(folder):
         for word in read_hex(folder / f"{tag}_list.hex"):
             entries.append(((word >> 40) & 1, (word >> 32) & 0xFF, model.to_signed(word, 16),
                             model.to_signed(word >> 16, 16)))
-        cases.append((tag, keys["pn945"] == "1", read_hex(folder / f"{tag}_z.hex"), entries,
+        bounds = (int(keys["late_max"]), int(keys["echo_depth"]))
+        cases.append((tag, keys["pn945"] == "1", read_hex(folder / f"{tag}_z.hex"), entries, bounds,
                       read_hex(folder / f"{tag}_spectrum_in.hex"), keys["spec_first"] == "1",
                       int(keys["avg_shift"]), read_hex(folder / f"{tag}_fft.hex"),
                       read_hex(folder / f"{tag}_spectrum_out.hex")))
@@ -98,12 +109,13 @@ def random_cases(count, rng):
         workspace = join([rng.randint(-limit - 1, limit) for _ in range(LAGS)],
                          [rng.randint(-limit - 1, limit) for _ in range(LAGS)])
         entries = random_entries(rng, style)
+        bounds = random_bounds(rng, entries, index % 2 == 1)
         spectrum = [rng.randrange(65536) for _ in range(LAGS)]
         try:
-            run_round(workspace, entries, index % 2 == 1, spectrum, True, 0)
+            run_round(workspace, entries, bounds, index % 2 == 1, spectrum, True, 0)
         except OverflowError:
             continue
-        cases.append(("random%02d" % index, index % 2 == 1, workspace, entries, spectrum, True,
+        cases.append(("random%02d" % index, index % 2 == 1, workspace, entries, bounds, spectrum, True,
                       rng.randrange(4), None, None))
     return cases
 
@@ -129,18 +141,19 @@ def main():
     cases = model_cases(args.model) if args.model else []
     cases += random_cases(args.random, rng)
     for index, case in enumerate(cases):
-        tag, pn945, workspace, entries, spectrum, spec_first, shift, fft_file, spectrum_file = case
-        first_fft, first_spectrum = run_round(workspace, entries, pn945, spectrum, spec_first, shift)
+        tag, pn945, workspace, entries, bounds, spectrum, spec_first, shift, fft_file, spectrum_file = case
+        first_fft, first_spectrum = run_round(workspace, entries, bounds, pn945, spectrum, spec_first, shift)
         if fft_file is not None and (first_fft != fft_file or first_spectrum != spectrum_file):
             sys.exit(f"{tag}: the model functions differ from the model's files")
 
         # the second round must stay inside the workspace's 16 bits
         while True:
             second_entries = random_entries(rng, "moderate")
+            second_bounds = random_bounds(rng, second_entries, pn945)
             second_shift = rng.randrange(4)
             try:
-                second_fft, second_spectrum = run_round(first_fft, second_entries, pn945, first_spectrum,
-                                                        False, second_shift)
+                second_fft, second_spectrum = run_round(first_fft, second_entries, second_bounds, pn945,
+                                                        first_spectrum, False, second_shift)
                 break
             except OverflowError:
                 continue
@@ -149,7 +162,7 @@ def main():
 
         folder = os.path.join(args.out, "case%02d_%s" % (index, tag))
         os.makedirs(folder, exist_ok=True)
-        params = [int(pn945), shift, second_shift, fft_cycles(), int(spec_first)]
+        params = [int(pn945), shift, second_shift, fft_cycles(), int(spec_first), *bounds, *second_bounds]
         for active, lag, gain_i, gain_q in entries + second_entries:
             params.append((active << 40) | (lag << 32) | ((gain_i & 0xFFFF) << 16) | (gain_q & 0xFFFF))
         write_lines(os.path.join(folder, "params.hex"), params, 11)

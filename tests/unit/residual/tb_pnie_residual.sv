@@ -7,7 +7,7 @@ reg rst_n = 1'b0;
 
 always #4 clk = ~clk;
 
-reg  [40:0] params [0:52];
+reg  [40:0] params [0:56];
 reg  [31:0] expect_fft [0:255];
 reg  [15:0] expect_spectrum [0:255];
 string      folder;
@@ -18,6 +18,8 @@ reg          update_start = 1'b0;
 reg          spec_first = 1'b1;
 reg          pn945 = 1'b0;
 reg  [1:0]   avg_shift = 2'd0;
+reg  [7:0]   late_max = 8'd0;
+reg  [7:0]   echo_depth = 8'd0;
 reg  [23:0]  path_active = 24'd0;
 reg  [191:0] path_lag = 192'd0;
 reg  [383:0] path_gain_i = 384'd0;
@@ -129,6 +131,8 @@ pnie_residual u_dut (
     .spec_first   (spec_first),
     .pn945        (pn945),
     .avg_shift    (avg_shift),
+    .late_max     (late_max),
+    .echo_depth   (echo_depth),
     .path_active  (path_active),
     .path_lag     (path_lag),
     .path_gain_i  (path_gain_i),
@@ -282,9 +286,11 @@ initial begin
     rst_n <= 1'b1;
     repeat (3) @(posedge clk);
 
-    load_paths(5);
+    load_paths(9);
     spec_first = params[4][0];
     avg_shift  = params[1][1:0];
+    late_max   = params[5][7:0];
+    echo_depth = params[6][7:0];
     spec_reads = 0;
     run_fft(1, params[3]);
     $readmemh({folder, "/expect_fft1.hex"}, expect_fft);
@@ -294,9 +300,11 @@ initial begin
     check_spectrum(1);
     check_reads(1);
 
-    load_paths(29);
+    load_paths(33);
     spec_first = 1'b0;
     avg_shift  = params[2][1:0];
+    late_max   = params[7][7:0];
+    echo_depth = params[8][7:0];
     spec_reads = 0;
     run_fft(2, params[3]);
     $readmemh({folder, "/expect_fft2.hex"}, expect_fft);
@@ -307,7 +315,8 @@ initial begin
     check_reads(2);
 
     if (errors == 0)
-        $display("PASS residual pn945=%0d steal=%0d", pn945, steal_percent);
+        $display("PASS residual pn945=%0d steal=%0d late_max=%0d,%0d echo_depth=%0d,%0d", pn945, steal_percent,
+                 params[5][7:0], params[7][7:0], params[6][7:0], params[8][7:0]);
     else
         $display("FAIL residual with %0d errors", errors);
     $finish;
