@@ -23,6 +23,20 @@ check_bist_netlist: $(filter $(SYNTH_NETLIST),$(GATESIM_NETLIST))
 check_clock_gates: $(filter $(SYNTH_NETLIST),$(GATESIM_NETLIST))
 	@RTL_FILES="$(RTL)" NETLIST=$(GATESIM_NETLIST) $(call sim_check,clock_gates)
 
+# per-pass path lists on the RTL only, since the watch binds into its hierarchy
+.PHONY: check_passes
+check_passes:
+	@RTL_FILES="$(RTL)" $(call sim_check,passes)
+
+# the watch must fail on a path list with one gain changed
+.PHONY: check_passes_selftest
+check_passes_selftest:
+	@mkdir -p $(SIM_DIR); if PASSES_FILE=tests/checks/passes_gain_wrong.hex RTL_FILES="$(RTL)" $(call sim_check,passes) cluster \
+	    > $(SIM_DIR)/passes_selftest.log 2>&1; then echo "check_passes_selftest: a wrong path list passed"; exit 1; fi; \
+	grep -q 'frame 0 pass 2 entry 6' $(SIM_DIR)/passes_selftest.log \
+	    || { tail -n 3 $(SIM_DIR)/passes_selftest.log; echo "check_passes_selftest: no mismatch reported"; exit 1; }; \
+	echo "check_passes_selftest: $$(tail -n 1 $(SIM_DIR)/passes_selftest.log)"
+
 check_scan_shift: $(if $(filter $(FLOW_DIR)/place/$(DESIGN).v,$(SCAN_NETLIST)),$(PLACE_DB))
 	@NETLIST=$(SCAN_NETLIST) $(call sim_check,scan_shift)
 
