@@ -91,6 +91,7 @@ layout_image: $(FINAL_DB)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	$(MAKE) check_passes check_passes_selftest
 	$(MAKE) place
 	$(MAKE) equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/$(DESIGN).def
@@ -170,7 +171,7 @@ expect_failure = if $(1) > $(SELFTEST_LOG) 2>&1; then echo "check_selftest: $(2)
 
 check_selftest: $(DECAP_CAPACITANCE)
 	@mkdir -p $(CHECKS_DIR)
-	@$(call expect_failure,python3 -B scripts/checks/check_utilization.py tests/checks/utilization_high.def $(CHECK_LEFS),utilization,'54.56% is outside 52% +-1')
+	@$(call expect_failure,python3 -B scripts/checks/check_utilization.py tests/checks/utilization_high.def $(CHECK_LEFS),utilization,'54.56% is over 52%')
 	@$(call expect_failure,python3 -B scripts/checks/check_utilization.py $(CHECKS_DIR)/missing.def $(CHECK_LEFS),missing DEF,'cannot read')
 	@$(call expect_failure,python3 -B scripts/checks/check_pads.py tests/checks/pads_wrong_side.def $(CHECKS_DIR)/selftest.pads.txt $(CHECK_LEFS),pads,'adc_valid is on the south side' 'u_pad_clk has no bond pad' 'not 59')
 	@$(call expect_failure,python3 -B scripts/checks/check_spares.py tests/checks/spares_short.def $(CHECK_LEFS),spares,'holds 1 scan flop' 'nand0/A is not tied off' 'u_tie lies 315.2 um')
@@ -257,7 +258,7 @@ $(FIGURES_DIR)/ir_vss.png: $(IR_RESULTS)/VSS.voltage.csv scripts/ir_map.py
 SIGNOFF_ARGS ?=
 RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
 SIGNOFF_CHECKS := check_floorplan check_utilization check_pads check_spares check_fill activity check_idle_power \
-    check_reset_x check_scan_shift check_bist_netlist check_clock_gates check_lvs_netlist check_pad_labels
+    check_reset_x check_scan_shift check_bist_netlist check_clock_gates check_passes check_lvs_netlist check_pad_labels
 signoff:
 	$(MAKE) synth floorplan place grt cts route final gds
 	status=0; \

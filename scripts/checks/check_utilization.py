@@ -6,11 +6,9 @@ from layout import CheckError, read_def, read_lef, run
 parser = argparse.ArgumentParser(description="core utilization of a placed or routed DEF")
 parser.add_argument("def_file")
 parser.add_argument("lef_files", nargs="+")
-parser.add_argument("--target", type=float, default=52.0)
-# The core is sized once from the synthesized area and never grows, while placement, the
-# clock tree and hold repair add cells. One point (about 42,000 um2) covers that drift,
-# and the figure of every stage is judged against the same band.
-parser.add_argument("--tolerance", type=float, default=1.0)
+# The core was sized once, at the first RTL freeze, and never changes, so a later design
+# may fill less of it but never more.
+parser.add_argument("--limit", type=float, default=52.0)
 arguments = parser.parse_args()
 
 
@@ -41,11 +39,10 @@ def check():
     print(f"standard cells {cell_count}, {cell_area:.0f} um2")
     print(f"macros {macro_area:.0f} um2")
     print(f"fill and decap (not counted) {filler_area:.0f} um2")
-    print(f"utilization {utilization:.2f}%, target {arguments.target:g}% +-{arguments.tolerance:g}")
+    print(f"utilization {utilization:.2f}%, at most {arguments.limit:g}%")
 
-    if abs(utilization - arguments.target) > arguments.tolerance:
-        raise CheckError(f"utilization {utilization:.2f}% is outside "
-                         f"{arguments.target:g}% +-{arguments.tolerance:g}")
+    if utilization > arguments.limit:
+        raise CheckError(f"utilization {utilization:.2f}% is over {arguments.limit:g}%")
     print("PASS check_utilization")
 
 
