@@ -408,6 +408,8 @@ def write_case(case, root):
                 [word for frame in chip.frames for word in model.frame_words(frame)], 6)
     write_lines(folder / "frames.hex", [frame.ready_line for frame in chip.frames], 8)
     write_lines(folder / "lost.hex", [chip.frames_lost & 0xFFFF], 8)
+    write_lines(folder / "spectrum.hex",
+                chip.spectrum if chip.spectrum_valid else [0] * model.LAGS, 4)
     if chip.frames:
         words = []
         for frame in chip.frames:
@@ -468,6 +470,9 @@ def write_readme(cases, root):
         "     - The expected ``FRAMES_LOST`` at the end",
         "   * - ``passes.hex``",
         "     - One path list entry, described below",
+        "   * - ``spectrum.hex``",
+        "     - One bin of the averaged spectrum after the last frame, as ``SPECTRUM_DATA``",
+        "       reads it (0 while the spectrum is not valid)",
         "",
         "Event codes are 01 datapath reset, 02 sample reset, 03 ``rst_n`` pulse followed by",
         "``config.hex`` again, 04 BIST start on the pad and 05 mode toggle.",
