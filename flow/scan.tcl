@@ -133,15 +133,66 @@ proc scan_stitch_chains {} {
     set total [llength $flops]
     set chains $::scan_chains
 
+    # A synchronizer's first stage may feed only its second stage, so the second stage
+    # follows it in the chain. The pair is ordered as one member at the first stage's
+    # place and opened up once the chains are ordered.
+    set second_of [dict create]
+    set seconds [dict create]
+    foreach flop $flops {
+        set first [lindex $flop 0]
+        if {![string match *stage1* [$first getName]]} {
+            continue
+        }
+        set second [synchronizer_second_stage $first]
+        if {$second ne ""} {
+            dict set second_of $first $second
+            dict set seconds $second 1
+        }
+    }
+    set members {}
+    foreach flop $flops {
+        if {![dict exists $seconds [lindex $flop 0]]} {
+            lappend members $flop
+        }
+    }
+
     # bands of equal count from south to north, in the order of the scan pads on the
-    # west and east sides
-    set flops [lsort -integer -index 2 $flops]
+    # west and east sides; a pair that would overfill a band waits for the next one
+    set members [lsort -integer -index 2 $members]
     set bands {}
-    set start 0
+    set next 0
+    set waiting {}
     for {set chain 0} {$chain < $chains} {incr chain} {
         set size [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
-        lappend bands [lrange $flops $start [expr {$start + $size - 1}]]
-        incr start $size
+        set band {}
+        set count 0
+        set queue $waiting
+        set waiting {}
+        while {$count < $size} {
+            if {[llength $queue]} {
+                set queue [lassign $queue member]
+            } elseif {$next < [llength $members]} {
+                set member [lindex $members $next]
+                incr next
+            } else {
+                break
+            }
+            set weight [expr {[dict exists $second_of [lindex $member 0]] ? 2 : 1}]
+            if {$count + $weight > $size} {
+                lappend waiting $member
+                continue
+            }
+            lappend band $member
+            incr count $weight
+        }
+        if {$count != $size} {
+            error "scan: chain $chain holds $count flops, not $size"
+        }
+        set waiting [concat $waiting $queue]
+        lappend bands $band
+    }
+    if {[llength $waiting] || $next < [llength $members]} {
+        error "scan: flops left over after the chains"
     }
 
     # scan outputs: the tie cells of the scan mux, by the dec_data bit they feed
@@ -193,51 +244,20 @@ proc scan_stitch_chains {} {
         lappend orders $order
     }
 
-    # A synchronizer's first stage may feed only its second stage, so the second stage
-    # follows it in the chain. Where it sits in another place, it trades places with the
-    # flop after the first stage, and every chain keeps its length.
-    set places [dict create]
-    for {set chain 0} {$chain < $chains} {incr chain} {
-        set index 0
-        foreach member [lindex $orders $chain] {
-            dict set places [lindex $member 0] [list $chain $index]
-            incr index
+    # each synchronizer pair opened up, the second stage right after the first
+    set opened {}
+    foreach order $orders {
+        set chain_order {}
+        foreach member $order {
+            lappend chain_order $member
+            set first [lindex $member 0]
+            if {[dict exists $second_of $first]} {
+                lappend chain_order [lreplace $member 0 0 [dict get $second_of $first]]
+            }
         }
+        lappend opened $chain_order
     }
-    foreach first [dict keys $places] {
-        if {![string match *stage1* [$first getName]]} {
-            continue
-        }
-        set second [synchronizer_second_stage $first]
-        if {$second eq ""} {
-            continue
-        }
-        lassign [dict get $places $first] chain index
-        set order [lindex $orders $chain]
-        set next [expr {$index + 1}]
-        if {$next >= [llength $order]} {
-            # the first stage ends its chain: it trades places with the flop before it
-            set next [expr {$index - 1}]
-            set moved [lindex $order $next]
-            lset orders $chain $next [lindex $order $index]
-            lset orders $chain $index $moved
-            dict set places [lindex $order $index 0] [list $chain $next]
-            dict set places [lindex $moved 0] [list $chain $index]
-            lassign [dict get $places $first] chain index
-            set order [lindex $orders $chain]
-            set next [expr {$index + 1}]
-        }
-        if {[lindex $order $next 0] eq $second} {
-            continue
-        }
-        lassign [dict get $places $second] other_chain other_index
-        set displaced [lindex $order $next]
-        set second_member [lindex $orders $other_chain $other_index]
-        lset orders $chain $next $second_member
-        lset orders $other_chain $other_index $displaced
-        dict set places $second [list $chain $next]
-        dict set places [lindex $displaced 0] [list $other_chain $other_index]
-    }
+    set orders $opened
 
     for {set chain 0} {$chain < $chains} {incr chain} {
         set order [lindex $orders $chain]
