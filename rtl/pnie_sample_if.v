@@ -22,6 +22,7 @@ module pnie_sample_if (
     localparam [13:0] LAST_SAMPLE = 14'd9215;
     localparam [11:0] LAST_WORD = 12'd3071;
     localparam [13:0] LAST_WORD_START = 14'd9213;
+    localparam [5:0]  FLUSH_CYCLES = 6'd44;
 
     reg  [9:0]  fall_i;
     reg         fall_valid;
@@ -47,6 +48,9 @@ module pnie_sample_if (
     reg  [41:0] word_head;
     reg  [11:0] word_addr;
     reg  [13:0] next_sample_addr;
+    reg  [5:0]  flush_count;
+    wire        flush_wait;
+    wire        flush_now;
     reg  [7:0]  write_age;
 
     // I and valid on the falling edge
@@ -131,6 +135,26 @@ module pnie_sample_if (
         end
     end
 
+    // partial word flush
+    // A word that has waited 44 cycles for its next sample is written as it stands, so that a
+    // header ending before a gap or a sample reset is in the ring before the first read about
+    // 260 cycles later. The full word is written again at the same address. The wait is longer
+    // than a period with one missing sample (31 cycles), so a running stream never flushes.
+    assign flush_wait = (slot != 2'd0) & (flush_count != FLUSH_CYCLES);
+    assign flush_now = flush_wait & ~pop_valid & (flush_count == FLUSH_CYCLES - 6'd1);
+
+    always @(posedge gclk or negedge dp_rst_n) begin
+        if (!dp_rst_n) begin
+            flush_count <= 6'd0;
+        end else begin
+            if (pop_valid) begin
+                flush_count <= 6'd0;
+            end else if (flush_wait) begin
+                flush_count <= flush_count + 6'd1;
+            end
+        end
+    end
+
     // packer
     // The ring position survives a sample reset, so a frame that is already complete
     // in the buffers is not overwritten by the samples that follow the reset.
@@ -169,6 +193,11 @@ module pnie_sample_if (
                     slot <= slot + 2'd1;
                 end
             end
+
+            if (flush_now) begin
+                fb_wr_req <= 1'b1;
+                fb_wr_addr <= word_addr;
+            end
         end
     end
 
@@ -186,15 +215,20 @@ module pnie_sample_if (
                 fb_wr_data <= {1'b0, pop_data, word_head};
             end
         end
+
+        if (flush_now) begin
+            fb_wr_data <= {1'b0, pop_data, word_head};
+        end
     end
 
     // ring_written advances once the frame buffer has taken the word
+    // A flush leaves its slots filled, so a request with slot 0 is a whole word.
     always @(posedge gclk or negedge dp_rst_n) begin
         if (!dp_rst_n) begin
             write_age <= 8'd0;
             ring_written <= 14'd0;
         end else begin
-            write_age <= {write_age[6:0], fb_wr_req};
+            write_age <= {write_age[6:0], fb_wr_req & (slot == 2'd0)};
             if (write_age[7]) begin
                 if (ring_written == LAST_WORD_START) begin
                     ring_written <= 14'd0;
@@ -210,6 +244,6 @@ module pnie_sample_if (
     // packer clock request
     // The write pointer synchronizer stays on the free clock, so a sample that arrives
     // while the gate is closed still opens it.
-    assign busy = fifo_busy | sample_valid | (write_age != 8'd0);
+    assign busy = fifo_busy | sample_valid | (write_age != 8'd0) | flush_wait;
 
 endmodule

@@ -398,9 +398,9 @@ module pnie_sequencer (
     end
 
     // frame readiness and frames whose header has started
-    // The frame starts as the last sample of H(k+1) enters. The packer writes the
-    // header's last word only after up to two more samples, and the first PN420 sweep
-    // reads position 418 about 260 cycles later.
+    // The frame starts as the last sample of H(k+1) enters. A partial last word is
+    // written 44 cycles after its last sample if no more arrive, before the first
+    // PN420 sweep reads position 418 about 260 cycles later.
     wire ready_event = locked & ~lose_lock & ready_wait & sample_valid & (position == $signed({5'd0, header_length - 10'd1}));
 
     always @(posedge clk or negedge rst_n) begin

@@ -10,13 +10,13 @@ kit=${PDK_ROOT:?PDK_ROOT must point at the PDK}/ihp-sg13g2/libs.ref/sg13g2_stdce
 cells="$kit/sg13g2_udp.v $kit/sg13g2_stdcell.v"
 here=$root/tests/unit/io
 
-benches=${*:-"tb_spi_regs tb_sample_if tb_clock_reset tb_output"}
+benches=${*:-"tb_spi_regs tb_sample_if tb_sample_flush tb_clock_reset tb_output"}
 
 sources() {
     case $1 in
         tb_spi_regs)
             echo "pnie_spi_regs pnie_clock_reset pnie_clock_gate pnie_clock_mux pnie_reset_mux pnie_reset_sync pnie_sync2" ;;
-        tb_sample_if)
+        tb_sample_if | tb_sample_flush)
             echo "pnie_sample_if pnie_clock_reset pnie_clock_gate pnie_clock_mux pnie_reset_mux pnie_reset_sync pnie_sync2" ;;
         tb_clock_reset)
             echo "pnie_clock_reset pnie_clock_gate pnie_clock_mux pnie_reset_mux pnie_reset_sync pnie_sync2 pnie_scan_mux" ;;

@@ -238,13 +238,25 @@ module tb_sample_if;
     integer next_word = 0;
     integer delivered = 0;
     integer words = 0;
+    integer partial_words = 0;
     integer index;
+
+    // ring_written trails the whole-word requests by at least eight cycles
+    integer request_count = 0;
+    integer request_history [0:15];
+    integer cycle = 0;
+    integer lower;
+    integer upper;
 
     // the ring position is cleared by the datapath reset alone
     always @(negedge dp_rst_n) begin
         next_addr = 0;
         slot = 0;
         next_word = 0;
+        request_count = 0;
+        for (index = 0; index < 16; index = index + 1) begin
+            request_history[index] = 0;
+        end
     end
 
     always @(posedge clk) begin
@@ -271,49 +283,42 @@ module tb_sample_if;
             end
         end
 
+        // a word with one or two samples is a flush after a pause, written again once full
         if (fb_wr_req) begin
-            if (slot != 3) begin
-                fail("word written before three samples");
+            if (slot == 0) begin
+                fail("word written with no sample");
             end
             if (fb_wr_addr !== next_word[11:0]) begin
                 fail($sformatf("word address %0d, expected %0d", fb_wr_addr, next_word));
             end
-            if (fb_wr_data !== {1'b0, word_expected}) begin
+            if (slot == 3 && fb_wr_data !== {1'b0, word_expected}) begin
                 fail($sformatf("word %0d data %h, expected %h", next_word, fb_wr_data, {1'b0, word_expected}));
+            end
+            for (index = 0; index < slot && slot < 3; index = index + 1) begin
+                if (fb_wr_data[21 * index +: 21] !== word_expected[21 * index +: 21]) begin
+                    fail($sformatf("partial word %0d sample %0d is %h, expected %h", next_word, index,
+                                   fb_wr_data[21 * index +: 21], word_expected[21 * index +: 21]));
+                end
             end
             if (!fifo_busy) begin
                 fail("fifo_busy low with a word request");
             end
-            slot = 0;
-            next_word = (next_word + 1) % 3072;
-            words = words + 1;
+            if (slot == 3) begin
+                slot = 0;
+                next_word = (next_word + 1) % 3072;
+                words = words + 1;
+                request_count = request_count + 1;
+            end else begin
+                partial_words = partial_words + 1;
+            end
         end
-    end
 
-    // ring_written trails the word requests by at least eight cycles
-    integer request_count = 0;
-    integer request_history [0:15];
-    integer cycle = 0;
-    integer lower;
-    integer upper;
-
-    always @(negedge dp_rst_n) begin
-        request_count = 0;
-        for (index = 0; index < 16; index = index + 1) begin
-            request_history[index] = 0;
-        end
-    end
-
-    always @(posedge clk) begin
         if (dp_rst_n) begin
             upper = (3 * request_history[(cycle + 16 - 8) % 16]) % 9216;
             lower = (3 * request_history[(cycle + 16 - 12) % 16]) % 9216;
             if (cycle > 16 && (ring_written != upper) && (ring_written != lower)) begin
                 fail($sformatf("ring_written %0d outside %0d..%0d", ring_written, lower, upper));
             end
-        end
-        if (fb_wr_req) begin
-            request_count = request_count + 1;
         end
         cycle = cycle + 1;
         request_history[cycle % 16] = request_count;
@@ -386,7 +391,11 @@ module tb_sample_if;
         if (sample_busy !== 1'b0) begin
             fail("clock gate open with no samples");
         end
-        $display("samples accepted %0d, delivered %0d, words %0d", accepted_total, delivered, words);
+        if (partial_words == 0) begin
+            fail("no partial word written in a pause");
+        end
+        $display("samples accepted %0d, delivered %0d, words %0d, partial words %0d", accepted_total, delivered, words,
+                 partial_words);
         $display("clock request low in %0d of %0d cycles", gated_cycles, compared_cycles);
         $display("%0d passed, %0d failed", passed, failed);
         if (failed == 0) begin

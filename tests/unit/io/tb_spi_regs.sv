@@ -28,6 +28,7 @@ module tb_spi_regs;
     wire [1:0] avg_shift;
     wire [3:0] csi_shift;
     wire [3:0] csi_default;
+    wire [7:0] echo_boundary;
     wire spi_bist_start;
     wire irq;
     wire spi_spec_req;
@@ -115,6 +116,7 @@ module tb_spi_regs;
         .avg_shift           (avg_shift),
         .csi_shift           (csi_shift),
         .csi_default         (csi_default),
+        .echo_boundary       (echo_boundary),
         .spi_bist_start      (spi_bist_start),
         .irq                 (irq),
         .status_locked       (1'b1),
@@ -158,6 +160,7 @@ module tb_spi_regs;
     wire [1:0] free_avg_shift;
     wire [3:0] free_csi_shift;
     wire [3:0] free_csi_default;
+    wire [7:0] free_echo_boundary;
     wire free_spi_bist_start;
     wire free_irq;
     wire free_spi_spec_req;
@@ -165,13 +168,14 @@ module tb_spi_regs;
     wire free_spi_cir_req;
     wire [7:0] free_spi_cir_addr;
 
-    wire [103:0] gated_outputs = {spi_miso, mode, dp_reset_bit, sample_reset_bit, passes_pn420, passes_pn945, pn_inv,
+    wire [111:0] gated_outputs = {spi_miso, mode, dp_reset_bit, sample_reset_bit, passes_pn420, passes_pn945, pn_inv,
                                   acq_threshold, lock_threshold, path_threshold, smooth_shift, avg_shift, csi_shift, csi_default,
-                                  spi_bist_start, irq, spi_spec_req, spi_spec_addr, spi_cir_req, spi_cir_addr};
-    wire [103:0] free_outputs = {free_spi_miso, free_mode, free_dp_reset_bit, free_sample_reset_bit, free_passes_pn420,
+                                  echo_boundary, spi_bist_start, irq, spi_spec_req, spi_spec_addr, spi_cir_req, spi_cir_addr};
+    wire [111:0] free_outputs = {free_spi_miso, free_mode, free_dp_reset_bit, free_sample_reset_bit, free_passes_pn420,
                                  free_passes_pn945, free_pn_inv, free_acq_threshold, free_lock_threshold, free_path_threshold,
-                                 free_smooth_shift, free_avg_shift, free_csi_shift, free_csi_default, free_spi_bist_start,
-                                 free_irq, free_spi_spec_req, free_spi_spec_addr, free_spi_cir_req, free_spi_cir_addr};
+                                 free_smooth_shift, free_avg_shift, free_csi_shift, free_csi_default, free_echo_boundary,
+                                 free_spi_bist_start, free_irq, free_spi_spec_req, free_spi_spec_addr, free_spi_cir_req,
+                                 free_spi_cir_addr};
 
     pnie_spi_regs reference (
         .spi_clk             (spi_clk),
@@ -194,6 +198,7 @@ module tb_spi_regs;
         .avg_shift           (free_avg_shift),
         .csi_shift           (free_csi_shift),
         .csi_default         (free_csi_default),
+        .echo_boundary       (free_echo_boundary),
         .spi_bist_start      (free_spi_bist_start),
         .irq                 (free_irq),
         .status_locked       (1'b1),
@@ -362,7 +367,7 @@ module tb_spi_regs;
         #100;
     endtask
 
-    localparam integer RESET_VALUE_COUNT = 20;
+    localparam integer RESET_VALUE_COUNT = 21;
     logic [15:0] reset_values [0:RESET_VALUE_COUNT-1];
 
     integer position;
@@ -391,6 +396,7 @@ module tb_spi_regs;
         reset_values[17] = 16'h0000;
         reset_values[18] = 16'h0000;
         reset_values[19] = 16'h1103;
+        reset_values[20] = 16'h00fc;
 
         // first transfer after rst_n, cs_n raised right after the last rising edge
         #1;
@@ -411,7 +417,8 @@ module tb_spi_regs;
         for (address = 0; address < RESET_VALUE_COUNT; address = address + 1) begin
             read_expect(address[6:0], reset_values[address]);
         end
-        read_expect(7'h14, 16'h0000);
+        expect_value("echo boundary port at reset", {8'd0, echo_boundary}, 16'h00fc);
+        read_expect(7'h15, 16'h0000);
         read_expect(7'h7f, 16'h0000);
 
         // every writable field
@@ -435,9 +442,16 @@ module tb_spi_regs;
         read_expect(7'h0e, 16'h0081);
         spi_write(7'h10, 16'h1234, 0);
         read_expect(7'h10, 16'h0034);
+        spi_write(7'h14, 16'hffff, 0);
+        read_expect(7'h14, 16'h00ff);
+        expect_value("echo boundary port", {8'd0, echo_boundary}, 16'h00ff);
+        spi_write(7'h14, 16'h5a35, 0);
+        read_expect(7'h14, 16'h0035);
+        expect_value("echo boundary port", {8'd0, echo_boundary}, 16'h0035);
         spi_write(7'h00, 16'h0000, 0);
         spi_write(7'h0a, 16'h0000, 0);
-        spi_write(7'h14, 16'hffff, 0);
+        spi_write(7'h15, 16'hffff, 0);
+        read_expect(7'h15, 16'h0000);
         read_expect(7'h00, 16'h5049);
         read_expect(7'h0a, 16'h0061);
         read_expect(7'h05, 16'hbeef);
