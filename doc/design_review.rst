@@ -102,12 +102,11 @@ Second review
        which already contain the channel. With paths of gain 1 at lag 0 and 0.5 at lag 100
        the error is only 6 dB below the tail itself, and no pass removes it.
      - serious
-     - Open. The model and the chip both take the received body tail, so the testbench
-       cannot show the error. An estimate of the transmitted tail needs its own cycles and
-       storage in the schedule.
-     - Listed as open in the specification. ``model/check_model.py``
-       (``check_body_tail_against_transmitter``) shows the error against a transmitter and
-       channel model and fails.
+     - Closed in release 1.1. The body tail is the received head of the next header less
+       its rebuilt header (overlap-add), which holds no channel error.
+     - ``model/check_targets.py``, T1: -30.6 dB in the two-path check and -28.3 dB in
+       ``multipath`` (-6.5 and -0.6 dB at release 1.0, limit -20 dB). ``check_model.py``
+       (``check_body_tail_against_transmitter``)
    * - C2
      - "I on the rising edge" does not say whether the edge launches or captures, so the
        chip could pair Q(n-1) with I(n).
@@ -162,6 +161,77 @@ Found during design
        restore it. In the ``multipath`` case three passes lower the estimate error only
        from 1.40e6 to 1.20e6.
      - serious
-     - Open. A pass would have to add the rebuilt header chips back into those positions
-       before it estimates again. The model shares the approximation.
-     - Listed as open in the specification
+     - Closed in release 1.1. The window starts at 164 (PN420) and 255 (PN945), and before
+       each PN420 re-estimate positions 164 to 255 hold the header rebuilt from the current
+       estimate, so each pass shrinks every path's error by 0.36.
+     - ``check_targets.py``, T2: estimate error after the last pass -43.1 dB (``multipath``),
+       -24.7 dB (``pn420``), -29.0 dB (``workload``), lag 250 within 1.6%. The testbench
+       compares every pass's path list with the model (``make check_passes``)
+
+Review of revision 1.1
+----------------------
+
+Revision 1.1 was reviewed by reading its plan against the requirements, the released
+specification and the reference model. The figures are those of ``model/check_targets.py``
+on the committed cases, at release 1.0 and at 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A reference run whose bodies are zeros puts zeros, not chips, into the 86 window
+       positions that the lag-250 path of ``multipath`` reaches, so it shares the late-path
+       error. Estimate and residual targets judged against it would pass by construction.
+     - serious
+     - Estimates are judged against the case's true taps at the estimate's scale, over the
+       true and active paths together, with the lag-250 path named. Residual and body head
+       are judged against a genie run given the true taps.
+     - ``check_targets.py`` T2 to T4 on ``multipath``, ``pn420``, ``workload`` and
+       ``echoes``; ``make check_passes`` on the RTL
+   * - V2
+     - Neither a body tail from received samples nor an inverse of the channel meets an
+       absolute body-head target. With exact estimates the ``workload`` head carries the
+       interferer of the body and of the next header's head, coherently, 5.1 dB over a 4 dB
+       limit. The inverse diverges for a channel that is not minimum phase and has no
+       storage.
+     - serious
+     - The body-head target is stated against the genie run (at most 1 dB above it). The
+       inverse is dropped and overlap-add taken.
+     - T4: +0.7, +0.3 and +0.2 dB in ``multipath``, ``pn420`` and ``workload``. In
+       ``echoes`` +1.2 dB, a listed miss (Known limitations)
+   * - V3
+     - In PN420 a pre-echo shows at the top of the lag range. Release 1.0 takes it as a late
+       path, subtracts a header tail that was never received from the body head and adds a
+       body tail, and a restoration would add its chips twice.
+     - serious
+     - ``ECHO_BOUNDARY`` (default 252): a lag at or above it is a pre-echo, with no tail
+       terms and no restoration at the window start. A deeper pre-echo's end positions are
+       restored into workspace addresses below 164. Its correction at the body's end stays
+       open.
+     - T5: the ``preecho`` head error -33.5 dB against the true head (+3.8 dB at 1.0), and
+       ``echoes`` -27.6 dB, where a late path at 250 and a pre-echo at 254 meet under the
+       default boundary
+   * - V4
+     - With overlap-add the cleaned head equals the rebuilt header, so the restoration
+       factor holds for every active path, not only for the late ones.
+     - minor
+     - The specification states 0.36 per pass for every path.
+     - T2 and the per-pass lists of ``make check_passes``
+   * - V5
+     - A third cancellation lane adds about 4,500 cells against about 2,000 free on the
+       frozen die.
+     - minor
+     - ``CANCEL_LANES`` stays 2. The restoration sweep fits the schedule.
+     - Latency measured by the testbench (``workload``, ``pn420``)
+   * - V6
+     - A window start of 165 puts the next body's first sample into the ``preecho`` window
+       and moves its lock power by about 0.8%, the margin to the lock threshold.
+     - minor
+     - The PN420 window starts at 164.
+     - ``preecho`` (lock power against ``LOCK_THRESHOLD``, checked by ``gen_cases.py``)

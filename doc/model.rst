@@ -37,18 +37,28 @@ on the unit's own inputs.
    * - ``select_paths``
      - ``pnie_path_select``
      - Smoothed estimate, 24-entry path list, active flags and the lock-check peak
-   * - ``body_gains``, ``tails``, ``clean_header``, ``correct_body_head``
+   * - ``path_bounds``
+     - ``pnie_path_bounds``
+     - Lmax and D of a path list under the pre-echo boundary
+   * - ``restore_addresses``, ``rebuild_header``, ``final_head``, ``residual_input``
      - ``pnie_cancel``
-     - hq, TB(n), TH(n), the cleaned header head z(n) and the body head out(n)
-   * - ``residual``, ``workspace_order``, ``fft256``, ``power``, ``update_spectrum``
+     - The positions and values R(m) that a PN420 pass writes, the body head out(n) with
+       the body tail TB(n), and the header's last 256 samples for the residual
+   * - ``residual_11``, ``workspace_order``, ``fft256``, ``power``, ``update_spectrum``
      - ``pnie_residual``
-     - e(n), its bit-reversed placement, E(b), the bin power and the averaged spectrum
+     - e(i), its bit-reversed placement, E(b), the bin power and the averaged spectrum
    * - ``csi_weights``
      - ``pnie_csi_out``
      - The 3,780 carrier weights
    * - ``process_frame``
      - all of the above
      - Every intermediate result of one frame, pass by pass
+
+``Config`` and ``Chip`` take a revision, 1.1 by default. Revision 1.0 keeps the functions of
+release 1.0 (``body_gains``, ``tails``, ``clean_header``, ``correct_body_head`` and
+``residual``, with the window at Np), so that the revision's targets can be judged on both.
+``process_frame`` takes an optional path list, which replaces the estimate and its passes
+for the final correction and the residual. That is the genie run of the targets below.
 
 ``fft256`` raises an error if a butterfly result leaves the 16-bit workspace, because the
 specification does not say what the workspace keeps in that case. No generated case
@@ -145,22 +155,25 @@ lock-check time from 0 to 42,000 cycles.
 
 The generator runs the model once more at each of those lock-check times and fails if the
 output changes. It also fails if a frame is ready at another line than planned, if a
-24-path case has fewer than 24 active paths, if the passes of ``multipath`` leave the path
-list unchanged, or if a PN420 list holds lag 255.
+24-path case has fewer than 24 active paths, if the passes of ``multipath`` leave the
+estimate unchanged, if ``echoes`` does not end with lag 250 as a late path and lag 254 as a
+pre-echo, or if a PN420 list holds lag 255.
 
 Unit vectors and self-check
 ---------------------------
 
 ``model/unit_vectors.py FOLDER`` writes vectors for each unit from the frames of
-``multipath`` and ``workload``, pass by pass, and from edge cases that saturate the
-correlator, the tails and the body head, tie the path magnitudes and place the largest
-PN420 estimate at lag 255. ``FOLDER/manifest.txt`` lists the tests and their settings, and
-``--help`` gives the file formats.
+``multipath``, ``echoes`` and ``workload``, pass by pass, and from edge cases that saturate
+the correlator, the rebuilt header and the body head, restore a pre-echo 80 samples deep,
+tie the path magnitudes and place the largest PN420 estimate at lag 255.
+``FOLDER/manifest.txt`` lists the tests and their settings, and ``--help`` gives the file
+formats.
 
 ``model/check_model.py`` checks properties that hold independently of the RTL: the period,
 balance and first bits of both m-sequences, the cyclic autocorrelation of -1 off the peak,
 g(0) = round(Nm A / 2^S) for a single noiseless path with every other lag within A / 2^S,
-lag 255 equal to lag 0 but never selected in PN420, hq near 2^14 for a unit path, a tone
+lag 255 equal to lag 0 but never selected in PN420, hq near 2^14 for a unit path (a release
+1.0 function), a tone
 landing in one FFT bin, the FFT within 5 LSB of a floating-point transform, the carrier bin
 map and weights, the spectrum average, and a noiseless echo of 0.3 at lag 150 whose header
 tail and body head errors the cancellation reduces by more than a factor of four. A short
@@ -168,12 +181,54 @@ chip run also checks that a single-path stream locks with k0 = 1, sends its fram
 default weights and loses two frames on a one-sample gap. The script ends with a line of
 passed and failed counts and exits non-zero on any failure.
 
-One check fails and is kept as a known miss. ``check_body_tail_against_transmitter``
-rebuilds the body tail of paths of gain 1 at lag 0 and 0.5 at lag 100 with exact gains,
-as the model and the chip do, from the received body, and compares it with the leak of the
-transmitted body. The rebuilt tail is off by 6 dB below the tail itself (review case C1),
-against the 20 dB that the check asks for, so the script exits non-zero with 13 passed
-and 1 failed.
+The check ``check_body_tail_against_transmitter`` takes the body tail that the model
+subtracts in a noiseless two-path frame (gain 1 at lag 0 and 0.5 at lag 100) and compares
+it with the leak of the transmitted body. It asks for 20 dB and failed at release 1.0 (-6 dB,
+review case C1). The script ends with 14 passed.
+
+Targets of revision 1.1
+-----------------------
+
+``model/check_targets.py`` judges each target of the revision on both revisions of the
+model. Estimates are compared with the case's true taps at the estimate's scale, g = Nm A
+h (1 + j) / 2^S, over the true and active paths together. The residual spectrum and the
+body head are compared with the genie run of the same revision. The script rebuilds the
+cases with ``gen_cases.py``, keeping each case's transmitted symbols and channel, and
+prints a table of release 1.0 and 1.1 figures, then information rows (residual rms, medians
+without the chip's rounding, and what a power correction would give). ``--rst`` prints both
+tables as list-tables. It exits non-zero if a 1.1 target fails or a figure cannot be
+computed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Target
+     - Measure
+     - Limit and cases
+   * - T1
+     - Subtracted body tail against the transmitted tail, error energy over the tail's
+     - -20 dB; the two-path check and ``multipath``
+   * - T2
+     - Estimate error after the last pass over the paths' power; the lag-250 path alone
+     - -20 dB and 5%; ``multipath``, ``pn420``, ``workload``, ``echoes``
+   * - T3
+     - Averaged residual spectrum: median bin and the interferer's bin against the genie
+       run's
+     - at most 3 dB above, and within 1 dB; ``multipath``, ``pn420``, ``workload``
+   * - T4
+     - First 256 output samples against the channel's cyclic convolution of the
+       transmitted body, error energy against the genie run's
+     - at most 1 dB above; ``multipath``, ``pn420``, ``workload``, ``echoes``
+   * - T5
+     - The same error against the true head's energy
+     - -20 dB; ``preecho``, ``echoes``
+
+At release 1.0 T1, T2 in ``multipath``, ``pn420`` and ``echoes``, both lag-250 rows and T5
+in ``preecho`` fail. At 1.1 two rows fail and are kept as listed misses: the ``pn420``
+interferer bin (-1.2 dB) and the ``echoes`` body head (+1.2 dB). The specification's Known
+limitations give their causes. T3's median passes only at the resolution of the chip's
+16-bit spectrum, which the information rows show.
 
 Running
 -------
@@ -181,9 +236,10 @@ Running
 .. code-block:: sh
 
    python3 model/check_model.py
+   python3 model/check_targets.py             # revision targets, exits 1 on the two misses
    python3 model/gen_cases.py                 # all cases into tests/cases
    python3 model/pnie_model.py tests/cases/*/ # compare the model with the written files
    python3 model/unit_vectors.py build/model/vectors
 
-The self-check takes under a second, the generator about 3 s for all eight cases, and the
-unit vectors about 1 s.
+The self-check and the targets take under a second each, the generator about 5 s for all
+eleven cases, and the unit vectors about 1 s.

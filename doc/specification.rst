@@ -227,7 +227,8 @@ Schedule
 
 Frame k becomes ready when the last sample of H(k+1) enters the ring. From then on the
 sequencer runs the steps below one after another. The counts are exact clock cycles of the
-RTL at ``CANCEL_LANES`` = 2, measured by the sequencer's unit test and the chip testbench.
+RTL at ``CANCEL_LANES`` = 2, measured by the unit tests of the sequencer, the cancellation
+array and the path bounds, and by the chip testbench.
 
 .. list-table::
    :header-rows: 1
@@ -235,20 +236,20 @@ RTL at ``CANCEL_LANES`` = 2, measured by the sequencer's unit test and the chip 
    * - Step
      - Cycles, PN420
      - Cycles, PN945
-   * - Estimate and path selection, E = 16 Nm + 132 (16 sweeps of Nm cycles, pipeline and
-       path selector tail)
-     - 4,212
-     - 8,308
-   * - Last estimate of the frame, which also writes the CIR memory, 16 Nm + 148
-     - 4,228
-     - 8,324
-   * - Cancellation pass, C = 25 G R + L + 30 with L lanes, G = ceil(258 / L) lane groups and
-       R = ceil(L / 3) reads per group
-     - 3,257
-     - 3,257
-   * - Final correction, F = 26 G R + max(L, 3) + 30
-     - 3,387
-     - 3,387
+   * - Estimate and path selection, E = 16 Nm + 157 (16 sweeps of Nm cycles, pipeline,
+       path selector tail and the 25-cycle scan of the path list for Lmax and D)
+     - 4,237
+     - 8,333
+   * - Last estimate of the frame, which also writes the CIR memory, 16 Nm + 173
+     - 4,253
+     - 8,349
+   * - Pass, C = 24 ceil(N / L) + 11 for the N positions it rebuilds (92, or 92 + D - 1
+       for D >= 2) in PN420, and 2 in PN945
+     - 1,115 (D <= 1) to 2,195 (D = 90)
+     - 2
+   * - Final correction, F = 24 ceil(258 / L) + 28
+     - 3,124
+     - 3,124
    * - Sequencer overhead, 2P + 5 for P passes
      - 11
      - 9
@@ -256,50 +257,32 @@ RTL at ``CANCEL_LANES`` = 2, measured by the sequencer's unit test and the chip 
 With P passes, ready to output start is P E + E_last + P C + F + 2P + 5. The testbench
 measures the latency at the ports, from the ``adc_clk`` edge that completes the last header
 sample to the first ``clk`` edge that shows ``dec_sof``, which adds about 22 cycles for the
-sample FIFO and the output registers. At two lanes the testbench measures 30,055 cycles in
-PN420 with three passes and 34,873 in PN945 with two. Before the multipliers were pipelined
-(Size and lane count, below) the same runs gave these latencies:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Lanes
-     - PN420, 3 passes
-     - PN945, 2 passes
-   * - 2
-     - 30,039
-     - 34,858
-   * - 3
-     - 25,699
-     - 31,594
-   * - 4
-     - 30,147
-     - 34,942
-
-Every count is within the 42,000-cycle bound, so two, three and four lanes all reach three
-PN420 passes and two PN945 passes. Four lanes are slower than three, because a frame-buffer
-read returns three samples and a group of four lanes needs two reads. The cancellation
-lanes visit all 24 path-list entries in every group whether a path is active or not, so the
-counts do not depend on the data.
+sample FIFO and the output registers. At two lanes the testbench measures 23,467 cycles in
+PN420 with three passes and 28,174 in PN945 with two, against 30,055 and 34,873 at release
+1.0. A PN420 pass now rebuilds 92 positions instead of a 258-sample body tail, and a PN945
+pass has nothing to rebuild. The passes visit all 24 path-list entries for every pair of
+positions whether a path is active or not, so the counts depend on the data only through D.
+The deepest pre-echo that the boundary allows (D = 90) adds 3 x 1,080 cycles in PN420, 26,707
+in all.
 
 While frame k is sent (3,780 samples at four cycles each, 15,132 cycles with the start
 alignment), the residual unit rebuilds the residual and runs its FFT in 7,620 cycles. The
 spectrum update follows the last body sample and takes 3,841 cycles. The whole frame is
-therefore finished 49,028 cycles (PN420) or 53,846 cycles (PN945) after it became ready,
-well before the next frame becomes ready 65,000 or 73,125 cycles later, so frames never
-overlap.
+therefore finished about 42,400 cycles (PN420) or 47,100 cycles (PN945) after it became
+ready, well before the next frame becomes ready 65,000 or 73,125 cycles later, so frames
+never overlap.
 
 Frame-buffer occupancy
 ----------------------
 
 The ring holds 9,216 samples. When frame k becomes ready it holds B(k) and H(k+1), 4,200
 (PN420) or 4,725 (PN945) samples. Until output starts, new samples arrive at one per 15.48
-cycles, 1,942 (PN420) or 2,253 (PN945) of them at two lanes, and nothing leaves. From then on
+cycles, 1,516 (PN420) or 1,820 (PN945) of them at two lanes, and nothing leaves. From then on
 the body leaves at one sample per four cycles, faster than samples arrive, and each body word
-is released as it is sent. The peak is therefore at the output start: 6,142 samples in PN420
-and 6,978 in PN945, leaving 2,238 samples (34,600 cycles) of margin in PN945. The received
-head of H(k+1) is needed only until the final correction has copied its cleaned form into
-the FFT workspace.
+is released as it is sent. The peak is therefore at the output start: 5,716 samples in PN420
+and 6,545 in PN945, leaving 2,671 samples (41,300 cycles) of margin in PN945. The received
+header H(k+1) is read until the final correction, which copies its last 256 samples into the
+FFT workspace for the residual unit.
 
 Size and lane count
 -------------------
@@ -350,8 +333,14 @@ latency grew by 15 cycles.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit a077e1b. After it, an RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+The RTL of release 1.0 was frozen at commit a077e1b. After it, an RTL change needs a reason
+from a report, a review or a failing test, named in its commit. Revision 1.1 changed the RTL
+for the model checks of its targets that failed at release 1.0 (commit a73c80b names them),
+and for the stale header end that the new spectrum check found (commit 20bc590). The RTL of
+release 1.1 is frozen at commit 20bc590. It synthesizes to 52,912 cells with 9,124
+flip-flops and 858,114 um2 of cells, against 64,635 cells, 10,232 flip-flops and 1,014,488
+um2 at release 1.0, because the cancellation array no longer multiplies body samples. It
+keeps the outline below, which it fills to less than 52%.
 
 The outline follows from the frozen design at 52% utilization of the core, counting standard
 cells, spare cells and macros. Synthesis gives 1,015,549 um2 of cells with 10,232 flip-flops.
@@ -382,7 +371,10 @@ Units
    * - Sample interface
      - ``pnie_sample_if``
      - DDR capture in the ADC domain, gap flag, Gray-pointer FIFO into the core clock,
-       packing of three samples a word, ring write pointer
+       packing of three samples a word, ring write pointer. A word that still waits for
+       samples 44 cycles after its last one is written as it stands, and again once it
+       is complete, so a header whose stream stops at its last sample is in the ring
+       for its frame
    * - Sequencer
      - ``pnie_sequencer``
      - Frame timing, acquisition control, lock, the per-frame schedule, frame counters
@@ -394,15 +386,17 @@ Units
      - ``pnie_correlator``
      - 16 complex add/subtract lanes, 256 lags, acquisition search
    * - Path selector
-     - ``pnie_path_select``
-     - CIR smoothing, magnitude, sorted list of the 24 strongest paths
+     - ``pnie_path_select``, ``pnie_path_bounds``
+     - CIR smoothing, magnitude, sorted list of the 24 strongest paths, and a scan of
+       the list (one entry a cycle) for Lmax and D
    * - Cancellation array
      - ``pnie_cancel``
-     - ``CANCEL_LANES`` complex multiply-accumulate lanes, tail rebuild, subtraction,
-       body-head rewrite
+     - ``CANCEL_LANES`` lanes that add path gains by chip, header rebuild for the PN420
+       passes, body-head rewrite, copy of the header's end for the residual
    * - Residual unit
      - ``pnie_residual``
-     - Residual rebuild, 256-point FFT, power averaging into the spectrum
+     - Residual of the header's last 256 positions, 256-point FFT, power averaging into
+       the spectrum
    * - CSI mapper and output
      - ``pnie_csi_out``, ``pnie_ddr_out``
      - Bin mapping, 4-bit weights, output formatter, DDR output registers
@@ -591,23 +585,26 @@ and the chip re-acquires.
 Known limitations
 -----------------
 
-The body tail that leaks into the next header is rebuilt from received body samples, which
-already contain the channel. For two paths of gain 1 at lag 0 and 0.5 at lag 100 the
-rebuilt tail is 0.5 y(3680 + n) = 0.5 x(3680 + n) + 0.25 x(3580 + n), an error only 6 dB
-below the tail, which no pass removes. It enters the re-estimate, the residual spectrum and
-the reconstructed body head. The model makes the same approximation, so the testbench does
-not show it. An estimate of the transmitted tail needs cycles and storage that the schedule
-does not yet hold. This case is open.
+A pre-echo puts the first chips of the next header into the last samples of the body, which
+no step removes, so the body's end keeps that error. For the one-sample pre-echo of the
+``preecho`` case it is the last sample of the body. This correction is open.
 
-A path beyond the header prefix meets body samples in the first positions of the estimate
-window. Once the pass has removed the rebuilt body tail, those positions hold none of that
-path's header chips, so its gain is estimated at about (Nm - (l - Np)) / Nm of the true
-value, 34% at lag 250 in PN420. The passes do not restore it. Together with the received
-body tail this leaves a residual of about 58 LSB rms in the ``multipath`` case and about 200
-LSB rms in the ``workload`` case, against 2 LSB of noise, so the spectrum shows cancellation
-error as well as interference (the interferer of the ``workload`` case still stands about
-20 dB above the median bin). Both figures come from the reference model on the committed
-cases.
+In PN420 the residual positions 164 to 419 are also the estimate window, so the 24 paths
+estimated from them take up part of any interferer along their shifts of the m-sequence,
+about 24 / 255 of its amplitude when every path is active. The tone bin of the ``pn420``
+case therefore reads 1.2 dB below that of a run given the true taps, against the 1 dB that
+the revision aims for. A power correction by the number of active paths scales both runs
+alike and does not close it. PN945 takes half the share (0.1 dB in ``workload``).
+
+The averaged spectrum holds 16-bit powers after an FFT that halves at every stage, so 2 LSB
+of noise give about 0.03 LSB^2 a bin, and the median bin reads 0 or 1. The median target is
+therefore met only at that resolution. Computed without the chip's rounding, the residual's
+median bin stands 0.4 dB (``multipath``), 5.5 dB (``pn420``) and 7.1 dB (``workload``) above
+the run given the true taps, because with 24 active paths the estimate error left after the
+passes (-24.7 and -29.0 dB of the paths' power) is still above the noise. In the ``echoes``
+case the first 256 output samples come 1.2 dB further from the cyclic convolution than the
+run given the true taps, against 1 dB, because the lag-250 path keeps 3.4% of error after
+three passes.
 
 The chip does not track timing drift. A lock check or a gap ends the lock and the chip
 acquires again. A pre-echo stronger than the main path is taken as the main path.
