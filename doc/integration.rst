@@ -136,8 +136,9 @@ board holds ``rst_n`` low until then. The start-up sequence is:
    released it, so samples are taken only while ``adc_clk`` runs.
 #. Keep ``spi_cs_n`` high for at least 100 ns after ``rst_n`` rises, then write the
    configuration over SPI. Every writable register has a reset value. The header mode
-   (``CONTROL[0]``) must match the transmitter and ``PN_INV`` the header amplitude at the
-   ADC.
+   (``CONTROL[0]``) must match the transmitter. In PN420, ``ECHO_BOUNDARY`` sets the
+   deepest pre-echo the chip expects (three samples by default), and lags from it up to 254
+   are not taken as late paths. ``PN_INV`` has no effect from release 1.1 on.
 #. Send samples. Acquisition starts at the next valid sample, and the first frame leaves with
    the default weight on every carrier.
 
@@ -377,16 +378,12 @@ Known limitations
 The chip supports the constant-phase header mode only, and the header mode (PN420 or PN945)
 is set over SPI and not detected.
 
-The body tail that leaks into the next header is rebuilt from received body samples, which
-already contain the channel (review case C1). For paths of gain 1 at lag 0 and 0.5 at lag
-100 the error is only 6 dB below the tail, and no pass removes it. It reaches the
-re-estimate, the residual spectrum and the reconstructed body head.
-
-A path beyond the header prefix is under-estimated, to about (Nm - (l - Np)) / Nm of its
-gain, 34% at lag 250 in PN420 (review case D1). With C1 this leaves a residual of about 58
-LSB rms in the ``multipath`` case and 200 LSB rms in the ``workload`` case against 2 LSB of
-noise, so the interference spectrum, and with it the weights, also shows cancellation
-error. The specification's Known limitations section gives both cases.
+A pre-echo puts the first chips of the next header into the last samples of the body,
+which the chip does not remove. In PN420 the interferer's share that the 24 path
+estimates take up lowers its bin by about 1 dB against a run given the true channel (1.2 dB
+in the ``pn420`` case), and with 24 active paths the estimate error left after the passes
+keeps the residual spectrum's floor above the noise. The specification's Known limitations
+section gives the figures.
 
 The chip does not track timing drift. A gap in ``adc_valid`` or a failed lock check ends the
 lock, and the chip acquires again. A frame whose next header was not complete is lost and
