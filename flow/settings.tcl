@@ -25,7 +25,10 @@ set lockup_latch sg13g2_dllrq_1
 # spare cells
 # Groups stand on a checkerboard of the pitch, which reaches every point within
 # one pitch along x plus y, and legalization may move a group by a few microns.
-set spare_gates {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_buf_2}
+# The pitch fixes the number of groups, so the mix sets the share of instances:
+# eight cells a group give 1.5% of the revision 1.1 layout. A tied nand or nor
+# serves as an inverter, and the mux as a buffer.
+set spare_gates {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1}
 set spare_flop sg13g2_sdfrbpq_1
 set spare_tie sg13g2_tielo
 set spare_tie_pin L_LO

@@ -57,12 +57,13 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-# the back end still adds its share, so the placed layout stands below the final 52%
+# The back end still adds its share, so the placed layout must leave room for it below
+# the final 52%. The core is frozen, so a smaller design may stand lower.
 set final_share [expr {1.0 + $backend_growth}]
-set target [expr {100.0 * ($macro_area + ($core_utilization * $core_area - $macro_area) / $final_share) / $core_area}]
-set text [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), target %.1f%% +-1 at placement for %.0f%% routed" \
-    $utilization $cell_area $macro_area $core_area $target [expr {100.0 * $core_utilization}]]
-if {abs($utilization - $target) > 1.0} {
+set ceiling [expr {100.0 * ($macro_area + ($core_utilization * $core_area - $macro_area) / $final_share) / $core_area}]
+set text [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), at most %.1f%% at placement for %.0f%% routed" \
+    $utilization $cell_area $macro_area $core_area $ceiling [expr {100.0 * $core_utilization}]]
+if {$utilization > $ceiling} {
     fail $text
 } else {
     pass $text
