@@ -154,13 +154,17 @@ dense = [(4.8, 4.8, 6.0, 6.0), (4.8, 2.0, 6.0, 2.8), (2.0, 2.0, 2.8, 2.8)]
 narrow = [(4.8, 4.8, 5.4, 5.4), (4.8, 2.0, 5.4, 2.6), (2.0, 4.8, 2.6, 5.4), (2.0, 2.0, 2.6, 2.6),
           (4.8, 1.0, 5.4, 1.6), (1.0, 4.8, 1.6, 5.4), (1.0, 1.0, 1.6, 1.6)]
 sparse = [(4.0, 4.0, 6.0, 6.0), (4.0, 2.0, 6.0, 3.0), (2.0, 2.0, 3.0, 3.0)]
+# Metal3 carries most of the wires over the logic. Between them the squares above find
+# too little room, and an 800 um window there fell below the local minimum of 25%
+# (M3Fil.h) once the design had shrunk, so narrow shapes fill the gaps as on Metal2.
+routed = sparse + [(4.0, 1.0, 6.0, 1.6), (1.0, 4.0, 1.6, 6.0), (1.0, 1.0, 1.6, 1.6)]
 
 # TM1Fil and TM2Fil: squares of 5 to 10 um, 3 um apart and 3 um from the layer
 thick = [(8.0, 8.0, 11.0, 11.0), (5.0, 5.0, 8.0, 8.0)]
 
 metals = [("Metal1", 8, ["cell", "macro", "pad_ring"], 0.45, 0.6, dense),
           ("Metal2", 10, ["macro", "pad_ring"], 0.45, 0.6, narrow),
-          ("Metal3", 30, ["macro", "pad_ring"], 0.45, 0.6, sparse),
+          ("Metal3", 30, ["macro", "pad_ring"], 0.45, 0.6, routed),
           ("Metal4", 50, ["macro", "pad_ring"], 0.45, 0.6, sparse),
           ("Metal5", 67, ["pad_ring"], 0.45, 0.6, sparse),
           ("TopMetal1", 126, ["pad_ring"], 3.05, 3.0, thick),
