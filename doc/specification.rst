@@ -337,9 +337,10 @@ The RTL of release 1.0 was frozen at commit a077e1b. After it, an RTL change nee
 from a report, a review or a failing test, named in its commit. Revision 1.1 changed the RTL
 for the model checks of its targets that failed at release 1.0 (commit a73c80b names them),
 and for the stale header end that the new spectrum check found (commit 20bc590). The RTL of
-release 1.1 is frozen at commit 20bc590. It synthesizes to 52,912 cells with 9,124
-flip-flops and 858,114 um2 of cells, against 64,635 cells, 10,232 flip-flops and 1,014,488
-um2 at release 1.0, because the cancellation array no longer multiplies body samples. It
+release 1.1 is frozen at commit 20bc590. It synthesizes to 52,951 cells (the sign-off
+command's count) with 9,124 flip-flops and 858,114 um2 of cells, against 64,635 cells, 10,232
+flip-flops and 1,014,488 um2 at release 1.0, because the cancellation array no longer
+multiplies body samples. It
 keeps the outline below, which it fills to less than 52%.
 
 The outline follows from the frozen design at 52% utilization of the core, counting standard
@@ -546,21 +547,22 @@ from an AC analysis of the kit's cell netlists with its typical models at 1.2 V.
    * - ``sg13g2_decap_8``
      - 7
      - 35.5
-     - 135,011
-     - 4.79
+     - 151,856
+     - 5.38
    * - ``sg13g2_decap_4``
      - 4
      - 17.9
-     - 15,662
-     - 0.28
+     - 13,345
+     - 0.24
    * - Total
      -
      -
-     - 150,673
-     - 5.07
+     - 165,201
+     - 5.62
 
-The decap cells fill 94.9% of the 1,061,927 free sites and the fill cells the rest. They
-leak about 0.11 mW at the typical corner, which the power figures include.
+In the release 1.1 layout the decap cells fill 96.0% of the 1,162,749 free sites and the
+fill cells the rest (release 1.0: 150,673 cells, 5.07 nF). They leak about 0.12 mW at the
+typical corner, which the power figures include.
 
 With the configuration written, the clocks running and no valid samples, the standard cells
 must draw at most 15% of their power under the workload. The unit clock gates of the
