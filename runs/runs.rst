@@ -98,3 +98,44 @@ a figure that the stage does not give.
      - 0 (router and every kit deck)
      - 1,288,052
      - 006_decap_and_empty_build.rst
+   * - 9
+     - a73c80b
+     - revision 1.1, final layout, sign-off checks without DRC and LVS; crossings failed on
+       the scan stitch
+     - +1.188 (sign-off)
+     - 0
+     - +0.046 (scan, fast)
+     - 0
+     - 0 (router)
+     - 1,108,987
+     - 007_revision_1_1.rst
+   * - 10
+     - 20bc590
+     - revision 1.1 frozen RTL, same checks passed; floorplan and spare-cell checks failed
+     - +1.252 (sign-off)
+     - 0
+     - +0.047 (scan, fast)
+     - 0
+     - 0 (router)
+     - 1,104,267
+     - 007_revision_1_1.rst
+   * - 11
+     - 04c86d0
+     - release run from an empty build, SIGNOFF FAIL on Metal3 density
+     - +0.882 (sign-off)
+     - 0
+     - +0.069 (scan, fast)
+     - 0
+     - 2 (M3Fil.h, density deck)
+     - 1,105,120
+     - 007_revision_1_1.rst
+   * - 12
+     - 3e2f801
+     - release run from an empty build, SIGNOFF PASS, release 1.1
+     - +0.882 (sign-off)
+     - 0
+     - +0.069 (scan, fast)
+     - 0
+     - 0 (router and the release run's decks)
+     - 1,105,120
+     - 007_revision_1_1.rst
