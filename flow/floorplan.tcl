@@ -62,6 +62,9 @@ set core_x [expr {round((($die_side - $core_width) / 2.0) / $site_width) * $site
 set core_y [expr {round((($die_side - $core_height) / 2.0) / $row_height) * $row_height}]
 set core_right [expr {$core_x + $core_width}]
 set core_top [expr {$core_y + $core_height}]
+# the outline that this netlist gives, on the site and row grid, before the frozen one
+puts [format "floorplan: derived die %.0f um (%.0f um2), core %.2f x %.2f um at (%.2f, %.2f) to (%.2f, %.2f)" \
+    $die_side [expr {$die_side * $die_side}] $core_width $core_height $core_x $core_y $core_right $core_top]
 
 # the frozen outline never grows: a design that needs more core stops here
 lassign $frozen_core frozen_x frozen_y frozen_right frozen_top
