@@ -40,7 +40,7 @@ export SRAM_SLOW_LIBS := $(call sram_views,lib,_slow_1p08V_125C.lib)
 export SRAM_FAST_LIBS := $(call sram_views,lib,_fast_1p32V_m55C.lib)
 export SRAM_TYP_LIBS := $(call sram_views,lib,_typ_1p20V_25C.lib)
 
-.PHONY: all synth floorplan place grt cts route final equiv images layout_image check_floorplan ci clean FORCE
+.PHONY: all synth floorplan place grt cts route final equiv images layout_image region_report check_floorplan ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: grt
@@ -77,6 +77,17 @@ images: $(PLACE_DB)
 	        || { tail -n 5 $(FLOW_DIR)/images/$$image.log; exit 1; }; \
 	    test -s $(FIGURES_DIR)/$$image.png || { tail -n 3 $(FLOW_DIR)/images/$$image.log; exit 1; }; \
 	done
+
+# where the units' cells stand in the logic regions, and the global-route use at the
+# corridor's corners by FB2 and FB3, on a stage's DEF (cts by default: the tree and the
+# spares are in, and the route stage's global route comes next)
+REGION_STAGE ?= cts
+region_report: $(CTS_DB)
+	@mkdir -p -m 700 $(FLOW_DIR)/images/runtime
+	STAGE=$(REGION_STAGE) REPORT=$(FLOW_DIR)/$(REGION_STAGE)/region_report.txt QT_QPA_PLATFORM=offscreen \
+	    XDG_RUNTIME_DIR=$(FLOW_DIR)/images/runtime $(PIN) openroad -gui -no_splash -threads $(THREADS) -exit flow/region_report.tcl \
+	    > $(FLOW_DIR)/$(REGION_STAGE)/region_report.log 2>&1 || { tail -n 5 $(FLOW_DIR)/$(REGION_STAGE)/region_report.log; exit 1; }
+	@test -s $(FLOW_DIR)/$(REGION_STAGE)/region_report.txt && cat $(FLOW_DIR)/$(REGION_STAGE)/region_report.txt
 
 # the routed layout for the README
 layout_image: $(FINAL_DB)
