@@ -57,13 +57,17 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-# The back end still adds its share, so the placed layout must leave room for it below
-# the final 52%. The core is frozen, so a smaller design may stand lower.
+# The back end still adds its share, so the placed layout must stand where that share
+# takes it to between 51% and 52% routed, the outline being frozen for this design.
 set final_share [expr {1.0 + $backend_growth}]
-set ceiling [expr {100.0 * ($macro_area + ($core_utilization * $core_area - $macro_area) / $final_share) / $core_area}]
-set text [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), at most %.1f%% at placement for %.0f%% routed" \
-    $utilization $cell_area $macro_area $core_area $ceiling [expr {100.0 * $core_utilization}]]
-if {$utilization > $ceiling} {
+proc placed_share {routed} {
+    expr {100.0 * ($::macro_area + ($routed * $::core_area - $::macro_area) / $::final_share) / $::core_area}
+}
+set ceiling [placed_share $core_utilization]
+set floor [placed_share [expr {$core_utilization - 0.01}]]
+set text [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), %.1f%% to %.1f%% at placement for %.0f%% to %.0f%% routed" \
+    $utilization $cell_area $macro_area $core_area $floor $ceiling [expr {100.0 * $core_utilization - 1.0}] [expr {100.0 * $core_utilization}]]
+if {$utilization > $ceiling || $utilization < $floor} {
     fail $text
 } else {
     pass $text

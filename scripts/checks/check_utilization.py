@@ -6,9 +6,10 @@ from layout import CheckError, read_def, read_lef, run
 parser = argparse.ArgumentParser(description="core utilization of a placed or routed DEF")
 parser.add_argument("def_file")
 parser.add_argument("lef_files", nargs="+")
-# The core was sized once, at the first RTL freeze, and never changes, so a later design
-# may fill less of it but never more.
+# The outline is fixed for each release at 52% of its frozen design, and the final layout
+# must land between 51% and 52%.
 parser.add_argument("--limit", type=float, default=52.0)
+parser.add_argument("--floor", type=float, default=51.0)
 arguments = parser.parse_args()
 
 
@@ -39,10 +40,12 @@ def check():
     print(f"standard cells {cell_count}, {cell_area:.0f} um2")
     print(f"macros {macro_area:.0f} um2")
     print(f"fill and decap (not counted) {filler_area:.0f} um2")
-    print(f"utilization {utilization:.2f}%, at most {arguments.limit:g}%")
+    print(f"utilization {utilization:.2f}%, between {arguments.floor:g}% and {arguments.limit:g}%")
 
     if utilization > arguments.limit:
         raise CheckError(f"utilization {utilization:.2f}% is over {arguments.limit:g}%")
+    if utilization < arguments.floor:
+        raise CheckError(f"utilization {utilization:.2f}% is under {arguments.floor:g}%")
     print("PASS check_utilization")
 
 

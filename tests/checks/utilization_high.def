@@ -1,5 +1,5 @@
 # Deliberately wrong input for check_utilization: the spectrum macro and three cells
-# in a 240 x 215.46 um core, which is 54.6% used against the target of 52% +-1.
+# in a 240 x 215.46 um core, which is 54.6% used against the target of 51% to 52%.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
