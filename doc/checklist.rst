@@ -334,12 +334,14 @@ Layout and final GDS
      - Check or run
      - Remark
    * - Die
-     - Square, fixed at RTL freeze, never grown. Die area at most 8,456,464 um2 (goal).
-     - 2,908 um square, 8,456,464 um2
+     - Square, fixed for each release at its RTL freeze, never grown. Release 1.2: 2,817 um
+       square, 7,935,489 um2 (release 1.1's goal: at most 8,456,464 um2).
+     - Run 12: 2,908 um square, 8,456,464 um2 (release 1.1's outline; release 1.2's release
+       run not made yet)
      - ``goals``, ``placement``, ``make check_floorplan``, run 12
      -
    * - Core utilization
-     - At most 52% with spare cells and macros, on the core frozen at release 1.0
+     - The specification's 52% with spare cells and macros: 51% to 52% in the final layout
      - 47.27%
      - ``make check_utilization``, run 12
      - Core 2,144.64 x 2,147.04 um. The placed layout stood at 45.83% against its ceiling of

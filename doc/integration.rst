@@ -2,7 +2,7 @@ Integration notes
 =================
 
 PNIE is delivered as one flat chip, ``pnie_chip``, in IHP SG13G2 with the kit's I/O cells,
-bond pads of 70 x 70 um and a seal ring. The die is 2,908 um square. This document gives
+bond pads of 70 x 70 um and a seal ring. The die is 2,817 um square. This document gives
 what the package, the board, the tester and the system need from the chip. Figures from
 layout and sign-off come from run 12 (commit 3e2f801), the release run of release 1.1 from
 an empty build, which ended in ``SIGNOFF PASS``. The results against every target are in
@@ -63,17 +63,17 @@ from the die's lower left corner. The pitch is 90 um.
    * - South (y = 105)
      - VDD, VSS, ``bist_fail``, ``bist_done``, ``bist_start``, ``test_mode``, ``scan_en``,
        IOVDD, ``rst_n``, ``clk``, IOVSS, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``,
-       ``spi_miso``, ``irq``, VDD, VSS (x = 689 to 2,219)
-   * - East (x = 2,803)
+       ``spi_miso``, ``irq``, VDD, VSS (x = 644 to 2,174)
+   * - East (x = 2,712)
      - IOVDD, ``dec_csi[0]``, ``dec_csi[1]``, ``dec_data[0]`` to ``[2]``, IOVSS,
        ``dec_data[3]``, ``dec_data[4]``, VSS, ``dec_clk``, VDD, ``dec_valid``, ``dec_sof``,
        IOVDD, ``dec_data[5]`` to ``[7]``, IOVSS, ``dec_data[8]``, ``dec_data[9]``
        (y = 375 to 2,175)
-   * - North (y = 2,803)
-     - VSS, VDD (x = 2,226 and 2,136), VSS, VDD (x = 772 and 682)
+   * - North (y = 2,712)
+     - VSS, VDD (x = 2,158 and 2,068), VSS, VDD (x = 749 and 659)
    * - West (x = 105)
      - IOVDD, ``adc_data[9]`` to ``[5]``, VDD, ``adc_valid``, ``adc_clk``, VSS,
-       ``adc_data[4]`` to ``[0]``, IOVSS (y = 2,533 to 1,183)
+       ``adc_data[4]`` to ``[0]``, IOVSS (y = 2,442 to 1,092)
 
 ``dec_clk`` sits in the middle of the decoder bus and ``adc_clk`` in the middle of the
 sample bus, so that each clock's bond wire is close in length to its data's.

@@ -6,16 +6,24 @@ set placement_growth 0.06
 # routed layout lands on the 52% (6.9% on the first routed layout, d822948)
 set backend_growth 0.07
 set least_core_side 1850.0
-# outline frozen with the RTL at c82a887: die and core as that design's 52% gives them
-set frozen_die_side 2908
-set frozen_core {381.60 381.78 2526.24 2528.82}
+# Outline frozen for release 1.2: die and core as the release 1.1 design (RTL frozen at
+# 20bc590) at 52% gives them, as the floorplan log derives and prints them. Release 1.0's
+# outline (RTL frozen at c82a887) was a 2908 um die with a core of 381.60 381.78 2526.24 2528.82.
+set frozen_die_side 2817
+set frozen_core {381.12 381.78 2436.00 2438.10}
 set pad_ring_offset 140.0
 set pad_depth 180.0
 set pad_to_core 60.0
 set pad_pitch 90.0
 set pin_keepout 40.0
 set side_keepout 10.0
-set north_logic_share 0.42
+# share of the logic height north of rows B and C: at 0.455 L_N keeps release 1.0's
+# 505 um on the release 1.2 outline (0.42 would give 467 um), and L_S gets 606 um
+set north_logic_share 0.455
+# Highest cell density in the corridor while placing, in percent. Without it the
+# corridor stood at 49% against 36 to 38% in L_N and L_S, and the route stage's global
+# route ended one track over beside FB2 in the corridor.
+set corridor_max_density 70
 
 # scan
 set scan_chains 8
@@ -26,9 +34,10 @@ set lockup_latch sg13g2_dllrq_1
 # Groups stand on a checkerboard of the pitch, which reaches every point within
 # one pitch along x plus y, and legalization may move a group by a few microns.
 # The pitch fixes the number of groups, so the mix sets the share of instances:
-# eight cells a group give 1.5% of the revision 1.1 layout. A tied nand or nor
-# serves as an inverter, and the mux as a buffer.
-set spare_gates {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1}
+# on the release 1.2 outline 118 groups of nine cells give 1.63% of the layout's
+# instances, where 115 groups of eight gave 1.41%. A tied nand or nor serves as an
+# inverter, the mux as a buffer, and the inverter drives a longer ECO wire.
+set spare_gates {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_inv_2}
 set spare_flop sg13g2_sdfrbpq_1
 set spare_tie sg13g2_tielo
 set spare_tie_pin L_LO
@@ -68,10 +77,13 @@ set output_hold_margin 0.25
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
 # The vertical layers Metal2 and Metal4 hold back fewer tracks, as the channels
-# between the macros carry all the traffic between the logic regions. The horizontal
-# layers hold back a quarter: at 0.3 one edge at the corridor corner of FB2 overflowed
-# by a track after repair.
-set route_layer_adjustments {Metal2 0.2 Metal3 0.25 Metal4 0.05 Metal5 0.25}
+# between the macros carry all the traffic between the logic regions. At release 1.0
+# Metal3 and Metal5 held back 0.3 and one edge at the corridor corner of FB2 overflowed
+# by a track after repair; 0.25 cleared it. On the smaller release 1.2 core, Metal2 at
+# 0.2 and Metal3 at 0.25 each left the repaired route one track over at an FB2 or FB3
+# corner of the corridor, and Metal2 0.15 with Metal3 0.2 routes with no overflow; the
+# detailed router ended with no violation in every one of these runs.
+set route_layer_adjustments {Metal2 0.15 Metal3 0.2 Metal4 0.05 Metal5 0.25}
 # Sign-off extracts the slow corner at maximum RC, which leaves up to 0.4 ns less
 # setup slack than the global routes show on long nets of small cells, so repair
 # aims past that.

@@ -25,8 +25,8 @@ estimated and the tails are rebuilt (below).
 | PN420 latency, 3 passes | at most 42,000 cycles | 23,467 (testbench `+test=pn420`) |
 | Frames lost in sustained traffic | 0, at least 3 frames out | 0 lost, 3 out in PN945 and in PN420 |
 | Cells | about 35,000, ceiling 70,000 | 52,951 at synthesis (sign-off count), 65,448 in the final layout with scan, tree, hold cells and spares |
-| Die | 2,908 um square, fixed at RTL freeze, at most 8,456,464 um2 | 2,908 x 2,908 um (core 2,144.64 x 2,147.04 um) |
-| Core utilization, spare cells and macros counted | at most 52% | 47.27% (`make check_utilization`) |
+| Die | square, fixed for each release from its frozen RTL and never grown; release 1.2: 2,817 um, 7,935,489 um2 | run 12: 2,908 x 2,908 um (core 2,144.64 x 2,147.04 um), release 1.1's outline. Release 1.2's outline (core 2,054.88 x 2,056.32 um) is frozen in the flow; its release run has not been made yet |
+| Core utilization, spare cells and macros counted | the specification's 52%: 51% to 52% in the final layout | run 12: 47.27% on release 1.1's outline (`make check_utilization`, which now also fails under 51%) |
 | Decap or fill in every free site | decap where it fits | 165,201 decap cells in 96.0% of the free sites, 5.62 nF; fill cells in the rest (`make check_fill`) |
 | Static IR drop per rail | at most 1.6% at the workload's power | 0.19% on VDD (2.28 mV), 0.14% on VSS (1.70 mV) at 34.70 mW |
 | Idle standard-cell power | at most 15% of full load | 5.9% (1.386 of 23.580 mW, typical corner, extracted parasitics; `make check_idle_power`) |
