@@ -267,8 +267,13 @@ $(FIGURES_DIR)/ir_vss.png: $(IR_RESULTS)/VSS.voltage.csv scripts/ir_map.py
 # sign-off command's release run and the project's own checks on the final layout.
 # A release run compares its figures with runs/signoff.csv and refuses --record, so
 # SIGNOFF_ARGS=--record first renews the record in a run of the checks that give its figures.
+# The release run leaves the kit's extra rule decks out for a design of over 10,000 cells,
+# so a DRC run of its own (main, density and extra decks) checks the same GDS once the
+# release run has ended, beside the project's checks. Two DRC runs side by side on this
+# die took more than 47 GB, and the kernel stopped some of their KLayout runs.
 SIGNOFF_ARGS ?=
 RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
+EXTRA_DRC_OUT := build/signoff_drc_extra
 SIGNOFF_CHECKS := check_floorplan check_utilization check_pads check_spares check_fill activity check_idle_power \
     check_reset_x check_scan_shift check_bist_netlist check_clock_gates check_passes check_lvs_netlist check_pad_labels
 signoff:
@@ -278,6 +283,10 @@ signoff:
 	$(if $(filter --record,$(SIGNOFF_ARGS)),signoff run $(SIGNOFF_CONFIG) --only $(RECORD_CHECKS) \
 	    --out build/signoff_record $(SIGNOFF_ARGS) || status=1;) \
 	signoff run $(SIGNOFF_CONFIG) --release $(filter-out --record,$(SIGNOFF_ARGS)) || status=1; \
+	rm -f $(EXTRA_DRC_OUT).log; \
+	signoff run $(SIGNOFF_CONFIG) --only drc --out $(EXTRA_DRC_OUT) > $(EXTRA_DRC_OUT).log 2>&1 & extra_drc=$$!; \
 	$(MAKE) -k final_corner_report ir_figures || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) CHECK_STAGE=final CHECK_SPEF=$(FLOW_DIR)/final/$(DESIGN).spef || status=1; \
+	if wait $$extra_drc; then tail -n 3 $(EXTRA_DRC_OUT).log; \
+	else tail -n 20 $(EXTRA_DRC_OUT).log; echo "signoff: the DRC run with the extra rule decks failed"; status=1; fi; \
 	exit $$status
