@@ -40,7 +40,7 @@ export SRAM_SLOW_LIBS := $(call sram_views,lib,_slow_1p08V_125C.lib)
 export SRAM_FAST_LIBS := $(call sram_views,lib,_fast_1p32V_m55C.lib)
 export SRAM_TYP_LIBS := $(call sram_views,lib,_typ_1p20V_25C.lib)
 
-.PHONY: all synth floorplan place grt cts route final equiv images layout_image region_report check_floorplan ci clean FORCE
+.PHONY: all synth floorplan place grt cts route final equiv images layout_image region_report density_windows check_floorplan ci clean FORCE
 .DELETE_ON_ERROR:
 
 all: grt
@@ -208,6 +208,11 @@ KIT_GDS := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell) $(call view,gds,sg
 .PHONY: gds handoff check_lvs_netlist check_pad_labels signoff
 
 gds: $(FINAL_GDS)
+
+# local density of the final GDS in the kit's 800 um windows, lowest and highest of each
+# layer with a local density rule (a report; the sign-off DRC's density deck judges them)
+density_windows: $(FINAL_GDS)
+	$(PYTHON_EXE) -B scripts/density_windows.py $(FINAL_GDS) $(DESIGN) > $(FLOW_DIR)/final/density_windows.txt && cat $(FLOW_DIR)/final/density_windows.txt
 
 $(FINAL_GDS): $(FINAL_DB) flow/gds/merge.py flow/gds/fill.py
 	@mkdir -p $(GDS_WORK)
