@@ -209,6 +209,23 @@ KIT_GDS := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell) $(call view,gds,sg
 
 gds: $(FINAL_GDS)
 
+# The kit's own LVS script on the hand-off GDS against the hand-off CDL, with the kit's
+# SPICE netlists of the cells and pads and the macros' CDL. Not part of make signoff: on
+# this die its extraction has run for hours on one core (the sign-off LVS compares the GDS
+# with the final DEF, and check_lvs_netlist holds the hand-off netlists to that DEF).
+KIT_LVS_DIR := build/kit_lvs
+KIT_LVS_INPUTS = $(KIT)/sg13g2_stdcell/spice/sg13g2_stdcell.spice $(KIT)/sg13g2_io/spice/sg13g2_io.spi \
+    $(foreach size,$(SRAMS),$(KIT)/sg13g2_sram/cdl/RM_IHPSG13_1P_$(size)_c2_bm_bist.cdl) \
+    $(HANDOFF_DIR)/bondpad_70x70.cdl $(HANDOFF_DIR)/$(DESIGN).cdl
+.PHONY: kit_lvs
+kit_lvs:
+	@mkdir -p $(KIT_LVS_DIR)
+	python3 -B scripts/kit_lvs_netlist.py $(KIT_LVS_DIR)/$(DESIGN).cdl $(KIT_LVS_INPUTS)
+	cd $(KLAYOUT_TECH)/tech/lvs && $(PYTHON_EXE) run_lvs.py --layout=$(abspath $(HANDOFF_DIR))/$(DESIGN).gds \
+	    --netlist=$(abspath $(KIT_LVS_DIR))/$(DESIGN).cdl --run_dir=$(abspath $(KIT_LVS_DIR))/run --topcell=$(DESIGN) \
+	    --run_mode=deep > $(abspath $(KIT_LVS_DIR))/run_lvs.log 2>&1; \
+	    status=$$?; tail -n 20 $(abspath $(KIT_LVS_DIR))/run_lvs.log; exit $$status
+
 # local density of the final GDS in the kit's 800 um windows, lowest and highest of each
 # layer with a local density rule (a report; the sign-off DRC's density deck judges them)
 density_windows: $(FINAL_GDS)
