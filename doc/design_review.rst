@@ -235,3 +235,53 @@ on the committed cases, at release 1.0 and at 1.1.
      - minor
      - The PN420 window starts at 164.
      - ``preecho`` (lock power against ``LOCK_THRESHOLD``, checked by ``gen_cases.py``)
+
+Review of revision 1.2
+----------------------
+
+Revision 1.2, the outline at 52% for the release 1.1 design, was reviewed by reading its
+plan against the requirements, the released specification, the flow's floorplan scripts and
+release 1.1's run record. Run 13 is the first layout on the new outline (3a24d12), run 14
+the release run (run record Revision 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The flow places every bond pad 105 um from the die's edge, so on the 2,817 um die
+       the east and north pads stand at 2,712 instead of 2,803 um and the south and west
+       pads shift along their sides. The pad table that ``check_pad_labels`` reads held the
+       2,908 um die's coordinates, so the check would fail and the package would get the
+       old bonding diagram.
+     - serious
+     - The pad table in the integration notes, the check's wrong-input fixture, the
+       checklist and the README follow the new die in the commit that freezes it
+       (3a24d12); the specification states that release 1.2 has a new bonding diagram.
+     - ``make check_pad_labels`` on the 1.2 GDS: failed on 33 pads against the old table
+       (run 13's layout), passes with the new one (runs 13 and 14)
+   * - O2
+     - At the old north share of 0.42 the new outline gives L_N 467 um and the corridor
+       465.9 um, below the routing margin that cleared the one overflow of run 3 at the
+       corridor corner of FB2.
+     - serious
+     - North share 0.455 (L_N 505 um, L_S 606 um). The first placements still ended their
+       repaired global route one track over, beside FB2 in the corridor and then at the
+       FB3 and FB2 corners, each time with free physical tracks and a clean detailed
+       route. The corridor is now held at 70% density while the cells are spread, and the
+       route stage holds back 0.15 of Metal2 and 0.2 of Metal3 (0.2 and 0.25 before).
+     - ``make region_report`` and the route stage's overflow gate (runs 13 and 14): no
+       overflow, and the FB2 corner's use beside release 1.1's in the run record
+   * - O3
+     - The plan's outline skipped the row-grid rounding (a die of about 2,815 um), and the
+       flow overrode the derived outline with the frozen one before printing it.
+     - minor
+     - The floorplan prints the derived outline before the override (e1f3798); the plan
+       and the flow's settings carry the grid-rounded 2,054.88 x 2,056.32 um core and
+       2,817 um die.
+     - The floorplan log of runs 13 and 14: derived die 2817 um (7935489 um2)

@@ -340,10 +340,36 @@ and for the stale header end that the new spectrum check found (commit 20bc590).
 release 1.1 is frozen at commit 20bc590. It synthesizes to 52,951 cells (the sign-off
 command's count) with 9,124 flip-flops and 858,114 um2 of cells, against 64,635 cells, 10,232
 flip-flops and 1,014,488 um2 at release 1.0, because the cancellation array no longer
-multiplies body samples. It
-keeps the outline below, which it fills to less than 52%.
+multiplies body samples. Release 1.1 kept the outline of release 1.0 (below), which it
+filled to 47.27%, so release 1.2 fixes the outline again for the same RTL.
 
-The outline follows from the frozen design at 52% utilization of the core, counting standard
+Release 1.2 changes no RTL, no test, no macro and no pad's order or side. Its outline
+follows from the release 1.1 netlist as release 1.0's did, counting standard cells, spare
+cells and macros over the core area, and the floorplan prints it before the frozen outline
+is applied. Synthesis gives 858,414 um2 of cells (the flow's count), and scan twins add
+132,437 um2. Placement adds 6% (1,050,302 um2), and spare cells, the clock tree and hold
+repair another 7%, for 1,123,823 um2 of standard cells. With the 1,071,411 um2 of macros,
+52% needs a core of 2,054.7 um a side, which the site and row grid round to 2,054.88 x
+2,056.32 um (544 rows). With 380 um a side for the pad ring, the die is 2,817 um square,
+7,935,489 um2, 6.2% less than release 1.1's 8,456,464 um2. The final layout must land between
+51% and 52%. Release 1.2 has a new outline, and so a new bonding diagram: the die size and
+every bond pad's coordinates in the hand-off change (pads in bond order in the integration
+notes).
+
+The smaller core keeps the floorplan's structure. Rows B and C need at least 1,850 um, and
+2,054.88 um leaves 205 um. The corridor between FB2 and the CIR macro is 2,054.88 - 2 x
+784.48 - 2 x 10 = 465.9 um (555.7 um at release 1.1). Four rows of frame buffers (4 x 191.34
+um) and 180 um of keep-outs leave 1,111 um of logic height. The north share rises from 0.42
+to 0.455, so L_N keeps release 1.0's height of 505 um between its keep-outs (it would be 467
+um at 0.42), and L_S, whose units lost the multipliers at release 1.1, has 606 um. While the
+placer spreads the cells, a blockage holds the corridor at 70% density, since the corridor
+carries every route between L_N and L_S and stood at 49% against 36 to 38% in the logic
+regions. Each side of the die leaves 2,817 - 2 x 320 = 2,177 um between the corners, 24 pad
+slots at the 90 um pitch, against 21 pads on the east side. The spare groups keep their 140
+um pitch, and nine cells a group (an inverter joins them) keep the share near 1.5% of the
+instances (1.63% in run 14).
+
+Release 1.0's outline follows from its frozen design at 52% utilization of the core, counting standard
 cells, spare cells and macros. Synthesis gives 1,015,549 um2 of cells with 10,232 flip-flops.
 Swapping every flip-flop for its scan twin adds 148,520 um2. Placement adds 6% in buffers,
 ties and sizing (1,233,912 um2), and spare cells, the clock tree and hold repair add another
@@ -356,8 +382,8 @@ the power ring), so the die is 2,908 um square, 8,456,464 um2.
 The ring has room for the pads. Each side of the die leaves 2,268 um between the 320 um
 corners, 25 slots at the 90 um pad pitch, against 21 pads on the busiest (east) side. The
 core is above the 1,850 um that rows B and C need, and leaves a corridor of 2,144.64 - 2 x
-784.48 - 2 x 10 = 555.7 um between FB2 and the CIR macro. The outline is fixed in the flow's
-settings and never grows: a design that needs a larger core stops at the floorplan.
+784.48 - 2 x 10 = 555.7 um between FB2 and the CIR macro. Each outline is fixed in the
+flow's settings and never grows: a design that needs a larger core stops at the floorplan.
 
 Units
 -----
@@ -547,22 +573,22 @@ from an AC analysis of the kit's cell netlists with its typical models at 1.2 V.
    * - ``sg13g2_decap_8``
      - 7
      - 35.5
-     - 151,856
-     - 5.38
+     - 121,690
+     - 4.32
    * - ``sg13g2_decap_4``
      - 4
      - 17.9
-     - 13,345
+     - 13,494
      - 0.24
    * - Total
      -
      -
-     - 165,201
-     - 5.62
+     - 135,184
+     - 4.56
 
-In the release 1.1 layout the decap cells fill 96.0% of the 1,162,749 free sites and the
-fill cells the rest (release 1.0: 150,673 cells, 5.07 nF). They leak about 0.12 mW at the
-typical corner, which the power figures include.
+In the release 1.2 layout (run 14) the decap cells fill 95.07% of the 952,818 free sites and
+the fill cells the rest (release 1.1 on the larger core: 165,201 cells, 5.62 nF; release
+1.0: 150,673 cells, 5.07 nF). The power figures include their leakage.
 
 With the configuration written, the clocks running and no valid samples, the standard cells
 must draw at most 15% of their power under the workload. The unit clock gates of the
