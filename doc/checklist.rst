@@ -6,18 +6,18 @@ every target of the specification, every limit and goal of the locked sign-off l
 every rule that the requirements set on the GDS. Each row below gives the target, the result
 that stands against it and the check or run that gave it.
 
-The results of release 1.1 come from run 12 (commit 3e2f801), a ``make signoff
+The results of release 1.2 come from run 14 (commit 7a9861c), a ``make signoff
 SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder. It ran the sign-off
-command twice on the same layout. A recording run, limited to the checks that give the
-figures of ``runs/signoff.csv``, wrote that file, and the release run (``--release``) then
-ran every check against the release bars. The release run ended with ``SIGNOFF PASS
-pnie_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults``, and every project
-check passed. Run 11 (04c86d0), made the same way, had failed only the DRC check, on the
-Metal3 density of two windows, which the fill step of 3e2f801 meets; every other figure of
-run 12 equals run 12's. Names in lower case are checks of the release run, and ``make
-check_*`` names the project's own checks, which ``make signoff`` runs on the final layout. A
-row that states a fact of release 1.0, which run 12 did not measure again, names run 8
-(commit 58595a2), and a row whose result no run has produced says so.
+command three times on the same layout. A recording run, limited to the checks that give
+the figures of ``runs/signoff.csv``, wrote that file; the release run (``--release``) then
+ran every check against the release bars and ended with ``SIGNOFF PASS pnie_chip: 30
+passed; not applicable: frozen, rebuilt, levels, faults``; and a DRC run of its own
+(``--only drc``) checked the same GDS with the kit's extra rule decks, which the release run
+leaves out for a design of over 10,000 cells. Every project check passed. Names in lower
+case are checks of the release run, and ``make check_*`` names the project's own checks,
+which ``make signoff`` runs on the final layout. A row that states a fact of an earlier
+release names its run (run 8 for release 1.0, run 12 for release 1.1), and a row whose
+result no run has produced says so.
 
 Sign-off as a whole
 -------------------
@@ -34,24 +34,24 @@ Sign-off as a whole
    * - Sign-off command
      - ``SIGNOFF PASS`` in the release run, every check passed or not applicable
      - ``SIGNOFF PASS``. 30 passed, 4 not applicable.
-     - release run, run 12
+     - release run, run 14
      - Nothing is frozen, rebuilt or hardened apart, and no fault is planted.
    * - Locked limits
      - The configuration includes the locked limits unchanged
      - passed
-     - ``lock``, run 12
+     - ``lock``, run 14
      -
    * - Recorded figures
      - Within 2% of the recorded figures
      - 26 figures written to ``runs/signoff.csv`` by the recording run. The release run
        held all of them (28 of 28 items).
-     - ``record``, run 12
+     - ``record``, run 14
      - Both runs read the same layout, so the comparison shows that the release run
        measured what was recorded, not that a second build repeats it.
    * - Open items
      - No miss listed as pending
      - none pending
-     - ``signoff/pending`` at 3e2f801
+     - ``signoff/pending`` at 7a9861c
      - A release run admits no pending item.
 
 Function and verification
@@ -69,107 +69,107 @@ Function and verification
    * - Testbench on the RTL
      - Every run passes
      - 12 of 12 runs, 17 of 17 items
-     - ``bench``, run 12
+     - ``bench``, run 14
      -
    * - Gate-level simulation
      - Testbench passes on the synthesized and the final netlist, from three random starts
        and from all ones
      - 24 of 24
-     - ``gatesim``, run 12
+     - ``gatesim``, run 14
      - Simulation without cell delays.
    * - Averaged spectrum
      - Every bin read over SPI after the last frame of a case run equal to the model's
      - Equal in every run with frames, on the RTL and on both netlists
-     - ``bench``, ``gatesim``, run 12
+     - ``bench``, ``gatesim``, run 14
      - The testbench reads the spectrum 8,000 cycles after the last frame ends.
    * - Estimates of every pass
      - Every pass's path list of every sent frame equal to the model's
      - 91 estimates of 24 frames equal in 10 runs
-     - ``make check_passes``, run 12
+     - ``make check_passes``, run 14
      - RTL only, because the flat netlists do not keep the names that the watch binds to.
    * - PN945 latency
      - At most 42,000 cycles
      - 28,174
-     - ``goals``, testbench ``workload``, run 12
+     - ``goals``, testbench ``workload``, run 14
      -
    * - PN420 latency
      - At most 42,000 cycles
      - 23,467
-     - ``goals``, testbench ``pn420``, run 12
+     - ``goals``, testbench ``pn420``, run 14
      -
    * - PN945 passes
      - At least 2
      - 2
-     - ``goals``, run 12
+     - ``goals``, run 14
      -
    * - PN420 passes
      - At least 3
      - 3
-     - ``goals``, run 12
+     - ``goals``, run 14
      -
    * - PN945 frames lost
      - 0
      - 0
-     - ``goals``, run 12
+     - ``goals``, run 14
      -
    * - PN420 frames lost
      - 0
      - 0
-     - ``goals``, run 12
+     - ``goals``, run 14
      -
    * - PN945 frames out
      - At least 3
      - 3
-     - ``goals``, run 12
+     - ``goals``, run 14
      -
    * - PN420 frames out
      - At least 3
      - 3
-     - ``record``, run 12
+     - ``record``, run 14
      - No goal in the limits. The record check holds the figure.
    * - Cells
      - At most 70,000 (specification). Sign-off allows 1.5 times the 70,000 planned logic
        cells.
      - 52,951 synthesized, 48,599 logic cells
-     - ``size``, run 12
-     - The final layout holds 65,448 cells with scan, clock tree, hold cells and spares.
+     - ``size``, run 14
+     - The final layout holds 65,329 cells with scan, clock tree, hold cells and spares.
    * - Coverage
      - At least 90% of lines and of branches
      - 97.3% of lines, 95.7% of branches
-     - ``coverage``, run 12
+     - ``coverage``, run 14
      -
    * - Mutants
      - At least 85% of 30, and 70% of 20 in control logic
      - 29 of 30 (96.7%), 17 of 20 (85%)
-     - ``mutants``, run 12
+     - ``mutants``, run 14
      - The testbench notes (Mutants that no test can catch) give the reason for each
        survivor.
    * - Final netlist against the synthesized one
      - Proved equal
      - Every output, register, clock, reset and macro input proved
-     - ``equiv``, run 12
+     - ``equiv``, run 14
      - Compared with ``test_mode`` and ``scan_en`` low only.
    * - Final netlist against the RTL
      - Proved equal, random cycles where the proof is incomplete
      - Proved but for 5 of 29,626 compare points, with no difference in 64 random runs
        of 20,000 cycles
-     - ``rtl``, run 12
+     - ``rtl``, run 14
      - Functional mode only.
    * - Netlist structure
      - No latch, loop, constant output, unread input or bad driver beyond those listed
      - None unlisted
-     - ``structure``, run 12
-     - The 56 scan lock-up latches are listed.
+     - ``structure``, run 14
+     - The 58 latches found are scan lock-up latches, all listed.
    * - Clock-domain crossings
      - Every crossing and asynchronous input has a listed scheme and its structure
      - 14 of 14 schemes
-     - ``crossings``, run 12
+     - ``crossings``, run 14
      - The four schemes of kind "other" rest on their written reasons. The scan mode is
        not searched.
    * - Reset
      - No control output unknown after reset, in a four-state simulation
      - Passed on the RTL and the final netlist
-     - ``make check_reset_x``, run 12
+     - ``make check_reset_x``, run 14
      -
    * - Review cases C1 and D1
      - Closed in release 1.1 by the model checks of the revision's targets
@@ -205,120 +205,122 @@ Timing
    * - Core clock
      - ``clk`` at 8.547 ns (117 MHz)
      - Constrained as set
-     - ``sdc``, run 12
+     - ``sdc``, run 14
      -
    * - Divided clocks
      - ``clk_div4`` and ``dec_clk`` at 34.188 ns
      - Constrained as set
-     - ``sdc``, run 12
+     - ``sdc``, run 14
      -
    * - Sample clock
      - ``adc_clk`` at 132.275 ns
      - Constrained as set
-     - ``sdc``, run 12
+     - ``sdc``, run 14
      -
    * - SPI clock
      - ``spi_sclk`` at 50 ns
      - Constrained as set
-     - ``sdc``, run 12
+     - ``sdc``, run 14
      -
    * - Scan shift clock
      - Every flip-flop on ``clk`` at 40 ns (25 MHz)
      - Constrained as set
-     - ``sdc``, run 12
+     - ``sdc``, run 14
      -
    * - Uncertainty and derate
      - 0.26 ns setup and 0.05 ns hold uncertainty, 5% early and late on cells and nets
      - As set in both modes
-     - ``sdc``, run 12
+     - ``sdc``, run 14
      -
    * - Corners and parasitics
      - A slow corner with maximum RC and a fast one with minimum RC in every mode, with
        extracted parasitics
      - Slow 1.08 V 125 C, typical, fast 1.32 V -40 C. Every loaded net extracted.
-     - ``corners``, ``parasitics``, run 12
+     - ``corners``, ``parasitics``, run 14
      - The extraction rules are nominal, so maximum and minimum RC are 1.12 and 0.88 times
        nominal. The kit's SRAM fast views are characterized at -55 C.
    * - Setup, functional
      - No negative slack at any corner
-     - +1.331 ns (slow, frame-buffer read)
-     - ``slack``, run 12
+     - +1.041 ns (slow, a register of the cancellation array)
+     - ``slack``, run 14
      -
    * - Hold, functional
      - No negative slack at any corner
-     - +0.097 ns (fast, path selector into the CIR macro)
-     - ``slack``, run 12
+     - +0.103 ns (fast, a frame-buffer write queue into bank 2)
+     - ``slack``, run 14
      -
    * - Setup, scan
      - No negative slack at any corner
-     - +17.708 ns (slow)
-     - ``slack``, run 12
+     - +17.439 ns (slow)
+     - ``slack``, run 14
      -
    * - Hold, scan
      - No negative slack at any corner
-     - +0.069 ns (fast, ``adc_data[7]`` into a sample FIFO flop)
-     - ``slack``, run 12
-     - Rests on the scan constraints' minimum input delay of 0 ns on ``adc_data[7]``, the
-       scan input of chain 7 (integration notes, Test). At release 1.0 the least was
-       +0.029 ns on ``bist_start`` (run 8).
+     - +0.103 ns (fast, the same frame-buffer write path)
+     - ``slack``, run 14
+     - The least at an input, +0.108 ns from ``adc_data[3]``, the scan input of chain 3,
+       rests on the scan constraints' minimum input delay of 0 ns (integration notes,
+       Test). It was +0.069 ns on ``adc_data[7]`` in run 12 and +0.029 ns on
+       ``bist_start`` at release 1.0 (run 8).
    * - Recovery, removal, pulse width, outputs
      - No negative slack at any corner
-     - 42 of 42 items. Smallest recovery +0.882 ns, removal +0.242 ns, output hold
-       +0.189 ns.
-     - ``slack``, run 12
-     - The recovery check of the datapath reset into the correlator (slow) has the least
-       setup-side slack of the chip, which the record holds as ``setup_slack_ns``.
+     - 42 of 42 items. Smallest recovery +1.866 ns, removal +0.217 ns, output hold
+       +0.172 ns.
+     - ``slack``, run 14
+     - At release 1.1 the recovery of the datapath reset into the correlator had the least
+       setup-side slack (+0.882 ns, run 12); in release 1.2 it is a setup path of the
+       cancellation array, which the record holds as ``setup_slack_ns``.
    * - Bounded paths and exceptions
      - Crossings and asynchronous pins at most 8.5 ns, nothing unconstrained, every
        exception with its reason
      - No unconstrained endpoint. 17 exceptions on 690 endpoints, none blanket.
-     - ``constrained``, ``exceptions``, run 12
+     - ``constrained``, ``exceptions``, run 14
      - One level, so there is no timing across levels.
    * - Electrical
      - Slew, capacitance and fanout within Liberty's and the constraints' limits
      - No pin over
-     - ``electrical``, run 12
+     - ``electrical``, run 14
      - The 19 output pad pins are held to their delay tables at 10 pF, and their slew is
        not judged.
    * - Clock tree and port skew
      - A built tree with sharp edges, port registers near their mean arrival
-     - 9,189 clock pins, slew 64.9 ps. Port skew 0.480 of 3.968 ns (``adc_clk``), 0.095
-       of 1.5 ns (``spi_sclk``), 0.429 of 1.2 ns (scan).
-     - ``clocks``, run 12
+     - 9,191 clock pins, slew 60.3 ps. Port skew 0.480 of 3.968 ns (``adc_clk``), 0.064
+       of 1.5 ns (``spi_sclk``), 0.534 of 1.2 ns (scan).
+     - ``clocks``, run 14
      -
    * - Sample bus
      - Input delay 0 to 26 ns on both edges of ``adc_clk`` at its pin, driven by
        ``sg13g2_buf_4``
      - Timed as set, no negative slack
-     - ``sdc``, ``slack``, run 12
+     - ``sdc``, ``slack``, run 14
      -
    * - Decoder bus
      - Output delay 0 to 8.5 ns on both edges of ``dec_clk`` at its pin, 10 pF
-     - Timed as set, output hold +0.189 ns (fast)
-     - ``sdc``, ``slack``, run 12
+     - Timed as set, output hold +0.172 ns (fast)
+     - ``sdc``, ``slack``, run 14
      -
    * - SPI
      - Input and output delay 0 to 20 ns against ``spi_sclk``, ``sg13g2_buf_4``, 10 pF
      - Timed as set, no negative slack
-     - ``sdc``, ``slack``, run 12
+     - ``sdc``, ``slack``, run 14
      - A host that launches MOSI on the falling edge is outside this budget at 20 MHz
        (integration notes, SPI access).
    * - Asynchronous inputs and ``clk``
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_en`` and ``bist_start`` driven by
        ``sg13g2_buf_4``
      - As set
-     - ``sdc``, run 12
+     - ``sdc``, run 14
      -
    * - Asynchronous outputs
      - ``irq``, ``bist_done`` and ``bist_fail`` into 10 pF
      - As set
-     - ``sdc``, run 12
+     - ``sdc``, run 14
      -
    * - Scan ports
      - Input and output delay 0 to 10 ns against ``clk`` at its pin, ``sg13g2_buf_4``,
        10 pF
      - Timed as set, no negative slack
-     - ``sdc``, ``slack``, run 12
+     - ``sdc``, ``slack``, run 14
      -
 
 Layout and final GDS
@@ -336,99 +338,102 @@ Layout and final GDS
    * - Die
      - Square, fixed for each release at its RTL freeze, never grown. Release 1.2: 2,817 um
        square, 7,935,489 um2 (release 1.1's goal: at most 8,456,464 um2).
-     - Run 12: 2,908 um square, 8,456,464 um2 (release 1.1's outline; release 1.2's release
-       run not made yet)
-     - ``goals``, ``placement``, ``make check_floorplan``, run 12
+     - 2,817 um square, 7,935,489 um2, as the floorplan derives it from the release 1.1
+       netlist (release 1.1: 2,908 um, 8,456,464 um2)
+     - ``goals``, ``placement``, ``make check_floorplan``, run 14
      -
    * - Core utilization
      - The specification's 52% with spare cells and macros: 51% to 52% in the final layout
-     - 47.27%
-     - ``make check_utilization``, run 12
-     - Core 2,144.64 x 2,147.04 um. The placed layout stood at 45.83% against its ceiling of
-       50.1% (``make check_floorplan``).
+     - 51.55%
+     - ``make check_utilization``, run 14
+     - Core 2,054.88 x 2,056.32 um. The placed layout stood at 50.00% between 49.3% and
+       50.3% (``make check_floorplan``). Release 1.1 filled its larger core to 47.27%.
    * - Macros
      - Rows A to D as planned, inside the die, on grid, no overlap, views in agreement
      - As planned, no fault
-     - ``make check_floorplan`` (placed layout), ``macros``, run 12
+     - ``make check_floorplan`` (placed layout), ``macros``, run 14
      -
    * - Placement
      - Every instance placed legally
      - Clean
-     - ``placement``, run 12
+     - ``placement``, run 14
      -
    * - Pads and sides
      - 59 pads. Sample bus west, decoder bus east, the other signals south.
      - 59 pads as planned, in bond order
-     - ``make check_pads``, run 12
+     - ``make check_pads``, run 14
      - Read from the final DEF.
    * - Pad list from the GDS
      - Pad list in bond order read from the final GDS labels, equal to the pad table
      - 59 bond pads, 59 labels, in the table's order and places
-     - ``make check_pad_labels``, run 12
+     - ``make check_pad_labels``, run 14
      - Written to ``build/handoff/pnie_chip.pads.txt``. LVS found all 43 ports at their
        labels.
    * - Supply pads
      - 6 VDD and 6 VSS, at least one of each on every side, and 8 I/O supply pads
      - 6 VDD and 6 VSS (south 2, east 1, north 2, west 1), 4 IOVDD and 4 IOVSS
-     - ``make check_pads``, run 12
+     - ``make check_pads``, run 14
      -
    * - Supply grid
      - Every supply net in one piece and fed from outside
      - VDD, VSS, IOVDD and IOVSS fed and connected
-     - ``grid``, run 12
+     - ``grid``, run 14
      -
    * - Layers
      - Signals on Metal1 to Metal5, grid on Metal5, TopMetal1 and TopMetal2
      - No signal net above Metal5, no supply above TopMetal2
-     - ``routing``, ``make check_floorplan``, run 12
+     - ``routing``, ``make check_floorplan``, run 14
      - The grid's layers are not checked beyond the top supply layer.
    * - Routing
      - No open, short or rule violation
-     - 0 of 65,375 nets open, no short, no violation
-     - ``routing``, run 12
+     - 0 of 65,171 signal nets open, no short, no violation
+     - ``routing``, run 14
      - The router's own checker skips some enclosure rules of the LEF, which the DRC decks
        cover.
    * - Seal ring
      - Present and clean
      - The kit's seal ring, with no marker of the back-end deck's seal rules
-     - ``drc``, run 12
+     - ``drc``, run 14
      - No check counts the ring itself. The fill step stops on a layout without one. The
-       seal rules of the extra-rule decks were not run.
+       extra-rule decks' seal rules found no marker either (run 14's DRC run with them).
    * - Fill and density
      - Metal and active fill within the kit's density rules
-     - No marker. Over the chip Activ 41.89%, GatPoly 24.40%, Metal1 to Metal5 39.53% to
-       48.91%, TopMetal1 50.85%, TopMetal2 46.34%.
-     - ``drc`` (density deck), run 12
-     - In run 12 two 800 x 800 um windows over the middle of the core held 24.81% and 24.38%
-       of Metal3 against at least 25% (M3Fil.h). The fill step now puts narrow shapes
-       between the Metal3 wires there (3e2f801).
+     - No marker. Over the chip Activ 41.66%, GatPoly 23.63%, Metal1 to Metal5 38.10% to
+       48.63%, TopMetal1 50.90%, TopMetal2 46.62%. In 800 um windows the lowest are Activ
+       36.81%, Metal1 39.78%, Metal2 27.81%, Metal3 28.97%, Metal4 29.89%, Metal5 32.51%
+       against 25% (``make density_windows``, run 13's GDS, whose layout equals run 14's).
+     - ``drc`` (density deck), run 14
+     - In run 11 two 800 x 800 um windows over the middle of the core held 24.81% and 24.38%
+       of Metal3 against at least 25% (M3Fil.h). The fill step puts narrow shapes between
+       the Metal3 wires there since 3e2f801.
    * - Free row sites
      - Decap in every free gap that takes one, fill cells in the rest
-     - No empty site outside the macro halos. 151,856 ``sg13g2_decap_8`` and 13,345
-       ``sg13g2_decap_4`` in 96.0% of the free sites (5.62 nF), ``sg13g2_fill_2`` and
-       ``_1`` in the gaps of one to three sites.
-     - ``make check_fill``, run 12
+     - No empty site outside the macro halos. 121,690 ``sg13g2_decap_8`` and 13,494
+       ``sg13g2_decap_4`` in 95.07% of the 952,818 free sites (4.56 nF), ``sg13g2_fill_2``
+       and ``_1`` in the gaps of one to three sites.
+     - ``make check_fill``, run 14
      - Capacitance from an AC analysis of the kit's cell netlists, typical models.
    * - Antennas
      - No violation, no waiver
      - No net over a rule
-     - ``antenna``, run 12
+     - ``antenna``, run 14
      - The inputs of the bond pads and output pad cells are not checked, for want of antenna
        gate area in their LEF. The kit's antenna deck was not run.
    * - DRC
      - Clean with every kit deck, no waiver
-     - No counted marker from the front-end, back-end, well and density decks (591 rules).
-       The six extra-rule decks were not run on release 1.1's layout.
-     - ``drc``, run 12
-     - The release run leaves the kit's extra rules out for a design of over 10,000 cells.
-       At release 1.0 they ran with the rest (863 rules, no counted marker, run 8). 779
+     - No counted marker from the front-end, back-end, well and density decks (591 rules),
+       nor with the six extra-rule decks added (863 rules).
+     - ``drc``, run 14, and its DRC run with the extra decks (``make signoff``)
+     - The release run leaves the kit's extra rules out for a design of over 10,000 cells,
+       so ``make signoff`` runs the sign-off command's DRC with them on the same GDS. At
+       release 1.0 they ran with the rest (863 rules, no counted marker, run 8). 779
        Pad.fR markers where the kit's bond pad meets its own I/O cell lie inside kit cells
        and are noted, not counted. Macros and pad cells are not checked inside.
    * - LVS of the GDS
      - Every pin and port on its net, no waiver
-     - 27 of 27 items. 262,171 instances, 66,004 nets, 43 ports, no open, short or port
-       fault.
-     - ``lvs``, run 12
+     - 27 of 27 items. 232,433 instances, 65,175 nets, 43 ports in the final DEF, no open,
+       short or port fault.
+     - ``lvs``, run 14
      - Extracted from the GDS against the layout database. Macros and pad cells are
        compared at their edges.
    * - LVS with the kit's script
@@ -440,9 +445,9 @@ Layout and final GDS
        netlist check stand for it.
    * - Hand-off LVS netlist
      - The hand-off CDL and Verilog equal the netlist that passed sign-off
-     - Equal to the final DEF that the sign-off LVS compared: 262,171 instances with their
+     - Equal to the final DEF that the sign-off LVS compared: 232,433 instances with their
        masters, 43 ports, every net's pins
-     - ``make check_lvs_netlist``, run 12
+     - ``make check_lvs_netlist``, run 14
      - Net names are not compared.
 
 Power
@@ -459,14 +464,14 @@ Power
      - Remark
    * - Static IR drop
      - At most 1.6% per rail at the workload's power (2% at 1.25 times it)
-     - VDD 0.19% (2.28 mV), VSS 0.14% (1.70 mV) at 34.70 mW
-     - ``ir``, ``power``, run 12
+     - VDD 0.16% (1.96 mV), VSS 0.14% (1.69 mV) at 34.81 mW
+     - ``ir``, ``power``, run 14
      - IOVDD and IOVSS not analysed. The pads' own current is left out.
    * - Idle power
      - Standard cells at most 15% of full load (configured, clocks running, no valid
        samples)
-     - 5.9% (1.386 of 23.580 mW)
-     - ``make check_idle_power``, run 12
+     - 5.4% (1.280 of 23.640 mW)
+     - ``make check_idle_power``, run 14
      - Testbench idle and workload runs on the final netlist, extracted parasitics,
        typical corner. Activity without cell delays, so glitch power is left out.
 
@@ -486,30 +491,30 @@ Test
      - Every unit's gate closed while the chip has nothing to do
      - All ten closed in the idle run and after every case run's last frame (11 runs), on
        the RTL and the final netlist
-     - ``make check_clock_gates``, run 12
+     - ``make check_clock_gates``, run 14
      - Outside the sign-off runs, whose bench may not bind into the design.
    * - Spare cells
      - 1.5% of instances (within 0.2 points), groups with two scan flops, inputs tied off,
        every cell within 150 um along x plus y
-     - 1.53% (1,000 of 65,448 cells in 125 groups), every input tied off, farthest cell
-       143.2 um
-     - ``make check_spares``, run 12
-     - Each group holds eight cells: a nand2, a nor2, a mux2, two scan flops and three tie
-       cells.
+     - 1.63% (1,062 of 65,329 cells in 118 groups), every input tied off, farthest cell
+       144.0 um
+     - ``make check_spares``, run 14
+     - Each group holds nine cells: a nand2, a nor2, a mux2, an inv2, two scan flops and
+       three tie cells.
    * - Scan chains
      - Eight chains balanced within one flop, every flop ``sg13g2_sdfrbpq_1``, no chain
        ending on a synchronizer's first stage
      - 8 chains of 1,140 and 1,141 flops, 9,124 in all
      - ``make check_floorplan`` (placed layout), ``make check_scan_shift`` (final
-       netlist), run 12
-     - The 250 scan flops of the spare cells are on no chain.
+       netlist), run 14
+     - The 236 scan flops of the spare cells are on no chain.
    * - Scan shift
      - Shift through every chain at 25 MHz
      - Every chain shifts exactly, and a cut chain is caught
-     - ``make check_scan_shift``, run 12
+     - ``make check_scan_shift``, run 14
      - Capture is not timed, and no test patterns are generated.
    * - Memory BIST on the final netlist
      - Passes in simulation
      - Passes
-     - ``make check_bist_netlist``, ``gatesim`` (``bist`` from four starts), run 12
+     - ``make check_bist_netlist``, ``gatesim`` (``bist`` from four starts), run 14
      - With the kit's behavioural SRAM models.

@@ -4,8 +4,10 @@ Integration notes
 PNIE is delivered as one flat chip, ``pnie_chip``, in IHP SG13G2 with the kit's I/O cells,
 bond pads of 70 x 70 um and a seal ring. The die is 2,817 um square. This document gives
 what the package, the board, the tester and the system need from the chip. Figures from
-layout and sign-off come from run 12 (commit 3e2f801), the release run of release 1.1 from
-an empty build, which ended in ``SIGNOFF PASS``. The results against every target are in
+layout and sign-off come from run 14 (commit 7a9861c), the release run of release 1.2 from
+an empty build, which ended in ``SIGNOFF PASS``. Release 1.2 has the die, and so the bond
+pads, of its own outline: the package needs the bonding diagram of the table below, not
+that of releases 1.0 and 1.1 (2,908 um die). The results against every target are in
 the tape-out checklist.
 
 Hand-off views
@@ -109,14 +111,14 @@ I/O supply pad and takes IOVDD and IOVSS through the ring. A core ring on TopMet
 TopMetal2 joins the six VDD and six VSS pads to the core grid. The input cells have no pull
 resistor, so every input must be driven or tied on the board.
 
-Every supply pad must be bonded. The static drop of 0.19% on VDD and 0.14% on VSS at the
-workload's power (run 12) holds with every core supply pad fed. The free row sites hold
-5.62 nF of decap cells between VDD and VSS (specification, Power). IOVDD and IOVSS were not
+Every supply pad must be bonded. The static drop of 0.16% on VDD and 0.14% on VSS at the
+workload's power (run 14) holds with every core supply pad fed. The free row sites hold
+4.56 nF of decap cells between VDD and VSS (specification, Power). IOVDD and IOVSS were not
 analysed for drop or for simultaneous switching of the outputs.
 
-At the typical corner the sustained PN945 workload draws 34.70 mW, 9.05 mW of it in the I/O
+At the typical corner the sustained PN945 workload draws 34.81 mW, 9.05 mW of it in the I/O
 cells driving their 10 pF loads, and the idle chip (clocks running, no samples) draws
-5.02 mW, 3.63 mW of it in the I/O cells (run 12). Both come from simulations without cell
+4.91 mW, 3.63 mW of it in the I/O cells (run 14). Both come from simulations without cell
 delays, so glitch power is not included.
 
 Power-up and reset
@@ -217,7 +219,7 @@ Pin timing
 ----------
 
 The budgets below are those of the functional constraints, and sign-off timed the chip
-against them at every corner in run 12. Each is what the board and the device at the other
+against them at every corner in run 14. Each is what the board and the device at the other
 end may use, measured at the chip's pins against the named clock at its own pin.
 
 .. list-table::
@@ -241,8 +243,8 @@ end may use, measured at the chip's pins against the named clock at its own pin.
      - Launched by the host from a rising edge, valid at most 20 ns after it and not changed
        before it (input delay 0 to 20 ns). Captured at the next rising edge. A mode 0 host
        that changes MOSI on the falling edge at 20 MHz arrives 25 ns after the rising edge
-       plus its board delay, outside this budget. The capture path had 25.3 ns of setup
-       slack at the slow corner against the 20 ns budget (run 12), so such a host works,
+       plus its board delay, outside this budget. The capture path had 26.1 ns of setup
+       slack at the slow corner against the 20 ns budget (run 14), so such a host works,
        but sign-off covers only the 20 ns budget.
    * - ``spi_miso``
      - rising ``spi_sclk``
@@ -263,8 +265,8 @@ so sign-off holds the load to the delay tables and does not judge the edge rate 
 Every input was timed as driven by the kit's ``sg13g2_buf_4``, and slower board edges were
 not analysed.
 
-The decoder bus gives the FPGA no hold time at the pins. In run 12 its data changed at the
-earliest 0.189 ns after the ``dec_clk`` edge (fast corner, ``dec_csi[0]``). The board must
+The decoder bus gives the FPGA no hold time at the pins. In run 14 its data changed at the
+earliest 0.173 ns after the ``dec_clk`` edge (fast corner, ``dec_csi[0]``). The board must
 therefore match the trace lengths of ``dec_clk`` and its data, and the FPGA must capture
 with a hold requirement of at most 0 ns at its pins.
 
@@ -321,11 +323,11 @@ Scan
    * - ``dec_data[7:0]``
      - Scan outputs of chains 0 to 7.
 
-Eight chains of 1,140 and 1,141 flip-flops hold all 9,124 flip-flops of the design (run 12,
-final netlist). The 250 scan flip-flops of the spare cells are on no chain. Every flip-flop
+Eight chains of 1,140 and 1,141 flip-flops hold all 9,124 flip-flops of the design (run 14,
+final netlist). The 236 scan flip-flops of the spare cells are on no chain. Every flip-flop
 shifts on the rising edge of ``clk``, and no chain inverts its data. The longest chain loads
 in 1,141 shift cycles, 45.6 us at 25 MHz. Shift through every chain was simulated on the
-final netlist in run 12. Sign-off times shift only. A capture cycle (``scan_en`` low with
+final netlist in run 14. Sign-off times shift only. A capture cycle (``scan_en`` low with
 ``test_mode`` high) was not timed, and the project generates no test patterns.
 
 The scan constraints time every input but ``clk`` against the rising edge of ``clk`` at its
@@ -333,11 +335,12 @@ pin, with an input delay of at most 10 ns and at least 0 ns, and leave the teste
 the 40 ns period on every output (output delay 0 to 10 ns), with 10 pF loads. A tester must
 therefore change no input before the rising edge of ``clk`` at the pin, and must have the
 new value there within 10 ns after it. This covers the scan inputs ``adc_data[7:0]``, which
-take new data in every shift cycle. The smallest hold slack of the scan mode, +0.069 ns from
-``adc_data[7]`` to a flip-flop of the sample FIFO (run 12, fast corner), rests on that
-minimum input delay of 0 ns, so scan data that changes ahead of the edge is outside what
-sign-off timed. At release 1.0 the smallest was +0.029 ns on ``bist_start`` (run 8), and
-holding ``bist_start`` low through the scan test still meets the rule for that pin.
+take new data in every shift cycle. The smallest hold slack of the scan mode at an input,
++0.108 ns from ``adc_data[3]`` to the scan input of a frame-buffer read register (run 14,
+fast corner; +0.069 ns from ``adc_data[7]`` in run 12), rests on that minimum input delay of
+0 ns, so scan data that changes ahead of the edge is outside what sign-off timed. At release
+1.0 the smallest was +0.029 ns on ``bist_start`` (run 8), and holding ``bist_start`` low
+through the scan test still meets the rule for that pin.
 
 ``adc_clk`` and ``spi_sclk`` are not used in scan mode. After a scan test, ``test_mode`` and
 ``scan_en`` go low and ``rst_n`` is pulsed before the chip is configured, because shifting
@@ -371,7 +374,7 @@ chip acquires again and ``IRQ_STATUS[3]`` is set.
      - At least one macro failed.
 
 ``bist_done`` is a level, cleared by the next start or by ``rst_n``. The same results read
-as ``STATUS[4]`` and ``STATUS[5]``. In run 12 BIST passed in simulation of the final netlist,
+as ``STATUS[4]`` and ``STATUS[5]``. In run 14 BIST passed in simulation of the final netlist,
 with the kit's behavioural SRAM models.
 
 Known limitations
