@@ -394,7 +394,8 @@ Not run
 -------
 
 The kit's extra rule decks, which the release run leaves out for a design of over 10,000
-cells, were not run on release 1.1's layout. A separate ``signoff run --only drc`` with them on run 12's GDS had not finished its extra decks when this record was written. The kit's own LVS script on the hand-off CDL was not run again (one
+cells, were not run on release 1.1's layout. They were run in revision 1.2 on release 1.1's GDS rebuilt at 3e2f801 (its final DEF equal
+to run 12's): clean, 863 rules, no counted marker (run record Revision 1.2). The kit's own LVS script on the hand-off CDL was not run again (one
 trial on release 1.0 did not finish). Drop and simultaneous switching on the I/O supplies,
 scan capture and test patterns, and a power-up sequence between VDD and IOVDD were not
 run. The function figures above come from the reference model. The testbench shows that

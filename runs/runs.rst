@@ -139,3 +139,23 @@ a figure that the stage does not give.
      - 0 (router and the release run's decks)
      - 1,105,120
      - 007_revision_1_1.rst
+   * - 13
+     - 3a24d12
+     - first layout on the release 1.2 outline: GDS, density deck and windows; its DRC run with the extra rule decks stopped when memory ran out
+     - +1.257 (route stage)
+     - 0
+     - +0.120 (route stage)
+     - 0
+     - 0 (router, density deck)
+     - 1,106,882
+     - 008_revision_1_2.rst
+   * - 14
+     - 7a9861c
+     - release run from an empty build, SIGNOFF PASS, release 1.2; DRC with the extra rule decks clean (863 rules)
+     - +1.041 (sign-off)
+     - 0
+     - +0.103 (fast)
+     - 0
+     - 0 (router, the release run's decks and the extra decks)
+     - 1,106,882
+     - 008_revision_1_2.rst
