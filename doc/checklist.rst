@@ -438,11 +438,10 @@ Layout and final GDS
        compared at their edges.
    * - LVS with the kit's script
      - The kit's ``run_lvs.py`` on the final GDS against the hand-off CDL
-     - Not run
-     - None
-     - One trial on the release 1.0 layout had not finished its device extraction after 113
-       minutes, and none was made on that of release 1.1. The sign-off LVS and the hand-off
-       netlist check stand for it.
+     - No result: stopped after 3 h 24 min in its ESD device extraction
+     - ``make kit_lvs`` on run 14's GDS
+     - A trial on the release 1.0 layout was stopped after 113 minutes too. The sign-off LVS
+       and the hand-off netlist check stand for it.
    * - Hand-off LVS netlist
      - The hand-off CDL and Verilog equal the netlist that passed sign-off
      - Equal to the final DEF that the sign-off LVS compared: 232,433 instances with their
