@@ -113,6 +113,28 @@ clean:
 	    $(FLOW_DIR)/spares $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final \
 	    $(GDS_WORK) $(HANDOFF_DIR)
 
+# revision 1.3, a metal-only ECO on release 1.2: release 1.2's RTL, bench and layout
+# scripts stay as they are, and the patches in eco/ are applied to copies. The ECO's
+# design file is design.json with its RTL and bench taken from those copies.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(wildcard eco/*.patch)
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_DESIGN := $(ECO_DIR)/design.json
+.PHONY: eco_sources
+eco_sources:
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch --quiet --batch --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $$patch \
+	        || { echo "eco_sources: $$patch does not apply"; exit 1; }; \
+	done
+	@python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	    d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
+	    d["bench"]["files"] = [sys.argv[1] + "/" + f for f in d["bench"]["files"]]; \
+	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $(ECO_DESIGN)
+	@echo "eco_sources: $(ECO_PATCHES) applied to copies in $(ECO_SRC)"
+
 # simulation checks
 .PHONY: check_reset_x check_scan_shift check_bist_netlist check_clock_gates activity
 include tools/sim.mk
