@@ -856,7 +856,7 @@
      wait_adc_periods(1);
      stream_start = adc_periods + 8;
      note($sformatf("configured, line 0 at adc period %0d", stream_start));
-@@ -1262,6 +1602,151 @@
+@@ -1262,6 +1602,164 @@
        scan_output_checks();
      if (test_name == "resets")
        test_mode_hold_checks();
@@ -899,12 +899,25 @@
 +        return;
 +    end
 +
-+    // the same hold while the chip acquires must not report a loss
++    // the same hold, a sample reset and a mode change while the chip acquires must not report a loss
 +    replay_stream();
 +    wait_line(WINDOW_LEAD_LINES);
 +    lock_window_open($sformatf("%s while acquiring", stop_name(kind)));
 +    hold_datapath(kind, -1);
 +    lock_window_close();
++    if (kind == STOP_DATAPATH) begin
++      lock_window_open("sample reset while acquiring");
++      spi_write(REG_CONTROL, control_shadow | 16'h0004);
++      wait_cycles(200);
++      spi_write(REG_CONTROL, control_shadow & ~16'h0004);
++      lock_window_close();
++    end else if (kind == STOP_BIST_SPI) begin
++      lock_window_open("mode change while acquiring");
++      spi_write(REG_CONTROL, control_shadow ^ 16'h0001);
++      wait_cycles(100);
++      lock_window_close();
++      spi_write(REG_CONTROL, control_shadow ^ 16'h0001);
++    end
 +    stream_start = -1;
 +
 +    if (stops_done != STOP_PHASES || stop_phases != '1)
@@ -1008,7 +1021,7 @@
    endtask
  
    // the RTL ties the chain outputs low and stitching puts the chain ends in their place, so each bit
-@@ -1337,9 +1822,10 @@
+@@ -1337,9 +1835,10 @@
    task automatic bist_register_checks();
      int cycles;
      int start_cycle;
@@ -1020,7 +1033,7 @@
      spi_write_raw(REG_BIST, 16'h0001, CS_LATE);
      spi_unlock();
      start_cycle = clk_count - $rtoi((2.0 * SPI_HALF_NS + SPI_GAP_NS) / clk_period_ns);
-@@ -1366,6 +1852,7 @@
+@@ -1366,6 +1865,7 @@
      wait_cycles(20);
      if (bist_done !== 1'b1)
        fail("bist_done did not hold");
@@ -1028,7 +1041,7 @@
    endtask
  
    // rst_n is released just before rising edge bit_index + 1. on a read the clocks left after the release
-@@ -1487,6 +1974,8 @@
+@@ -1487,6 +1987,8 @@
        adc_delay_ns = (test_name == "resets") ? 25.0 : 5.0;
      if (!$value$plusargs("timeout_us=%f", timeout_ns))
        timeout_ns = 0.0;
@@ -1037,7 +1050,7 @@
      timeout_ns = timeout_ns * 1000.0;
      if (!$value$plusargs("case=%s", case_name))
        case_name = test_name;
-@@ -1498,6 +1987,7 @@
+@@ -1498,6 +2000,7 @@
      fork
        run_clock();
        run_adc();
