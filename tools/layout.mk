@@ -45,7 +45,7 @@ TIMING_SETUP := flow/timing.tcl flow/checks.tcl
 # logs go to CORNER_REPORT_DIR, the stage folder by default. A second argument names a
 # folder of extracted parasitics by corner, which is read in place of the stage's own.
 corner_report = @dir=$(or $(CORNER_REPORT_DIR),$(FLOW_DIR)/$(1)); mkdir -p $$dir && \
-    for mode in func scan; do for corner in slow $(if $(filter final,$(1)),typ) fast; do \
+    for mode in func scan; do for corner in slow $(if $(filter final eco,$(1)),typ) fast; do \
     STAGE=$(1) MODE=$$mode CORNER=$$corner REPORT_DIR=$$dir PARASITICS_DIR=$(2) \
         $(PIN) laypnr -exit flow/corner_report.tcl > $$dir/corner_$${mode}_$${corner}.log 2>&1 \
     || { tail -20 $$dir/corner_$${mode}_$${corner}.log; exit 1; }; done; done
@@ -82,11 +82,25 @@ $(FINAL_DB): $(FLOW_DIR)/final/inputs.sha
 	$(call layout_stage,final)
 	$(call corner_report,final)
 
-# the final stage's reports again on the sign-off command's extraction of each corner,
+# Revision 1.3: the ECO on release 1.2's final database, which must be the one that
+# release 1.2 signed off. The router's hook holds the rerouted nets to their layers.
+ECO_DB := $(FLOW_DIR)/eco/$(DESIGN).odb
+export ECO_NET_LAYERS_TCL := tools/eco_net_layers.tcl
+
+$(FLOW_DIR)/eco/inputs.sha: FORCE | $(FINAL_DB)
+	@$(MAKE) -s eco_start_check
+	@scripts/stamp.sh $@ $(FINAL_DB) $(FUNC_SDC) $(SCAN_SDC) $(LAYOUT_SETUP) $(TIMING_SETUP) \
+	    flow/eco.tcl flow/corner_report.tcl $(ECO_NET_LAYERS_TCL)
+
+$(ECO_DB): $(FLOW_DIR)/eco/inputs.sha
+	$(call layout_stage,eco)
+	$(call corner_report,eco)
+
+# the released stage's reports again on the sign-off command's extraction of each corner,
 # once that command has run
 .PHONY: final_corner_report
 final_corner_report:
-	$(call corner_report,final,build/signoff/$(DESIGN)/parasitics)
+	$(call corner_report,$(RELEASE_STAGE),build/signoff/$(SIGNOFF_NAME)/parasitics)
 
 # The corner report must stop on a corner that it has no views for, and on a routed
 # stage without parasitics, rather than write a report.
