@@ -45,6 +45,33 @@ export SRAM_TYP_LIBS := $(call sram_views,lib,_typ_1p20V_25C.lib)
 
 all: grt
 
+# revision 1.3, a metal-only ECO on release 1.2: release 1.2's RTL, bench and layout
+# scripts stay as they are, and the patches in eco/ are applied to copies. The ECO's
+# design file is design.json with its RTL and bench taken from those copies.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(wildcard eco/*.patch)
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
+# the stage that the GDS, hand-off views and sign-off run take: final, or eco for revision 1.3
+RELEASE_STAGE ?= final
+.PHONY: eco_sources
+eco_sources: $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(ECO_PATCHES) design.json $(RTL) $(wildcard tb/*)
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	    patch --quiet --batch --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $$patch \
+	        || { echo "eco_sources: $$patch does not apply"; exit 1; }; \
+	done
+	@python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	    d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
+	    d["bench"]["files"] = [sys.argv[1] + "/" + f for f in d["bench"]["files"]]; \
+	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
+	@echo "eco_sources: $(ECO_PATCHES) applied to copies in $(ECO_SRC)"
+
 include tools/synth.mk
 include tools/layout.mk
 include tools/equiv.mk
@@ -99,7 +126,7 @@ layout_image: $(FINAL_DB)
 
 # checks of every landing: the bench, the flow through global placement, equivalence,
 # the early sign-off of the placed layout and the floorplan targets
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := $(if $(filter eco,$(RELEASE_STAGE)),$(ECO_CONFIG),signoff/$(DESIGN).toml)
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) check_passes check_passes_selftest
@@ -107,33 +134,14 @@ ci:
 	$(MAKE) equiv
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/$(DESIGN).def
 	$(MAKE) check_floorplan
+	$(MAKE) eco_sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_eco_bench
 
 clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/grt $(FLOW_DIR)/images $(FLOW_DIR)/equiv \
 	    $(FLOW_DIR)/spares $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final \
-	    $(GDS_WORK) $(HANDOFF_DIR)
-
-# revision 1.3, a metal-only ECO on release 1.2: release 1.2's RTL, bench and layout
-# scripts stay as they are, and the patches in eco/ are applied to copies. The ECO's
-# design file is design.json with its RTL and bench taken from those copies.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(wildcard eco/*.patch)
-ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
-ECO_DESIGN := $(ECO_DIR)/design.json
-.PHONY: eco_sources
-eco_sources:
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl tb $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	    patch --quiet --batch --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $$patch \
-	        || { echo "eco_sources: $$patch does not apply"; exit 1; }; \
-	done
-	@python3 -c 'import json, sys; d = json.load(open("design.json")); \
-	    d["files"] = [sys.argv[1] + "/" + f for f in d["files"]]; \
-	    d["bench"]["files"] = [sys.argv[1] + "/" + f for f in d["bench"]["files"]]; \
-	    json.dump(d, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $(ECO_DESIGN)
-	@echo "eco_sources: $(ECO_PATCHES) applied to copies in $(ECO_SRC)"
+	    $(FLOW_DIR)/eco_synth $(FLOW_DIR)/eco $(FLOW_DIR)/eco_equiv $(ECO_DIR) \
+	    build/gds build/gds_eco build/handoff build/handoff_eco
 
 # simulation checks
 .PHONY: check_reset_x check_scan_shift check_bist_netlist check_clock_gates activity
@@ -216,13 +224,17 @@ check_selftest: $(DECAP_CAPACITANCE)
 	@$(call expect_failure,python3 -B scripts/checks/check_lvs_netlist.py tests/checks/lvs_netlist.def --config $(SIGNOFF_CONFIG) --verilog tests/checks/lvs_netlist_wrong.v --cdl tests/checks/lvs_netlist_wrong.cdl --cdl-masters $(CDL_MASTERS) --lef $(CHECK_LEFS),LVS netlists,'the sign-off compares the layout with' 'missing: u_fill' 'another master: u_buf' 'another direction: y' 'not in the DEF: u_spare' 'joined to other pins')
 	@$(call expect_failure,$(PYTHON_EXE) tests/checks/pad_labels_wrong.py $(CHECKS_DIR)/pad_labels_wrong.gds && $(PYTHON_EXE) -B scripts/checks/check_pad_labels.py $(CHECKS_DIR)/pad_labels_wrong.gds $(PAD_TABLE) $(CHECKS_DIR)/selftest.labels.txt,pad labels,'pad 3 is bist_done' 'has no label' 'VDD is labelled on Metal5' 'lies at x = 115.0' 'is on no bond pad')
 	@$(call expect_failure,$(PYTHON_EXE) -B scripts/checks/check_pad_labels.py $(CHECKS_DIR)/pad_labels_wrong.gds tests/checks/pad_table_cut.rst $(CHECKS_DIR)/selftest.labels.txt,pad table,'cannot parse')
+	@$(call expect_failure,python3 -B scripts/compare_def_routes.py tests/checks/routes_before.def tests/checks/routes_after.def --touched tests/checks/routes_touched.txt,ECO routes,'nets outside the change: net_b')
+	@$(call expect_failure,python3 -B scripts/checks/check_digest.py tests/checks/lvs_netlist.def $(ECO_START_DIGEST),ECO start,'differs from the recorded one')
 
-# final GDS: the routed layout streamed with the kit's cells, then seal ring and fill
+# final GDS: the routed layout streamed with the kit's cells, then seal ring and fill,
+# for the final stage and for the ECO stage alike
 PYTHON_EXE ?= python3
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-GDS_WORK := build/gds
-FINAL_DEF := $(FLOW_DIR)/final/$(DESIGN).def
-FINAL_GDS := $(FLOW_DIR)/final/$(DESIGN).gds
+GDS_WORK := $(if $(filter eco,$(RELEASE_STAGE)),build/gds_eco,build/gds)
+FINAL_DEF := $(FLOW_DIR)/$(RELEASE_STAGE)/$(DESIGN).def
+FINAL_GDS := $(FLOW_DIR)/$(RELEASE_STAGE)/$(DESIGN).gds
+RELEASE_DB := $(FLOW_DIR)/$(RELEASE_STAGE)/$(DESIGN).odb
 LAYOUT_LEFS = $(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEFS)
 KIT_GDS := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell) $(call view,gds,sg13g2_io.gds,sg13g2_io) \
     $(PLATFORM_DIR)/gds/bondpad_70x70.gds $(call sram_views,gds,.gds)
@@ -251,9 +263,10 @@ kit_lvs:
 # local density of the final GDS in the kit's 800 um windows, lowest and highest of each
 # layer with a local density rule (a report; the sign-off DRC's density deck judges them)
 density_windows: $(FINAL_GDS)
-	$(PYTHON_EXE) -B scripts/density_windows.py $(FINAL_GDS) $(DESIGN) > $(FLOW_DIR)/final/density_windows.txt && cat $(FLOW_DIR)/final/density_windows.txt
+	$(PYTHON_EXE) -B scripts/density_windows.py $(FINAL_GDS) $(DESIGN) > $(FLOW_DIR)/$(RELEASE_STAGE)/density_windows.txt \
+	    && cat $(FLOW_DIR)/$(RELEASE_STAGE)/density_windows.txt
 
-$(FINAL_GDS): $(FINAL_DB) flow/gds/merge.py flow/gds/fill.py
+$(FINAL_GDS): $(RELEASE_DB) flow/gds/merge.py flow/gds/fill.py
 	@mkdir -p $(GDS_WORK)
 	$(PYTHON_EXE) flow/gds/merge.py --def $(FINAL_DEF) --map $(PLATFORM_DIR)/sg13g2.map \
 	    --lef $(LAYOUT_LEFS) --gds $(KIT_GDS) --output $(GDS_WORK)/$(DESIGN).merged.gds
@@ -265,7 +278,7 @@ $(FINAL_GDS): $(FINAL_DB) flow/gds/merge.py flow/gds/fill.py
 	$(PYTHON_EXE) flow/gds/fill.py --input $(GDS_WORK)/$(DESIGN).sealed.gds --output $@
 
 # hand-off views
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := $(if $(filter eco,$(RELEASE_STAGE)),build/handoff_eco,build/handoff)
 HANDOFF_CORNERS := slow typ fast
 VIEW_SDC := $(GDS_WORK)/$(DESIGN).views.sdc
 CDL_MASTERS := $(call view,cdl,sg13g2_stdcell.cdl,sg13g2_stdcell) $(call view,cdl,sg13g2_io.cdl,sg13g2_io) \
@@ -281,7 +294,7 @@ $(VIEW_SDC): $(FUNC_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
 handoff: $(FINAL_GDS) $(HANDOFF_LAYOUT) $(HANDOFF_TIMING)
-	cp $(FINAL_GDS) $(FLOW_DIR)/final/$(DESIGN).v $(FUNC_SDC) $(SCAN_SDC) $(GDS_WORK)/bondpad_70x70.cdl $(HANDOFF_DIR)/
+	cp $(FINAL_GDS) $(FLOW_DIR)/$(RELEASE_STAGE)/$(DESIGN).v $(FUNC_SDC) $(SCAN_SDC) $(GDS_WORK)/bondpad_70x70.cdl $(HANDOFF_DIR)/
 	@ls $(HANDOFF_DIR)
 
 # the hand-off LVS netlists against the DEF that the sign-off compares with the GDS, and
@@ -297,7 +310,8 @@ check_pad_labels:
 	$(PYTHON_EXE) -B scripts/checks/check_pad_labels.py $(FINAL_GDS) $(PAD_TABLE) $(HANDOFF_DIR)/$(DESIGN).pads.txt
 
 # static IR drop maps of the sign-off command's last run
-IR_RESULTS := build/signoff/$(DESIGN)/ir
+SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
+IR_RESULTS = build/signoff/$(SIGNOFF_NAME)/ir
 .PHONY: ir_figures
 ir_figures: $(FIGURES_DIR)/ir_vdd.png $(FIGURES_DIR)/ir_vss.png
 
@@ -307,8 +321,37 @@ $(FIGURES_DIR)/ir_vdd.png: $(IR_RESULTS)/VDD.voltage.csv scripts/ir_map.py
 $(FIGURES_DIR)/ir_vss.png: $(IR_RESULTS)/VSS.voltage.csv scripts/ir_map.py
 	$(PYTHON_EXE) -B scripts/ir_map.py $< $@
 
-# sign-off from a clean checkout: every stage through the GDS, the hand-off views, the
-# sign-off command's release run and the project's own checks on the final layout.
+# the ECO: patched RTL synthesized, release 1.2's final database rewired, and the nets
+# that the change rerouted against release 1.2's DEF
+.PHONY: eco eco_synth eco_routes eco_equiv
+eco_synth: $(ECO_SYNTH_NETLIST)
+eco: $(ECO_DB)
+
+eco_routes: $(ECO_DB)
+	python3 -B scripts/compare_def_routes.py $(FLOW_DIR)/final/$(DESIGN).def $(FLOW_DIR)/eco/$(DESIGN).def \
+	    --touched $(FLOW_DIR)/eco/nets_routed.txt > $(FLOW_DIR)/eco/routes.txt \
+	    || { tail -n 3 $(FLOW_DIR)/eco/routes.txt; echo "eco_routes: the router moved nets outside the change"; exit 1; }
+	@tail -n 2 $(FLOW_DIR)/eco/routes.txt
+
+eco_equiv: $(ECO_DB) $(ECO_DESIGN)
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/eco/$(DESIGN).v RTL="$(ECO_RTL)" EQUIV_DIR=$(realpath $(FLOW_DIR))/eco_equiv
+
+# The ECO starts from the final database that release 1.2 signed off (run 14): its
+# DEF must have the digest recorded then.
+ECO_START_DIGEST := eco/release_1_2_final_def.sha256
+.PHONY: eco_start_check
+eco_start_check:
+	@python3 -B scripts/checks/check_digest.py $(FLOW_DIR)/final/$(DESIGN).def $(ECO_START_DIGEST)
+
+# the project's checks on the ECO's layout, netlist and patched RTL
+ECO_CHECK_ARGS = RELEASE_STAGE=eco CHECK_STAGE=eco CHECK_SPEF=$(FLOW_DIR)/eco/$(DESIGN).spef \
+    GATESIM_NETLIST=$(FLOW_DIR)/eco/$(DESIGN).v SCAN_NETLIST=$(FLOW_DIR)/eco/$(DESIGN).v RTL="$(ECO_RTL)" \
+    SPARES_USED=$(FLOW_DIR)/eco/spares_used.txt
+
+# sign-off from a clean checkout: release 1.2 rebuilt through its GDS and held to the
+# final DEF that it signed off, the ECO on it with its GDS and hand-off views, the
+# sign-off command's release run of the ECO's configuration and the project's own
+# checks on the ECO's layout.
 # A release run compares its figures with runs/signoff.csv and refuses --record, so
 # SIGNOFF_ARGS=--record first renews the record in a run of the checks that give its figures.
 # The release run leaves the kit's extra rule decks out for a design of over 10,000 cells,
@@ -320,17 +363,22 @@ RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
 EXTRA_DRC_OUT := build/signoff_drc_extra
 SIGNOFF_CHECKS := check_floorplan check_utilization check_pads check_spares check_fill activity check_idle_power \
     check_reset_x check_scan_shift check_bist_netlist check_clock_gates check_passes check_lvs_netlist check_pad_labels
+ECO_CHECKS := eco_routes compare_layers eco_equiv
 signoff:
 	$(MAKE) synth floorplan place grt cts route final gds
+	$(MAKE) eco_start_check
+	$(MAKE) eco_synth eco
+	$(MAKE) gds RELEASE_STAGE=eco
 	status=0; \
-	$(MAKE) handoff || status=1; \
-	$(if $(filter --record,$(SIGNOFF_ARGS)),signoff run $(SIGNOFF_CONFIG) --only $(RECORD_CHECKS) \
+	$(MAKE) handoff RELEASE_STAGE=eco || status=1; \
+	$(if $(filter --record,$(SIGNOFF_ARGS)),signoff run $(ECO_CONFIG) --only $(RECORD_CHECKS) \
 	    --out build/signoff_record $(SIGNOFF_ARGS) || status=1;) \
-	signoff run $(SIGNOFF_CONFIG) --release $(filter-out --record,$(SIGNOFF_ARGS)) || status=1; \
+	signoff run $(ECO_CONFIG) --release $(filter-out --record,$(SIGNOFF_ARGS)) || status=1; \
 	rm -f $(EXTRA_DRC_OUT).log; \
-	signoff run $(SIGNOFF_CONFIG) --only drc --out $(EXTRA_DRC_OUT) > $(EXTRA_DRC_OUT).log 2>&1 & extra_drc=$$!; \
-	$(MAKE) -k final_corner_report ir_figures || status=1; \
-	$(MAKE) -k $(SIGNOFF_CHECKS) CHECK_STAGE=final CHECK_SPEF=$(FLOW_DIR)/final/$(DESIGN).spef || status=1; \
+	signoff run $(ECO_CONFIG) --only drc --out $(EXTRA_DRC_OUT) > $(EXTRA_DRC_OUT).log 2>&1 & extra_drc=$$!; \
+	$(MAKE) -k final_corner_report ir_figures RELEASE_STAGE=eco || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) $(ECO_CHECK_ARGS) || status=1; \
+	$(MAKE) -k $(ECO_CHECKS) RELEASE_STAGE=eco || status=1; \
 	if wait $$extra_drc; then tail -n 3 $(EXTRA_DRC_OUT).log; \
 	else tail -n 20 $(EXTRA_DRC_OUT).log; echo "signoff: the DRC run with the extra rule decks failed"; status=1; fi; \
 	exit $$status
