@@ -4,7 +4,8 @@ PNIE interface
 PNIE has 39 signal pads, a 16-bit SPI register file and three memory users that can meet on
 one resource. This document gives what is seen at the ports and registers, with the outcome
 wherever two requests meet. Clock periods and port budgets are those of the specification's
-timing targets.
+timing targets. It describes release 1.3, and says so wherever release 1.2 and earlier
+behave differently.
 
 Ports
 -----
@@ -139,6 +140,20 @@ samples, one per ``dec_clk`` period, with ``dec_sof`` high on sample 0 and ``dec
 on all. Sample n carries the weight of carrier n. Between bodies ``dec_valid`` and
 ``dec_sof`` are low and ``dec_data`` and ``dec_csi`` are 0. ``dec_clk`` keeps running
 through idle, the datapath reset, the sample reset and BIST.
+
+A datapath reset or a BIST start stops the bus only between two samples. It takes effect at
+the core clock edge that makes ``dec_clk`` fall, which ends a period, so the sample in flight
+is completed and the next period carries zeros with ``dec_valid`` and ``dec_sof`` low. The
+zeros reach the pins after that edge within the output budget, as any other change of the
+bus does. The bus stays at its idle value until the chip has acquired again and sends its
+next body.
+
+Release 1.2 and earlier apply these resets at whichever core edge follows the request, and
+the output registers are cleared from that edge, so the bus can change inside a period. At the edge that
+makes ``dec_clk`` rise, the FPGA has captured I(n) with ``dec_valid`` high and then captures a
+Q of 0 with ``dec_valid`` low. At the core edge in the middle of a half the pins change
+8.55 ns before the capturing edge, and with the delay of the clear the new value arrives
+inside the 8.5 ns that the FPGA is given.
 
 SPI
 ---
@@ -338,11 +353,11 @@ Where requests meet
      - SPI reads take priority over the path selector, which waits one cycle. A read during
        a frame's estimation returns the previous or the new estimate of the lag.
    * - BIST against the datapath
-     - A BIST start holds the sample interface and the datapath in reset, keeps every memory
-       enable low for two cycles, and only then hands the memories to BIST. A frame being
-       processed or sent is dropped, with ``dec_valid`` low from the next ``dec_clk``
-       period. At the end the chip re-acquires. SPI stays available
-       during BIST. A start during BIST is ignored.
+     - A BIST start holds the sample interface and the datapath in reset, from the core edge
+       that makes ``dec_clk`` fall, and keeps every memory enable low for at least two
+       cycles before it hands the memories to BIST. A frame being processed or sent is
+       dropped, with ``dec_valid`` low from the next ``dec_clk`` period. At the end the chip
+       re-acquires. SPI stays available during BIST. A start during BIST is ignored.
    * - SPI access during any reset
      - While ``rst_n`` is low the SPI shift logic is in reset. After ``rst_n`` rises, it
        stays in reset until ``spi_cs_n`` has been high, so a transfer that was under way
@@ -366,8 +381,13 @@ Resets
    * - Datapath reset (``CONTROL[1]``)
      - Frame buffers' contents become unused, sequencer, all processing units, both sides
        of the sample interface. Samples arriving during it are discarded.
-     - ``dec_valid`` falls at the next ``dec_clk`` period. ``dec_clk`` runs on. Registers and
-       SPI are untouched. On release the chip acquires from the next sample.
+     - Asserted at the first core edge that makes ``dec_clk`` fall after ``CONTROL[1]`` is
+       written, one to four core cycles after the write, and the sample interface is held
+       from one core cycle later. Release 1.2 and earlier assert it at the next core edge.
+       The ``dec_clk`` period in flight completes, ``dec_valid`` falls at the next period
+       and that period carries zeros. ``dec_clk`` runs on. Registers and SPI are
+       untouched. Writing 0 releases it at the next such edge, and the chip acquires
+       from the next sample.
    * - Sample reset (``CONTROL[2]``)
      - ADC capture and the sample FIFO.
      - The core sees no samples and loses lock. A frame already complete is still sent.
@@ -377,4 +397,7 @@ Resets
      - A completed write is held outside it and is never lost. Nothing else is affected.
    * - BIST
      - As the datapath reset, for the length of the run (about 5,200 core cycles).
-     - ``STATUS[3]`` is high, then ``bist_done`` rises with ``bist_fail``.
+     - The hold starts and ends at core edges that make ``dec_clk`` fall, as for the
+       datapath reset, and every memory enable is low for at least two core cycles before
+       BIST takes the macros. ``STATUS[3]`` is high, then ``bist_done`` rises with
+       ``bist_fail``.
