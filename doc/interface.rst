@@ -309,7 +309,13 @@ processed is the first whose header begins after the searched span. Each later f
 processed once its next header has arrived, and is lost if its first estimate falls below
 ``LOCK_THRESHOLD``. Lock then ends too. The chip does not track timing drift. Lock ends on
 a gap in ``adc_valid``, a sample reset, a datapath reset, a mode change, a BIST run or a
-failed lock check. ``IRQ_STATUS`` bit 1 is set on each lock and bit 2 on each loss.
+failed lock check.
+
+``IRQ_STATUS`` bit 1 is set on each lock. Bit 2 is set by each of the events above that
+finds the chip locked, and by none of them while it is acquiring. A datapath reset or a BIST
+start sets bit 2 when it is requested, up to four core cycles before ``STATUS[0]`` falls,
+because the reset waits for the ``dec_clk`` edge. Release 1.2 and earlier end the lock on a
+datapath reset or a BIST run without setting bit 2, so ``irq`` does not rise for them.
 
 A frame whose next header had fully arrived before a gap is still processed and sent. A
 frame whose next header had not is lost, and ``FRAMES_LOST`` counts it.
@@ -386,8 +392,8 @@ Resets
        from one core cycle later. Release 1.2 and earlier assert it at the next core edge.
        The ``dec_clk`` period in flight completes, ``dec_valid`` falls at the next period
        and that period carries zeros. ``dec_clk`` runs on. Registers and SPI are
-       untouched. Writing 0 releases it at the next such edge, and the chip acquires
-       from the next sample.
+       untouched. Lock ends, with ``IRQ_STATUS`` bit 2 set if the chip was locked. Writing
+       0 releases it at the next such edge, and the chip acquires from the next sample.
    * - Sample reset (``CONTROL[2]``)
      - ADC capture and the sample FIFO.
      - The core sees no samples and loses lock. A frame already complete is still sent.
@@ -399,5 +405,5 @@ Resets
      - As the datapath reset, for the length of the run (about 5,200 core cycles).
      - The hold starts and ends at core edges that make ``dec_clk`` fall, as for the
        datapath reset, and every memory enable is low for at least two core cycles before
-       BIST takes the macros. ``STATUS[3]`` is high, then ``bist_done`` rises with
-       ``bist_fail``.
+       BIST takes the macros. Lock ends, with ``IRQ_STATUS`` bit 2 set if the chip was
+       locked. ``STATUS[3]`` is high, then ``bist_done`` rises with ``bist_fail``.
