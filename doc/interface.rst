@@ -119,6 +119,12 @@ A period with ``adc_valid`` low carries no sample and is a gap. The first sample
 or after a reset of the sample interface is marked, and a gap while the chip is locked ends
 the lock (see Acquisition and lock below).
 
+Gaps are found on ``adc_clk`` edges, so a sample clock that stops altogether is not seen as
+a gap. Lock persists, and frame timing resumes with the next sample when the clock starts
+again, as though no sample had been missed. Where the ADC can stop its clock, the host sets
+and clears the sample reset (``CONTROL[2]``) before samples resume, which ends the lock and
+makes the chip acquire again.
+
 Decoder bus
 -----------
 
@@ -295,8 +301,35 @@ All registers are 16 bits. Unlisted addresses read 0 and ignore writes. Reserved
 
 Changing the header mode while acquiring or locked ends the lock. The frame being sent is
 finished, work on other frames is dropped, and acquisition starts again in the new mode.
-The ``PASSES``, thresholds and ``AVERAGING`` fields are read at the start of each frame's
-processing. ``PATH_THRESHOLD`` and ``ECHO_BOUNDARY`` are read by every pass.
+
+``PASSES`` and ``ECHO_BOUNDARY`` are taken when a frame's processing starts and hold for all
+of its passes. The other fields are not latched. Each unit uses the value that stands when
+it reads the field, so a write takes effect at the next read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Field
+     - Read
+   * - ``ACQ_THRESHOLD``
+     - At the end of each searched span
+   * - ``LOCK_THRESHOLD``
+     - At the end of each frame's first estimate, for its lock check
+   * - ``PATH_THRESHOLD``
+     - By every estimate, as each path enters the list
+   * - ``AVERAGING[1:0]``
+     - By every estimate, for the CIR smoothing
+   * - ``AVERAGING[5:4]``
+     - By every spectrum update, after a body has left
+   * - ``AVERAGING[11:8]``, ``AVERAGING[15:12]``
+     - For each carrier's weight, as the body leaves
+
+A write of ``AVERAGING`` during a body therefore changes the weights of the carriers that
+follow it in that body, and a write of ``LOCK_THRESHOLD`` applies to the next lock check,
+whichever frame it belongs to. Values written while the datapath reset is held apply to
+every frame after its release. The document of release 1.2 gave ``AVERAGING`` and
+``LOCK_THRESHOLD`` as read at the start of each frame's processing (see Errata).
 
 Acquisition and lock
 --------------------
@@ -338,8 +371,9 @@ Where requests meet
        status bit set by an event in the same cycle as an SPI write of 1 to clear it stays
        set. Counters never lose an increment to a read.
    * - SPI read of a counter or status
-     - The value is taken in one core cycle, between 400 ns and 750 ns after the 8th
-       address bit, and is consistent across all 16 bits.
+     - The value is taken in one core cycle, about 30 ns (three to four core cycles) after
+       the rising ``spi_sclk`` edge that samples the last address bit, bit 8 of the
+       transfer. It is consistent across all 16 bits.
    * - Sample writes and datapath access to the frame buffers
      - Every sample word is written within 8 core cycles of its arrival. Reads are never
        delayed. A read of a word issued at least 8 cycles after that word's write request
@@ -407,3 +441,29 @@ Resets
        datapath reset, and every memory enable is low for at least two core cycles before
        BIST takes the macros. Lock ends, with ``IRQ_STATUS`` bit 2 set if the chip was
        locked. ``STATUS[3]`` is high, then ``bist_done`` rises with ``bist_fail``.
+
+Errata
+------
+
+Release 1.3 keeps three behaviours of release 1.2 that differ from what this document gave
+at release 1.2. The sections above state them as the chip behaves, and they are listed here
+for the next base-layer revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Erratum
+     - Behaviour
+     - Workaround
+   * - ``AVERAGING`` and ``LOCK_THRESHOLD`` are read live
+     - Both are used as they stand, not latched at the start of each frame's processing,
+       so a write during a body changes the weights from the next carrier on.
+     - Write them while the datapath reset is held.
+   * - A stopped sample clock is not a gap
+     - A sample clock that stops altogether ends no lock, and frame timing resumes with the
+       next sample.
+     - Set and clear the sample reset before samples resume.
+   * - SPI read snapshot
+     - Taken about 30 ns after the last address bit, not between 400 and 750 ns after it.
+     - None needed. The value is still taken in one core cycle.
