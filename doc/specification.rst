@@ -533,7 +533,8 @@ with no samples arriving only the root, the gates, the divider, the synchronizer
 
 ``rst_n`` is asserted asynchronously and released through a synchronizer in the ``clk`` and
 ``adc_clk`` domains. The datapath reset (``CONTROL[1]``) holds the core datapath and both
-sides of the sample interface. The sample reset (``CONTROL[2]``) holds the ADC capture and
+sides of the sample interface. From release 1.3 it is asserted and released, like the BIST
+hold, only at the core edge at which ``clk_div4`` falls (Revision 1.3 below). The sample reset (``CONTROL[2]``) holds the ADC capture and
 the FIFO alone. The SPI shift logic is reset while ``spi_cs_n`` is high, and after ``rst_n``
 until ``spi_cs_n`` has been high once. The interface document gives what each reset clears.
 
@@ -606,9 +607,129 @@ Memory BIST runs March C- on all nine macros in parallel through their BIST port
 backgrounds of zeros and ones: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0),
 up(r0). One sequencer steps the addresses 0 to 511 and each collar reads and compares only
 its own macro's addresses. A start holds the sample interface and the datapath in reset,
-keeps every ``A_MEN`` low for two cycles and only then raises ``A_BIST_EN``, because the
-macro allows no access in the cycle before or after that change. The end does the reverse
+keeps every ``A_MEN`` low for at least two cycles and only then raises ``A_BIST_EN``, because
+the macro allows no access in the cycle before or after that change. The end does the reverse
 and the chip re-acquires.
+
+Revision 1.3
+------------
+
+Revision 1.3 is a metal-only ECO on release 1.2 (run 14, 7a9861c). It fixes two faults of
+release 1.2 that are seen at the pins and registers, E1 and E2 below, and keeps the die, the
+base layers, the placement, the clock tree and the bonding diagram. A third, E3, needs about
+28 flip-flops to latch ``AVERAGING`` and ``LOCK_THRESHOLD``, which the spare cells cannot
+give, so it stays as the chip behaves and is listed in the interface document's Errata with
+two smaller points found beside it.
+
+The RTL of release 1.2 stays frozen at 20bc590, so that make rebuilds release 1.2's routed
+database as the start of the ECO. The change is a patch in ``eco/``, which ``make
+eco_sources`` applies to copies of the sources.
+
+Changes
+~~~~~~~
+
+E1, the decoder bus at a datapath reset. In release 1.2 the ``dp_run`` flop of
+``pnie_clock_reset`` follows ``CONTROL[1]`` and the BIST hold at every core edge, and
+``dp_rst_n`` clears the DDR output registers of ``pnie_ddr_out`` asynchronously. A datapath
+reset or a BIST start can therefore change the decoder bus at any of the four core edges of
+a ``dec_clk`` period, which tears a sample or changes the pins inside the FPGA's 8.5 ns. In
+release 1.3 ``dp_run`` takes its new value only at the core edge where the divider wraps
+(``div_count == 3`` before the edge), the edge at which ``clk_div4`` falls. The reset is then
+asserted and released only between two ``dec_clk`` periods. The change is one multiplexer,
+or an AND gate and a multiplexer, in front of the ``dp_run`` flop, and no flop. Its select
+comes from the existing ``div_count == 3`` decode or from the divider's flop outputs. The net
+of ``div_count[1]`` is the root of the ``clk_div4`` tree and feeds only its first clock
+buffer, which the frozen tree keeps, so it is never used as the select.
+
+The reset now takes effect one to four core cycles after ``CONTROL[1]`` or the BIST hold
+changes, where release 1.2 took one, and the sample interface is held from one core cycle
+after ``dp_run`` as before. The BIST controller waits six cycles in its hold state before it
+raises ``A_BIST_EN``, so every ``A_MEN`` is still low for at least two cycles before BIST
+takes the macros.
+
+E2, the lock-loss interrupt. The datapath reset clears the sequencer, and with it
+``locked``, without raising the sequencer's loss event, so in release 1.2 a datapath reset
+or a BIST run ends the lock and leaves ``IRQ_STATUS`` bit 2 and ``irq`` low. In release 1.3
+the register file raises the event itself while ``STATUS`` shows the chip locked and the
+datapath reset bit or BIST running is set. The term is ORed into event bit 2 and into the
+register file's clock request, about six gates and no flop. The sequencer's ``lock_lost``
+also drives the sequencer's clock enable through a shared net, so the new term enters at the
+register file's own enable gate, and BIST running is taken from a local copy near the
+register file, not from the long ``bist_running`` net. The term can hold for up to four
+cycles before ``locked`` clears. Bit 2 is sticky, so software sees one event.
+
+Method
+~~~~~~
+
+The ECO starts from release 1.2's routed database. For each changed register the nearest
+spare group with free gates is found by query. The spare gates' inputs are moved from their
+tie cells to the functional nets, and the changed loads to the spares' outputs. The wires of
+every touched net are then removed and routed again incrementally, and the ECO database is
+written. GDS, fill, seal ring and the hand-off views are made from it as for a release.
+
+No cell is added, removed, moved or resized. The spare cells used keep their instance
+names, because a renamed cell would count as one removed and one added.
+
+Only metal and via masks change. The cells of both fixes stand in the corridor between the
+middle macro rows (``dp_run`` at (1,477, 1,467) um), where global routing is tightest, and
+the nets to be split already use Metal4: the D net of ``dp_run`` (70 um of Metal4 and two
+Via3), ``locked`` (79 um), ``control[1]`` (201 um) and ``lock_lost``. The ``div_count == 3``
+decode (183 um of Metal4 and Metal5) and the clock-enable net that the sequencer and the
+register file share also use Metal5 and Via4. The masks that change are therefore aimed at
+Metal1 to Metal4 with Via1 to Via3, with Metal5 and Via4 only where a net that uses them
+must be split. The wires of every other net are held where the router would otherwise move
+them, and TopMetal1, TopMetal2 and their vias are never changed. The masks that change are
+found by a layer-by-layer comparison of release 1.2's and release 1.3's GDS, fill included.
+
+An antenna violation on a rerouted net is cleared by its routing, with a change of layer or
+a nearer spare, and never by a diode. Every free row site holds decap or fill, so a diode
+would mean cells added and removed and new base layers. The route stage's antenna repair,
+which inserts ``sg13g2_antennanp`` cells, is therefore not used.
+
+The spare check takes the ECO's list of the spare cells used, skips them in its tie-off
+test and counts them apart. The remaining spares must still make up 1.5% of the instances,
+with every cell within 150 um of a group.
+
+Timing of the reset path
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The path from the ``dp_run`` flop through the clears of the output registers to the decoder
+pins must fit the decoder bus budget. The sign-off timer leaves clear arcs off, so it does
+not time this path. With the arcs on it would time it from every core edge to the next
+``dec_clk`` edge, which leaves 8.547 - 8.5 - 0.26 = -0.21 ns before any delay. Because
+``dp_run`` changes only at the edge at which ``clk_div4`` falls, the next capturing edge
+(``dec_clk`` rising) comes two core periods later, and the path has 17.094 - 8.5 - 0.26 =
+8.33 ns. The hold check belongs at the launching edge itself, at which ``dec_clk`` falls and
+the FPGA captures the last Q of the period.
+
+The corner report therefore times this path in a section of its own, with the clear arcs
+enabled for it alone (``-from`` the ``dp_run`` flop ``-to`` the decoder pins), a setup
+multicycle of 2 and a hold multicycle of 1, both counted in periods of the start clock
+``clk``. The written reason is that ``dp_run`` changes only at the ``div_count == 3`` edge,
+and the testbench of the revision must show that at every core edge. The exception stays out
+of the sign-off constraints, where the clear arcs are off, so it would match no path.
+
+Sign-off and tests
+~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration with the same locked limits, the patched
+RTL and testbench, and a frozen table against release 1.2's final database. The table keeps
+the base layers, the placement, the clock tree, the ports, the pins, their order and the
+outline, and the top metals with their vias. The configuration's goals hold the cells added,
+removed, moved and resized at zero. Equivalence compares the ECO netlist with a synthesis of
+the patched RTL. Every limit and project check of release 1.2 applies to the ECO layout,
+with the release bars and the kit's extra rule decks.
+
+The testbench of the revision checks E1 at each of the four divider phases, for a datapath
+reset and for a BIST start. On the RTL the decoder pins must change only at ``dec_clk``
+edges. On the netlist with delays the bus must be stable for the 8.5 ns before each
+capturing edge, because the clear reaches the pins some nanoseconds after the edge. In both,
+every period must carry a whole sample or zeros, ``dec_valid`` must fall at the next period,
+``dp_run`` must change only at the ``div_count == 3`` edge, samples arriving during the reset
+must be discarded, and BIST must find every memory enable low for at least two cycles. For
+E2, every loss event (a gap, a sample reset, a datapath reset, a mode change, a BIST run and
+a failed lock check) must set bit 2 when the chip is locked and only then. Each check must
+fail on release 1.2's RTL and pass on the patched RTL and on the ECO netlist with delays.
 
 Known limitations
 -----------------
@@ -636,3 +757,8 @@ three passes.
 
 The chip does not track timing drift. A lock check or a gap ends the lock and the chip
 acquires again. A pre-echo stronger than the main path is taken as the main path.
+
+``AVERAGING`` and ``LOCK_THRESHOLD`` are read as they stand, not latched for each frame, a
+sample clock that stops altogether is not seen as a gap, and an SPI read takes its value
+about 30 ns after the last address bit. The interface document states each as the chip
+behaves and lists them in its Errata.
