@@ -720,7 +720,7 @@ removed, moved and resized at zero. Equivalence compares the ECO netlist with a 
 the patched RTL. Every limit and project check of release 1.2 applies to the ECO layout,
 with the release bars and the kit's extra rule decks.
 
-The testbench of the revision checks E1 at each of the four divider phases, for a datapath
+The testbench of the revision must check E1 at each of the four divider phases, for a datapath
 reset and for a BIST start. On the RTL the decoder pins must change only at ``dec_clk``
 edges. On the netlist with delays the bus must be stable for the 8.5 ns before each
 capturing edge, because the clear reaches the pins some nanoseconds after the edge. In both,
