@@ -285,3 +285,119 @@ the release run (run record Revision 1.2).
        and the flow's settings carry the grid-rounded 2,054.88 x 2,056.32 um core and
        2,817 um die.
      - The floorplan log of runs 13 and 14: derived die 2817 um (7935489 um2)
+
+Review of revision 1.3
+----------------------
+
+Revision 1.3 is a metal-only ECO on release 1.2. E1 to E3 were found by reading release
+1.2's RTL against the interface document. The revision's plan was then reviewed by working
+its fixes, timing and ECO method through release 1.2's RTL, constraints, flow and a rebuild
+of its layout (F1 to F5). Names in lower case are checks of the ECO's sign-off
+configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Locked, a body leaving, ``CONTROL`` written 0x0002. If ``dp_run`` falls at the core
+       edge at which ``dec_clk`` rises, the FPGA has captured I(n) with ``dec_valid`` high
+       and then sees a Q of 0 with ``dec_valid`` low. At the core edge inside a half the
+       pins change 8.55 ns into it, inside the 8.5 ns before the capturing edge. A BIST
+       start does the same.
+     - serious
+     - ``dp_run`` takes its new value only at the edge where the divider wraps
+       (``div_count == 3``, ``clk_div4`` falling), with one multiplexer from the spare
+       cells and no flop. The select comes from the ``div_count == 3`` decode or the
+       divider's flops, never from the root of the ``clk_div4`` tree. The reset comes up
+       to three cycles later, so the BIST handover and the discarding of samples are
+       checked at every divider phase.
+     - The patched testbench at each of the four divider phases, for a datapath reset and
+       a BIST start, on the RTL (``bench``) and on the ECO netlist with delays, and its
+       watch that ``dp_run`` changes only at the ``div_count == 3`` edge. Each check must
+       fail on release 1.2's RTL.
+   * - E2
+     - Locked, ``IRQ_ENABLE`` = 0x0004, ``CONTROL`` written 0x0002 or ``bist_start``
+       pulsed. ``STATUS[0]`` falls and ``IRQ_STATUS`` stays 0, because the datapath reset
+       clears ``locked`` in the sequencer without its loss event.
+     - minor
+     - The register file raises bit 2, and its own clock request, while ``STATUS`` shows
+       locked and the datapath reset bit or BIST running is set. About six gates and no
+       flop.
+     - The patched testbench: every loss event (gap, sample reset, datapath reset, mode
+       change, BIST, failed lock check) sets bit 2 when locked and only then, on the RTL
+       and the ECO netlist. It must fail on release 1.2's RTL.
+   * - E3
+     - ``AVERAGING`` written during a body. The CSI mapper, residual unit and path selector
+       use ``AVERAGING``, and the sequencer ``LOCK_THRESHOLD``, as they stand, so the
+       weights change within the body, where the interface document gave both as read at
+       the start of each frame's processing. A sample clock that stops altogether is not
+       seen as a gap, so lock persists. The SPI read snapshot is taken about 30 ns after the
+       last address bit, not 400 to 750 ns.
+     - minor
+     - None in release 1.3. Latching the two registers needs about 28 flip-flops, which the
+       spare cells cannot give. The interface document states all three as the chip
+       behaves and lists them in its Errata for a base-layer revision.
+     - No test, since the chip is unchanged. Interface document, Registers, Sample bus,
+       Where requests meet and Errata.
+   * - F1
+     - On a rebuild of release 1.2's layout the timer finds no path from the ``dp_run`` flop
+       to ``dec_*``, because clear arcs are off. With the arcs on, the path is launched from
+       every core edge, 8.547 - 8.5 - 0.26 = -0.21 ns before any delay. It read -6.12 ns
+       slow (13.67 ns through the reset mux, 12 buffers, a clear, the DDR and scan muxes,
+       four hold delay cells and the pad) and -2.68 ns fast. With the arcs on for the whole
+       design, false paths through clears read -27.8 ns.
+     - serious
+     - The corner report times this path alone with the arcs on, a setup multicycle of 2
+       and a hold multicycle of 1 from the start clock. The reason is that ``dp_run``
+       changes only at the ``div_count == 3`` edge, which the patched testbench checks. On
+       the rebuild it read +2.43 ns slow and +0.85 ns in the hold check at fast. The
+       exception stays out of the sign-off constraints, where it would match no path.
+     - The corner report's section for this path, at every corner on the ECO layout
+   * - F2
+     - ``dp_run`` stands at (1,477, 1,467) um in the corridor, where global route is
+       tightest. Its D net has 70 um of Metal4 and two Via3, the ``div_count == 3`` decode
+       183 um of Metal4 and Metal5 with Via4, ``locked`` 79 um and ``control[1]`` 201 um of
+       Metal4, and the clock-enable net shared by the sequencer and the register file uses
+       Metal4, Metal5 and Via4. Rerouting any of them changes Metal4 and Via3 at least, so a
+       change confined to Metal1 to Metal3 cannot be reached. ``div_count[1]`` is the root of
+       the ``clk_div4`` tree and cannot serve as the select.
+     - serious
+     - Masks aimed at Metal1 to Metal4 with Via1 to Via3, Metal5 and Via4 only where such a
+       net must be split, the top metals never. The E2 term enters at the register file's
+       own enable gate and takes BIST running from a local copy. The specification says
+       where these cells stand.
+     - The layer-by-layer comparison of release 1.2's and release 1.3's GDS, fill
+       included, and ``frozen`` for the top metals and their vias
+   * - F3
+     - The spare check fails any ``spare_*`` cell whose input is not driven by a tie cell,
+       so each rewired spare fails it. Renaming the used cells would count as one cell
+       removed and one added in the frozen check.
+     - minor
+     - The used spares keep their names. The spare check takes the ECO's list, skips them
+       in the tie-off test and counts them apart (about 1.62% remains).
+     - ``make check_spares`` with the ECO's list on the ECO layout, and on a fixture with a
+       rewired spare left off the list, which must fail
+   * - F4
+     - The route stage's antenna repair inserts ``sg13g2_antennanp`` cells. Every free site
+       holds decap or fill, so a diode means cells added and removed and changed base
+       layers.
+     - minor
+     - Antenna violations on the ECO's nets are cleared by routing, never by a diode.
+     - ``frozen`` (cells added, removed, moved and resized at zero, base layers kept) and
+       ``antenna`` on the ECO layout
+   * - F5
+     - At the slow corner the reset-driven change reaches the pins 4.9 to 6.0 ns after the
+       forwarded ``dec_clk`` edge, within the 8.33 ns that the budget leaves but not at the
+       edge. The testbench samples each half at falling core edges and fails on any change
+       inside a half, so the gate-level result would depend on the corner.
+     - minor
+     - On the RTL the pins change only at ``dec_clk`` edges. On the netlist with delays the
+       bus is stable for the 8.5 ns before each capturing edge, and every period carries a
+       whole sample or zeros.
+     - The patched testbench on the RTL and on the ECO netlist with delays
