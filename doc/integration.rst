@@ -10,11 +10,19 @@ pads, of its own outline: the package needs the bonding diagram of the table bel
 that of releases 1.0 and 1.1 (2,908 um die). The results against every target are in
 the tape-out checklist.
 
+Release 1.3 is a metal-only ECO on release 1.2. At a datapath reset or a BIST start it
+stops the decoder bus only between two samples, and it sets the lock-loss interrupt when
+either ends a lock. It keeps release 1.2's die, bond pads and bonding diagram, and changes
+only metal and via masks, so the package, the board and the tester see the same pins at the
+same places. Three behaviours of release 1.2 that it keeps are listed in the interface
+document's Errata.
+
 Hand-off views
 --------------
 
 ``make signoff`` builds every view into ``build/handoff/`` beside the sign-off run, and
-``make handoff`` builds them alone:
+``make handoff`` builds them alone. Release 1.3 hands off the same set, made in the same way
+from the ECO's database:
 
 .. list-table::
    :header-rows: 1
@@ -161,10 +169,14 @@ document's Resets section gives what each one clears. What the board sees is:
        until release. SPI is held in reset until ``spi_cs_n`` has been high after release.
    * - Datapath reset
      - ``CONTROL[1]`` written 1
-     - ``dec_valid`` falls at the next ``dec_clk`` period and ``dec_clk`` runs on. Samples
+     - Takes effect at the core edge that makes ``dec_clk`` fall, one to four core cycles
+       after the write, so the sample in flight leaves whole. ``dec_valid`` falls at the
+       next ``dec_clk`` period, which carries zeros, and ``dec_clk`` runs on. Samples
        arriving meanwhile are discarded, lock is lost and ``FRAMES_OUT`` and
-       ``FRAMES_LOST`` are cleared. The other registers and SPI are untouched. Writing 0
-       releases it, and the chip acquires from the next sample.
+       ``FRAMES_LOST`` are cleared. A lock that ends sets ``IRQ_STATUS`` bit 2. The other
+       registers and SPI are untouched. Writing 0 releases it, and the chip acquires from
+       the next sample. Release 1.2 and earlier apply it at the next core edge, which can
+       tear the sample in flight, and set no bit 2.
    * - Sample reset
      - ``CONTROL[2]`` written 1
      - No samples reach the core and lock is lost. A frame already complete is still sent.
@@ -174,7 +186,8 @@ document's Resets section gives what each one clears. What the board sees is:
      - The SPI shift register and bit counter only. A completed write is kept.
    * - BIST
      - ``bist_start`` rising or ``BIST[0]`` written 1
-     - As the datapath reset for the length of the run, then re-acquisition.
+     - As the datapath reset for the length of the run, then re-acquisition. Release 1.2
+       and earlier differ as for the datapath reset.
 
 Clocks
 ------
@@ -281,8 +294,9 @@ document's SPI section gives the bit order of a transfer. The host keeps to thes
   its 24th bit has been sampled, and ``spi_cs_n`` may rise any time after the 24th rising
   edge.
 * A read is 32 clocks (read/write bit 1, address, eight dummy bits, 16 data bits). The host
-  samples data bit 15 at rising edge 17. The value is taken in one core cycle and is
-  consistent over all 16 bits.
+  samples data bit 15 at rising edge 17. The value is taken in one core cycle, about 30 ns
+  after the rising edge that samples the last address bit, and is consistent over all 16
+  bits.
 * A transfer cut short by ``spi_cs_n`` changes nothing.
 * ``spi_cs_n`` stays high for at least 100 ns between transfers and after ``rst_n`` rises.
 * The testbench host lowers ``spi_cs_n`` half a period (25 ns) before the first rising
@@ -353,8 +367,10 @@ BIST runs March C- on all nine macros in about 5,200 ``clk`` cycles (44 us at 11
 starts on a rising edge of ``bist_start``, held high for at least 100 ns, or when 1 is
 written to ``BIST[0]``. ``bist_start`` passes a synchronizer on ``clk``, so ``clk`` must run.
 During the run the datapath and the sample interface are held, ``dec_valid`` is low,
-``STATUS[3]`` is high, SPI stays available and a further start is ignored. At the end the
-chip acquires again and ``IRQ_STATUS[3]`` is set.
+``STATUS[3]`` is high, SPI stays available and a further start is ignored. The hold starts
+at the core edge that makes ``dec_clk`` fall, and a run that ends a lock sets
+``IRQ_STATUS[2]`` (from release 1.3). At the end the chip acquires again and
+``IRQ_STATUS[3]`` is set.
 
 .. list-table::
    :header-rows: 1
@@ -397,5 +413,11 @@ The chip does not track timing drift. A gap in ``adc_valid`` or a failed lock ch
 lock, and the chip acquires again. A frame whose next header was not complete is lost and
 counted in ``FRAMES_LOST``. A pre-echo stronger than the main path is taken as the main
 path. The first frame after every acquisition carries the default weight on every carrier.
+
+``AVERAGING`` and ``LOCK_THRESHOLD`` are used as they stand and not latched for each frame,
+so a write during a body changes the weights of the carriers after it. The host writes them
+while the datapath reset is held. A sample clock that stops altogether is not seen as a
+gap, so the lock persists. Where the ADC can stop its clock, the host sets and clears the
+sample reset before samples resume. The interface document lists both under Errata.
 
 Sign-off items still open on the final GDS are listed in the tape-out checklist.
