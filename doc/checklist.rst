@@ -186,9 +186,12 @@ Function and verification
      - An RTL change after freeze names its reason
      - The RTL of release 1.1 is frozen at 20bc590. Revision 1.1 changed the RTL in a73c80b,
        which names the model checks that failed at release 1.0, and in 20bc590, which names
-       the stale header end that the spectrum check found.
+       the stale header end that the spectrum check found. Revision 1.3 leaves it frozen and
+       changes copies of it by a patch in ``eco/`` (48fd562), whose commit names the
+       decoder bus at a datapath reset and the lock-loss event.
      - Commit history
-     - No check judges it. The specification (RTL freeze and outline) gives both changes.
+     - No check judges it. The specification (RTL freeze and outline, Revision 1.3) gives
+       the changes.
 
 Timing
 ------
@@ -517,3 +520,60 @@ Test
      - Passes
      - ``make check_bist_netlist``, ``gatesim`` (``bist`` from four starts), run 14
      - With the kit's behavioural SRAM models.
+
+Revision 1.3
+------------
+
+Revision 1.3 is a metal-only ECO on release 1.2 and is judged on the ECO's layout by its own
+sign-off configuration, with the same locked limits and a frozen table against release 1.2's
+final database. Every row above applies to it as well. The rows below give the targets of
+the revision itself and the check that judges each. Names in lower case are checks of the
+ECO's configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 46 34
+
+   * - Item
+     - Target
+     - Check
+   * - E1, decoder bus at a datapath reset or BIST start
+     - At each of the four divider phases, the pins change only at ``dec_clk`` edges on the
+       RTL and are stable for the 8.5 ns before each capturing edge on the netlist with
+       delays. Every period carries a whole sample or zeros, ``dec_valid`` falls at the next
+       period, samples arriving during the reset are discarded, and BIST finds every memory
+       enable low for at least two cycles.
+     - The patched testbench on the RTL (``bench``) and on the ECO netlist with delays, and
+       its watch on ``dp_run``. Each check must fail on release 1.2's RTL.
+   * - E2, lock-loss interrupt
+     - Every loss event sets ``IRQ_STATUS`` bit 2 when the chip is locked, and only then
+     - The patched testbench on the RTL and on the ECO netlist. It must fail on release 1.2's
+       RTL.
+   * - Reset path to the decoder pins
+     - No negative setup or hold slack at any corner, with the clear arcs on for this path
+       alone and its multicycle of 2 for setup and 1 for hold
+     - The corner report's section for the ``dp_run`` path
+   * - Cells
+     - None added, removed, moved or resized
+     - ``goals``, ``frozen``
+   * - Base layers and placement
+     - Base layers, placement, clock tree, ports, pins, pin order and outline as in release
+       1.2's final database, and TopMetal1, TopMetal2 and their vias unchanged
+     - ``frozen``
+   * - Masks
+     - Only metal and via masks change, aimed at Metal1 to Metal4 with Via1 to Via3. Metal5
+       and Via4 change only where a net that uses them is split. The list names each
+       changed layer and why.
+     - Layer-by-layer comparison of release 1.2's and release 1.3's GDS, fill included
+   * - Antennas
+     - No violation, and none cleared by a diode
+     - ``antenna``, ``frozen``
+   * - Spare cells
+     - The used spares keep their names and are listed. The rest make up 1.5% of the
+       instances with every cell within 150 um of a group.
+     - ``make check_spares`` with the ECO's list, and its fixture with a rewired spare left
+       off the list, which must fail
+   * - Sign-off
+     - ``SIGNOFF PASS`` of the ECO's configuration with the release bars, the kit's extra
+       rule decks clean, and every project check passing on the ECO layout
+     - Release run of the ECO's configuration and the project's checks
