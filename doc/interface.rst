@@ -155,11 +155,11 @@ bus does. The bus stays at its idle value until the chip has acquired again and 
 next body.
 
 Release 1.2 and earlier apply these resets at whichever core edge follows the request, and
-the output registers are cleared from that edge, so the bus can change inside a period. At the edge that
-makes ``dec_clk`` rise, the FPGA has captured I(n) with ``dec_valid`` high and then captures a
-Q of 0 with ``dec_valid`` low. At the core edge in the middle of a half the pins change
-8.55 ns before the capturing edge, and with the delay of the clear the new value arrives
-inside the 8.5 ns that the FPGA is given.
+the output registers are cleared from that edge, so the bus can change inside a period. At
+the edge that makes ``dec_clk`` rise, the FPGA has captured I(n) with ``dec_valid`` high and
+then captures a Q of 0 with ``dec_valid`` low. At the core edge in the middle of a half the
+pins change 8.55 ns before the capturing edge, and with the delay of the clear the new value
+arrives inside the 8.5 ns that the FPGA is given.
 
 SPI
 ---

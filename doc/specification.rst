@@ -534,9 +534,10 @@ with no samples arriving only the root, the gates, the divider, the synchronizer
 ``rst_n`` is asserted asynchronously and released through a synchronizer in the ``clk`` and
 ``adc_clk`` domains. The datapath reset (``CONTROL[1]``) holds the core datapath and both
 sides of the sample interface. From release 1.3 it is asserted and released, like the BIST
-hold, only at the core edge at which ``clk_div4`` falls (Revision 1.3 below). The sample reset (``CONTROL[2]``) holds the ADC capture and
-the FIFO alone. The SPI shift logic is reset while ``spi_cs_n`` is high, and after ``rst_n``
-until ``spi_cs_n`` has been high once. The interface document gives what each reset clears.
+hold, only at the core edge at which ``clk_div4`` falls (Revision 1.3 below). The sample
+reset (``CONTROL[2]``) holds the ADC capture and the FIFO alone. The SPI shift logic is
+reset while ``spi_cs_n`` is high, and after ``rst_n`` until ``spi_cs_n`` has been high once.
+The interface document gives what each reset clears.
 
 There are two timing modes. ``func`` is the application. ``scan`` is scan shift:
 ``test_mode`` and ``scan_en`` are 1, every flip-flop is clocked from pad ``clk`` at 25 MHz
