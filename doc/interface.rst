@@ -371,9 +371,9 @@ Where requests meet
        status bit set by an event in the same cycle as an SPI write of 1 to clear it stays
        set. Counters never lose an increment to a read.
    * - SPI read of a counter or status
-     - The value is taken in one core cycle, about 30 ns (three to four core cycles) after
-       the rising ``spi_sclk`` edge that samples the last address bit, bit 8 of the
-       transfer. It is consistent across all 16 bits.
+     - The value is taken in one core cycle, about 30 ns after the rising ``spi_sclk``
+       edge that samples the last address bit, bit 8 of the transfer. It is consistent
+       across all 16 bits.
    * - Sample writes and datapath access to the frame buffers
      - Every sample word is written within 8 core cycles of its arrival. Reads are never
        delayed. A read of a word issued at least 8 cycles after that word's write request
