@@ -163,8 +163,10 @@ check_utilization:
 check_pads:
 	python3 -B scripts/checks/check_pads.py $(CHECK_DEF) $(PAD_LIST) $(CHECK_LEFS)
 
+# SPARES_USED names a file of the spare cells that an ECO has rewired, one a line
+SPARES_USED ?=
 check_spares:
-	python3 -B scripts/checks/check_spares.py $(CHECK_DEF) $(CHECK_LEFS)
+	python3 -B scripts/checks/check_spares.py $(CHECK_DEF) $(CHECK_LEFS) $(if $(SPARES_USED),--used $(SPARES_USED))
 
 # activity of the testbench's workload and idle runs on the netlist of CHECK_DEF, and
 # the extracted parasitics once the design is routed
@@ -217,6 +219,7 @@ check_selftest: $(DECAP_CAPACITANCE)
 	@$(call expect_failure,python3 -B scripts/checks/check_utilization.py $(CHECKS_DIR)/missing.def $(CHECK_LEFS),missing DEF,'cannot read')
 	@$(call expect_failure,python3 -B scripts/checks/check_pads.py tests/checks/pads_wrong_side.def $(CHECKS_DIR)/selftest.pads.txt $(CHECK_LEFS),pads,'adc_valid is on the south side' 'u_pad_clk has no bond pad' 'not 59')
 	@$(call expect_failure,python3 -B scripts/checks/check_spares.py tests/checks/spares_short.def $(CHECK_LEFS),spares,'holds 1 scan flop' 'nand0/A is not tied off' 'u_tie lies 315.2 um')
+	@$(call expect_failure,python3 -B scripts/checks/check_spares.py tests/checks/spares_rewired.def $(CHECK_LEFS) --used tests/checks/spares_rewired.used.txt,used spares,'used spare cells 2' 'mux2_1_2/S is not tied off and not listed' 'inv_2_3 is listed as used but every input is tied off' 'u_load is listed as used but is no spare cell')
 	@$(call expect_failure,python3 -B scripts/checks/check_fill.py tests/checks/fill_gaps.def $(DECAP_CAPACITANCE) $(CHECK_LEFS),fill,'2 gaps in the rows' 'runs of fill cells would take a decap cell' 'the first 6 sites at')
 	@$(call expect_failure,python3 -B scripts/checks/check_fill.py tests/checks/fill_gaps.def tests/checks/decap_capacitance_cut.txt $(CHECK_LEFS),decap capacitance,'gives no capacitance of sg13g2_decap_4')
 	@$(call expect_failure,python3 -B scripts/checks/check_idle_power.py tests/checks/power_workload.txt tests/checks/power_idle_high.txt,idle power,'over 15%')

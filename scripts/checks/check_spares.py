@@ -2,11 +2,12 @@
 import argparse
 import re
 
-from layout import CheckError, read_def, read_lef, run
+from layout import CheckError, read_def, read_lef, read_text, run
 
 parser = argparse.ArgumentParser(description="spare-cell groups of a placed or routed DEF")
 parser.add_argument("def_file")
 parser.add_argument("lef_files", nargs="+")
+parser.add_argument("--used", metavar="FILE", help="spare cells that an ECO has rewired, one instance name a line")
 arguments = parser.parse_args()
 
 SHARE = 1.5
@@ -19,9 +20,15 @@ SPARE = re.compile(r"spare_")
 GROUP = re.compile(r"(spare_\d+_\d+)_\w+")
 
 
+def read_used(path):
+    names = [line.strip() for line in read_text(path).splitlines()]
+    return [name for name in names if name]
+
+
 def check():
     masters, sites = read_lef(arguments.lef_files)
     design = read_def(arguments.def_file, masters, sites, with_nets=True)
+    used = read_used(arguments.used) if arguments.used else []
 
     cells = [component for component in design.components.values() if component.master.is_standard_cell()]
     spares = [component for component in cells if SPARE.match(component.name)]
@@ -37,20 +44,34 @@ def check():
             continue
         groups.setdefault(match.group(1), []).append(component)
 
-    share = 100.0 * len(spares) / len(cells)
-    print(f"spare cells {len(spares)} of {len(cells)} standard cells, {share:.2f}%")
+    # spares that the ECO has rewired
+    spare_names = {component.name for component in spares}
+    for name in sorted({name for name in used if used.count(name) > 1}):
+        misses.append(f"{name} is listed as used more than once")
+    for name in sorted(set(used) - spare_names):
+        misses.append(f"{name} is listed as used but is no spare cell of the DEF")
+    used = set(used) & spare_names
+    free = [component for component in spares if component.name not in used]
+
+    share = 100.0 * len(free) / len(cells)
+    print(f"spare cells {len(spares)} of {len(cells)} standard cells, {100.0 * len(spares) / len(cells):.2f}%")
+    if arguments.used:
+        print(f"used spare cells {len(used)}, listed in {arguments.used}")
+        print(f"free spare cells {len(free)}, {share:.2f}%")
     print(f"spare groups {len(groups)}")
     if abs(share - SHARE) > SHARE_TOLERANCE:
-        misses.append(f"spare cells are {share:.2f}% of the instances, not {SHARE}% +-{SHARE_TOLERANCE}")
+        kind = "free spare cells" if arguments.used else "spare cells"
+        misses.append(f"{kind} are {share:.2f}% of the instances, not {SHARE}% +-{SHARE_TOLERANCE}")
 
     # scan flops per group
+    # A used flop keeps its name and place in the group, so the count takes every member.
     for name, members in sorted(groups.items()):
         flops = sum(1 for member in members if member.master.is_scan_flop())
         if flops != SCAN_FLOPS:
             plural = "" if flops == 1 else "s"
             misses.append(f"{name} holds {flops} scan flop{plural}, not {SCAN_FLOPS}")
 
-    # every spare input on a tie cell or a supply net
+    # free spares tied off, used ones rewired
     pin_nets = {}
     drivers = {}
     for net, terminals in design.nets.items():
@@ -61,27 +82,33 @@ def check():
                 drivers.setdefault(net, []).append(component)
     loose = 0
     for component in spares:
+        tied = 0
         for pin in component.master.inputs:
             net = pin_nets.get((component.name, pin))
-            if net in design.supplies:
-                continue
             sources = drivers.get(net, [])
-            if net is None or not sources or any(not source.master.is_tie() for source in sources):
+            if net in design.supplies or (sources and all(source.master.is_tie() for source in sources)):
+                tied += 1
+            elif component.name not in used:
                 loose += 1
                 if loose == 1:
-                    misses.append(f"{component.name}/{pin} is not tied off")
-    print(f"spare inputs not tied off {loose}")
+                    misses.append(f"{component.name}/{pin} is not tied off and not listed as used")
+        if component.name in used and component.master.inputs and tied == len(component.master.inputs):
+            misses.append(f"{component.name} is listed as used but every input is tied off")
+    print(f"free spare inputs not tied off {loose}")
 
-    # distance along x plus y from every cell to the nearest group centre
+    # distance along x plus y from every cell, used spares included, to the nearest
+    # centre of a group's free members
     centres = []
     for members in groups.values():
-        points = [member.centre() for member in members]
-        centres.append((sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points)))
+        points = [member.centre() for member in members if member.name not in used]
+        if points:
+            centres.append((sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points)))
+    if not centres:
+        raise CheckError("no spare group has a free cell")
     worst = 0.0
     worst_cell = None
-    spare_names = {component.name for component in spares}
     for component in cells:
-        if component.name in spare_names or not centres:
+        if component.name in spare_names and component.name not in used:
             continue
         x, y = component.centre()
         distance = min(abs(x - centre_x) + abs(y - centre_y) for centre_x, centre_y in centres)
