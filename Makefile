@@ -203,6 +203,14 @@ $(DECAP_CAPACITANCE): scripts/decap/decap_capacitance.sp
 check_fill: $(DECAP_CAPACITANCE)
 	python3 -B scripts/checks/check_fill.py $(CHECK_DEF) $(DECAP_CAPACITANCE) $(CHECK_LEFS)
 
+# The ECO starts from the final database that release 1.2 signed off (run 14 at
+# 7a9861c), which make rebuilds. Its DEF must carry the digest recorded from that run.
+ECO_START_DIGEST := eco/release_1_2_final_def.sha256
+ECO_START_DEF ?= $(FLOW_DIR)/final/$(DESIGN).def
+.PHONY: eco_start_check
+eco_start_check:
+	scripts/checks/check_start_digest.sh $(ECO_START_DIGEST) $(ECO_START_DEF)
+
 # Every check must fail on its deliberately wrong input in tests/checks, and print each
 # of the reasons given with it.
 SELFTEST_LOG := $(CHECKS_DIR)/selftest.log
@@ -220,6 +228,9 @@ check_selftest: $(DECAP_CAPACITANCE)
 	@$(call expect_failure,python3 -B scripts/checks/check_pads.py tests/checks/pads_wrong_side.def $(CHECKS_DIR)/selftest.pads.txt $(CHECK_LEFS),pads,'adc_valid is on the south side' 'u_pad_clk has no bond pad' 'not 59')
 	@$(call expect_failure,python3 -B scripts/checks/check_spares.py tests/checks/spares_short.def $(CHECK_LEFS),spares,'holds 1 scan flop' 'nand0/A is not tied off' 'u_tie lies 315.2 um')
 	@$(call expect_failure,python3 -B scripts/checks/check_spares.py tests/checks/spares_rewired.def $(CHECK_LEFS) --used tests/checks/spares_rewired.used.txt,used spares,'used spare cells 2' 'mux2_1_2/S is not tied off and not listed' 'inv_2_3 is listed as used but every input is tied off' 'u_load is listed as used but is no spare cell')
+	@$(call expect_failure,scripts/checks/check_start_digest.sh $(ECO_START_DIGEST) tests/checks/spares_rewired.def,ECO start,'has sha256' 'not 79c034bc')
+	@$(call expect_failure,scripts/checks/check_start_digest.sh $(ECO_START_DIGEST) $(CHECKS_DIR)/missing.def,ECO start missing DEF,'cannot read')
+	@$(call expect_failure,scripts/checks/check_start_digest.sh tests/checks/spares_rewired.used.txt $(ECO_START_DEF),ECO start digest,'holds no sha256 digest')
 	@$(call expect_failure,python3 -B scripts/checks/check_fill.py tests/checks/fill_gaps.def $(DECAP_CAPACITANCE) $(CHECK_LEFS),fill,'2 gaps in the rows' 'runs of fill cells would take a decap cell' 'the first 6 sites at')
 	@$(call expect_failure,python3 -B scripts/checks/check_fill.py tests/checks/fill_gaps.def tests/checks/decap_capacitance_cut.txt $(CHECK_LEFS),decap capacitance,'gives no capacitance of sg13g2_decap_4')
 	@$(call expect_failure,python3 -B scripts/checks/check_idle_power.py tests/checks/power_workload.txt tests/checks/power_idle_high.txt,idle power,'over 15%')
@@ -228,7 +239,6 @@ check_selftest: $(DECAP_CAPACITANCE)
 	@$(call expect_failure,$(PYTHON_EXE) tests/checks/pad_labels_wrong.py $(CHECKS_DIR)/pad_labels_wrong.gds && $(PYTHON_EXE) -B scripts/checks/check_pad_labels.py $(CHECKS_DIR)/pad_labels_wrong.gds $(PAD_TABLE) $(CHECKS_DIR)/selftest.labels.txt,pad labels,'pad 3 is bist_done' 'has no label' 'VDD is labelled on Metal5' 'lies at x = 115.0' 'is on no bond pad')
 	@$(call expect_failure,$(PYTHON_EXE) -B scripts/checks/check_pad_labels.py $(CHECKS_DIR)/pad_labels_wrong.gds tests/checks/pad_table_cut.rst $(CHECKS_DIR)/selftest.labels.txt,pad table,'cannot parse')
 	@$(call expect_failure,python3 -B scripts/compare_def_routes.py tests/checks/routes_before.def tests/checks/routes_after.def --touched tests/checks/routes_touched.txt,ECO routes,'nets outside the change: net_b')
-	@$(call expect_failure,python3 -B scripts/checks/check_digest.py tests/checks/lvs_netlist.def $(ECO_START_DIGEST),ECO start,'differs from the recorded one')
 
 # final GDS: the routed layout streamed with the kit's cells, then seal ring and fill,
 # for the final stage and for the ECO stage alike
@@ -338,13 +348,6 @@ eco_routes: $(ECO_DB)
 
 eco_equiv: $(ECO_DB) $(ECO_DESIGN)
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/eco/$(DESIGN).v RTL="$(ECO_RTL)" EQUIV_DIR=$(realpath $(FLOW_DIR))/eco_equiv
-
-# The ECO starts from the final database that release 1.2 signed off (run 14): its
-# DEF must have the digest recorded then.
-ECO_START_DIGEST := eco/release_1_2_final_def.sha256
-.PHONY: eco_start_check
-eco_start_check:
-	@python3 -B scripts/checks/check_digest.py $(FLOW_DIR)/final/$(DESIGN).def $(ECO_START_DIGEST)
 
 # the project's checks on the ECO's layout, netlist and patched RTL
 ECO_CHECK_ARGS = RELEASE_STAGE=eco CHECK_STAGE=eco CHECK_SPEF=$(FLOW_DIR)/eco/$(DESIGN).spef \
