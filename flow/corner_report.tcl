@@ -286,6 +286,51 @@ if {!$crossings} {
     path_row $report "crossings" hold {}
 }
 
+# dp_run through the output registers' clears to the decoder pins
+# The timer leaves clear arcs off, so this path is timed here alone, with the arcs on
+# and a multicycle that the sign-off constraints must not hold. Both are taken back
+# before the next section. dp_run changes only on the clk edge where div_count == 3
+# (the falling edge of clk_div4), which the patched testbench asserts on every core
+# edge, so the change has two clk cycles to reach the pins before the next dec_clk
+# edge, and the hold check stays at the launching edge.
+if {$mode eq "func"} {
+    set dp_run [get_cells -quiet {u_core/u_clock_reset/dp_run$_DFF_PN0_}]
+    set decoder_pins [get_ports -quiet dec_*]
+    if {![llength $dp_run] || ![llength $decoder_pins]} {
+        error "the dp_run flop or the decoder pins are not in $design"
+    }
+    set slacks_before [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+
+    set ::sta_preset_clear_arcs_enabled 1
+    set_multicycle_path -setup -start 2 -from $dp_run -to $decoder_pins
+    set_multicycle_path -hold -start 1 -from $dp_run -to $decoder_pins
+    puts $report "\ndp_run through the output registers' clears to the decoder pins, ns"
+    puts $report [format "%-28s %-5s %8s  %-18s %s" class check slack clocks "startpoint  endpoint"]
+    foreach {kind delay} {late max early min} {
+        set path [worst_path $delay -from $dp_run -to $decoder_pins]
+        if {$path eq {}} {
+            error "no $kind path from dp_run through the clears to the decoder pins"
+        }
+        path_row $report dp_run_clear_path $kind $path
+    }
+    close $report
+    foreach delay {max min} {
+        report_checks -from $dp_run -to $decoder_pins -path_delay $delay -format full_clock_expanded -digits 3 \
+            >> $report_file.part
+    }
+    set report [open $report_file.part a]
+
+    unset_path_exceptions -setup -from $dp_run -to $decoder_pins
+    unset_path_exceptions -hold -from $dp_run -to $decoder_pins
+    set ::sta_preset_clear_arcs_enabled 0
+    if {[llength [find_timing_paths -from $dp_run -to $decoder_pins -path_delay min_max]]} {
+        error "the clear arcs stay on after the dp_run section"
+    }
+    if {[list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]] ne $slacks_before} {
+        error "the dp_run section changed the design's worst slack"
+    }
+}
+
 # arrivals at the SRAM clock pins
 set sram_arrivals [dict create]
 set sram_by_clock [dict create]
