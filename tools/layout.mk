@@ -102,8 +102,8 @@ $(ECO_DB): $(FLOW_DIR)/eco/inputs.sha
 final_corner_report:
 	$(call corner_report,$(RELEASE_STAGE),build/signoff/$(SIGNOFF_NAME)/parasitics)
 
-# The corner report must stop on a corner that it has no views for, and on a routed
-# stage without parasitics, rather than write a report.
+# The corner report must stop on a corner that it has no views for, on a routed stage
+# without parasitics, and where dp_run reaches no decoder pin, rather than write a report.
 CORNER_SELFTEST_DIR = $(CHECKS_DIR)/corner_report
 .PHONY: corner_report_selftest
 corner_report_selftest:
@@ -113,3 +113,5 @@ corner_report_selftest:
 	    $(PIN) laypnr -exit flow/corner_report.tcl,wrong corner,'corner worst is none of')
 	@$(call expect_failure,env STAGE=final MODE=func CORNER=slow FLOW_DIR=$(CORNER_SELFTEST_DIR) \
 	    $(PIN) laypnr -exit flow/corner_report.tcl,no parasitics,'the routed stage final has no SPEF')
+	@$(call expect_failure,env STAGE=final MODE=func CORNER=slow FUNC_SDC=tests/checks/dp_run_blocked.sdc \
+	    REPORT_DIR=$(CORNER_SELFTEST_DIR) $(PIN) laypnr -exit flow/corner_report.tcl,no dp_run path,'no late path from dp_run')
