@@ -239,6 +239,15 @@ check_selftest: $(DECAP_CAPACITANCE)
 	@$(call expect_failure,$(PYTHON_EXE) tests/checks/pad_labels_wrong.py $(CHECKS_DIR)/pad_labels_wrong.gds && $(PYTHON_EXE) -B scripts/checks/check_pad_labels.py $(CHECKS_DIR)/pad_labels_wrong.gds $(PAD_TABLE) $(CHECKS_DIR)/selftest.labels.txt,pad labels,'pad 3 is bist_done' 'has no label' 'VDD is labelled on Metal5' 'lies at x = 115.0' 'is on no bond pad')
 	@$(call expect_failure,$(PYTHON_EXE) -B scripts/checks/check_pad_labels.py $(CHECKS_DIR)/pad_labels_wrong.gds tests/checks/pad_table_cut.rst $(CHECKS_DIR)/selftest.labels.txt,pad table,'cannot parse')
 	@$(call expect_failure,python3 -B scripts/compare_def_routes.py tests/checks/routes_before.def tests/checks/routes_after.def --touched tests/checks/routes_touched.txt,ECO routes,'nets outside the change: net_b')
+	@$(PYTHON_EXE) -B tests/checks/gds_layers_changed.py $(CHECKS_DIR)/compare
+	@$(call expect_failure,$(PYTHON_EXE) -B scripts/compare_gds_layers.py $(CHECKS_DIR)/compare/layers_first.gds $(CHECKS_DIR)/compare/layers_base.gds --layers $(KIT_LAYERS) --threads 2,mask comparison,'Activ.drawing (1/0) changed' 'GatPoly.drawing (5/0) changed' 'TopMetal1.drawing (126/0) changed' 'changed metal and via layers: Metal1.drawing (8/0)')
+	@$(call expect_failure,$(PYTHON_EXE) -B scripts/compare_gds_layers.py $(CHECKS_DIR)/compare/layers_first.gds $(CHECKS_DIR)/missing.gds --layers $(KIT_LAYERS),mask comparison missing GDS,'cannot read')
+	@# a change of metal and vias alone must pass, with every changed layer listed
+	@$(PYTHON_EXE) -B scripts/compare_gds_layers.py $(CHECKS_DIR)/compare/layers_first.gds $(CHECKS_DIR)/compare/layers_metal.gds \
+	    --layers $(KIT_LAYERS) --threads 2 > $(SELFTEST_LOG) 2>&1 \
+	    && grep -q 'changed metal and via layers: Metal1.drawing (8/0), Metal1.text (8/25), Metal2.drawing (10/0), Via1.drawing (19/0), Metal3.filler (30/22)$$' $(SELFTEST_LOG) \
+	    || { tail -n 3 $(SELFTEST_LOG); echo "check_selftest: the mask comparison did not pass and list a metal-only change"; exit 1; }
+	@echo "mask comparison of metal alone: $$(tail -n 1 $(SELFTEST_LOG))"
 
 # final GDS: the routed layout streamed with the kit's cells, then seal ring and fill,
 # for the final stage and for the ECO stage alike
@@ -321,6 +330,18 @@ check_lvs_netlist:
 
 check_pad_labels:
 	$(PYTHON_EXE) -B scripts/checks/check_pad_labels.py $(FINAL_GDS) $(PAD_TABLE) $(HANDOFF_DIR)/$(DESIGN).pads.txt
+
+# The masks that an ECO changes: release 1.2's final GDS against the ECO's, layer by
+# layer with fill. Any change outside Metal1 to Metal5 and Via1 to Via4 fails.
+KIT_LAYERS := $(KLAYOUT_TECH)/tech/sg13g2.lyp
+COMPARE_FIRST ?= $(FINAL_GDS)
+COMPARE_SECOND ?= $(FLOW_DIR)/eco/$(DESIGN).gds
+COMPARE_REPORT ?= $(CHECKS_DIR)/compare_layers.txt
+.PHONY: compare_layers
+compare_layers:
+	@mkdir -p $(dir $(COMPARE_REPORT))
+	$(PIN) $(PYTHON_EXE) -B scripts/compare_gds_layers.py $(COMPARE_FIRST) $(COMPARE_SECOND) --layers $(KIT_LAYERS) \
+	    --threads $(THREADS) --report $(COMPARE_REPORT)
 
 # static IR drop maps of the sign-off command's last run
 SIGNOFF_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
