@@ -334,7 +334,7 @@ check_pad_labels:
 # The masks that an ECO changes: release 1.2's final GDS against the ECO's, layer by
 # layer with fill. Any change outside Metal1 to Metal5 and Via1 to Via4 fails.
 KIT_LAYERS := $(KLAYOUT_TECH)/tech/sg13g2.lyp
-COMPARE_FIRST ?= $(FINAL_GDS)
+COMPARE_FIRST ?= $(FLOW_DIR)/final/$(DESIGN).gds
 COMPARE_SECOND ?= $(FLOW_DIR)/eco/$(DESIGN).gds
 COMPARE_REPORT ?= $(CHECKS_DIR)/compare_layers.txt
 .PHONY: compare_layers
