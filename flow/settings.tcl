@@ -94,8 +94,3 @@ set antenna_margin 30
 # The row fill takes the widest cell that fits first, so decap cells fill every
 # gap of four sites or more and fill cells only the rest.
 set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-
-# revision 1.3 ECO
-# layers of the rerouted nets: the spares and the split nets lie in the corridor,
-# whose nets already use Metal4, and Metal5 stays as release 1.2 drew it
-set eco_signal_layers Metal2-Metal4

@@ -1,6 +1,7 @@
 # equivalence of the flow's last netlist with the RTL
 
 EQUIV_NETLIST ?= $(FLOW_DIR)/place/$(DESIGN).v
+EQUIV_SOURCES ?= $(SYNTH_SOURCES)
 # eqcheck refuses paths through the build link, so it runs in the real folder
 EQUIV_DIR = $(realpath $(FLOW_DIR))/equiv
 EQUIV_LIBS = $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
@@ -20,7 +21,7 @@ equiv: $(PLACE_DB)
 	    $(foreach supply,Vdd Vss IOVdd IOVss,"module sg13g2_IOPad$(supply) (); endmodule") \
 	    > $(EQUIV_DIR)/in/pads.v
 	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) -o $(EQUIV_DIR)/in/ref.v \
-	    --findings $(EQUIV_DIR)/in/findings.txt $(SYNTH_SOURCES) $(EQUIV_DIR)/in/pads.v > $(EQUIV_DIR)/ref.log 2>&1 \
+	    --findings $(EQUIV_DIR)/in/findings.txt $(EQUIV_SOURCES) $(EQUIV_DIR)/in/pads.v > $(EQUIV_DIR)/ref.log 2>&1 \
 	    || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	@# supply pads carry no signal, and the reference holds none
 	awk '/^ *sg13g2_IOPad(Vdd|Vss|IOVdd|IOVss) /{skip = 1} !skip {print} skip && /;/{skip = 0}' \

@@ -6,6 +6,9 @@ SIM_MODELS := $(addprefix $(KIT)/,sg13g2_stdcell/verilog/sg13g2_udp.v sg13g2_std
     sg13g2_io/verilog/sg13g2_io.v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(foreach size,$(SRAMS),sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v))
 
+# RTL of the checks that compare with it or bind into it (the ECO's patched copies for revision 1.3)
+SIM_RTL ?= $(RTL)
+
 # the final netlist once the flow writes it
 FINAL_NETLIST := $(FLOW_DIR)/final/$(DESIGN).v
 GATESIM_NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(SYNTH_NETLIST))
@@ -15,23 +18,23 @@ sim_check = SIMULATE=tools/simulate.sh SIM_THREADS=$(SIM_THREADS) SIM_MODELS="$(
     SIM_WORK=$(SIM_DIR)/$(1) scripts/sim/check_$(1).sh
 
 check_reset_x: $(filter $(SYNTH_NETLIST),$(GATESIM_NETLIST))
-	@RTL_FILES="$(RTL)" NETLIST=$(GATESIM_NETLIST) $(call sim_check,reset_x)
+	@RTL_FILES="$(SIM_RTL)" NETLIST=$(GATESIM_NETLIST) $(call sim_check,reset_x)
 
 check_bist_netlist: $(filter $(SYNTH_NETLIST),$(GATESIM_NETLIST))
 	@NETLIST=$(GATESIM_NETLIST) $(call sim_check,bist_netlist)
 
 check_clock_gates: $(filter $(SYNTH_NETLIST),$(GATESIM_NETLIST))
-	@RTL_FILES="$(RTL)" NETLIST=$(GATESIM_NETLIST) $(call sim_check,clock_gates)
+	@RTL_FILES="$(SIM_RTL)" NETLIST=$(GATESIM_NETLIST) $(call sim_check,clock_gates)
 
 # per-pass path lists on the RTL only, since the watch binds into its hierarchy
 .PHONY: check_passes
 check_passes:
-	@RTL_FILES="$(RTL)" $(call sim_check,passes)
+	@RTL_FILES="$(SIM_RTL)" $(call sim_check,passes)
 
 # the watch must fail on a path list with one gain changed
 .PHONY: check_passes_selftest
 check_passes_selftest:
-	@mkdir -p $(SIM_DIR); if PASSES_FILE=tests/checks/passes_gain_wrong.hex RTL_FILES="$(RTL)" $(call sim_check,passes) cluster \
+	@mkdir -p $(SIM_DIR); if PASSES_FILE=tests/checks/passes_gain_wrong.hex RTL_FILES="$(SIM_RTL)" $(call sim_check,passes) cluster \
 	    > $(SIM_DIR)/passes_selftest.log 2>&1; then echo "check_passes_selftest: a wrong path list passed"; exit 1; fi; \
 	grep -q 'frame 0 pass 2 entry 6' $(SIM_DIR)/passes_selftest.log \
 	    || { tail -n 3 $(SIM_DIR)/passes_selftest.log; echo "check_passes_selftest: no mismatch reported"; exit 1; }; \
