@@ -368,11 +368,11 @@ eco_routes: $(ECO_DB)
 	@tail -n 2 $(FLOW_DIR)/eco/routes.txt
 
 eco_equiv: $(ECO_DB) $(ECO_DESIGN)
-	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/eco/$(DESIGN).v RTL="$(ECO_RTL)" EQUIV_DIR=$(realpath $(FLOW_DIR))/eco_equiv
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/eco/$(DESIGN).v EQUIV_SOURCES="$(ECO_RTL)" EQUIV_DIR=$(realpath $(FLOW_DIR))/eco_equiv
 
 # the project's checks on the ECO's layout, netlist and patched RTL
 ECO_CHECK_ARGS = RELEASE_STAGE=eco CHECK_STAGE=eco CHECK_SPEF=$(FLOW_DIR)/eco/$(DESIGN).spef \
-    GATESIM_NETLIST=$(FLOW_DIR)/eco/$(DESIGN).v SCAN_NETLIST=$(FLOW_DIR)/eco/$(DESIGN).v RTL="$(ECO_RTL)" \
+    GATESIM_NETLIST=$(FLOW_DIR)/eco/$(DESIGN).v SCAN_NETLIST=$(FLOW_DIR)/eco/$(DESIGN).v SIM_RTL="$(ECO_RTL)" \
     SPARES_USED=$(FLOW_DIR)/eco/spares_used.txt
 
 # sign-off from a clean checkout: release 1.2 rebuilt through its GDS and held to the

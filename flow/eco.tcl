@@ -242,9 +242,10 @@ foreach net [dict values $touched] {
         odb::dbWire_destroy $wire
     }
 }
-# The new branches stay on Metal2 to Metal4, so that Metal5 and Via4 change only
-# where a split net had wire there before. The router's hook holds each rerouted
-# net to that range in detailed routing too.
+# The new branches stay on Metal2 to Metal4, where the corridor's nets already run,
+# so that Metal5 and Via4 change only where a split net had wire there before. The
+# router's hook holds each rerouted net to that range in detailed routing too.
+set eco_signal_layers Metal2-Metal4
 set_routing_layers -signal $eco_signal_layers
 set eco_nets [dict values $touched]
 source $::env(ECO_NET_LAYERS_TCL)
