@@ -35,6 +35,35 @@ switch $image {
         read_def $flow_dir/final/$design.def
         save_image -width 1400 $figures/layout.png
     }
+    eco {
+        # revision 1.3: the rewired spare gates and the nets routed again, over the
+        # corridor's cells, the spares' groups framed by the area shown
+        read_def $flow_dir/eco/$design.def
+        drop_grid
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set used [split [string trim [read [open $flow_dir/eco/spares_used.txt]]] \n]
+        set routed [split [string trim [read [open $flow_dir/eco/nets_routed.txt]]] \n]
+        set left 1e9
+        set bottom 1e9
+        set right -1e9
+        set top -1e9
+        foreach name $used {
+            set box [[$block findInst $name] getBBox]
+            set left [expr {min($left, [$box xMin] / double($dbu))}]
+            set bottom [expr {min($bottom, [$box yMin] / double($dbu))}]
+            set right [expr {max($right, [$box xMax] / double($dbu))}]
+            set top [expr {max($top, [$box yMax] / double($dbu))}]
+        }
+        foreach name $used {
+            select -type Inst -name $name -highlight 0
+        }
+        foreach name $routed {
+            select -type Net -name $name -highlight 1
+        }
+        save_image -width 600 -area [list [expr {$left - 60}] [expr {$bottom - 60}] [expr {$right + 60}] [expr {$top + 60}]] \
+            -display_option {{Nets/Signal} false} $figures/eco.png
+    }
     congestion_corridor {
         # openroad draws congestion only from its own global route, so the
         # placed design is routed again here with the flow's layer settings
