@@ -49,3 +49,32 @@ activity: $(filter $(SYNTH_NETLIST),$(GATESIM_NETLIST))
 	@NETLIST=$(GATESIM_NETLIST) WORKLOAD_ACTIVITY=$(WORKLOAD_ACTIVITY) IDLE_ACTIVITY=$(IDLE_ACTIVITY) \
 	    SIMULATE=tools/simulate.sh SIM_THREADS=$(SIM_THREADS) SIM_MODELS="$(SIM_MODELS)" SIM_WORK=$(SIM_DIR)/activity \
 	    $(PIN) scripts/sim/write_activity.sh
+
+# delays of one corner from a routed stage's database (the ECO's by default), for the
+# delay-mode runs
+SDF_STAGE ?= eco
+SDF_CORNER ?= slow
+SDF_PARASITICS ?=
+SDF_FILE ?= $(FLOW_DIR)/$(SDF_STAGE)/$(DESIGN)_$(SDF_CORNER).sdf
+.PHONY: sdf
+sdf:
+	@mkdir -p $(dir $(SDF_FILE))
+	STAGE=$(SDF_STAGE) CORNER=$(SDF_CORNER) SDF_FILE=$(SDF_FILE) PARASITICS_DIR=$(SDF_PARASITICS) \
+	    $(PIN) laypnr -exit flow/write_sdf.tcl > $(SDF_FILE:.sdf=.log) 2>&1 \
+	    || { tail -20 $(SDF_FILE:.sdf=.log); exit 1; }
+	@grep '^write_sdf' $(SDF_FILE:.sdf=.log)
+
+# revision 1.3: the patched bench's stops in delay mode on a netlist with the delays of one
+# corner (make sdf first), and the reset watch on the patched RTL and a netlist
+NETLIST ?= $(FLOW_DIR)/$(SDF_STAGE)/$(DESIGN).v
+SDF ?= $(SDF_FILE)
+DELAY_RUNS ?=
+RESET_WATCH_RTL ?= $(ECO_RTL)
+RESET_WATCH_NETLIST ?= $(FLOW_DIR)/eco_synth/$(DESIGN).v
+.PHONY: check_eco_delays check_reset_watch
+
+check_eco_delays: eco_sources
+	@NETLIST=$(NETLIST) SDF=$(SDF) BENCH=$(ECO_SRC)/tb/pnie_tb.sv $(call sim_check,eco_delays) $(DELAY_RUNS)
+
+check_reset_watch: eco_sources
+	@RTL_FILES="$(RESET_WATCH_RTL)" NETLIST=$(RESET_WATCH_NETLIST) BENCH_DIR=$(ECO_SRC)/tb $(call sim_check,reset_watch)
