@@ -70,7 +70,7 @@ NETLIST ?= $(FLOW_DIR)/$(SDF_STAGE)/$(DESIGN).v
 SDF ?= $(SDF_FILE)
 DELAY_RUNS ?=
 RESET_WATCH_RTL ?= $(ECO_RTL)
-RESET_WATCH_NETLIST ?= $(FLOW_DIR)/eco_synth/$(DESIGN).v
+RESET_WATCH_NETLIST ?= $(FLOW_DIR)/eco/$(DESIGN).v
 .PHONY: check_eco_delays check_reset_watch
 
 check_eco_delays: eco_sources
