@@ -366,7 +366,7 @@ $(FIGURES_DIR)/ir_vss.png: $(IR_RESULTS)/VSS.voltage.csv scripts/ir_map.py
 
 # the ECO: patched RTL synthesized, release 1.2's final database rewired, and the nets
 # that the change rerouted against release 1.2's DEF
-.PHONY: eco eco_synth eco_routes eco_equiv
+.PHONY: eco eco_synth eco_routes eco_equiv eco_delays
 eco_synth: $(ECO_SYNTH_NETLIST)
 eco: $(ECO_DB)
 
@@ -378,6 +378,30 @@ eco_routes: $(ECO_DB)
 
 eco_equiv: $(ECO_DB) $(ECO_DESIGN)
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/eco/$(DESIGN).v EQUIV_SOURCES="$(ECO_RTL)" EQUIV_DIR=$(realpath $(FLOW_DIR))/eco_equiv
+
+# the patched bench's stops in delay mode on the ECO's netlist with its slow-corner delays
+eco_delays: $(ECO_DB) $(ECO_DESIGN)
+	$(MAKE) sdf SDF_STAGE=eco SDF_CORNER=slow
+	$(MAKE) check_eco_delays SDF_STAGE=eco SDF_CORNER=slow
+
+# revision 1.3's patched bench on release 1.2's RTL, run by the sign-off command's design and
+# bench checks: the run record takes its failing lines from here, and the target fails
+# unless the bench fails on that RTL
+ECO_BENCH_1_2 := build/eco_bench_release_1_2
+.PHONY: eco_bench_release_1_2
+eco_bench_release_1_2: $(ECO_DESIGN)
+	@mkdir -p $(ECO_BENCH_1_2)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); e = json.load(open(sys.argv[2])); \
+	    d["bench"]["files"] = e["bench"]["files"]; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+	    design.json $(ECO_DESIGN) $(ECO_BENCH_1_2)/design.json
+	@sed 's|^design = .*|design = "$(ECO_BENCH_1_2)/design.json"|' $(ECO_CONFIG) > $(ECO_BENCH_1_2)/config.toml
+	@grep -q '^design = "$(ECO_BENCH_1_2)/design.json"' $(ECO_BENCH_1_2)/config.toml
+	@if signoff run $(ECO_BENCH_1_2)/config.toml --only design,bench --out $(ECO_BENCH_1_2)/signoff \
+	    > $(ECO_BENCH_1_2)/signoff.log 2>&1; then \
+	    echo "eco_bench_release_1_2: the patched bench passed on release 1.2's RTL"; exit 1; fi
+	@grep -q 'SIGNOFF FAIL' $(ECO_BENCH_1_2)/signoff.log \
+	    || { tail -n 20 $(ECO_BENCH_1_2)/signoff.log; echo "eco_bench_release_1_2: no sign-off verdict"; exit 1; }
+	@echo "eco_bench_release_1_2: the patched bench fails on release 1.2's RTL, see $(ECO_BENCH_1_2)/signoff"
 
 # the project's checks on the ECO's layout, netlist and patched RTL
 ECO_CHECK_ARGS = RELEASE_STAGE=eco CHECK_STAGE=eco CHECK_SPEF=$(FLOW_DIR)/eco/$(DESIGN).spef \
@@ -399,7 +423,7 @@ RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
 EXTRA_DRC_OUT := build/signoff_drc_extra
 SIGNOFF_CHECKS := check_floorplan check_utilization check_pads check_spares check_fill activity check_idle_power \
     check_reset_x check_scan_shift check_bist_netlist check_clock_gates check_passes check_lvs_netlist check_pad_labels
-ECO_CHECKS := eco_routes compare_layers eco_equiv
+ECO_CHECKS := eco_routes compare_layers eco_equiv eco_delays check_reset_watch
 signoff:
 	$(MAKE) synth floorplan place grt cts route final gds
 	$(MAKE) eco_start_check
