@@ -423,7 +423,7 @@ RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
 EXTRA_DRC_OUT := build/signoff_drc_extra
 SIGNOFF_CHECKS := check_floorplan check_utilization check_pads check_spares check_fill activity check_idle_power \
     check_reset_x check_scan_shift check_bist_netlist check_clock_gates check_passes check_lvs_netlist check_pad_labels
-ECO_CHECKS := eco_routes compare_layers eco_equiv eco_delays check_reset_watch
+ECO_CHECKS := eco_routes compare_layers eco_equiv eco_delays check_reset_watch eco_bench_release_1_2
 signoff:
 	$(MAKE) synth floorplan place grt cts route final gds
 	$(MAKE) eco_start_check
