@@ -359,7 +359,8 @@ Static IR drop and idle power
 The sign-off command feeds each rail from its six pads on TopMetal2 and takes the cell
 currents of the workload at the typical corner: 1.96 mV (0.16%) on VDD at a clock buffer
 at (849, 628) um, and 1.69 mV (0.14%) on VSS, against 1.6%. The maps (``make ir_figures``)
-are in doc/figures.
+are in doc/figures; since revision 1.3 they are run 15's maps of the ECO layout, whose drops
+are the same.
 
 .. image:: ../doc/figures/ir_vdd.png
    :width: 240

@@ -159,3 +159,23 @@ a figure that the stage does not give.
      - 0 (router, the release run's decks and the extra decks)
      - 1,106,882
      - 008_revision_1_2.rst
+   * - 15
+     - d9a59fa
+     - release run of revision 1.3 from an empty build: release 1.2 rebuilt to run 14's final DEF, the metal-only ECO on it (6 spares, 20 nets), SIGNOFF PASS of the ECO's configuration; DRC with the extra rule decks clean (863 rules)
+     - +1.041 (sign-off)
+     - 0
+     - +0.103 (fast)
+     - 0
+     - 0 (router, the release run's decks and the extra decks)
+     - 1,106,882
+     - 009_revision_1_3.rst
+   * - 16
+     - d9a59fa
+     - revision 1.3's reset watch on release 1.2's RTL and delay-mode run on its final netlist (slow-corner SDF): both fail, as they must
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 009_revision_1_3.rst
