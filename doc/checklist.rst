@@ -17,7 +17,8 @@ leaves out for a design of over 10,000 cells. Every project check passed. Names 
 case are checks of the release run, and ``make check_*`` names the project's own checks,
 which ``make signoff`` runs on the final layout. A row that states a fact of an earlier
 release names its run (run 8 for release 1.0, run 12 for release 1.1), and a row whose
-result no run has produced says so.
+result no run has produced says so. Release 1.3, the metal-only ECO on release 1.2, is judged in
+the last section against the same rows and its own, with the results of run 15.
 
 Sign-off as a whole
 -------------------
@@ -526,16 +527,21 @@ Revision 1.3
 
 Revision 1.3 is a metal-only ECO on release 1.2 and is judged on the ECO's layout by its own
 sign-off configuration, with the same locked limits and a frozen table against release 1.2's
-final database. Every row above applies to it as well. The rows below give the targets of
-the revision itself and the check that judges each. Names in lower case are checks of the
-ECO's configuration.
+final database. Its results come from run 15 (commit d9a59fa), a ``make signoff
+SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder, which rebuilt release
+1.2's final database (its DEF equal to run 14's), built the ECO on it, and ran the ECO
+configuration's recording run, its release run (``SIGNOFF PASS pnie_chip_eco1: 31 passed;
+not applicable: rebuilt, levels, faults``), the DRC run with the kit's extra rule decks and
+every project check on the ECO layout. The rows below give the targets of the revision
+itself. Names in lower case are checks of the ECO's configuration.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 46 34
+   :widths: 16 30 30 24
 
    * - Item
      - Target
+     - Result
      - Check
    * - E1, decoder bus at a datapath reset or BIST start
      - At each of the four divider phases, the pins change only at ``dec_clk`` edges on the
@@ -543,37 +549,69 @@ ECO's configuration.
        delays. Every period carries a whole sample or zeros, ``dec_valid`` falls at the next
        period, samples arriving during the reset are discarded, and BIST finds every memory
        enable low for at least two cycles.
+     - Passes on the patched RTL (``bench`` 17 of 17) and on the ECO netlist (``gatesim`` 24
+       of 24; ``eco_delays`` with slow-corner delays, 3 runs, every stop at the four
+       phases); the watch passes on the patched RTL and the ECO netlist. Fails on release
+       1.2's RTL (bench, run 15; watch, run 16) and on its final netlist with delays (bus
+       changed 4.277 ns before a ``dec_clk`` edge, run 16).
      - The patched testbench on the RTL (``bench``) and on the ECO netlist with delays, and
-       its watch on ``dp_run``. Each check must fail on release 1.2's RTL.
+       its watch on ``dp_run`` (``make check_reset_watch``)
    * - E2, lock-loss interrupt
      - Every loss event sets ``IRQ_STATUS`` bit 2 when the chip is locked, and only then
-     - The patched testbench on the RTL and on the ECO netlist. It must fail on release 1.2's
-       RTL.
+     - Passes on the patched RTL and the ECO netlist; fails on release 1.2's RTL at every
+       datapath reset and BIST while locked (run 15)
+     - The patched testbench on the RTL and the ECO netlist
    * - Reset path to the decoder pins
      - No negative setup or hold slack at any corner, with the clear arcs on for this path
        alone and its multicycle of 2 for setup and 1 for hold
+     - Late +2.206, +4.566, +5.846 ns and early +2.735, +1.529, +0.893 ns at the slow,
+       typical and fast corners, on the sign-off extraction
      - The corner report's section for the ``dp_run`` path
    * - Cells
      - None added, removed, moved or resized
+     - 0, 0, 0, 0; 65,329 cells as in release 1.2
      - ``goals``, ``frozen``
    * - Base layers and placement
      - Base layers, placement, clock tree, ports, pins, pin order and outline as in release
        1.2's final database, and TopMetal1, TopMetal2 and their vias unchanged
+     - 11 of 11 items with 0 changes; 20 nets rerouted, no other net's routing changed
+       (``make eco_routes``)
      - ``frozen``
    * - Masks
      - Only metal and via masks change, aimed at Metal1 to Metal4 with Via1 to Via3. Metal5
        and Via4 change only where a net that uses them is split. The list names each
        changed layer and why.
+     - Changed: Metal2, Metal3, Metal4 (drawing and fill), Via1, Via2, Via3, Via4 (0.217 um2
+       removed), Metal5 (9.006 um2 removed, from the two split nets that used it) and its
+       fill. Unchanged: every base layer, Metal1, TopVia1, TopMetal1, TopVia2, TopMetal2.
+       Reasons in the run record.
      - Layer-by-layer comparison of release 1.2's and release 1.3's GDS, fill included
+       (``make compare_layers``)
    * - Antennas
      - No violation, and none cleared by a diode
+     - 0 nets break an antenna rule; no cell added
      - ``antenna``, ``frozen``
    * - Spare cells
      - The used spares keep their names and are listed. The rest make up 1.5% of the
        instances with every cell within 150 um of a group.
+     - 6 used and listed under their names; 1,056 free, 1.62%, farthest cell 144.0 um; the
+       fixture with an unlisted rewired spare fails
      - ``make check_spares`` with the ECO's list, and its fixture with a rewired spare left
-       off the list, which must fail
+       off the list, which must fail (``make check_selftest``)
+   * - ECO start
+     - The ECO starts from the database that release 1.2 signed off
+     - The rebuilt final DEF has run 14's digest; a changed DEF fails
+     - ``make eco_start_check``, ``make check_selftest``
+   * - Release 1.2's targets on the ECO layout
+     - Every row above
+     - Worst setup +1.041 ns, hold +0.103 ns; IR drop 0.16% and 0.14%; idle power 5.4%;
+       utilization 51.55%; decap 95.07%, 4.557 nF; scan 8 chains; BIST on the ECO netlist
+       passes; DRC main and density decks clean, LVS 27 of 27; latencies 23,464 and 28,175
+       cycles with the patched bench
+     - Release run and project checks of run 15
    * - Sign-off
      - ``SIGNOFF PASS`` of the ECO's configuration with the release bars, the kit's extra
        rule decks clean, and every project check passing on the ECO layout
-     - Release run of the ECO's configuration and the project's checks
+     - ``SIGNOFF PASS``, 31 passed, 3 not applicable; extra rule decks clean (863 rules, no counted marker); every
+       project check passed
+     - Release run of the ECO's configuration and the project's checks, run 15

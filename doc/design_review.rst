@@ -320,7 +320,9 @@ configuration.
      - The patched testbench at each of the four divider phases, for a datapath reset and
        a BIST start, on the RTL (``bench``) and on the ECO netlist with delays, and its
        watch that ``dp_run`` changes only at the ``div_count == 3`` edge. Each check must
-       fail on release 1.2's RTL.
+       fail on release 1.2's RTL. Run 15: all pass on the patched RTL and the ECO netlist;
+       the bench fails on release 1.2's RTL (run 15), the watch on its RTL and the delay
+       mode on its final netlist (run 16).
    * - E2
      - Locked, ``IRQ_ENABLE`` = 0x0004, ``CONTROL`` written 0x0002 or ``bist_start``
        pulsed. ``STATUS[0]`` falls and ``IRQ_STATUS`` stays 0, because the datapath reset
@@ -331,7 +333,8 @@ configuration.
        flop.
      - The patched testbench: every loss event (gap, sample reset, datapath reset, mode
        change, BIST, failed lock check) sets bit 2 when locked and only then, on the RTL
-       and the ECO netlist. It must fail on release 1.2's RTL.
+       and the ECO netlist. It must fail on release 1.2's RTL. Run 15: passes; fails on
+       release 1.2's RTL at every datapath reset and BIST while locked.
    * - E3
      - ``AVERAGING`` written during a body. The CSI mapper, residual unit and path selector
        use ``AVERAGING``, and the sequencer ``LOCK_THRESHOLD``, as they stand, so the
@@ -358,7 +361,8 @@ configuration.
        changes only at the ``div_count == 3`` edge, which the patched testbench checks. On
        the rebuild it read +2.43 ns slow and +0.85 ns in the hold check at fast. The
        exception stays out of the sign-off constraints, where it would match no path.
-     - The corner report's section for this path, at every corner on the ECO layout
+     - The corner report's section for this path, at every corner on the ECO layout. Run
+       15: late +2.206 ns (slow), early +0.893 ns (fast), on the sign-off extraction.
    * - F2
      - ``dp_run`` stands at (1,477, 1,467) um in the corridor, where global route is
        tightest. Its D net has 70 um of Metal4 and two Via3, the ``div_count == 3`` decode
@@ -373,7 +377,9 @@ configuration.
        own enable gate and takes BIST running from a local copy. The specification says
        where these cells stand.
      - The layer-by-layer comparison of release 1.2's and release 1.3's GDS, fill
-       included, and ``frozen`` for the top metals and their vias
+       included, and ``frozen`` for the top metals and their vias. Run 15: Metal2 to Metal4
+       and Via1 to Via3 changed, Metal5 and Via4 by removal from the two split nets, the
+       top metals, their vias, Metal1 and the base layers unchanged.
    * - F3
      - The spare check fails any ``spare_*`` cell whose input is not driven by a tie cell,
        so each rewired spare fails it. Renaming the used cells would count as one cell
@@ -382,7 +388,8 @@ configuration.
      - The used spares keep their names. The spare check takes the ECO's list, skips them
        in the tie-off test and counts them apart (about 1.62% remains).
      - ``make check_spares`` with the ECO's list on the ECO layout, and on a fixture with a
-       rewired spare left off the list, which must fail
+       rewired spare left off the list, which must fail. Run 15: 6 used, 1.62% free; the
+       fixture fails.
    * - F4
      - The route stage's antenna repair inserts ``sg13g2_antennanp`` cells. Every free site
        holds decap or fill, so a diode means cells added and removed and changed base
@@ -390,7 +397,7 @@ configuration.
      - minor
      - Antenna violations on the ECO's nets are cleared by routing, never by a diode.
      - ``frozen`` (cells added, removed, moved and resized at zero, base layers kept) and
-       ``antenna`` on the ECO layout
+       ``antenna`` on the ECO layout. Run 15: 0 cells changed, 0 antenna violations.
    * - F5
      - At the slow corner the reset-driven change reaches the pins 4.9 to 6.0 ns after the
        forwarded ``dec_clk`` edge, within the 8.33 ns that the budget leaves but not at the
@@ -400,4 +407,5 @@ configuration.
      - On the RTL the pins change only at ``dec_clk`` edges. On the netlist with delays the
        bus is stable for the 8.5 ns before each capturing edge, and every period carries a
        whole sample or zeros.
-     - The patched testbench on the RTL and on the ECO netlist with delays
+     - The patched testbench on the RTL and on the ECO netlist with delays. Run 15: passes
+       with the slow corner's delays; fails on release 1.2's final netlist (run 16).

@@ -15,14 +15,23 @@ stops the decoder bus only between two samples, and it sets the lock-loss interr
 either ends a lock. It keeps release 1.2's die, bond pads and bonding diagram, and changes
 only metal and via masks, so the package, the board and the tester see the same pins at the
 same places. Three behaviours of release 1.2 that it keeps are listed in the interface
-document's Errata.
+document's Errata. Its figures come from run 15 (commit d9a59fa), the release run of the
+ECO's configuration from an empty build, which ended in ``SIGNOFF PASS``. Every figure that
+this document takes from run 14 is the same in run 15 to the digits shown.
+
+Release 1.3 changes these masks of release 1.2, found by comparing both GDS files layer by
+layer with fill (``make compare_layers``, run 15): Metal2, Metal3 and Metal4 with their fill,
+Via1, Via2 and Via3, and Via4 and Metal5 with Metal5's fill, where two nets that used Metal5
+were split and their old Metal5 pieces removed. Every base layer, Metal1, TopVia1,
+TopMetal1, TopVia2 and TopMetal2, their fill, pins and texts are unchanged, so a mask set of
+release 1.2 is reused for all of them.
 
 Hand-off views
 --------------
 
 ``make signoff`` builds every view into ``build/handoff/`` beside the sign-off run, and
 ``make handoff`` builds them alone. Release 1.3 hands off the same set, made in the same way
-from the ECO's database:
+from the ECO's database into ``build/handoff_eco/`` (``make handoff RELEASE_STAGE=eco``):
 
 .. list-table::
    :header-rows: 1
