@@ -218,11 +218,11 @@ farthest cell 144.0 um, no free spare input without its tie), ``check_fill`` (95
 ``check_bist_netlist``, ``check_clock_gates``, ``check_passes``, ``check_lvs_netlist``,
 ``check_pad_labels``, and the ECO's own: ``eco_start_check``, ``eco_routes``,
 ``compare_layers``, ``eco_equiv``, ``eco_delays``, ``check_reset_watch`` and
-``eco_bench_release_1_2``:
+``eco_bench_release_1_2``. ``eco_equiv``, the project's equivalence job run on the ECO
+netlist against the patched RTL, passed (Tools, ECO); the others printed::
 
    nets rerouted 20, of them outside the change 0
    PASS compare_gds_layers
-   Verdict: EQUIVALENT (exit 0)                       (eco_equiv, eqcheck on the ECO netlist)
    resets: datapath reset stopped a body at each of the 4 divider phases; decoder bus stable 8.5 ns before 329049 dec_clk edges, dec_clk 8.353 ns after clk
    bist: BIST from the pad stopped a body at each of the 4 divider phases; decoder bus stable 8.5 ns before 341378 dec_clk edges, dec_clk 8.353 ns after clk
    mode: BIST from the register stopped a body at each of the 4 divider phases; decoder bus stable 8.5 ns before 342121 dec_clk edges, dec_clk 8.353 ns after clk
