@@ -80,7 +80,11 @@ database and the delay-mode runs on its final netlist::
    FAIL check_eco_delays: resets: ERROR 1403848.828 ns: decoder bus changed 4.277 ns before the rising dec_clk edge, at 1403844.551 ns, see build/gatesim/eco_delays/final_pnie_chip_slow.resets.log
 
 The watch fails at the first change of ``dp_run`` after reset, at a ``clk`` edge where
-``div_count`` was 0. In delay mode the datapath reset changes release 1.2's bus 4.277 ns
+``div_count`` was 0. Its log of the ``resets`` run on release 1.2's RTL counts 11 faults:
+``dp_run changed 14 times, where div_count was 0/1/2/3: 4/4/3/3``; its sample check passed
+there (6 holds ended, 6 first samples after them arrived after the hold), and the script
+stops at the first failing run, so the ``bist`` and ``mode`` runs with their memory handovers
+were not run on release 1.2. In delay mode the datapath reset changes release 1.2's bus 4.277 ns
 before a rising ``dec_clk`` edge, inside the FPGA's 8.5 ns.
 
 The RTL patch and the ECO stage
@@ -489,3 +493,10 @@ Not run, and weaknesses
   finds the Metal1 mask unchanged. The project's check of masks is the GDS comparison.
 * Release 1.2's locked bench switched its decoder bus checks off through a datapath reset
   and BIST, which hid E1; it stays as it was, and the checks live in the bench patch.
+* Not every new check can fail on release 1.2. Its RTL fails the E1 checks of the bus, the E2
+  windows of the datapath reset and BIST, and the watch's ``dp_run`` check. The lock-loss
+  windows of a gap, a sample reset, a mode change and a failed lock check, the check that
+  ``dec_valid`` is low in the second period, and the watch's checks of discarded samples and
+  of the memory enables before BIST hold on release 1.2, which already behaves so there
+  (release 1.2 stops ``dp_run`` one cycle after the request); they guard the ECO's later
+  reset. No fault was planted to show them failing.
