@@ -384,6 +384,26 @@ eco_delays: $(ECO_DB) $(ECO_DESIGN)
 	$(MAKE) sdf SDF_STAGE=eco SDF_CORNER=slow
 	$(MAKE) check_eco_delays SDF_STAGE=eco SDF_CORNER=slow
 
+# The reset watch must fail where BIST takes the macros too early (the patched RTL with the
+# BIST controller's hold cut from six cycles to one, in the bench's bist run) and where the
+# sample FIFO is kept through a datapath hold (its reset no longer follows dp_run, in the
+# resets run)
+WATCH_FAULT_DIR := $(CHECKS_DIR)/watch_fault
+.PHONY: reset_watch_selftest
+reset_watch_selftest: $(ECO_DESIGN)
+	@rm -rf $(WATCH_FAULT_DIR) && mkdir -p $(WATCH_FAULT_DIR)/rtl
+	@cp $(ECO_RTL) $(WATCH_FAULT_DIR)/rtl/
+	@sed -i 's/localparam HOLD_CYCLES = 4.d6;/localparam HOLD_CYCLES = 4'"'"'d1;/' $(WATCH_FAULT_DIR)/rtl/pnie_bist.v
+	@grep -q "HOLD_CYCLES = 4'd1;" $(WATCH_FAULT_DIR)/rtl/pnie_bist.v || { echo "reset_watch_selftest: no hold to cut"; exit 1; }
+	@$(call expect_failure,env RTL_FILES="$(addprefix $(WATCH_FAULT_DIR)/rtl/,$(notdir $(ECO_RTL)))" NETLIST=$(RESET_WATCH_NETLIST) \
+	    BENCH_DIR=$(ECO_SRC)/tb $(subst $(SIM_DIR)/reset_watch,$(WATCH_FAULT_DIR)/sim,$(call sim_check,reset_watch)) bist,reset watch with a short BIST hold,'rtl bist' 'A_BIST_EN')
+	@rm -rf $(WATCH_FAULT_DIR)/rtl && mkdir -p $(WATCH_FAULT_DIR)/rtl
+	@cp $(ECO_RTL) $(WATCH_FAULT_DIR)/rtl/
+	@sed -i 's/sample_core_run <= dp_run & ~sample_reset_bit;/sample_core_run <= ~sample_reset_bit;/' $(WATCH_FAULT_DIR)/rtl/pnie_clock_reset.v
+	@grep -q "sample_core_run <= ~sample_reset_bit;" $(WATCH_FAULT_DIR)/rtl/pnie_clock_reset.v || { echo "reset_watch_selftest: no sample hold to cut"; exit 1; }
+	@$(call expect_failure,env RTL_FILES="$(addprefix $(WATCH_FAULT_DIR)/rtl/,$(notdir $(ECO_RTL)))" NETLIST=$(RESET_WATCH_NETLIST) \
+	    BENCH_DIR=$(ECO_SRC)/tb $(subst $(SIM_DIR)/reset_watch,$(WATCH_FAULT_DIR)/sim,$(call sim_check,reset_watch)) resets,reset watch with the sample FIFO kept through a hold,'rtl resets' 'left the FIFO after the hold')
+
 # revision 1.3's patched bench on release 1.2's RTL, run by the sign-off command's design and
 # bench checks: the run record takes its failing lines from here, and the target fails
 # unless the bench fails on that RTL
