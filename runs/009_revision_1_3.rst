@@ -15,7 +15,7 @@ applies to copies under ``build/eco/src``. All runs ran on this machine: 15 core
 Run 15 is the release run, ``make signoff SIGNOFF_ARGS=--record`` at d9a59fa in a fresh clone
 with ``build/`` linked to a new, empty folder. Run 16 ran revision 1.3's reset watch and
 delay-mode check on release 1.2's RTL and final netlist, in the working build at the same
-commit.
+commit. Run 17 ran the watch on two planted faults at d1a5315.
 
 The bench patch on release 1.2
 ------------------------------
@@ -459,6 +459,17 @@ ECO stage with the clear arcs timed, and ``make check_eco_delays`` runs the patc
 stops with ``+delays +stops_only``), the bus of the ECO netlist was stable for the 8.5 ns
 before every judged ``dec_clk`` edge, with ``dec_clk`` at the pin 8.353 ns after ``clk``.
 
+Run 17, the watch on planted faults
+-----------------------------------
+
+``make reset_watch_selftest`` at d1a5315, in the working build, copies the patched RTL twice
+with one fault each and runs the watch on the RTL: the BIST controller's hold cut from six
+cycles to one (``bist`` run), and the sample FIFO's reset no longer following ``dp_run``
+(``resets`` run). Both fail, as they must::
+
+   reset watch with a short BIST hold: FAIL check_reset_watch: rtl bist: ERROR 1808673.405 ns: reset watch: pnie_tb.dut.u_core.u_fb.u_bank2.u_macro.u_memory_watch: A_BIST_EN rises after 0 edges with A_MEN low, A_MEN 0, see build/checks/watch_fault/sim/rtl.bist.log
+   reset watch with the sample FIFO kept through a hold: FAIL check_reset_watch: rtl resets: ERROR 12154286.991 ns: reset watch: a sample that arrived at 12154257.650 ns left the FIFO after the hold ended at 12154286.991 ns, see build/checks/watch_fault/sim/rtl.resets.log
+
 Run times
 ---------
 
@@ -499,4 +510,5 @@ Not run, and weaknesses
   ``dec_valid`` is low in the second period, and the watch's checks of discarded samples and
   of the memory enables before BIST hold on release 1.2, which already behaves so there
   (release 1.2 stops ``dp_run`` one cycle after the request); they guard the ECO's later
-  reset. No fault was planted to show them failing.
+  reset. Run 17 shows the watch's two checks failing on planted faults (above); the bench's
+  windows of the other loss events and its ``dec_valid`` check were not shown failing.

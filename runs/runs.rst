@@ -179,3 +179,13 @@ a figure that the stage does not give.
      - n/a
      - n/a
      - 009_revision_1_3.rst
+   * - 17
+     - d1a5315
+     - the reset watch on the patched RTL with two planted faults (BIST hold of one cycle, sample FIFO kept through a hold): both fail, as they must
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 009_revision_1_3.rst

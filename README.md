@@ -123,7 +123,8 @@ with the clear arcs in the corner report, the masks and the enable gate, the spa
 list of used spares, antennas cleared by routing, the delay-mode runs); the review table
 names the check for each. Each new check was seen to fail on release 1.2: the patched bench
 on its RTL (run 15), and the reset watch on its RTL and the delay-mode run on its final
-netlist (run 16).
+netlist (run 16); the watch's checks of the memory enables and discarded samples, which
+release 1.2 meets, fail on two planted faults (run 17).
 
 Closed by release 1.2: the outline at the specification's 52% (51.55%) and the findings O1
 to O3 of its review. Closed by release 1.1: review cases C1, D1 and V3.
@@ -225,5 +226,6 @@ logic region and the global-route use at the corridor's corners), `make density_
 the hand-off GDS and CDL) and `make eco_image` (the ECO's cells and nets). Each own check
 fails on its deliberately wrong input (`make check_selftest` for the layout, spare, start
 digest and mask checks, `make check_passes_selftest`, `make corner_report_selftest` for the
-corner report); the simulation checks of revision 1.3 fail on release 1.2 (run record
-Revision 1.3).
+corner report, `make reset_watch_selftest` for the reset watch); the simulation checks of
+revision 1.3 fail on release 1.2 (run record Revision 1.3), except those that release 1.2
+already meets, which the record lists.
