@@ -21,7 +21,9 @@ final DEF to run 14's recorded digest, rewired the spare cells on it, and signed
 ECO's layout: the sign-off command's release run of the ECO's configuration ended in
 `SIGNOFF PASS pnie_chip_eco1: 31 passed; not applicable: rebuilt, levels, faults`, its
 DRC run with the kit's extra rule decks on the same GDS passed, and every project check
-passed (run record Revision 1.3). Later commits add documents only.
+passed (run record Revision 1.3). Later commits add documents, run 15's record file and
+maps, and a selftest of the reset watch (`make reset_watch_selftest`, run 17) outside `make
+signoff`.
 
 Release 1.3 fixes two faults of release 1.2 that a user sees at the pins and registers. A
 datapath reset (`CONTROL[1]`) or a BIST start now acts only at the core edge where the
