@@ -22,9 +22,10 @@ RTL := $(sort $(wildcard rtl/*.v))
 EXTRA_RTL ?=
 FUNC_SDC := constraints/$(DESIGN).func.sdc
 SCAN_SDC := constraints/$(DESIGN).scan.sdc
+CAPTURE_SDC := constraints/$(DESIGN).capture.sdc
 
 # settings and views that the synthesis and layout scripts read
-export DESIGN FLOW_DIR THREADS PLATFORM_DIR FUNC_SDC SCAN_SDC
+export DESIGN FLOW_DIR THREADS PLATFORM_DIR FUNC_SDC SCAN_SDC CAPTURE_SDC
 export TECH_LEF := $(call view,lef,sg13g2_tech.lef,sg13g2_stdcell)
 export STDCELL_LEF := $(call view,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
 export IO_LEF := $(call view,lef,sg13g2_io.lef,sg13g2_io)

@@ -44,6 +44,10 @@ sdc = ["constraints/pnie_chip.func.sdc"]
 name = "scan"
 sdc = ["constraints/pnie_chip.scan.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/pnie_chip.capture.sdc"]
+
 # pad cells' own views
 [[corner]]
 name = "slow_1p08V_125C"
@@ -95,7 +99,7 @@ reason = "lock-up latches stand where a scan chain passes between clock-gate bra
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-modes = ["scan"]
+modes = ["scan", "capture"]
 reason = "in test mode the bypass muxes take rst_n straight to every asynchronous clear, so the tester drives the resets directly"
 
 [[crossing]]
