@@ -115,3 +115,16 @@ corner_report_selftest:
 	    $(PIN) laypnr -exit flow/corner_report.tcl,no parasitics,'the routed stage final has no SPEF')
 	@$(call expect_failure,env STAGE=final MODE=func CORNER=slow FUNC_SDC=tests/checks/dp_run_blocked.sdc \
 	    REPORT_DIR=$(CORNER_SELFTEST_DIR) $(PIN) laypnr -exit flow/corner_report.tcl,no dp_run path,'no late path from dp_run')
+
+# every failing path of the scan capture cycle by class, at each corner, on the released
+# stage with the sign-off command's extraction
+CAPTURE_REPORT_DIR ?= $(FLOW_DIR)/$(RELEASE_STAGE)
+CAPTURE_PARASITICS ?= build/signoff/$(SIGNOFF_NAME)/parasitics
+.PHONY: capture_report
+capture_report:
+	@mkdir -p $(CAPTURE_REPORT_DIR)
+	@for corner in slow typ fast; do \
+	    STAGE=$(RELEASE_STAGE) CORNER=$$corner REPORT_DIR=$(CAPTURE_REPORT_DIR) PARASITICS_DIR=$(CAPTURE_PARASITICS) \
+	        $(PIN) laypnr -exit flow/capture_report.tcl > $(CAPTURE_REPORT_DIR)/capture_$$corner.log 2>&1 \
+	    || { tail -20 $(CAPTURE_REPORT_DIR)/capture_$$corner.log; exit 1; }; \
+	    sed -n '/^endpoints by class/,/^$$/p' $(CAPTURE_REPORT_DIR)/capture_$$corner.txt; done
