@@ -55,6 +55,7 @@ ECO_PATCHES := $(wildcard eco/*.patch)
 ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_CONFIG := signoff/$(DESIGN)_eco1.toml
+ECO2_CONFIG := signoff/$(DESIGN)_eco2.toml
 # the stage that the GDS, hand-off views and sign-off run take: final, or eco for revision 1.3
 RELEASE_STAGE ?= final
 .PHONY: eco_sources
@@ -136,7 +137,7 @@ eco_image: $(ECO_DB)
 
 # checks of every landing: the bench, the flow through global placement, equivalence,
 # the early sign-off of the placed layout and the floorplan targets
-SIGNOFF_CONFIG := $(if $(filter eco,$(RELEASE_STAGE)),$(ECO_CONFIG),signoff/$(DESIGN).toml)
+SIGNOFF_CONFIG := $(if $(filter eco2,$(RELEASE_STAGE)),$(ECO2_CONFIG),$(if $(filter eco,$(RELEASE_STAGE)),$(ECO_CONFIG),signoff/$(DESIGN).toml))
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) check_passes check_passes_selftest
@@ -150,8 +151,8 @@ ci:
 clean:
 	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/floorplan $(FLOW_DIR)/place $(FLOW_DIR)/grt $(FLOW_DIR)/images $(FLOW_DIR)/equiv \
 	    $(FLOW_DIR)/spares $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final \
-	    $(FLOW_DIR)/eco_synth $(FLOW_DIR)/eco $(FLOW_DIR)/eco_equiv $(ECO_DIR) \
-	    build/gds build/gds_eco build/handoff build/handoff_eco
+	    $(FLOW_DIR)/eco_synth $(FLOW_DIR)/eco $(FLOW_DIR)/eco_equiv $(FLOW_DIR)/eco2 $(FLOW_DIR)/eco2_equiv $(ECO_DIR) \
+	    build/gds build/gds_eco build/gds_eco2 build/handoff build/handoff_eco build/handoff_eco2
 
 # simulation checks
 .PHONY: check_reset_x check_scan_shift check_bist_netlist check_clock_gates activity
@@ -219,7 +220,15 @@ ECO_START_DIGEST := eco/release_1_2_final_def.sha256
 ECO_START_DEF ?= $(FLOW_DIR)/final/$(DESIGN).def
 .PHONY: eco_start_check
 eco_start_check:
-	scripts/checks/check_start_digest.sh $(ECO_START_DIGEST) $(ECO_START_DEF)
+	scripts/checks/check_start_digest.sh $(ECO_START_DIGEST) $(ECO_START_DEF) "release 1.2's final DEF"
+
+# The second ECO starts from the ECO database that release 1.3 signed off (run 15 at
+# d9a59fa), which make rebuilds from release 1.2's.
+ECO2_START_DIGEST := eco/release_1_3_eco_def.sha256
+ECO2_START_DEF ?= $(FLOW_DIR)/eco/$(DESIGN).def
+.PHONY: eco2_start_check
+eco2_start_check:
+	scripts/checks/check_start_digest.sh $(ECO2_START_DIGEST) $(ECO2_START_DEF) "release 1.3's ECO DEF"
 
 # Every check must fail on its deliberately wrong input in tests/checks, and print each
 # of the reasons given with it.
@@ -263,7 +272,7 @@ check_selftest: $(DECAP_CAPACITANCE)
 # for the final stage and for the ECO stage alike
 PYTHON_EXE ?= python3
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-GDS_WORK := $(if $(filter eco,$(RELEASE_STAGE)),build/gds_eco,build/gds)
+GDS_WORK := $(if $(filter eco eco2,$(RELEASE_STAGE)),build/gds_$(RELEASE_STAGE),build/gds)
 FINAL_DEF := $(FLOW_DIR)/$(RELEASE_STAGE)/$(DESIGN).def
 FINAL_GDS := $(FLOW_DIR)/$(RELEASE_STAGE)/$(DESIGN).gds
 RELEASE_DB := $(FLOW_DIR)/$(RELEASE_STAGE)/$(DESIGN).odb
@@ -310,7 +319,7 @@ $(FINAL_GDS): $(RELEASE_DB) flow/gds/merge.py flow/gds/fill.py
 	$(PYTHON_EXE) flow/gds/fill.py --input $(GDS_WORK)/$(DESIGN).sealed.gds --output $@
 
 # hand-off views
-HANDOFF_DIR := $(if $(filter eco,$(RELEASE_STAGE)),build/handoff_eco,build/handoff)
+HANDOFF_DIR := $(if $(filter eco eco2,$(RELEASE_STAGE)),build/handoff_$(RELEASE_STAGE),build/handoff)
 HANDOFF_CORNERS := slow typ fast
 VIEW_SDC := $(GDS_WORK)/$(DESIGN).views.sdc
 CDL_MASTERS := $(call view,cdl,sg13g2_stdcell.cdl,sg13g2_stdcell) $(call view,cdl,sg13g2_io.cdl,sg13g2_io) \
@@ -326,7 +335,8 @@ $(VIEW_SDC): $(FUNC_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
 handoff: $(FINAL_GDS) $(HANDOFF_LAYOUT) $(HANDOFF_TIMING)
-	cp $(FINAL_GDS) $(FLOW_DIR)/$(RELEASE_STAGE)/$(DESIGN).v $(FUNC_SDC) $(SCAN_SDC) $(GDS_WORK)/bondpad_70x70.cdl $(HANDOFF_DIR)/
+	cp $(FINAL_GDS) $(FLOW_DIR)/$(RELEASE_STAGE)/$(DESIGN).v $(FUNC_SDC) $(SCAN_SDC) $(CAPTURE_SDC) $(GDS_WORK)/bondpad_70x70.cdl \
+	    $(HANDOFF_DIR)/
 	@ls $(HANDOFF_DIR)
 
 # the hand-off LVS netlists against the DEF that the sign-off compares with the GDS, and
@@ -367,9 +377,10 @@ $(FIGURES_DIR)/ir_vss.png: $(IR_RESULTS)/VSS.voltage.csv scripts/ir_map.py
 
 # the ECO: patched RTL synthesized, release 1.2's final database rewired, and the nets
 # that the change rerouted against release 1.2's DEF
-.PHONY: eco eco_synth eco_routes eco_equiv eco_delays
+.PHONY: eco eco2 eco_synth eco_routes eco_equiv eco_delays eco2_routes eco2_equiv eco2_layers eco2_reset_watch
 eco_synth: $(ECO_SYNTH_NETLIST)
 eco: $(ECO_DB)
+eco2: $(ECO2_DB)
 
 eco_routes: $(ECO_DB)
 	python3 -B scripts/compare_def_routes.py $(FLOW_DIR)/final/$(DESIGN).def $(FLOW_DIR)/eco/$(DESIGN).def \
@@ -380,10 +391,33 @@ eco_routes: $(ECO_DB)
 eco_equiv: $(ECO_DB) $(ECO_DESIGN)
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/eco/$(DESIGN).v EQUIV_SOURCES="$(ECO_RTL)" EQUIV_DIR=$(realpath $(FLOW_DIR))/eco_equiv
 
-# the patched bench's stops in delay mode on the ECO's netlist with its slow-corner delays
-eco_delays: $(ECO_DB) $(ECO_DESIGN)
-	$(MAKE) sdf SDF_STAGE=eco SDF_CORNER=slow
-	$(MAKE) check_eco_delays SDF_STAGE=eco SDF_CORNER=slow
+# the patched bench's stops in delay mode on an ECO's netlist with the delays of each corner
+DELAY_STAGE ?= eco
+DELAY_CORNERS ?= slow typ fast
+eco_delays: $(FLOW_DIR)/$(DELAY_STAGE)/$(DESIGN).odb $(ECO_DESIGN)
+	@for corner in $(DELAY_CORNERS); do \
+	    $(MAKE) sdf SDF_STAGE=$(DELAY_STAGE) SDF_CORNER=$$corner \
+	    && $(MAKE) check_eco_delays SDF_STAGE=$(DELAY_STAGE) SDF_CORNER=$$corner SIM_DIR=$(SIM_DIR)/delays_$$corner \
+	    || exit 1; done
+
+# revision 1.4: the second ECO on release 1.3's database, the nets that it rerouted against
+# release 1.3's DEF, and its netlist against the patched RTL
+eco2_routes: $(ECO2_DB)
+	python3 -B scripts/compare_def_routes.py $(FLOW_DIR)/eco/$(DESIGN).def $(FLOW_DIR)/eco2/$(DESIGN).def \
+	    --touched $(FLOW_DIR)/eco2/nets_routed.txt > $(FLOW_DIR)/eco2/routes.txt \
+	    || { tail -n 3 $(FLOW_DIR)/eco2/routes.txt; echo "eco2_routes: the router moved nets outside the change"; exit 1; }
+	@tail -n 2 $(FLOW_DIR)/eco2/routes.txt
+
+eco2_equiv: $(ECO2_DB) $(ECO_DESIGN)
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/eco2/$(DESIGN).v EQUIV_SOURCES="$(ECO_RTL)" EQUIV_DIR=$(realpath $(FLOW_DIR))/eco2_equiv
+
+# release 1.3's masks against release 1.4's
+eco2_layers:
+	$(MAKE) compare_layers COMPARE_FIRST=$(FLOW_DIR)/eco/$(DESIGN).gds COMPARE_SECOND=$(FLOW_DIR)/eco2/$(DESIGN).gds \
+	    COMPARE_REPORT=$(CHECKS_DIR)/compare_layers_eco2.txt
+
+eco2_reset_watch: $(ECO2_DB) $(ECO_DESIGN)
+	$(MAKE) check_reset_watch RESET_WATCH_NETLIST=$(FLOW_DIR)/eco2/$(DESIGN).v
 
 # The reset watch must fail where BIST takes the macros too early (the patched RTL with the
 # BIST controller's hold cut from six cycles to one, in the bench's bist run) and where the
@@ -424,15 +458,17 @@ eco_bench_release_1_2: $(ECO_DESIGN)
 	    || { tail -n 20 $(ECO_BENCH_1_2)/signoff.log; echo "eco_bench_release_1_2: no sign-off verdict"; exit 1; }
 	@echo "eco_bench_release_1_2: the patched bench fails on release 1.2's RTL, see $(ECO_BENCH_1_2)/signoff"
 
-# the project's checks on the ECO's layout, netlist and patched RTL
-ECO_CHECK_ARGS = RELEASE_STAGE=eco CHECK_STAGE=eco CHECK_SPEF=$(FLOW_DIR)/eco/$(DESIGN).spef \
-    GATESIM_NETLIST=$(FLOW_DIR)/eco/$(DESIGN).v SCAN_NETLIST=$(FLOW_DIR)/eco/$(DESIGN).v SIM_RTL="$(ECO_RTL)" \
-    SPARES_USED=$(FLOW_DIR)/eco/spares_used.txt
+# the project's checks on an ECO's layout, netlist and patched RTL
+eco_check_args = RELEASE_STAGE=$(1) CHECK_STAGE=$(1) CHECK_SPEF=$(FLOW_DIR)/$(1)/$(DESIGN).spef \
+    GATESIM_NETLIST=$(FLOW_DIR)/$(1)/$(DESIGN).v SCAN_NETLIST=$(FLOW_DIR)/$(1)/$(DESIGN).v SIM_RTL="$(ECO_RTL)" \
+    SPARES_USED=$(FLOW_DIR)/$(1)/spares_used.txt
+ECO_CHECK_ARGS = $(call eco_check_args,eco)
 
 # sign-off from a clean checkout: release 1.2 rebuilt through its GDS and held to the
-# final DEF that it signed off, the ECO on it with its GDS and hand-off views, the
-# sign-off command's release run of the ECO's configuration and the project's own
-# checks on the ECO's layout.
+# final DEF that it signed off, release 1.3's ECO on it with its GDS, held to the ECO DEF
+# that release 1.3 signed off, release 1.4's ECO on that with its GDS and hand-off views,
+# the sign-off command's release run of release 1.4's configuration and the project's
+# own checks on its layout.
 # A release run compares its figures with runs/signoff.csv and refuses --record, so
 # SIGNOFF_ARGS=--record first renews the record in a run of the checks that give its figures.
 # The release run leaves the kit's extra rule decks out for a design of over 10,000 cells,
@@ -445,21 +481,25 @@ EXTRA_DRC_OUT := build/signoff_drc_extra
 SIGNOFF_CHECKS := check_floorplan check_utilization check_pads check_spares check_fill activity check_idle_power \
     check_reset_x check_scan_shift check_bist_netlist check_clock_gates check_passes check_lvs_netlist check_pad_labels
 ECO_CHECKS := eco_routes compare_layers eco_equiv eco_delays check_reset_watch eco_bench_release_1_2
+ECO2_CHECKS := eco2_routes eco2_layers eco2_equiv eco_delays eco2_reset_watch eco_bench_release_1_2
 signoff:
 	$(MAKE) synth floorplan place grt cts route final gds
 	$(MAKE) eco_start_check
 	$(MAKE) eco_synth eco
 	$(MAKE) gds RELEASE_STAGE=eco
+	$(MAKE) eco2_start_check
+	$(MAKE) eco2
+	$(MAKE) gds RELEASE_STAGE=eco2
 	status=0; \
-	$(MAKE) handoff RELEASE_STAGE=eco || status=1; \
-	$(if $(filter --record,$(SIGNOFF_ARGS)),signoff run $(ECO_CONFIG) --only $(RECORD_CHECKS) \
+	$(MAKE) handoff RELEASE_STAGE=eco2 || status=1; \
+	$(if $(filter --record,$(SIGNOFF_ARGS)),signoff run $(ECO2_CONFIG) --only $(RECORD_CHECKS) \
 	    --out build/signoff_record $(SIGNOFF_ARGS) || status=1;) \
-	signoff run $(ECO_CONFIG) --release $(filter-out --record,$(SIGNOFF_ARGS)) || status=1; \
+	signoff run $(ECO2_CONFIG) --release $(filter-out --record,$(SIGNOFF_ARGS)) || status=1; \
 	rm -f $(EXTRA_DRC_OUT).log; \
-	signoff run $(ECO_CONFIG) --only drc --out $(EXTRA_DRC_OUT) > $(EXTRA_DRC_OUT).log 2>&1 & extra_drc=$$!; \
-	$(MAKE) -k final_corner_report ir_figures RELEASE_STAGE=eco || status=1; \
-	$(MAKE) -k $(SIGNOFF_CHECKS) $(ECO_CHECK_ARGS) || status=1; \
-	$(MAKE) -k $(ECO_CHECKS) RELEASE_STAGE=eco || status=1; \
+	signoff run $(ECO2_CONFIG) --only drc --out $(EXTRA_DRC_OUT) > $(EXTRA_DRC_OUT).log 2>&1 & extra_drc=$$!; \
+	$(MAKE) -k final_corner_report capture_report ir_figures RELEASE_STAGE=eco2 || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) $(call eco_check_args,eco2) || status=1; \
+	$(MAKE) -k $(ECO2_CHECKS) RELEASE_STAGE=eco2 DELAY_STAGE=eco2 || status=1; \
 	if wait $$extra_drc; then tail -n 3 $(EXTRA_DRC_OUT).log; \
 	else tail -n 20 $(EXTRA_DRC_OUT).log; echo "signoff: the DRC run with the extra rule decks failed"; status=1; fi; \
 	exit $$status
