@@ -45,7 +45,7 @@ TIMING_SETUP := flow/timing.tcl flow/checks.tcl
 # logs go to CORNER_REPORT_DIR, the stage folder by default. A second argument names a
 # folder of extracted parasitics by corner, which is read in place of the stage's own.
 corner_report = @dir=$(or $(CORNER_REPORT_DIR),$(FLOW_DIR)/$(1)); mkdir -p $$dir && \
-    for mode in func scan; do for corner in slow $(if $(filter final eco,$(1)),typ) fast; do \
+    for mode in func scan; do for corner in slow $(if $(filter final eco eco2,$(1)),typ) fast; do \
     STAGE=$(1) MODE=$$mode CORNER=$$corner REPORT_DIR=$$dir PARASITICS_DIR=$(2) \
         $(PIN) laypnr -exit flow/corner_report.tcl > $$dir/corner_$${mode}_$${corner}.log 2>&1 \
     || { tail -20 $$dir/corner_$${mode}_$${corner}.log; exit 1; }; done; done
@@ -95,6 +95,19 @@ $(FLOW_DIR)/eco/inputs.sha: FORCE | $(FINAL_DB)
 $(ECO_DB): $(FLOW_DIR)/eco/inputs.sha
 	$(call layout_stage,eco)
 	$(call corner_report,eco)
+
+# Revision 1.4: the second ECO, on release 1.3's database, which must be the one that
+# release 1.3 signed off.
+ECO2_DB := $(FLOW_DIR)/eco2/$(DESIGN).odb
+
+$(FLOW_DIR)/eco2/inputs.sha: FORCE | $(ECO_DB)
+	@$(MAKE) -s eco2_start_check
+	@scripts/stamp.sh $@ $(ECO_DB) $(FUNC_SDC) $(SCAN_SDC) $(CAPTURE_SDC) $(LAYOUT_SETUP) $(TIMING_SETUP) \
+	    flow/eco2.tcl flow/corner_report.tcl $(ECO_NET_LAYERS_TCL)
+
+$(ECO2_DB): $(FLOW_DIR)/eco2/inputs.sha
+	$(call layout_stage,eco2)
+	$(call corner_report,eco2)
 
 # the released stage's reports again on the sign-off command's extraction of each corner,
 # once that command has run
