@@ -391,14 +391,15 @@ eco_routes: $(ECO_DB)
 eco_equiv: $(ECO_DB) $(ECO_DESIGN)
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/eco/$(DESIGN).v EQUIV_SOURCES="$(ECO_RTL)" EQUIV_DIR=$(realpath $(FLOW_DIR))/eco_equiv
 
-# the patched bench's stops in delay mode on an ECO's netlist with the delays of each corner
+# the patched bench's stops in delay mode on an ECO's netlist with the delays of each
+# corner, one corner a target so that make -j runs them side by side
 DELAY_STAGE ?= eco
 DELAY_CORNERS ?= slow typ fast
-eco_delays: $(FLOW_DIR)/$(DELAY_STAGE)/$(DESIGN).odb $(ECO_DESIGN)
-	@for corner in $(DELAY_CORNERS); do \
-	    $(MAKE) sdf SDF_STAGE=$(DELAY_STAGE) SDF_CORNER=$$corner \
-	    && $(MAKE) check_eco_delays SDF_STAGE=$(DELAY_STAGE) SDF_CORNER=$$corner SIM_DIR=$(SIM_DIR)/delays_$$corner \
-	    || exit 1; done
+eco_delays: $(addprefix eco_delays_,$(DELAY_CORNERS))
+
+eco_delays_%: $(FLOW_DIR)/$(DELAY_STAGE)/$(DESIGN).odb $(ECO_DESIGN)
+	$(MAKE) sdf SDF_STAGE=$(DELAY_STAGE) SDF_CORNER=$*
+	$(MAKE) check_eco_delays SDF_STAGE=$(DELAY_STAGE) SDF_CORNER=$* SIM_DIR=$(SIM_DIR)/delays_$*
 
 # revision 1.4: the second ECO on release 1.3's database, the nets that it rerouted against
 # release 1.3's DEF, and its netlist against the patched RTL
@@ -418,6 +419,9 @@ eco2_layers:
 
 eco2_reset_watch: $(ECO2_DB) $(ECO_DESIGN)
 	$(MAKE) check_reset_watch RESET_WATCH_NETLIST=$(FLOW_DIR)/eco2/$(DESIGN).v
+
+# electromigration of the released stage's grid and signal nets, and the check's failing inputs
+include tools/em.mk
 
 # The reset watch must fail where BIST takes the macros too early (the patched RTL with the
 # BIST controller's hold cut from six cycles to one, in the bench's bist run) and where the
@@ -474,14 +478,17 @@ ECO_CHECK_ARGS = $(call eco_check_args,eco)
 # The release run leaves the kit's extra rule decks out for a design of over 10,000 cells,
 # so a DRC run of its own (main, density and extra decks) checks the same GDS once the
 # release run has ended, beside the project's checks. Two DRC runs side by side on this
-# die took more than 47 GB, and the kernel stopped some of their KLayout runs.
+# die took more than 47 GB, and the kernel stopped some of their KLayout runs. The
+# delay-mode runs of the three corners go beside them on cores of their own.
 SIGNOFF_ARGS ?=
 RECORD_CHECKS := bench,size,placement,routing,power,slack,constrained,exceptions
 EXTRA_DRC_OUT := build/signoff_drc_extra
+DELAY_CPUS ?= 8-13
+DELAY_LOG := build/eco_delays.log
 SIGNOFF_CHECKS := check_floorplan check_utilization check_pads check_spares check_fill activity check_idle_power \
     check_reset_x check_scan_shift check_bist_netlist check_clock_gates check_passes check_lvs_netlist check_pad_labels
 ECO_CHECKS := eco_routes compare_layers eco_equiv eco_delays check_reset_watch eco_bench_release_1_2
-ECO2_CHECKS := eco2_routes eco2_layers eco2_equiv eco_delays eco2_reset_watch eco_bench_release_1_2
+ECO2_CHECKS := eco2_routes eco2_layers eco2_equiv eco2_reset_watch eco_bench_release_1_2 em_report em_selftest
 signoff:
 	$(MAKE) synth floorplan place grt cts route final gds
 	$(MAKE) eco_start_check
@@ -497,9 +504,12 @@ signoff:
 	signoff run $(ECO2_CONFIG) --release $(filter-out --record,$(SIGNOFF_ARGS)) || status=1; \
 	rm -f $(EXTRA_DRC_OUT).log; \
 	signoff run $(ECO2_CONFIG) --only drc --out $(EXTRA_DRC_OUT) > $(EXTRA_DRC_OUT).log 2>&1 & extra_drc=$$!; \
+	$(MAKE) -k -j3 eco_delays DELAY_STAGE=eco2 CPUS=$(DELAY_CPUS) SIM_THREADS=2 > $(DELAY_LOG) 2>&1 & delays=$$!; \
 	$(MAKE) -k final_corner_report capture_report ir_figures RELEASE_STAGE=eco2 || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) $(call eco_check_args,eco2) || status=1; \
-	$(MAKE) -k $(ECO2_CHECKS) RELEASE_STAGE=eco2 DELAY_STAGE=eco2 || status=1; \
+	$(MAKE) -k $(ECO2_CHECKS) RELEASE_STAGE=eco2 || status=1; \
+	if wait $$delays; then grep -h '^PASS\|^FAIL' $(DELAY_LOG); \
+	else tail -n 20 $(DELAY_LOG); echo "signoff: a delay-mode run failed"; status=1; fi; \
 	if wait $$extra_drc; then tail -n 3 $(EXTRA_DRC_OUT).log; \
 	else tail -n 20 $(EXTRA_DRC_OUT).log; echo "signoff: the DRC run with the extra rule decks failed"; status=1; fi; \
 	exit $$status
