@@ -127,13 +127,15 @@ layout_image: $(FINAL_DB)
 	@test -s $(FIGURES_DIR)/layout.png
 
 # the ECO's rewired spares and rerouted nets in the corridor
-.PHONY: eco_image
+.PHONY: eco_image eco2_image
 eco_image: $(ECO_DB)
+eco2_image: $(ECO2_DB)
+eco_image eco2_image:
 	@mkdir -p -m 700 $(FLOW_DIR)/images/runtime
-	IMAGE=eco FIGURES_DIR=$(FIGURES_DIR) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(FLOW_DIR)/images/runtime \
-	    $(PIN) openroad -gui -no_splash -exit flow/images.tcl > $(FLOW_DIR)/images/eco.log 2>&1 \
-	    || { tail -n 5 $(FLOW_DIR)/images/eco.log; exit 1; }
-	@test -s $(FIGURES_DIR)/eco.png
+	IMAGE=$(@:_image=) FIGURES_DIR=$(FIGURES_DIR) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(FLOW_DIR)/images/runtime \
+	    $(PIN) openroad -gui -no_splash -exit flow/images.tcl > $(FLOW_DIR)/images/$(@:_image=).log 2>&1 \
+	    || { tail -n 5 $(FLOW_DIR)/images/$(@:_image=).log; exit 1; }
+	@test -s $(FIGURES_DIR)/$(@:_image=).png
 
 # checks of every landing: the bench, the flow through global placement, equivalence,
 # the early sign-off of the placed layout and the floorplan targets

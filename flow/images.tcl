@@ -35,34 +35,44 @@ switch $image {
         read_def $flow_dir/final/$design.def
         save_image -width 1400 $figures/layout.png
     }
-    eco {
-        # revision 1.3: the rewired spare gates and the nets routed again, over the
-        # corridor's cells, the spares' groups framed by the area shown
-        read_def $flow_dir/eco/$design.def
+    eco - eco2 {
+        # an ECO: its rewired spare gates and the nets routed again, framed by the area
+        # of the spares on those nets
+        read_def $flow_dir/$image/$design.def
         drop_grid
         set block [ord::get_db_block]
         set dbu [$block getDbUnitsPerMicron]
-        set used [split [string trim [read [open $flow_dir/eco/spares_used.txt]]] \n]
-        set routed [split [string trim [read [open $flow_dir/eco/nets_routed.txt]]] \n]
+        set used [split [string trim [read [open $flow_dir/$image/spares_used.txt]]] \n]
+        set routed [split [string trim [read [open $flow_dir/$image/nets_routed.txt]]] \n]
         set left 1e9
         set bottom 1e9
         set right -1e9
         set top -1e9
+        set shown {}
         foreach name $used {
-            set box [[$block findInst $name] getBBox]
+            set inst [$block findInst $name]
+            set nets [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? [continue] : [[$iterm getNet] getName]}}]
+            if {![llength [lmap net $nets {expr {[string map {\\ {}} $net] in [string map {\\ {}} $routed] ? $net : [continue]}}]]} {
+                continue
+            }
+            lappend shown $name
+            set box [$inst getBBox]
             set left [expr {min($left, [$box xMin] / double($dbu))}]
             set bottom [expr {min($bottom, [$box yMin] / double($dbu))}]
             set right [expr {max($right, [$box xMax] / double($dbu))}]
             set top [expr {max($top, [$box yMax] / double($dbu))}]
         }
-        foreach name $used {
+        if {![llength $shown]} {
+            error "no used spare of $image is on a rerouted net"
+        }
+        foreach name $shown {
             select -type Inst -name $name -highlight 0
         }
         foreach name $routed {
             select -type Net -name $name -highlight 1
         }
         save_image -width 600 -area [list [expr {$left - 60}] [expr {$bottom - 60}] [expr {$right + 60}] [expr {$top + 60}]] \
-            -display_option {{Nets/Signal} false} $figures/eco.png
+            -display_option {{Nets/Signal} false} $figures/$image.png
     }
     congestion_corridor {
         # openroad draws congestion only from its own global route, so the
