@@ -43,6 +43,18 @@ check_passes_selftest:
 check_scan_shift: $(if $(filter $(FLOW_DIR)/place/$(DESIGN).v,$(SCAN_NETLIST)),$(PLACE_DB))
 	@NETLIST=$(SCAN_NETLIST) $(call sim_check,scan_shift)
 
+# scan capture on the released netlist: the test protocol's load, capture and unload
+SCAN_CAPTURE_NETLIST ?= $(FLOW_DIR)/$(RELEASE_STAGE)/$(DESIGN).v
+.PHONY: check_scan_capture check_scan_capture_selftest
+
+check_scan_capture:
+	@NETLIST=$(SCAN_CAPTURE_NETLIST) $(call sim_check,scan_capture)
+
+# the capture check must fail on a clear taken from a flop output, on a chain file with two
+# flops swapped, on one with no flop masked and on a capture with scan_en held high
+check_scan_capture_selftest:
+	@NETLIST=$(SCAN_CAPTURE_NETLIST) $(call sim_check,scan_capture) selftest
+
 # activity of the bench's workload and idle runs for the idle-power check, dumped only within
 # the windows that the bench prints
 activity: $(filter $(SYNTH_NETLIST),$(GATESIM_NETLIST))
