@@ -336,7 +336,15 @@ $(VIEW_SDC): $(FUNC_SDC)
 	@mkdir -p $(GDS_WORK)
 	grep -v '^set_driving_cell' $< > $@
 
-handoff: $(FINAL_GDS) $(HANDOFF_LAYOUT) $(HANDOFF_TIMING)
+# the scan chains and test protocol that an ATPG tool reads, traced from the netlist
+HANDOFF_SCAN := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.scan_chains .stil)
+
+$(HANDOFF_SCAN) &: $(FLOW_DIR)/$(RELEASE_STAGE)/$(DESIGN).v scripts/sim/scan_chains.py
+	@mkdir -p $(HANDOFF_DIR) $(GDS_WORK)
+	$(PYTHON_EXE) scripts/sim/scan_chains.py $< $(GDS_WORK)/scan_chains.args --models $(SIM_MODELS) \
+	    --chains $(HANDOFF_DIR)/$(DESIGN).scan_chains --protocol $(HANDOFF_DIR)/$(DESIGN).stil
+
+handoff: $(FINAL_GDS) $(HANDOFF_LAYOUT) $(HANDOFF_TIMING) $(HANDOFF_SCAN)
 	cp $(FINAL_GDS) $(FLOW_DIR)/$(RELEASE_STAGE)/$(DESIGN).v $(FUNC_SDC) $(SCAN_SDC) $(CAPTURE_SDC) $(GDS_WORK)/bondpad_70x70.cdl \
 	    $(HANDOFF_DIR)/
 	@ls $(HANDOFF_DIR)
@@ -490,7 +498,8 @@ DELAY_LOG := build/eco_delays.log
 SIGNOFF_CHECKS := check_floorplan check_utilization check_pads check_spares check_fill activity check_idle_power \
     check_reset_x check_scan_shift check_bist_netlist check_clock_gates check_passes check_lvs_netlist check_pad_labels
 ECO_CHECKS := eco_routes compare_layers eco_equiv eco_delays check_reset_watch eco_bench_release_1_2
-ECO2_CHECKS := eco2_routes eco2_layers eco2_equiv eco2_reset_watch eco_bench_release_1_2 em_report em_selftest
+ECO2_CHECKS := eco2_routes eco2_layers eco2_equiv eco2_reset_watch eco_bench_release_1_2 em_report em_selftest \
+    check_scan_capture check_scan_capture_selftest
 signoff:
 	$(MAKE) synth floorplan place grt cts route final gds
 	$(MAKE) eco_start_check
