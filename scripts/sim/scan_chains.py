@@ -204,9 +204,31 @@ class Netlist:
                 net = self.net(pins["A1"])
             elif test_mode and re.match(r"sg13g2_slgcp_\d+$", master) and self.is_test_mode(pins["SCE"]):
                 net = self.net(pins["CLK"])
+            elif re.match(r"sg13g2_mux2_\d+$", master) and self.tie_of(pins["S"]):
+                net = self.net(pins["A1" if self.tie_of(pins["S"]) == "1" else "A0"])
+            elif re.match(r"sg13g2_(nand2|nor2)_\d+$", master) and self.gate_input(master, pins):
+                net = self.gate_input(master, pins)
+                inverted = not inverted
             else:
                 return instance, pin, inverted
         raise ValueError(f"loop of buffers at {net}")
+
+    def tie_of(self, net):
+        driver = self.drivers.get(self.net(net))
+        return TIE.get(self.masters[driver[0]]) if driver else None
+
+    def gate_input(self, master, pins):
+        """The one input of a nand2 or nor2 that works as an inverter: both inputs joined, or
+        the other one tied to the gate's passing level (spare gates wired as a delay line)."""
+        first, second = self.net(pins["A"]), self.net(pins["B"])
+        if first == second:
+            return first
+        passing = "1" if master.startswith("sg13g2_nand2") else "0"
+        if self.tie_of(pins["B"]) == passing:
+            return first
+        if self.tie_of(pins["A"]) == passing:
+            return second
+        return None
 
     def is_test_mode(self, net):
         return self.through(self.net(net), False) == ("u_pad_test_mode", "p2c", False)
