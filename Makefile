@@ -433,6 +433,35 @@ eco2_reset_watch: $(ECO2_DB) $(ECO_DESIGN)
 # electromigration of the released stage's grid and signal nets, and the check's failing inputs
 include tools/em.mk
 
+# Switching noise of the I/O supplies and the decoder bus's clock-to-data skew at the pins,
+# in ngspice with the kit's I/O cells, at a package of IO_PACKAGE_NH and 0.2 ohm a pin, and
+# the I/O rings' static drop at the workload. One corner a target, so that make -j runs both.
+include tools/io.mk
+IO_PACKAGE_NH ?= 5
+IO_POWER ?= build/signoff/$(SIGNOFF_NAME)/power/instances.tsv
+IO_NOISE_ARGS = --def $(FLOW_DIR)/$(IO_NOISE_STAGE)/$(DESIGN).def --tech-lef $(TECH_LEF) --io-lef $(IO_LEF) \
+    --arrivals $(IO_NOISE_DIR) --package-inductance $(IO_PACKAGE_NH)
+.PHONY: io_noise io_noise_selftest io_ring_drop
+io_noise: io_noise_slow io_noise_fast io_ring_drop
+
+io_noise_%: $(IO_NOISE_DIR)/arrivals_%.tsv
+	$(PIN) python3 -B scripts/io/io_noise.py $(IO_NOISE_ARGS) --corners $* --out $(IO_NOISE_DIR) \
+	    --results $(IO_NOISE_DIR)/results_$*.txt > $(IO_NOISE_DIR)/io_noise_$*.log 2>&1 \
+	    || { tail -n 20 $(IO_NOISE_DIR)/io_noise_$*.log; exit 1; }
+	@grep -h 'worst\|PASS' $(IO_NOISE_DIR)/io_noise_$*.log
+
+io_ring_drop:
+	python3 -B scripts/io/ring_drop.py --def $(FLOW_DIR)/$(IO_NOISE_STAGE)/$(DESIGN).def --tech-lef $(TECH_LEF) \
+	    --io-lef $(IO_LEF) --power $(IO_POWER) --limit-pct 1.6
+
+# The check must fail with the data of dec_csi[0] at its pad 0.4 ns early, on hold, and with
+# 100 nH a pin, on a quiet output.
+io_noise_selftest: $(IO_NOISE_DIR)/arrivals_fast.tsv
+	@$(call expect_failure,$(PIN) python3 -B scripts/io/io_noise.py $(IO_NOISE_ARGS) --corners fast --patterns hold_rise \
+	    --shift 'dec_csi[0]=-0.4' --out $(IO_NOISE_DIR)/selftest_early,early decoder data,'hold slack -')
+	@$(call expect_failure,$(PIN) python3 -B scripts/io/io_noise.py $(IO_NOISE_ARGS) --corners fast --patterns hold_rise \
+	    --package-inductance 100 --out $(IO_NOISE_DIR)/selftest_100nH,100 nH package,'quiet high output')
+
 # The reset watch must fail where BIST takes the macros too early (the patched RTL with the
 # BIST controller's hold cut from six cycles to one, in the bench's bist run) and where the
 # sample FIFO is kept through a datapath hold (its reset no longer follows dp_run, in the
