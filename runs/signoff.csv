@@ -51,3 +51,29 @@ pnie_chip_eco1,setup_slack_ns,1.04059
 pnie_chip_eco1,synth_cells,53511
 pnie_chip_eco1,timed_endpoints,35061
 pnie_chip_eco1,wire_length_um,4.4618e+06
+pnie_chip_eco2,bench_cycles,455674
+pnie_chip_eco2,bench_idle_from_ns,14454
+pnie_chip_eco2,bench_idle_to_ns,543554
+pnie_chip_eco2,bench_pn420_frames_lost,0
+pnie_chip_eco2,bench_pn420_frames_out,3
+pnie_chip_eco2,bench_pn420_latency_cycles,23464
+pnie_chip_eco2,bench_pn420_passes,3
+pnie_chip_eco2,bench_pn945_frames_lost,0
+pnie_chip_eco2,bench_pn945_frames_out,3
+pnie_chip_eco2,bench_pn945_latency_cycles,28175
+pnie_chip_eco2,bench_pn945_passes,2
+pnie_chip_eco2,bench_workload_from_ns,1.6653e+06
+pnie_chip_eco2,bench_workload_to_ns,3.04547e+06
+pnie_chip_eco2,cell_area_um2,1.10688e+06
+pnie_chip_eco2,core_area_um2,4.22549e+06
+pnie_chip_eco2,die_area_um2,7.93549e+06
+pnie_chip_eco2,excepted_endpoints,690
+pnie_chip_eco2,exceptions,18
+pnie_chip_eco2,hold_slack_ns,0.102541
+pnie_chip_eco2,max_delays_ns,8.5
+pnie_chip_eco2,period_ns,8.547
+pnie_chip_eco2,power_mw,34.813
+pnie_chip_eco2,setup_slack_ns,1.04059
+pnie_chip_eco2,synth_cells,53511
+pnie_chip_eco2,timed_endpoints,66273
+pnie_chip_eco2,wire_length_um,4.46333e+06
