@@ -286,22 +286,28 @@ KIT_GDS := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell) $(call view,gds,sg
 
 gds: $(FINAL_GDS)
 
-# The kit's own LVS script on the hand-off GDS against the hand-off CDL, with the kit's
-# SPICE netlists of the cells and pads and the macros' CDL. Not part of make signoff: on
-# this die its extraction has run for hours on one core (the sign-off LVS compares the GDS
-# with the final DEF, and check_lvs_netlist holds the hand-off netlists to that DEF).
+# The kit's LVS deck in deep mode on the hand-off GDS against the hand-off CDL joined to the
+# kit's CDL views of the cells, pads and macros. Not part of make signoff, and it gives no
+# comparison on this chip: after 26 minutes of extraction the deck's purge of floating nets
+# ran for hours (run 22), so it runs on a copy without the fill, which --check holds to the
+# rule that no fill shape touches a drawn shape of its layer.
 KIT_LVS_DIR := build/kit_lvs
-KIT_LVS_INPUTS = $(KIT)/sg13g2_stdcell/spice/sg13g2_stdcell.spice $(KIT)/sg13g2_io/spice/sg13g2_io.spi \
+KIT_LVS_INPUTS = $(KIT)/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl $(KIT)/sg13g2_io/cdl/sg13g2_io.cdl \
     $(foreach size,$(SRAMS),$(KIT)/sg13g2_sram/cdl/RM_IHPSG13_1P_$(size)_c2_bm_bist.cdl) \
     $(HANDOFF_DIR)/bondpad_70x70.cdl $(HANDOFF_DIR)/$(DESIGN).cdl
-.PHONY: kit_lvs
+.PHONY: kit_lvs kit_lvs_cells
 kit_lvs:
 	@mkdir -p $(KIT_LVS_DIR)
 	python3 -B scripts/kit_lvs_netlist.py $(KIT_LVS_DIR)/$(DESIGN).cdl $(KIT_LVS_INPUTS)
-	cd $(KLAYOUT_TECH)/tech/lvs && $(PYTHON_EXE) run_lvs.py --layout=$(abspath $(HANDOFF_DIR))/$(DESIGN).gds \
-	    --netlist=$(abspath $(KIT_LVS_DIR))/$(DESIGN).cdl --run_dir=$(abspath $(KIT_LVS_DIR))/run --topcell=$(DESIGN) \
-	    --run_mode=deep > $(abspath $(KIT_LVS_DIR))/run_lvs.log 2>&1; \
-	    status=$$?; tail -n 20 $(abspath $(KIT_LVS_DIR))/run_lvs.log; exit $$status
+	$(PYTHON_EXE) -B scripts/lvs/strip_fill.py --check $(HANDOFF_DIR)/$(DESIGN).gds $(KIT_LVS_DIR)/$(DESIGN).gds
+	PDK_ROOT=$(PDK_ROOT) scripts/lvs/kit_lvs.sh $(KIT_LVS_DIR)/$(DESIGN).gds $(KIT_LVS_DIR)/$(DESIGN).cdl \
+	    $(DESIGN) $(KIT_LVS_DIR)/run deep
+
+# every kit cell that the chip places, alone against its own CDL view
+kit_lvs_cells:
+	grep -v '^#' tests/checks/kit_lvs/kit_cells.txt | { status=0; while read library cell mode; do \
+	    PDK_ROOT=$(PDK_ROOT) $(PIN) scripts/lvs/kit_cell_lvs.sh $$cell $$library $(KIT_LVS_DIR)/cells \
+	    --run_mode=$$mode || status=1; done; exit $$status; }
 
 # local density of the final GDS in the kit's 800 um windows, lowest and highest of each
 # layer with a local density rule (a report; the sign-off DRC's density deck judges them)

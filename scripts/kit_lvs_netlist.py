@@ -1,35 +1,125 @@
 #!/usr/bin/env python3
-"""Schematic netlist for the kit's own LVS script (run_lvs.py): the hand-off CDL with the
-kit's SPICE netlists of the standard cells and I/O cells and the CDL of each SRAM macro,
-in one file. The macros' CDL files each define the same shared subcircuits, which the
-script refuses to read twice, so every subcircuit is kept at its first definition."""
+"""Schematic netlist for the kit's LVS deck: the hand-off CDL joined to the kit's CDL views of
+the standard cells, pads and SRAM macros.
+
+Only the CDL views fit the hand-off CDL, which is written against them: the kit's SPICE
+netlist of the pads has another pin order, and its X cards for transistors name no
+subcircuit, so the deck's reader makes empty subcircuits of them that the comparison
+flattens away with the devices. Every call must therefore resolve to a subcircuit here.
+Every subcircuit is kept at its first definition, because the macros' CDL files each define
+the same shared cells."""
+import argparse
 import re
 import sys
 
+TAP_MODELS = {"ptap1", "ntap1"}
+POLY_RESISTORS = {"res_rppd": "rppd", "res_rsil": "rsil", "res_rhigh": "rhigh"}
 
-def main(output, *inputs):
-    seen, lines = set(), []
+
+def cards(path):
+    with open(path, errors="replace") as stream:
+        lines = stream.read().splitlines()
+    card = []
+    for line in lines:
+        if line.startswith("+") and card:
+            card.append(line)
+            continue
+        if card:
+            yield card
+        card = [line]
+    if card:
+        yield card
+
+
+def fields(card):
+    text = " ".join([card[0]] + [line[1:] for line in card[1:]])
+    return text.replace(" / ", " ").split()
+
+
+def rewrite(card, counts):
+    text = fields(card)
+    if not text:
+        return card
+    name = text[0]
+
+    # global nets: a CDL directive hidden in a comment, which the SPICE reader skips
+    if name.upper() == "*.GLOBAL":
+        counts["global"] = counts.get("global", 0) + 1
+        return [" ".join([".GLOBAL"] + text[1:])]
+
+    # poly resistors: the reader strips $[...] but knows the bare model names only
+    if name[:1].upper() == "R":
+        for tag, model in POLY_RESISTORS.items():
+            if any(f"$[{tag}]" in line for line in card):
+                counts["poly resistor"] = counts.get("poly resistor", 0) + 1
+                return [line.replace(f"$[{tag}]", model) for line in card]
+        return card
+
+    # taps: written as subcircuit calls in the kit's I/O CDL, extracted as devices
+    if name[:1].upper() == "X":
+        params = [item for item in text if "=" in item]
+        positional = [item for item in text[1:] if "=" not in item]
+        model = positional[-1] if positional else ""
+        if model.lower() in TAP_MODELS:
+            counts["tap"] = counts.get("tap", 0) + 1
+            return [" ".join(["R" + name[1:]] + positional + params)]
+    return card
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", default="pnie_chip", help="subcircuit that must be among the inputs")
+    parser.add_argument("output")
+    parser.add_argument("inputs", nargs="+")
+    args = parser.parse_args()
+    output, inputs = args.output, args.inputs
+
+    seen, defined_ports, lines, counts = set(), {}, [], {}
+    calls = []
     for path in inputs:
         keep = True
-        with open(path, errors="replace") as stream:
-            for line in stream.read().splitlines():
-                if re.match(r"\s*\.INCLUDE\b", line, re.I):
-                    raise SystemExit(f"kit_lvs_netlist: {path} includes another file; give it on the command line")
-                found = re.match(r"\s*\.SUBCKT\s+(\S+)", line, re.I)
-                if found:
-                    keep = found.group(1).upper() not in seen
-                    seen.add(found.group(1).upper())
+        for card in cards(path):
+            head = card[0]
+            if re.match(r"\s*\.INCLUDE\b", head, re.I):
+                raise SystemExit(f"kit_lvs_netlist: {path} includes another file; give it on the command line")
+            found = re.match(r"\s*\.SUBCKT\s+(\S+)", head, re.I)
+            if found:
+                subcircuit = found.group(1).upper()
+                keep = subcircuit not in seen
+                seen.add(subcircuit)
                 if keep:
-                    lines.append(line)
-                if re.match(r"\s*\.ENDS\b", line, re.I):
-                    keep = True
-    if "PNIE_CHIP" not in seen:
-        raise SystemExit("kit_lvs_netlist: no subcircuit pnie_chip among the inputs")
+                    defined_ports[subcircuit] = len(fields(card)) - 2
+            if keep:
+                card = rewrite(card, counts)
+                if card[0][:1].upper() == "X":
+                    calls.append((path, fields(card)))
+                lines.extend(card)
+            if re.match(r"\s*\.ENDS\b", head, re.I):
+                keep = True
+    if args.top.upper() not in seen:
+        raise SystemExit(f"kit_lvs_netlist: no subcircuit {args.top} among the inputs")
+
+    # every call must name a subcircuit of the joined netlist, with its pin count
+    faults = {}
+    for path, call in calls:
+        positional = [item for item in call[1:] if "=" not in item]
+        master = positional[-1].upper() if positional else ""
+        if master not in defined_ports:
+            faults.setdefault(f"{path}: no subcircuit {master.lower()}", call[0])
+        elif len(positional) - 1 != defined_ports[master]:
+            faults.setdefault(f"{path}: {master.lower()} called with {len(positional) - 1} pins, defined with "
+                              f"{defined_ports[master]}", call[0])
+    if faults:
+        for fault, example in sorted(faults.items()):
+            print(f"kit_lvs_netlist: {fault} (first at {example})", file=sys.stderr)
+        raise SystemExit(f"kit_lvs_netlist: {len(faults)} kinds of unresolved calls")
+
     with open(output, "w") as stream:
         stream.write(f"* generated by scripts/kit_lvs_netlist.py from {len(inputs)} netlists\n")
         stream.write("\n".join(lines) + "\n")
-    print(f"kit_lvs_netlist: {len(seen)} subcircuits in {output}")
+    rewritten = ", ".join(f"{count} {kind} cards" for kind, count in sorted(counts.items())) or "no cards"
+    print(f"kit_lvs_netlist: {len(seen)} subcircuits, {len(calls)} calls, {rewritten} rewritten, in {output}")
 
 
 if __name__ == "__main__":
-    main(*sys.argv[1:])
+    main()
