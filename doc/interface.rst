@@ -99,7 +99,10 @@ Ports
    * - ``scan_en``
      - in
      - static
-     - Scan shift enable in scan mode. Must be low in functional mode.
+     - Scan shift enable in scan mode, low for the capture edge of a scan test. Must be
+       low in functional mode. From release 1.4 it may change from a ``clk`` edge to 10 ns
+       after it, the capture edge included; release 1.3 needs it to rise at least 2.2 ns
+       after the capture edge.
 
 Sample bus
 ----------

@@ -539,11 +539,15 @@ reset (``CONTROL[2]``) holds the ADC capture and the FIFO alone. The SPI shift l
 reset while ``spi_cs_n`` is high, and after ``rst_n`` until ``spi_cs_n`` has been high once.
 The interface document gives what each reset clears.
 
-There are two timing modes. ``func`` is the application. ``scan`` is scan shift:
+There are three timing modes. ``func`` is the application. ``scan`` is scan shift:
 ``test_mode`` and ``scan_en`` are 1, every flip-flop is clocked from pad ``clk`` at 25 MHz
 through the test clock muxes, and eight chains run from ``adc_data[7:0]`` to
 ``dec_data[7:0]``. The test clock mux of each inverted domain stands after the local
-inverter, so every flip-flop shifts on the rising edge of ``clk``.
+inverter, so every flip-flop shifts on the rising edge of ``clk``. ``capture`` is the
+capture cycle of a stuck-at test: ``test_mode`` is 1 and ``scan_en`` falls after the last
+shift edge, stays low for one rising edge of ``clk`` and rises again, at any time from the
+edge to 10 ns after it, as every tester input may. The functional domains then meet on one
+clock through different branches of the tree, and every path between them is timed.
 
 Power
 -----
@@ -731,6 +735,31 @@ must be discarded, and BIST must find every memory enable low for at least two c
 E2, every loss event (a gap, a sample reset, a datapath reset, a mode change, a BIST run and
 a failed lock check) must set bit 2 when the chip is locked and only then. Each check must
 fail on release 1.2's RTL and pass on the patched RTL and on the ECO netlist with delays.
+
+Revision 1.4
+------------
+
+Revision 1.4 is a metal-only ECO on release 1.3 (run 15, d9a59fa). The capture mode, timed
+for the first time in the tape-out review of release 1.3, failed hold from ``scan_en`` (E4):
+the capture edge reaches the nearest scan flops 3.39 ns after ``clk`` at its pin at the slow
+corner, while a ``scan_en`` change at that edge reaches their enables in 1.04 ns, so those
+flops would take their scan input in place of their functional data. Hold was -2.066,
+-1.384 and -0.984 ns at the slow, typical and fast corners, at 1,077 to 1,741 of the 9,124
+scan-enable pins, and no other path of the mode failed.
+
+The fix delays the whole scan-enable tree at its root. The pad's net is cut after the pad
+and led through eight spare groups near the pad at the south gap, each a ``mux2`` as a
+buffer (its select stays tied low), a ``nand2`` with both inputs joined, a ``nor2`` with one
+input left on its tie and the ``inv2``, three inversions a group, and the last inverter
+drives the first cells of the old tree. The groups are the eight nearest to the pad with
+every gate free, visited from the pad each to the next nearest. That adds about 3.4 ns at
+the slow corner and 1.4 ns at the fast one, while the enable's setup keeps about 14 ns of
+its 40 ns period. The RTL does not change, since the line is logically a buffer, and the
+functional and shift modes hold ``scan_en`` by case analysis.
+
+The ECO starts from release 1.3's ECO database, which make rebuilds and holds to run 15's
+digest, and keeps its cells, places, clock tree, pins and top metals. The new wires stay on
+Metal2 to Metal4, as in release 1.3. The spare check takes the list of both ECOs' spares.
 
 Known limitations
 -----------------
