@@ -409,3 +409,75 @@ configuration.
        whole sample or zeros.
      - The patched testbench on the RTL and on the ECO netlist with delays. Run 15: passes
        with the slow corner's delays; fails on release 1.2's final netlist (run 16).
+
+Review of the tape-out review of release 1.3
+--------------------------------------------
+
+The plan for the tape-out review of release 1.3 (device LVS, electromigration, scan capture
+and the I/O supplies) was reviewed against release 1.3's constraints, clock and reset RTL,
+power grid script, integration notes and run records, the kit's technology LEF and LVS deck,
+and the sign-off command's help (T1 to T4). E4 was then found by the capture mode's first
+timing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - ``dec_clk`` rises with about twelve other outputs while ``dec_csi[0]`` falls alone.
+       The droop slows the clock's pad and leaves the lone bit's, so the data can change
+       before the clock at the pins, where run 14 left +0.173 ns of hold at the fast corner.
+       Judging the push-out of the last output edge misses this.
+     - serious
+     - The analysis reports the skew at the pins between ``dec_clk`` and each data pin on
+       the same edge, against the 8.5 ns setup and 0 ns hold budgets, with the worst
+       patterns, at the slow and the fast corner, at a stated package inductance.
+     - ``make io_noise`` at both corners with 5 nH and 0.2 Ohm a pin, and ``make io_noise_selftest``. Run 23: hold at the pins +0.164 ns (fast, the clock rising with ``dec_csi[0]`` falling alone) and +0.188 ns (with the majority), setup +3.052 ns (slow); the check fails on early data (-0.263 ns) and on a 100 nH package. The package requirement of 5 nH a pin is in the integration notes.
+   * - T2
+     - The kit's deck reports a device mismatch inside an I/O cell's ESD diode, where
+       extraction already stalls, and the plan called that cause stated and the target met.
+     - serious
+     - Only a reported match passes. A mismatch blamed on a kit cell is first shown on that
+       cell alone against its own netlist, and until it is gone the checklist's device LVS
+       item is not met.
+     - ``make kit_lvs`` and ``make kit_lvs_cells``. Run 22: no comparison in three attempts (the deck's purge of floating nets after 26 minutes of extraction did not end), and every pad, corner and filler cell and every SRAM macro of the kit fails the deck alone. Open in ``signoff/pending``, and the checklist's device LVS item is not met.
+   * - T3
+     - The technology LEF gives 0.4 for Via1 to Via4, 1.4 for TopVia1 and 10 for TopVia2.
+       Read as mA per um2 a 0.19 um Via1 cut carries 14 uA, read as mA per cut 0.4 mA, a
+       factor of 28. A narrowed strap, the only failing input planned, exercises no via.
+     - serious
+     - Each layer's limit, unit and temperature come from the kit's process specification
+       (per cut for the cut layers, 105 C) and are derived in the run record. The check must
+       fail on a narrowed strap and on a via stack cut to one cut.
+     - ``make em_report`` on release 1.3's and 1.4's layouts and ``make em_selftest``. Run
+       20: worst ratio 0.040 on the grid (Metal5 at the clock root), 0.026 a cut on the
+       rail-to-strap stacks, 0.064 on the signal nets; the check fails on the narrowed
+       strap (2.079) and on the one-cut stack (1.039) at the places changed. Run 24: the
+       same on release 1.4.
+   * - T4
+     - The shift constraints hold ``scan_en`` at 1 and the planned capture constraints held
+       it at 0, so the path from the ``scan_en`` pad to 9,124 scan-enable pins is timed in
+       no mode.
+     - serious
+     - The capture constraints hold ``test_mode`` alone by case analysis and time
+       ``scan_en`` as a tester input with the shift budgets.
+     - The sign-off command's timing of the ``capture`` mode at every corner, and ``make
+       capture_report`` by class. Run 18: release 1.3 fails hold at 1,077 to 1,741
+       scan-enable pins (E4). Run 24: release 1.4 passes.
+   * - E4
+     - The capture edge reaches the nearest scan flops 3.39 ns after ``clk`` at its pin
+       (slow corner), and a ``scan_en`` change at that edge reaches their enables in 1.04 ns,
+       so they take their scan input in place of their functional data. Hold -2.066, -1.384
+       and -0.984 ns at the slow, typical and fast corners.
+     - serious
+     - Release 1.4, metal only: the pad's net is led through eight spare groups near the
+       pad (32 gates as buffers and inverters), which delay the whole tree by 3.4 ns at the
+       slow corner and 1.4 ns at the fast one. No cell is added, and setup keeps 14 ns.
+     - The capture mode in the release run of release 1.4's configuration, with ``frozen``
+       and the mask comparison against release 1.3. Run 24: setup +13.773 ns and hold +0.348, +0.191, +0.103 ns at the slow, typical and fast corners, the scan enable's hold +1.348, +0.704, +0.353 ns; 0 cells changed, ``frozen`` 11 of 11; masks Metal2 to Metal4 and Via1 to Via3 against release 1.3.
+
