@@ -189,3 +189,73 @@ a figure that the stage does not give.
      - n/a
      - n/a
      - 009_revision_1_3.rst
+   * - 18
+     - 8207f8b
+     - the capture mode timed on release 1.3's layout: hold fails from ``scan_en`` at 1,077 to 1,741 scan-enable pins at every corner (E4), nothing else fails
+     - +1.041 (func); capture setup +17.319
+     - 0
+     - -0.984 (capture, fast; -2.066 slow)
+     - n/a
+     - n/a
+     - 1,106,882
+     - 010_tape_out_review.rst
+   * - 19
+     - 7b5ad28
+     - revision 1.4's ECO in the working build with 4, 8 and 10 spare groups on ``scan_en``; 8 taken, and the sign-off command's layout, logic and timing checks pass on it
+     - +1.041
+     - 0
+     - +0.103 (fast; ``scan_en`` +0.452)
+     - 0
+     - 0 (router)
+     - 1,106,882
+     - 010_tape_out_review.rst
+   * - 20
+     - a51fdb9
+     - electromigration of release 1.3's and 1.4's grid and signal nets at 1.25 times the workload: worst 0.040 of the limit; the check fails on its two planted inputs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 010_tape_out_review.rst
+   * - 21
+     - f1df276
+     - scan chain file, STIL protocol and capture simulation on release 1.3's hand-off netlist: 35,453 bits compared, none wrong
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 010_tape_out_review.rst
+   * - 22
+     - 509eff6
+     - the kit's LVS deck on release 1.3's GDS: no comparison in three attempts (purge of floating nets after the extraction); 19 of the 72 kit cells the chip places fail the deck alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 010_tape_out_review.rst
+   * - 23
+     - 43e4136
+     - I/O supply noise at 5 nH a pin, slow and fast corners: decoder bus hold +0.164 ns and setup +3.052 ns at the pins; the check fails on its two bad inputs
+     - n/a
+     - n/a
+     - +0.164 (at the pins)
+     - n/a
+     - n/a
+     - n/a
+     - 010_tape_out_review.rst
+   * - 24
+     - b38593f
+     - release run of revision 1.4 from an empty build: releases 1.2 and 1.3 rebuilt to their DEFs, the ECO on ``scan_en`` (32 spares, 49 nets), SIGNOFF PASS of its configuration with the capture mode; DRC with the extra rule decks clean (863 rules); every project check passes
+     - +1.041 (sign-off)
+     - 0
+     - +0.103 (fast, every mode)
+     - 0
+     - 0 (router, the release run's decks and the extra decks)
+     - 1,106,882
+     - 010_tape_out_review.rst
