@@ -18,7 +18,9 @@ case are checks of the release run, and ``make check_*`` names the project's own
 which ``make signoff`` runs on the final layout. A row that states a fact of an earlier
 release names its run (run 8 for release 1.0, run 12 for release 1.1), and a row whose
 result no run has produced says so. Release 1.3, the metal-only ECO on release 1.2, is judged in
-the last section against the same rows and its own, with the results of run 15.
+its own section against the same rows and its own, with the results of run 15, and release
+1.4, the second metal-only ECO, with the tape-out review's items in the last section, with
+the results of runs 18 to 24.
 
 Sign-off as a whole
 -------------------
@@ -515,7 +517,8 @@ Test
      - Shift through every chain at 25 MHz
      - Every chain shifts exactly, and a cut chain is caught
      - ``make check_scan_shift``, run 14
-     - Capture is not timed, and no test patterns are generated.
+     - Capture is timed in the ``capture`` mode from release 1.4 (last section). No test
+       patterns are generated.
    * - Memory BIST on the final netlist
      - Passes in simulation
      - Passes
@@ -615,3 +618,112 @@ itself. Names in lower case are checks of the ECO's configuration.
      - ``SIGNOFF PASS``, 31 passed, 3 not applicable; extra rule decks clean (863 rules, no counted marker); every
        project check passed
      - Release run of the ECO's configuration and the project's checks, run 15
+
+Tape-out review and revision 1.4
+--------------------------------
+
+The tape-out review adds four items that no earlier release ran: the timing of the scan
+capture cycle, device-level LVS with the kit's own deck, electromigration, and switching
+noise on the I/O supplies. The capture cycle failed on release 1.3, and revision 1.4, a
+second metal-only ECO on release 1.3's database, fixes it. Revision 1.4 is judged by its own
+configuration (``signoff/pnie_chip_eco2.toml``) with the locked limits, now with the
+``capture`` mode, and a frozen table against release 1.3's ECO database. Its results come
+from run 24 (commit b38593f), a ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone
+with an empty build folder, which rebuilt release 1.2's final database and release 1.3's
+ECO database (each DEF equal to its release run's), built revision 1.4's ECO on it, and ran
+the recording run, the release run (``SIGNOFF PASS pnie_chip_eco2: 31 passed; not applicable: rebuilt, levels, faults``), the DRC run with the kit's extra rule decks
+and every project check on the new layout. The items that run outside ``make signoff`` name
+their own runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - Item
+     - Target
+     - Result
+     - Check
+   * - Capture cycle (T4, E4)
+     - The ``capture`` mode, ``test_mode`` held and ``scan_en`` a tester input (0 to 10 ns,
+       40 ns), with no negative setup or hold slack at any corner and no exception on a
+       capture path; every failing path listed by class and fixed at its cause
+     - Release 1.3 failed hold at 1,077, 1,379 and 1,741 scan-enable pins (-2.066, -1.384,
+       -0.984 ns; run 18), and nothing else failed. Release 1.4: setup +13.773, +18.373,
+       +18.853 ns and hold +0.348, +0.191, +0.103 ns at the slow, typical and fast
+       corners; the scan enable's hold +1.348, +0.704, +0.353 ns; worst crossing +0.127 ns
+       (fast)
+     - ``slack`` of the release run with the ``capture`` mode, and ``make capture_report``
+       by class on its extraction, run 24
+   * - Scan test hand-off
+     - Scan chains (order, length, scan-in and scan-out pins) and a load, capture and unload
+       protocol with the pin states of ``test_mode``, ``scan_en`` and ``rst_n``; its sequence
+       simulated on the final netlist, every unloaded bit against its flop's D at the capture
+       edge
+     - ``pnie_chip.scan_chains`` and ``pnie_chip.stil`` in the hand-off; 8 chains of 1,141 (4) and 1,140 (4) flops with 58 lock-up latches; 35,453 bits compared in 4 patterns, none wrong, 496 flops behind the SRAMs masked; the selftest's four bad inputs fail
+     - ``make check_scan_capture`` and ``make check_scan_capture_selftest``, run 24. No ATPG
+       tool is installed, so no patterns and no fault coverage.
+   * - Device-level LVS (T2)
+     - The kit's LVS deck reports a match on the handed-off GDS against the hand-off CDL
+     - **Not met.** No comparison in three attempts: the deck extracts the chip in 26
+       minutes and then stays in its purge of floating nets; every pad, corner and filler
+       cell and every SRAM macro of the kit fails the deck alone against its own CDL view.
+       Open in ``signoff/pending``.
+     - ``make kit_lvs``, ``make kit_lvs_cells``, run 22
+   * - Electromigration (T3)
+     - At 1.25 times the workload's current, no grid or signal wire or via above the
+       process specification's DC limit (per cut for the cut layers, 105 C); the check
+       fails on a narrowed strap and on a one-cut via stack
+     - Worst 0.040 (Metal5 at the clock root), 0.026 a cut (Via1 under the clock root),
+       0.024 (macro supply vias), 0.019 (ring joints at the pads), 0.064 (signal nets); the
+       two failing inputs fail at 2.079 and 1.039
+     - ``make em_report`` and ``make em_selftest``, runs 20 and 24
+   * - I/O supplies and decoder bus (T1)
+     - At a stated package, the skew at the pins between ``dec_clk`` and each data pin
+       within the 8.5 ns setup and 0 ns hold budgets at the slow and fast corners, the
+       bounce, droop and quiet-pin noise reported, and the package inductance stated as a
+       requirement
+     - At 5 nH and 0.2 Ohm a pin: hold +0.164 ns (fast), setup +3.052 ns (slow); IOVSS
+       bounce up to 0.96 V, IOVDD droop up to 0.59 V, quiet low output 0.42 V against
+       0.8 V, 0.45 V left at the sample inputs; I/O ring static drop 0.27 mV. Requirement of
+       at most 5 nH a pin in the integration notes.
+     - ``make io_noise``, ``make io_ring_drop`` and ``make io_noise_selftest``, run 23
+   * - Delay-mode stops at every corner
+     - The patched bench's stops in delay mode at the typical and fast corners too
+     - Every stop at the four divider phases, in 3 runs at each of the slow, typical and fast corners: the bus stable 8.5 ns before every capturing edge (``dec_clk`` 8.353, 5.179 and 3.557 ns after ``clk``)
+     - ``make eco_delays`` (slow, typical and fast SDF of release 1.4), run 24
+   * - Cells
+     - None added, removed, moved or resized
+     - 0, 0, 0, 0; 65,329 cells
+     - ``goals``, ``frozen``, run 24
+   * - Base layers and placement
+     - Base layers, placement, clock tree, ports, pins, pin order and outline of release
+       1.3's ECO database, and the top metals with their vias, unchanged
+     - 11 of 11 items with 0 changes; 49 nets rerouted, no other net's routing changed
+       (``make eco2_routes``)
+     - ``frozen``, run 24
+   * - Masks
+     - Only metal and via masks change, and each changed layer is listed
+     - Changed against release 1.3: Metal2, Metal3, Metal4 (drawing and fill), Via1, Via2,
+       Via3. Unchanged: every base layer, Metal1, Via4, Metal5, TopVia1, TopMetal1,
+       TopVia2, TopMetal2.
+     - ``make eco2_layers``, run 24
+   * - Spare cells
+     - The used spares keep their names and are listed; the rest make up 1.5% of the
+       instances with every cell within 150 um of a group
+     - 38 used and listed under their names (6 of release 1.3, 32 of release 1.4); 1,024 free, 1.57%, farthest cell 144.6 um
+     - ``make check_spares`` with the list of both ECOs, run 24
+   * - ECO start
+     - Release 1.4 starts from the ECO database that release 1.3 signed off
+     - The rebuilt ECO DEF has run 15's digest
+     - ``make eco2_start_check``, run 24
+   * - Release 1.3's targets on release 1.4's layout
+     - Every row of the earlier sections
+     - Worst setup +1.041 ns, hold +0.103 ns; IR drop 0.16% and 0.14%; idle power 5.4%; utilization 51.55%; decap 95.07%, 4.557 nF; scan 8 chains; BIST on the final netlist passes; DRC main and density decks clean, LVS 27 of 27; latencies 23,464 and 28,175 cycles; mutants 29 of 30 and 17 of 20
+     - Release run and project checks of run 24
+   * - Sign-off
+     - ``SIGNOFF PASS`` of release 1.4's configuration with the release bars, the kit's extra
+       rule decks clean, and every project check passing
+     - ``SIGNOFF PASS``, 31 passed, 3 not applicable; extra rule decks clean (863 rules, no
+       counted marker, 4,118 s); every project check passed. Device LVS with the kit's deck
+       is the one item not met, listed in ``signoff/pending``.
+     - Release run of ``pnie_chip_eco2`` and the project's checks, run 24

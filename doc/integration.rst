@@ -26,12 +26,22 @@ were split and their old Metal5 pieces removed. Every base layer, Metal1, TopVia
 TopMetal1, TopVia2 and TopMetal2, their fill, pins and texts are unchanged, so a mask set of
 release 1.2 is reused for all of them.
 
+Release 1.4 is a second metal-only ECO, on release 1.3. It leads ``scan_en`` from its pad
+through a delay line of 32 spare gates, so that the tester may raise ``scan_en`` at the
+capture edge itself, as the scan budgets allow (Test). The function, the pins, the die, the
+bond pads and the bonding diagram are those of release 1.3. Its figures come from run 24
+(commit b38593f), the release run of its configuration from an empty build. Release 1.4
+changes these masks of release 1.3 (``make eco2_layers``, run 24): Metal2, Metal3 and Metal4
+with their fill, and Via1, Via2 and Via3. Metal1, Metal5, Via4, the top metals and every base
+layer are those of release 1.3.
+
 Hand-off views
 --------------
 
-``make signoff`` builds every view into ``build/handoff/`` beside the sign-off run, and
-``make handoff`` builds them alone. Release 1.3 hands off the same set, made in the same way
-from the ECO's database into ``build/handoff_eco/`` (``make handoff RELEASE_STAGE=eco``):
+``make handoff`` builds every view of a release into its own folder: release 1.2's into
+``build/handoff/``, release 1.3's into ``build/handoff_eco/`` (``RELEASE_STAGE=eco``) and
+release 1.4's into ``build/handoff_eco2/`` (``RELEASE_STAGE=eco2``), which ``make signoff``
+builds beside the sign-off run:
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +62,10 @@ from the ECO's database into ``build/handoff_eco/`` (``make handoff RELEASE_STAG
      - Extracted parasitics of each corner
    * - ``pnie_chip.v``
      - Routed netlist without the pad ring's physical cells
-   * - ``pnie_chip.func.sdc``, ``pnie_chip.scan.sdc``
-     - Constraints of the two modes
+   * - ``pnie_chip.func.sdc``, ``pnie_chip.scan.sdc``, ``pnie_chip.capture.sdc``
+     - Constraints of the three modes (the capture mode's from release 1.4's hand-off on)
+   * - ``pnie_chip.scan_chains``, ``pnie_chip.stil``
+     - Scan chains and test protocol (Test), from release 1.4's hand-off on
    * - ``pnie_chip.pads.txt``
      - Pad list in bond order, read from the port labels of the final GDS
 
@@ -130,13 +142,85 @@ resistor, so every input must be driven or tied on the board.
 
 Every supply pad must be bonded. The static drop of 0.16% on VDD and 0.14% on VSS at the
 workload's power (run 14) holds with every core supply pad fed. The free row sites hold
-4.56 nF of decap cells between VDD and VSS (specification, Power). IOVDD and IOVSS were not
-analysed for drop or for simultaneous switching of the outputs.
+4.56 nF of decap cells between VDD and VSS (specification, Power). At the workload the
+outputs draw 2.7 mA from IOVDD on average, and the I/O rings drop 0.27 mV (0.008%) on IOVDD
+and 0.24 mV on IOVSS (run 23).
+
+I/O supplies and package
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The package must keep every signal and supply pin at or below 5 nH and 0.2 Ohm, which is
+typical of a 64-lead wire-bonded package for this die. The board decouples IOVDD at each
+supply pin. At that package, with the decoder outputs switching into 10 pF at the fast
+corner, IOVDD droops by up to 0.59 V and IOVSS rises by up to 0.96 V (all 15 outputs
+falling), and the pins keep these margins (transient simulation with the kit's I/O cells,
+run 23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - At 5 nH and 0.2 Ohm a pin
+   * - Quiet low output (FPGA's VIL 0.8 V)
+     - at most 0.42 V
+   * - Quiet high output (FPGA's VIH 2.0 V)
+     - at least 3.30 V at the fast corner, 2.94 V at the slow one
+   * - Sample-bus inputs
+     - 0.45 V left to the input cell's trip point (0.61 V at the pad, fast corner)
+   * - Decoder bus hold at the pins
+     - +0.164 ns or more
+   * - Decoder bus setup against 8.5 ns
+     - +3.05 ns or more
+
+A quiet low output reaches 0.64 V at 10 nH, so a package above 5 nH a pin must be simulated
+again before it is accepted. The simulation leaves out mutual inductance between bond wires
+and the package's capacitance.
 
 At the typical corner the sustained PN945 workload draws 34.81 mW, 9.05 mW of it in the I/O
 cells driving their 10 pF loads, and the idle chip (clocks running, no samples) draws
 4.91 mW, 3.63 mW of it in the I/O cells (run 14). Both come from simulations without cell
 delays, so glitch power is not included.
+
+Electromigration margins
+------------------------
+
+The core grid and every routed signal net were checked for electromigration at 1.25 times
+the current of the sustained PN945 workload, the IR-drop limit's condition, against the DC
+limits of the kit's process specification (SG13G2 Process Specification, Maximum Current
+Densities), which hold for 11 years at 105 C. The technology LEF gives the cut layers' limits
+in an area unit, but the specification states them per cut: 0.4 mA for a Via1 to Via4 cut,
+1.4 mA for TopVia1 and 10 mA for TopVia2. Metal1 carries 1 mA per um of width (0.36 mA flat
+below 0.36 um), Metal2 to Metal5 2 mA per um (0.6 mA flat below 0.3 um), TopMetal1 15 and
+TopMetal2 16 mA per um. The worst ratios of current to limit on release 1.4's layout, which
+are those of release 1.3 (run 20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Worst ratio
+     - Where
+   * - Grid wires
+     - 0.040
+     - Metal5 at the clock root, (1414, 1459) um
+   * - Rail-to-strap via stacks
+     - 0.026 a cut
+     - Via1 under the clock root's large buffers
+   * - Macro supply vias
+     - 0.024
+     - TopVia1 over the spectrum macro
+   * - Ring joints at the supply pads
+     - 0.019
+     - TopMetal1 next to the east VSS pad
+   * - Signal nets
+     - 0.064
+     - a 163 fF clock leaf net at 117 MHz, Metal1 of 0.16 um
+
+The grid therefore carries 24 times the judged current before any wire or via reaches its
+limit. The I/O supply rings inside the kit's pad cells, the board loads on the pad cells
+(up to 0.97 mA average on ``dec_clk``) and peak or RMS currents are outside this check.
+``make em_report`` gives the figures, and ``make em_selftest`` shows the check failing on a
+narrowed strap and on a one-cut via stack.
 
 Power-up and reset
 ------------------
@@ -288,9 +372,11 @@ Every input was timed as driven by the kit's ``sg13g2_buf_4``, and slower board 
 not analysed.
 
 The decoder bus gives the FPGA no hold time at the pins. In run 14 its data changed at the
-earliest 0.173 ns after the ``dec_clk`` edge (fast corner, ``dec_csi[0]``). The board must
-therefore match the trace lengths of ``dec_clk`` and its data, and the FPGA must capture
-with a hold requirement of at most 0 ns at its pins.
+earliest 0.173 ns after the ``dec_clk`` edge (fast corner, ``dec_csi[0]``). With the package
+above and the bus switching, the earliest change was 0.164 ns after the edge (``dec_clk``
+rising while ``dec_csi[0]`` falls alone, run 23). The board must therefore match the trace
+lengths of ``dec_clk`` and its data, and the FPGA must capture with a hold requirement of at
+most 0 ns at its pins.
 
 SPI access
 ----------
@@ -336,7 +422,7 @@ Scan
      - 1 for the whole test. Every flip-flop is clocked by ``clk`` and every reset comes
        from ``rst_n``.
    * - ``scan_en``
-     - 1 to shift.
+     - 1 to shift, 0 for the capture edge.
    * - ``clk``
      - Shift clock, at up to 25 MHz (40 ns).
    * - ``rst_n``
@@ -350,8 +436,18 @@ Eight chains of 1,140 and 1,141 flip-flops hold all 9,124 flip-flops of the desi
 final netlist). The 236 scan flip-flops of the spare cells are on no chain. Every flip-flop
 shifts on the rising edge of ``clk``, and no chain inverts its data. The longest chain loads
 in 1,141 shift cycles, 45.6 us at 25 MHz. Shift through every chain was simulated on the
-final netlist in run 14. Sign-off times shift only. A capture cycle (``scan_en`` low with
-``test_mode`` high) was not timed, and the project generates no test patterns.
+final netlist in run 14.
+
+Sign-off times shift in the ``scan`` mode, with ``scan_en`` held at 1, and the capture cycle
+in the ``capture`` mode, with ``test_mode`` alone held and ``scan_en`` timed as a tester input
+with the same budgets as every other input. In that cycle every test clock mux selects
+``clk``, so the paths between the functional domains are timed as paths on one clock, with
+no exception. On release 1.3 the capture cycle failed hold from ``scan_en`` at 1,077 to 1,741
+scan-enable pins, by up to 2.07 ns at the slow corner (run 18): a tester that raised
+``scan_en`` at the capture edge would have changed the nearest flops' enables before their
+capture edge. Release 1.4 leads ``scan_en`` through a delay line of spare gates, and its
+capture mode passes at every corner (run 24, with the figures in the run record). A tester
+of release 1.3 must raise ``scan_en`` at least 2.2 ns after the capture edge at the pin.
 
 The scan constraints time every input but ``clk`` against the rising edge of ``clk`` at its
 pin, with an input delay of at most 10 ns and at least 0 ns, and leave the tester 10 ns of
@@ -368,6 +464,209 @@ through the scan test still meets the rule for that pin.
 ``adc_clk`` and ``spi_sclk`` are not used in scan mode. After a scan test, ``test_mode`` and
 ``scan_en`` go low and ``rst_n`` is pulsed before the chip is configured, because shifting
 leaves test data in every register.
+
+Scan test hand-off
+~~~~~~~~~~~~~~~~~~
+
+Every flip-flop of the core is an ``sg13g2_sdfrbpq_1`` on one of eight scan chains, from
+``adc_data[7:0]`` to ``dec_data[7:0]``. With ``test_mode`` high, every test clock mux selects
+the ``clk`` pin, every reset bypass takes ``rst_n``, every unit clock gate is open and
+``dec_data[7:0]`` show the ends of the chains. The chains shift on the rising edge of
+``clk`` while ``scan_en`` is high, and a capture is one rising edge with ``scan_en`` low.
+Two files describe this to an ATPG tool. ``scripts/sim/scan_chains.py`` writes both from the
+hand-off netlist, and their first lines name that netlist and its SHA-256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Content
+   * - ``pnie_chip.scan_chains``
+     - For each chain its scan-in and scan-out pin, its length, its lock-up latches and its
+       output polarity, then its flops in shift order from the scan input, with the lock-up
+       latches in place. Flops that must be masked in capture are marked ``macro``. The
+       file's comment lines give the format.
+   * - ``pnie_chip.stil``
+     - Test protocol in STIL (IEEE 1450): signals and groups, the chains with their cells,
+       the tester cycle, the ``test_setup`` macro and the ``load_unload`` (with ``Shift``)
+       and ``capture`` procedures.
+
+.. list-table:: Chains of release 1.4
+   :header-rows: 1
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flops
+     - Lock-up latches
+   * - 0 to 3
+     - ``adc_data[0]`` to ``[3]``
+     - ``dec_data[0]`` to ``[3]``
+     - 1,141 each
+     - 3, 1, 8, 10
+   * - 4 to 7
+     - ``adc_data[4]`` to ``[7]``
+     - ``dec_data[4]`` to ``[7]``
+     - 1,140 each
+     - 9, 10, 10, 7
+
+No chain inverts its data. A load or unload takes 1,141 shift cycles, and the 1,140-flop
+chains drop the first bit of each load. A lock-up latch (``scan_lockup_<chain>_<n>``, an
+``sg13g2_dllrq_1``) stands where a chain passes between clock-gate branches or muxed clock
+trees. It is transparent while its launching flop's clock is low and holds no bit, so an
+ATPG tool treats it as part of the scan path.
+
+Tester cycle
+^^^^^^^^^^^^
+
+Shift and capture use the same 40 ns cycle (25 MHz). ``clk`` rests high between pulses, so
+each pulse is 20 ns low and 20 ns high, the waveform that the scan constraints time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Time in the cycle
+     - Against the rising edge of ``clk``
+   * - Every input but ``clk`` changes
+     - 0 ns
+     - 5 ns after the previous edge (budget 0 to 10 ns)
+   * - ``clk`` falls
+     - 15 ns
+     -
+   * - Outputs are strobed
+     - 25 ns
+     - 10 ns before the edge (budget 10 ns)
+   * - ``clk`` rises (shift or capture edge)
+     - 35 ns
+     -
+
+The capture procedure is one cycle. ``scan_en`` falls 5 ns after the last shift edge and
+has 30 ns to reach every scan-enable pin before the capture edge. It rises in the first
+cycle of the next ``load_unload``, 5 ns after the capture edge. Release 1.4's capture mode
+meets hold with ``scan_en`` rising at the capture edge itself, so the 5 ns are margin.
+
+Pin states
+^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - ``test_setup``
+     - ``load_unload``
+     - ``capture``
+   * - ``test_mode``
+     - 1
+     - 1
+     - 1
+   * - ``rst_n``
+     - 0, then 1
+     - 1
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0
+   * - ``clk``
+     - 0, then 1
+     - one pulse a cycle
+     - one pulse
+   * - ``adc_data[7:0]``
+     - 0
+     - scan data in
+     - set by the ATPG tool
+   * - ``adc_data[9:8]``, ``adc_valid``, ``spi_mosi``
+     - 0
+     - 0
+     - set by the ATPG tool
+   * - ``adc_clk``, ``spi_sclk``, ``bist_start``
+     - 0
+     - 0
+     - 0
+   * - ``spi_cs_n``
+     - 1
+     - 1
+     - 1
+   * - ``dec_data[7:0]``
+     - not strobed
+     - scan data out
+     - strobed
+   * - Every other output
+     - not strobed
+     - not strobed
+     - strobed
+
+``test_setup`` raises ``test_mode`` with ``clk`` low, so no test clock mux makes a rising
+edge, then raises ``clk`` to its resting level and releases ``rst_n``. ``rst_n`` held high
+keeps the clear of the 2,562 flops that have one inactive through every load, capture and
+unload. In test mode ``adc_clk`` and ``spi_sclk`` reach only the unselected inputs of the test
+clock muxes, and they are held low to keep the functional trees quiet. ``spi_cs_n`` and
+``bist_start`` each reach only the first stage of their synchronizer and are held at their
+idle levels, which gives up only the faults on those two pad paths.
+
+Masked flops
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 54
+
+   * - Flops
+     - Count
+     - Treatment in capture
+   * - Read registers of the nine SRAM macros (64 for each frame buffer and the CIR
+       memory, 32 for the FFT workspace, 16 for the spectrum)
+     - 496
+     - Masked. Their D is the macro's read data, which depends on its contents. The macros
+       are modelled as black boxes with unknown outputs, and these flops are the only ones
+       that such an output reaches.
+   * - First stages of the 15 synchronizers
+     - 15
+     - Compared. In test mode each takes a flop on ``clk``, a held pin or a constant.
+   * - Flops with an asynchronous clear
+     - 2,562
+     - Compared. Every clear follows ``rst_n``, which stays high.
+   * - Spare-cell flops
+     - 236
+     - On no chain. Clock and clear are tied low and the outputs are unconnected.
+
+The ten clock-gate latches are forced open by ``test_mode``. The macros themselves are
+tested by memory BIST, not by scan.
+
+Protocol simulation
+^^^^^^^^^^^^^^^^^^^
+
+``make check_scan_capture`` runs the protocol's sequence on the hand-off netlist in the
+simulator, four-state at zero delay with the kit's cell and macro models: ``test_setup``,
+four pseudo-random loads, each followed by a capture, and each unload overlapped with the
+next load. At every capture edge the testbench samples each chain flop's D input through a
+hierarchical reference 0.1 ns before the edge. Every unloaded bit must equal it, and every
+flop must hold its loaded bit just before the edge. A flop whose D is unknown at the edge is
+listed and not compared, and an unknown at a flop that is not marked ``macro`` fails the run.
+No output may be unknown at a capture strobe. ``make check_scan_capture_selftest`` shows
+that the check fails on a chain file with two flops swapped, on a chain file with no flop
+marked ``macro``, on a capture with ``scan_en`` held high and on a netlist with one flop's
+clear taken from another flop.
+
+.. list-table:: Release 1.4, hand-off netlist (run 24)
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - Chain flops compared in 4 patterns
+     - 35,453 of 36,496 bits, none wrong and none unknown, 8,983 of them changed by the
+       capture
+   * - Unknown at D
+     - 1,043 captures at 288 of the 496 masked flops, none elsewhere
+   * - Load and outputs
+     - every flop held its loaded bit, and no output was unknown at a capture strobe
+
+No ATPG tool is installed on these machines, so no test patterns and no fault coverage
+exist for PNIE, and no ATPG tool or STIL reader has read the two files. The simulation runs
+the sequence that ``pnie_chip.stil`` describes with the same cycle, but from its own
+testbench and not by reading the STIL file.
 
 Memory BIST
 ~~~~~~~~~~~
