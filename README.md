@@ -21,8 +21,10 @@ release 1.3's ECO database, held their DEFs to runs 14 and 15's recorded digests
 release 1.4's ECO on them and signed it off: the sign-off command's release run of
 `signoff/pnie_chip_eco2.toml`, now with the `capture` mode of the locked limits, ended in
 `SIGNOFF PASS pnie_chip_eco2: 31 passed; not applicable: rebuilt, levels, faults`,
-its DRC run with the kit's extra rule decks on the same GDS passed (863 rules, no counted marker), and every project check passed
-(run record Tape-out review of release 1.3 and revision 1.4).
+its DRC run with the kit's extra rule decks on the same GDS passed (863 rules, no counted
+marker), and every project check passed (run record Tape-out review of release 1.3 and revision 1.4). Later commits add
+the I/O noise and device LVS targets, which run outside `make signoff` (runs 23 and 22),
+and the documents.
 
 Release 1.4 comes from the tape-out review of release 1.3, which timed the scan capture
 cycle for the first time. On release 1.3 a tester raising `scan_en` at the capture edge, as
