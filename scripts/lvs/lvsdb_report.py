@@ -34,9 +34,13 @@ def main(path, limit=40):
         raise SystemExit(f"lvsdb_report: {path} holds no comparison")
 
     failed = 0
+    top = next(layout_netlist.each_circuit_top_down(), None)
+    top_status = "not paired"
     for pair in xref.each_circuit_pair():
         status = str(pair.status()).split(".")[-1]
         first, second = pair.first(), pair.second()
+        if top is not None and first is not None and first.name == top.name:
+            top_status = status
         print(f"circuit {name(first)} / {name(second)}: {status}")
         if status in ("Match", "MatchWithWarning"):
             continue
@@ -58,12 +62,11 @@ def main(path, limit=40):
         if shown > limit:
             print(f"  ... {shown - limit} more")
 
-    top = next(layout_netlist.each_circuit_top_down(), None)
     if top is None:
         print("no layout circuit")
         failed += 1
     else:
-        print(f"top {name(top)}: layout {count(top)}")
+        print(f"top {name(top)}: {top_status}; layout {count(top)}")
     print(f"{failed} circuit pairs not matched")
     return 1 if failed else 0
 
