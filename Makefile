@@ -441,14 +441,15 @@ include tools/em.mk
 
 # Switching noise of the I/O supplies and the decoder bus's clock-to-data skew at the pins,
 # in ngspice with the kit's I/O cells, at a package of IO_PACKAGE_NH and 0.2 ohm a pin, and
-# the I/O rings' static drop at the workload. One corner a target, so that make -j runs both.
+# the I/O rings' static drop at the workload. One corner a target, so that make -j runs them
+# side by side.
 include tools/io.mk
 IO_PACKAGE_NH ?= 5
 IO_POWER ?= build/signoff/$(SIGNOFF_NAME)/power/instances.tsv
 IO_NOISE_ARGS = --def $(FLOW_DIR)/$(IO_NOISE_STAGE)/$(DESIGN).def --tech-lef $(TECH_LEF) --io-lef $(IO_LEF) \
     --arrivals $(IO_NOISE_DIR) --package-inductance $(IO_PACKAGE_NH)
 .PHONY: io_noise io_noise_selftest io_ring_drop
-io_noise: io_noise_slow io_noise_fast io_ring_drop
+io_noise: io_noise_slow io_noise_typ io_noise_fast io_ring_drop
 
 io_noise_%: $(IO_NOISE_DIR)/arrivals_%.tsv
 	$(PIN) python3 -B scripts/io/io_noise.py $(IO_NOISE_ARGS) --corners $* --out $(IO_NOISE_DIR) \
@@ -456,15 +457,45 @@ io_noise_%: $(IO_NOISE_DIR)/arrivals_%.tsv
 	    || { tail -n 20 $(IO_NOISE_DIR)/io_noise_$*.log; exit 1; }
 	@grep -h 'worst\|PASS' $(IO_NOISE_DIR)/io_noise_$*.log
 
+# Every data pin as the victim of the lone and hold patterns. That is 144 decks and about
+# three hours of one core, so io_noise keeps dec_csi[0] alone and this target stands apart,
+# one target a corner and pin for make -j to spread. A corner's patterns can be narrowed
+# with IO_VICTIM_PATTERNS_slow and the like.
+IO_VICTIM_CORNERS ?= fast typ slow
+IO_VICTIM_PATTERNS ?= lone_rise lone_fall hold_rise hold_fall
+IO_VICTIMS := dec_csi[0] dec_csi[1] $(foreach bit,0 1 2 3 4 5 6 7 8 9,dec_data[$(bit)])
+IO_VICTIM_DIR = $(IO_NOISE_DIR)/victims
+io_victim_name = $(1)_$(subst [,_,$(subst ],,$(2)))
+IO_VICTIM_RUNS := $(foreach corner,$(IO_VICTIM_CORNERS),$(foreach port,$(IO_VICTIMS),io_victims_$(call io_victim_name,$(corner),$(port))))
+.PHONY: io_noise_victims $(IO_VICTIM_RUNS)
+io_noise_victims: $(IO_VICTIM_RUNS)
+	@awk '/^[a-z]+ [a-z0-9_]+: (PASS|FAIL)/ { label = $$1 " " $$2 } /^  worst/ { print label, $$2, $$4, $$7 }' \
+	    $(patsubst io_victims_%,$(IO_VICTIM_DIR)/%/io_noise.log,$(IO_VICTIM_RUNS)) | sort -k4 -g | head -n 5
+
+define io_victim_run
+io_victims_$(3): $(IO_NOISE_DIR)/arrivals_$(1).tsv
+	@mkdir -p $(IO_VICTIM_DIR)/$(3)
+	$$(PIN) python3 -B scripts/io/io_noise.py $$(IO_NOISE_ARGS) --corners $(1) --victims '$(2)' \
+	    --patterns $$(or $$(IO_VICTIM_PATTERNS_$(1)),$$(IO_VICTIM_PATTERNS)) --out $(IO_VICTIM_DIR)/$(3) \
+	    --results $(IO_VICTIM_DIR)/$(3)/results.txt > $(IO_VICTIM_DIR)/$(3)/io_noise.log 2>&1 \
+	    || { tail -n 20 $(IO_VICTIM_DIR)/$(3)/io_noise.log; exit 1; }
+	@grep -h 'worst\|PASS' $(IO_VICTIM_DIR)/$(3)/io_noise.log
+endef
+$(foreach corner,$(IO_VICTIM_CORNERS),$(foreach port,$(IO_VICTIMS),\
+    $(eval $(call io_victim_run,$(corner),$(port),$(call io_victim_name,$(corner),$(port))))))
+
 io_ring_drop:
-	python3 -B scripts/io/ring_drop.py --def $(FLOW_DIR)/$(IO_NOISE_STAGE)/$(DESIGN).def --tech-lef $(TECH_LEF) \
+	$(PIN) python3 -B scripts/io/ring_drop.py --def $(FLOW_DIR)/$(IO_NOISE_STAGE)/$(DESIGN).def --tech-lef $(TECH_LEF) \
 	    --io-lef $(IO_LEF) --power $(IO_POWER) --limit-pct 1.6
 
-# The check must fail with the data of dec_csi[0] at its pad 0.4 ns early, on hold, and with
-# 100 nH a pin, on a quiet output.
+# The check must fail with the data of dec_csi[0] at its pad 0.4 ns early, on hold, with
+# dec_data[3] 1.5 ns early in its own lone deck, and with 100 nH a pin, on a quiet output.
 io_noise_selftest: $(IO_NOISE_DIR)/arrivals_fast.tsv
 	@$(call expect_failure,$(PIN) python3 -B scripts/io/io_noise.py $(IO_NOISE_ARGS) --corners fast --patterns hold_rise \
 	    --shift 'dec_csi[0]=-0.4' --out $(IO_NOISE_DIR)/selftest_early,early decoder data,'hold slack -')
+	@$(call expect_failure,$(PIN) python3 -B scripts/io/io_noise.py $(IO_NOISE_ARGS) --corners fast --patterns lone_fall \
+	    --victims 'dec_csi[0]' 'dec_data[3]' --shift 'dec_data[3]=-1.5' \
+	    --out $(IO_NOISE_DIR)/selftest_victim,early lone victim,'lone_fall_dec_data_3: hold slack -')
 	@$(call expect_failure,$(PIN) python3 -B scripts/io/io_noise.py $(IO_NOISE_ARGS) --corners fast --patterns hold_rise \
 	    --package-inductance 100 --out $(IO_NOISE_DIR)/selftest_100nH,100 nH package,'quiet high output')
 

@@ -24,6 +24,7 @@ FPGA_VIH = 2.0
 
 CORNERS = {
     "slow": {"mos": "mos_ss", "res": "res_wcs", "temp": 125, "vdd": 1.08, "iovdd": 3.0},
+    "typ": {"mos": "mos_tt", "res": "res_typ", "temp": 25, "vdd": 1.20, "iovdd": 3.3},
     "fast": {"mos": "mos_ff", "res": "res_bcs", "temp": -40, "vdd": 1.32, "iovdd": 3.6},
 }
 
@@ -32,6 +33,8 @@ QUIET_HIGH = "dec_valid"
 QUIET_LOW = "dec_sof"
 OUTPUTS = ["dec_clk"] + DATA_PINS + [QUIET_HIGH, QUIET_LOW]
 QUIET_INPUTS = {"adc_clk": 0, "adc_data[4]": 1}
+VICTIM_PATTERNS = ("hold_rise", "hold_fall", "lone_rise", "lone_fall")
+FIRST_VICTIM = "dec_csi[0]"
 
 
 def sha256(path):
@@ -185,9 +188,14 @@ def c2p_time(rows, port, check, edge, direction, shifts=None):
 def pattern_list(names, victims):
     patterns = []
     for name in names:
-        if name in ("hold_rise", "hold_fall"):
+        if name in VICTIM_PATTERNS:
             for victim in victims:
-                patterns.append((f"{name}_{node(victim)}", name, victim))
+                label = f"{name}_{node(victim)}"
+                # The lone decks of dec_csi[0] keep their bare names, which the run
+                # records quote.
+                if name.startswith("lone") and victim == FIRST_VICTIM:
+                    label = name
+                patterns.append((label, name, victim))
         else:
             patterns.append((name, name, None))
     return patterns
@@ -520,12 +528,16 @@ def prepare_models(args):
     # so the deck takes them with tt removed, which drops only their stored charge.
     source = os.path.join(args.pdk_root, "ihp-sg13g2/libs.tech/ngspice/models/diodes.lib")
     target = os.path.join(args.out, "diodes_no_tt.lib")
-    with open(source) as file, open(target, "w") as out:
+    # Runs of several corners share this copy, so it is written aside and renamed to
+    # avoid one run truncating it under another's simulator.
+    partial = f"{target}.{os.getpid()}"
+    with open(source) as file, open(partial, "w") as out:
         out.write(f"* written by scripts/io/io_noise.py from {source}, tt removed from darea and dperim\n")
         for line in file:
             if re.match(r"\.MODEL\s+(darea|dperim)\b", line, re.I):
                 line = re.sub(r"\btt=\S+", "", line)
             out.write(line)
+    os.replace(partial, target)
     spiceinit = os.path.join(args.pdk_root, "ihp-sg13g2/libs.tech/ngspice/.spiceinit")
     for corner in args.corners:
         os.makedirs(os.path.join(args.out, corner), exist_ok=True)
@@ -542,10 +554,11 @@ def main():
     parser.add_argument("--arrivals", required=True, help="folder with arrivals_CORNER.tsv")
     parser.add_argument("--out", required=True)
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", ""))
-    parser.add_argument("--corners", nargs="+", default=["fast", "slow"])
+    parser.add_argument("--corners", nargs="+", default=["fast", "typ", "slow"], choices=sorted(CORNERS))
     parser.add_argument("--patterns", nargs="+",
-                        default=["hold_rise", "hold_fall", "all_rise", "all_fall", "setup_rise", "setup_fall", "lone_rise"])
-    parser.add_argument("--victims", nargs="+", default=["dec_csi[0]"])
+                        default=["hold_rise", "hold_fall", "all_rise", "all_fall", "setup_rise", "setup_fall",
+                                 "lone_rise", "lone_fall"])
+    parser.add_argument("--victims", nargs="+", default=[FIRST_VICTIM])
     parser.add_argument("--package-inductance", type=float, default=5.0, help="nH per pin")
     parser.add_argument("--package-resistance", type=float, default=0.2, help="ohm per pin")
     parser.add_argument("--grid-resistance", type=float, default=0.55, help="ohm from each core supply pad to the grid")
@@ -593,8 +606,6 @@ def main():
         trip = receiver_threshold(args, corner, diode_lib)
         report.append(f"{corner}: sg13g2_IOPadIn trip point {trip:.3f} V at the pad")
         for label, kind, victim in pattern_list(args.patterns, args.victims):
-            if kind.startswith("lone"):
-                victim = args.victims[0]
             deck, times, states = build_deck(args, corner, kind, victim, rows, ring, die, cells, diode_lib)
             path = os.path.join(args.out, corner, f"{label}.cir")
             unchanged = os.path.exists(path) and open(path).read() == deck
