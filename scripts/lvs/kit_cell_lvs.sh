@@ -5,7 +5,8 @@ cell=$1 library=$2 output=$(realpath -m "$3")
 shift 3
 views=$PDK_ROOT/ihp-sg13g2/libs.ref/$library
 deck=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/lvs
-script=$(dirname "$(realpath "$0")")/../kit_lvs_netlist.py
+here=$(dirname "$(realpath "$0")")
+script=$here/../kit_lvs_netlist.py
 
 # a macro has a GDS and a CDL of its own, a cell library one of each for all its cells
 layout=$views/gds/$library.gds
@@ -16,7 +17,9 @@ if [ -f "$views/gds/$cell.gds" ]; then
 fi
 
 mkdir -p "$output"
-python3 -B "$script" --top "$cell" "$output/$cell.cdl" "${netlists[@]}" > "$output/$cell.netlist.log" || exit 2
+python3 -B "$script" --top "$cell" "$output/$cell.joined.cdl" "${netlists[@]}" > "$output/$cell.netlist.log" || exit 2
+"${PYTHON_EXE:-python3}" -B "$here/layout_names.py" --top "$cell" "$layout" "$output/$cell.joined.cdl" "$output/$cell.cdl" \
+    >> "$output/$cell.netlist.log" || exit 2
 
 # run_lvs.py exits 0 on a mismatch and on a netlist it cannot read, so the verdict is
 # taken from the deck's own log
