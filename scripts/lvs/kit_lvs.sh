@@ -43,8 +43,10 @@ elif grep -qi "must-connect" "$log" "$run/timing.log"; then
     exit 2
 fi
 
-python3 -B "$here/lvsdb_report.py" "$run/$name.lvsdb" > "$run/report.txt" || true
-top_line=$(grep "^top $top: " "$run/report.txt")
+python3 -B "$here/lvsdb_report.py" "$run/$name.lvsdb" 1000000 > "$run/report.txt" || true
+top_line=$(grep -i "^top $top: " "$run/report.txt")
+# a netlist read back from SPICE has its names in upper case
+shopt -s nocasematch
 if grep -q "Congratulations! Netlists match." "$log"; then
     case $top_line in
         "top $top: Match;"*) echo "kit_lvs: match"; echo "$top_line" ;;

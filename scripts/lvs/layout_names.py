@@ -7,8 +7,13 @@ files define each shared cell once (their definitions are the same). The deck pa
 by name and flattens a circuit without a partner on its own side only, so a macro whose
 cells were renamed would be compared flat against a hierarchical schematic. Every renamed
 cell therefore gets a copy of its CDL subcircuit under the GDS name, and every subcircuit
-whose cell places renamed cells calls them by those names. No device is added, removed or
-changed."""
+whose cell places renamed cells calls them by those names.
+
+The macros' CDL files also put the macro's size into the names of its blocks
+(RM_IHPSG13_256x16_c2_1P_CTRL), which the GDS names without it (RM_IHPSG13_1P_CTRL). Left
+unpaired, the blocks are flattened on both sides and the bit array is compared as one flat
+circuit, which did not end in 41 minutes on the smallest macro. Those blocks take their GDS
+names too. No device is added, removed or changed."""
 import argparse
 import re
 import sys
@@ -86,19 +91,24 @@ def main():
 
     # each placed cell whose tree holds renamed cells: its CDL tree calls them by those names
     result, copies = {}, 0
-    for cell_index in top.each_child_cell():
+    macro_top = re.match(r"RM_IHPSG13_1P_\d+x\d+_c2_bm_bist$", top.name)
+    for cell_index in ([top.cell_index()] if macro_top else []) + list(top.each_child_cell()):
         cell = layout.cell(cell_index)
         if cell.name.upper() not in blocks:
             continue
+        size = re.match(r"RM_IHPSG13_1P_(\d+x\d+)_c2_bm_bist$", cell.name)
         variants = {}
         for below in cell.called_cells():
             name = layout.cell(below).name
-            if "$" not in name:
-                continue
-            key = base(name).upper()
-            if variants.get(key, name) != name:
-                sys.exit(f"layout_names: {cell.name} holds both {variants[key]} and {name}")
-            variants[key] = name
+            keys = [base(name).upper()] if "$" in name else []
+            if size and base(name).startswith("RM_IHPSG13_1P_"):
+                sized = f"RM_IHPSG13_{size.group(1)}_c2_1P_" + base(name)[len("RM_IHPSG13_1P_"):]
+                if sized.upper() in blocks:
+                    keys.append(sized.upper())
+            for key in keys:
+                if variants.get(key, name) != name:
+                    sys.exit(f"layout_names: {cell.name} holds both {variants[key]} and {name}")
+                variants[key] = name
         if not variants:
             continue
         pending, reached = [cell.name.upper()], set()

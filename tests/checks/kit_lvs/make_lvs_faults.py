@@ -9,9 +9,10 @@ the kit's LVS deck:
                      on its own
   open_macro_supply  every Via4 cut on the VDDARRAY! pins of one SRAM macro, which are the
                      only stacks from the grid to those pins
-  open_signal        the Via4 that joins a net's Metal5 wire to the Metal4 drop at its pad
+  open_signal        the Via4 at one end of a core net's Metal5 jog, which parts its driver from
+                     its loads
 
-Each copy's faults are listed in FAULT.txt beside it."""
+Each copy's faults are listed in a text file of its name beside it."""
 import argparse
 import os
 import re
@@ -163,7 +164,7 @@ def open_signal(layout, top, notes):
     if not vias:
         sys.exit(f"make_lvs_faults: net {ARGS.signal_net} has no Via4")
     scale = def_units(ARGS.def_file)
-    # the via nearest the pad, on the net's long Metal5 wire
+    # the Via4 furthest east, at one end of the Metal5 jog
     x, y, via = max(vias, key=lambda v: int(v[0]))
     point = db.DPoint(int(x) / scale, int(y) / scale)
     area = db.DBox(point.x - 0.2, point.y - 0.2, point.x + 0.2, point.y + 0.2).to_itype(layout.dbu)
@@ -188,7 +189,7 @@ def main():
     parser.add_argument("--supply-pin", default="vdd")
     parser.add_argument("--macro", default="u_core\\/u_spectrum_ram\\/u_macro")
     parser.add_argument("--macro-pin", default="VDDARRAY!")
-    parser.add_argument("--signal-net", default="output_hold14734")
+    parser.add_argument("--signal-net", default="_000001_")
     parser.add_argument("--faults", nargs="+", default=list(FAULTS))
     parser.add_argument("copy", help="the LVS copy")
     parser.add_argument("output", help="folder for the bad copies")
