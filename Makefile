@@ -286,28 +286,119 @@ KIT_GDS := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell) $(call view,gds,sg
 
 gds: $(FINAL_GDS)
 
-# The kit's LVS deck in deep mode on the hand-off GDS against the hand-off CDL joined to the
-# kit's CDL views of the cells, pads and macros. Not part of make signoff, and it gives no
-# comparison on this chip: after 26 minutes of extraction the deck's purge of floating nets
-# ran for hours (run 22), so it runs on a copy without the fill, which --check holds to the
-# rule that no fill shape touches a drawn shape of its layer.
+# The kit's LVS deck in deep mode on a copy of the hand-off GDS, against the hand-off CDL
+# joined to the kit's CDL views of the cells, pads and macros. In the copy the router's vias,
+# the pad ring's cells, the bond pads and the empty fill cells are flattened into the top
+# cell: as cells they cut the deck's substrate into hundreds of thousands of pieces and leave
+# it purging their pins for hours (run 22), and a pad cell's rails join only in the ring.
+# check_copy.py holds the copy to the hand-off GDS before the deck runs. Not part of make
+# signoff: the chip takes the deck about KIT_LVS_HOURS on one core.
 KIT_LVS_DIR := build/kit_lvs
+KIT_LVS_FLATTEN := sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* bondpad_70x70 sg13g2_fill_1 sg13g2_fill_2
+KIT_LVS_FLATTEN_IN :=
 KIT_LVS_INPUTS = $(KIT)/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl $(KIT)/sg13g2_io/cdl/sg13g2_io.cdl \
     $(foreach size,$(SRAMS),$(KIT)/sg13g2_sram/cdl/RM_IHPSG13_1P_$(size)_c2_bm_bist.cdl) \
     $(HANDOFF_DIR)/bondpad_70x70.cdl $(HANDOFF_DIR)/$(DESIGN).cdl
-.PHONY: kit_lvs kit_lvs_cells
-kit_lvs:
-	@mkdir -p $(KIT_LVS_DIR)
-	python3 -B scripts/kit_lvs_netlist.py $(KIT_LVS_DIR)/$(DESIGN).cdl $(KIT_LVS_INPUTS)
-	$(PYTHON_EXE) -B scripts/lvs/strip_fill.py --check $(HANDOFF_DIR)/$(DESIGN).gds $(KIT_LVS_DIR)/$(DESIGN).gds
-	PDK_ROOT=$(PDK_ROOT) scripts/lvs/kit_lvs.sh $(KIT_LVS_DIR)/$(DESIGN).gds $(KIT_LVS_DIR)/$(DESIGN).cdl \
-	    $(DESIGN) $(KIT_LVS_DIR)/run deep
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+KIT_LVS_COPY_ARGS = --def $(FINAL_DEF) --flatten $(foreach cell,$(KIT_LVS_FLATTEN),'$(cell)') \
+    $(if $(KIT_LVS_FLATTEN_IN),--flatten-in $(foreach cell,$(KIT_LVS_FLATTEN_IN),'$(cell)'))
+KIT_LVS_CHECK = $(PYTHON_EXE) -B scripts/lvs/check_copy.py $(KIT_LVS_COPY_ARGS) --layer-table $(KIT_LAYERS) \
+    --threads $(THREADS) $(HANDOFF_DIR)/$(DESIGN).gds
+.PHONY: kit_lvs kit_lvs_cells kit_lvs_prerun kit_lvs_selftest kit_lvs_opens
 
-# every kit cell that the chip places, alone against its own CDL view
+$(KIT_LVS_DIR)/$(DESIGN).gds: $(HANDOFF_DIR)/$(DESIGN).gds scripts/lvs/prepare_copy.py scripts/lvs/check_copy.py
+	@mkdir -p $(KIT_LVS_DIR)
+	$(PYTHON_EXE) -B scripts/lvs/prepare_copy.py $(KIT_LVS_COPY_ARGS) --changes $(KIT_LVS_DIR)/changes.txt $< $(KIT_LVS_DIR)/copy.gds
+	$(PIN) $(KIT_LVS_CHECK) $(KIT_LVS_DIR)/copy.gds > $(KIT_LVS_DIR)/check_copy.log 2>&1 || { cat $(KIT_LVS_DIR)/check_copy.log; exit 1; }
+	@cat $(KIT_LVS_DIR)/check_copy.log
+	mv $(KIT_LVS_DIR)/copy.gds $@
+
+$(KIT_LVS_DIR)/$(DESIGN).cdl: $(KIT_LVS_INPUTS) $(HANDOFF_DIR)/$(DESIGN).gds scripts/kit_lvs_netlist.py scripts/lvs/layout_names.py
+	@mkdir -p $(KIT_LVS_DIR)
+	python3 -B scripts/kit_lvs_netlist.py $(KIT_LVS_DIR)/joined.cdl $(KIT_LVS_INPUTS)
+	$(PYTHON_EXE) -B scripts/lvs/layout_names.py $(HANDOFF_DIR)/$(DESIGN).gds $(KIT_LVS_DIR)/joined.cdl $@
+
+kit_lvs: $(KIT_LVS_DIR)/$(DESIGN).gds $(KIT_LVS_DIR)/$(DESIGN).cdl
+	PDK_ROOT=$(PDK_ROOT) $(PIN) scripts/lvs/kit_lvs.sh $^ $(DESIGN) $(KIT_LVS_DIR)/run deep
+
+# what stopped run 22, on the hand-off GDS and on the copy: the substrate's pieces, and the
+# placements of cells without a transistor with their pins on the top's nets
+kit_lvs_prerun: $(KIT_LVS_DIR)/$(DESIGN).gds
+	for gds in $(HANDOFF_DIR)/$(DESIGN).gds $<; do \
+	    echo "== $$gds"; \
+	    $(PIN) klayout -b -r scripts/lvs/pwell.drc -rd input=$$gds -rd topcell=$(DESIGN) || exit 1; \
+	    $(PIN) $(PYTHON_EXE) -B scripts/lvs/device_free.py --top $(DESIGN) $$gds || exit 1; \
+	done 2>&1 | tee $(KIT_LVS_DIR)/prerun.txt
+
+# every kit cell left hierarchical in the chip, alone against its own CDL view
 kit_lvs_cells:
 	grep -v '^#' tests/checks/kit_lvs/kit_cells.txt | { status=0; while read library cell mode; do \
 	    PDK_ROOT=$(PDK_ROOT) $(PIN) scripts/lvs/kit_cell_lvs.sh $$cell $$library $(KIT_LVS_DIR)/cells \
 	    --run_mode=$$mode || status=1; done; exit $$status; }
+
+# The copy's check must fail on a copy with one via removed and on one with a cell of a
+# macro flattened into it, and the LVS script on a match made by the deck's implicit nets
+# and on a top cell that the deck skips.
+KIT_LVS_FAULTS := $(KIT_LVS_DIR)/faults
+KIT_LVS_FAULT_ARGS = --def $(FINAL_DEF) --io-lef $(IO_LEF) --sram-lef $(SRAM_LEFS)
+KIT_LVS_INNER := RM_IHPSG13_1P_256x16_c2_bm_bist:RM_IHPSG13_1P_DLY_0$$2
+kit_lvs_selftest: $(KIT_LVS_DIR)/$(DESIGN).gds
+	@mkdir -p $(KIT_LVS_FAULTS) $(CHECKS_DIR)
+	$(PYTHON_EXE) -B tests/checks/kit_lvs/make_lvs_faults.py $< $(KIT_LVS_FAULTS) $(KIT_LVS_FAULT_ARGS) --faults via_removed
+	$(PYTHON_EXE) -B scripts/lvs/prepare_copy.py $(KIT_LVS_COPY_ARGS) --flatten-in '$(KIT_LVS_INNER)' \
+	    $(HANDOFF_DIR)/$(DESIGN).gds $(KIT_LVS_FAULTS)/macro_inner_flattened.gds
+	@$(call expect_failure,$(PIN) $(KIT_LVS_CHECK) $(KIT_LVS_FAULTS)/via_removed.gds,copy with a via removed,'FAIL XOR 19/0: 1 shapes')
+	@$(call expect_failure,$(PIN) $(KIT_LVS_CHECK) $(KIT_LVS_FAULTS)/macro_inner_flattened.gds,copy with a macro cell flattened,\
+	    'FAIL cell RM_IHPSG13_1P_256x16_c2_bm_bist' ', 0 shapes differ')
+	$(PYTHON_EXE) -B tests/checks/kit_lvs/make_pad_case.py $(KIT_LVS_FAULTS)/pad_case
+	python3 -B scripts/kit_lvs_netlist.py --top pad_case $(KIT_LVS_FAULTS)/pad_case_joined.cdl \
+	    $(KIT)/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl $(KIT)/sg13g2_io/cdl/sg13g2_io.cdl $(KIT_LVS_FAULTS)/pad_case.cdl
+	python3 -B scripts/kit_lvs_netlist.py --top split_case $(KIT_LVS_FAULTS)/split_case_joined.cdl \
+	    $(KIT)/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl $(KIT_LVS_FAULTS)/split_case.cdl
+	@$(call expect_failure,PDK_ROOT=$(PDK_ROOT) $(PIN) scripts/lvs/kit_lvs.sh $(KIT_LVS_FAULTS)/split_case.gds \
+	    $(KIT_LVS_FAULTS)/split_case_joined.cdl split_case $(KIT_LVS_FAULTS)/split_case_implicit deep -rd implicit_nets=VDD,\
+	    match by implicit nets,'nets joined by name (VDD)')
+	@$(call expect_failure,PDK_ROOT=$(PDK_ROOT) $(PIN) scripts/lvs/kit_lvs.sh $(KIT_LVS_FAULTS)/pad_case.gds \
+	    $(KIT_LVS_FAULTS)/pad_case_joined.cdl pad_case $(KIT_LVS_FAULTS)/pad_case deep,\
+	    skipped top cell,'pad_case not compared' 'sg13g2_IOPadOut16mA / SG13G2_IOPADOUT16MA: Skipped')
+
+# The deck compares a circuit only when every circuit below it has matched, and the SRAM
+# macros fail it alone (run 27), so the chip run skips the top. The top's own result comes
+# from the deck's extracted netlist of that run and the joined CDL, each with the macros
+# left as their pins, compared by the deck as a layout netlist.
+KIT_LVS_MACROS := RM_IHPSG13_1P_*_c2_bm_bist
+kit_lvs_top_run = python3 -B scripts/lvs/blank_macros.py $(1)/$(DESIGN)_extracted.cir $(1)/blank_extracted.cir \
+	    --blank '$(KIT_LVS_MACROS)' \
+	&& python3 -B scripts/lvs/blank_macros.py $(KIT_LVS_DIR)/$(DESIGN).cdl $(1)/blank.cdl --blank '$(KIT_LVS_MACROS)' \
+	&& PDK_ROOT=$(PDK_ROOT) $(PIN) scripts/lvs/kit_lvs.sh $(2) $(1)/blank.cdl $(DESIGN) $(1)_top deep \
+	    -rd layout_netlist=$(1)/blank_extracted.cir
+.PHONY: kit_lvs_top
+kit_lvs_top:
+	$(call kit_lvs_top_run,$(KIT_LVS_DIR)/run,$(KIT_LVS_DIR)/$(DESIGN).gds)
+
+# Three real opens in copies of the LVS copy, each extracted as the chip is. The top's own
+# comparison already fails on the pad cells (run 28), so each open must show in it a line
+# that the LVS copy's comparison does not have: the supply pad a second layout net of VDD
+# with no partner, the macro its placement, and the signal its net.
+KIT_LVS_OPENS := open_supply_pad open_macro_supply open_signal
+kit_lvs_open_line_open_supply_pad := ^  net ([^ ]*[|])?VDD([|][^ ]*)? / [(]none[)]: Mismatch
+kit_lvs_open_line_open_macro_supply := ^  subcircuit .*U_SPECTRUM_RAM.*U_MACRO: Mismatch
+kit_lvs_open_line_open_signal := ^  net .* / _000001_: Mismatch
+kit_lvs_opens: $(addprefix kit_lvs_,$(KIT_LVS_OPENS))
+kit_lvs_open_%: $(KIT_LVS_DIR)/$(DESIGN).gds $(KIT_LVS_DIR)/$(DESIGN).cdl
+	@mkdir -p $(KIT_LVS_FAULTS)
+	$(PYTHON_EXE) -B tests/checks/kit_lvs/make_lvs_faults.py $< $(KIT_LVS_FAULTS) $(KIT_LVS_FAULT_ARGS) --faults open_$*
+	-PDK_ROOT=$(PDK_ROOT) $(PIN) scripts/lvs/kit_lvs.sh $(KIT_LVS_FAULTS)/open_$*.gds $(KIT_LVS_DIR)/$(DESIGN).cdl \
+	    $(DESIGN) $(KIT_LVS_FAULTS)/run_open_$* deep
+	$(call kit_lvs_top_run,$(KIT_LVS_FAULTS)/run_open_$*,$(KIT_LVS_FAULTS)/open_$*.gds); status=$$?; \
+	if [ $$status -ne 1 ]; then echo "kit_lvs_open_$*: exit $$status, not a mismatch with $(DESIGN) compared"; exit 1; fi; \
+	line='$(kit_lvs_open_line_open_$*)'; \
+	grep -Ei "$$line" $(KIT_LVS_FAULTS)/run_open_$*_top/report.txt | head -3; \
+	grep -Eqi "$$line" $(KIT_LVS_FAULTS)/run_open_$*_top/report.txt \
+	    || { echo "kit_lvs_open_$*: the report has no line '$$line'"; exit 1; }; \
+	if grep -Eqi "$$line" $(KIT_LVS_DIR)/run_top/report.txt; then \
+	    echo "kit_lvs_open_$*: the LVS copy's comparison has '$$line' too"; exit 1; fi; \
+	echo "kit_lvs_open_$*: mismatch with $(DESIGN) compared, and a line that the LVS copy's comparison does not have"
 
 # local density of the final GDS in the kit's 800 um windows, lowest and highest of each
 # layer with a local density rule (a report; the sign-off DRC's density deck judges them)
