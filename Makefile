@@ -292,7 +292,7 @@ gds: $(FINAL_GDS)
 # cell: as cells they cut the deck's substrate into hundreds of thousands of pieces and leave
 # it purging their pins for hours (run 22), and a pad cell's rails join only in the ring.
 # check_copy.py holds the copy to the hand-off GDS before the deck runs. Not part of make
-# signoff: the chip takes the deck about KIT_LVS_HOURS on one core.
+# signoff: the deck takes about 70 minutes and 6 GB on one core for the chip (run 28).
 KIT_LVS_DIR := build/kit_lvs
 KIT_LVS_FLATTEN := sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* bondpad_70x70 sg13g2_fill_1 sg13g2_fill_2
 KIT_LVS_FLATTEN_IN :=
@@ -345,11 +345,11 @@ KIT_LVS_INNER := RM_IHPSG13_1P_256x16_c2_bm_bist:RM_IHPSG13_1P_DLY_0$$2
 kit_lvs_selftest: $(KIT_LVS_DIR)/$(DESIGN).gds
 	@mkdir -p $(KIT_LVS_FAULTS) $(CHECKS_DIR)
 	$(PYTHON_EXE) -B tests/checks/kit_lvs/make_lvs_faults.py $< $(KIT_LVS_FAULTS) $(KIT_LVS_FAULT_ARGS) --faults via_removed
-	$(PYTHON_EXE) -B scripts/lvs/prepare_copy.py $(KIT_LVS_COPY_ARGS) --flatten-in '$(KIT_LVS_INNER)' \
-	    $(HANDOFF_DIR)/$(DESIGN).gds $(KIT_LVS_FAULTS)/macro_inner_flattened.gds
+	$(PYTHON_EXE) -B scripts/lvs/prepare_copy.py $(HANDOFF_DIR)/$(DESIGN).gds $(KIT_LVS_FAULTS)/macro_inner_flattened.gds \
+	    $(KIT_LVS_COPY_ARGS) --flatten-in '$(KIT_LVS_INNER)'
 	@$(call expect_failure,$(PIN) $(KIT_LVS_CHECK) $(KIT_LVS_FAULTS)/via_removed.gds,copy with a via removed,'FAIL XOR 19/0: 1 shapes')
 	@$(call expect_failure,$(PIN) $(KIT_LVS_CHECK) $(KIT_LVS_FAULTS)/macro_inner_flattened.gds,copy with a macro cell flattened,\
-	    'FAIL cell RM_IHPSG13_1P_256x16_c2_bm_bist' ', 0 shapes differ')
+	    'FAIL cell RM_IHPSG13_1P_256x16_c2_bm_bist' ' 0 shapes differ')
 	$(PYTHON_EXE) -B tests/checks/kit_lvs/make_pad_case.py $(KIT_LVS_FAULTS)/pad_case
 	python3 -B scripts/kit_lvs_netlist.py --top pad_case $(KIT_LVS_FAULTS)/pad_case_joined.cdl \
 	    $(KIT)/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl $(KIT)/sg13g2_io/cdl/sg13g2_io.cdl $(KIT_LVS_FAULTS)/pad_case.cdl
