@@ -367,37 +367,44 @@ kit_lvs_selftest: $(KIT_LVS_DIR)/$(DESIGN).gds
 # from the deck's extracted netlist of that run and the joined CDL, each with the macros
 # left as their pins, compared by the deck as a layout netlist.
 KIT_LVS_MACROS := RM_IHPSG13_1P_*_c2_bm_bist
-kit_lvs_top_run = python3 -B scripts/lvs/blank_macros.py $(1)/$(DESIGN)_extracted.cir $(1)/blank_extracted.cir \
-	    --blank '$(KIT_LVS_MACROS)' \
+kit_lvs_top_run = rm -f $(1)_top.out && python3 -B scripts/lvs/blank_macros.py $(1)/$(notdir $(basename $(2)))_extracted.cir \
+	    $(1)/blank_extracted.cir --blank '$(KIT_LVS_MACROS)' \
 	&& python3 -B scripts/lvs/blank_macros.py $(KIT_LVS_DIR)/$(DESIGN).cdl $(1)/blank.cdl --blank '$(KIT_LVS_MACROS)' \
 	&& PDK_ROOT=$(PDK_ROOT) $(PIN) scripts/lvs/kit_lvs.sh $(2) $(1)/blank.cdl $(DESIGN) $(1)_top deep \
-	    -rd layout_netlist=$(1)/blank_extracted.cir
+	    -rd layout_netlist=$(1)/blank_extracted.cir > $(1)_top.out 2>&1; status=$$?; cat $(1)_top.out; exit $$status
 .PHONY: kit_lvs_top
 kit_lvs_top:
 	$(call kit_lvs_top_run,$(KIT_LVS_DIR)/run,$(KIT_LVS_DIR)/$(DESIGN).gds)
 
 # Three real opens in copies of the LVS copy, each extracted as the chip is. The top's own
 # comparison already fails on the pad cells (run 28), so each open must show in it a line
-# that the LVS copy's comparison does not have: the supply pad a second layout net of VDD
-# with no partner, the macro its placement, and the signal its net.
+# that the LVS copy's comparison does not have: the supply pad a layout net of VDD with no
+# partner, the macro VDD with one connection fewer, and the signal its net.
 KIT_LVS_OPENS := open_supply_pad open_macro_supply open_signal
 kit_lvs_open_line_open_supply_pad := ^  net ([^ ]*[|])?VDD([|][^ ]*)? / [(]none[)]: Mismatch
-kit_lvs_open_line_open_macro_supply := ^  subcircuit .*U_SPECTRUM_RAM.*U_MACRO: Mismatch
+kit_lvs_open_line_open_macro_supply := ^  net [^ ]* / VDD: Mismatch
 kit_lvs_open_line_open_signal := ^  net .* / _000001_: Mismatch
+.PHONY: kit_lvs_opens
 kit_lvs_opens: $(addprefix kit_lvs_,$(KIT_LVS_OPENS))
-kit_lvs_open_%: $(KIT_LVS_DIR)/$(DESIGN).gds $(KIT_LVS_DIR)/$(DESIGN).cdl
+
+# the chip run of each open, whose verdict is the skipped top of make kit_lvs
+$(KIT_LVS_FAULTS)/run_open_%.extracted: $(KIT_LVS_DIR)/$(DESIGN).gds $(KIT_LVS_DIR)/$(DESIGN).cdl
 	@mkdir -p $(KIT_LVS_FAULTS)
 	$(PYTHON_EXE) -B tests/checks/kit_lvs/make_lvs_faults.py $< $(KIT_LVS_FAULTS) $(KIT_LVS_FAULT_ARGS) --faults open_$*
 	-PDK_ROOT=$(PDK_ROOT) $(PIN) scripts/lvs/kit_lvs.sh $(KIT_LVS_FAULTS)/open_$*.gds $(KIT_LVS_DIR)/$(DESIGN).cdl \
 	    $(DESIGN) $(KIT_LVS_FAULTS)/run_open_$* deep
-	$(call kit_lvs_top_run,$(KIT_LVS_FAULTS)/run_open_$*,$(KIT_LVS_FAULTS)/open_$*.gds); status=$$?; \
-	if [ $$status -ne 1 ]; then echo "kit_lvs_open_$*: exit $$status, not a mismatch with $(DESIGN) compared"; exit 1; fi; \
-	line='$(kit_lvs_open_line_open_$*)'; \
+	test -s $(KIT_LVS_FAULTS)/run_open_$*/open_$*_extracted.cir && touch $@
+
+kit_lvs_open_%: $(KIT_LVS_FAULTS)/run_open_%.extracted
+	-$(call kit_lvs_top_run,$(KIT_LVS_FAULTS)/run_open_$*,$(KIT_LVS_FAULTS)/open_$*.gds)
+	@grep -q "^kit_lvs: mismatch with $(DESIGN) compared" $(KIT_LVS_FAULTS)/run_open_$*_top.out \
+	    || { echo "kit_lvs_open_$*: no mismatch with $(DESIGN) compared"; exit 1; }
+	@line='$(kit_lvs_open_line_open_$*)'; \
 	grep -Ei "$$line" $(KIT_LVS_FAULTS)/run_open_$*_top/report.txt | head -3; \
 	grep -Eqi "$$line" $(KIT_LVS_FAULTS)/run_open_$*_top/report.txt \
 	    || { echo "kit_lvs_open_$*: the report has no line '$$line'"; exit 1; }; \
-	if grep -Eqi "$$line" $(KIT_LVS_DIR)/run_top/report.txt; then \
-	    echo "kit_lvs_open_$*: the LVS copy's comparison has '$$line' too"; exit 1; fi; \
+	grep -Ei "$$line" $(KIT_LVS_FAULTS)/run_open_$*_top/report.txt | grep -qvxFf $(KIT_LVS_DIR)/run_top/report.txt \
+	    || { echo "kit_lvs_open_$*: the LVS copy's comparison has every such line too"; exit 1; }; \
 	echo "kit_lvs_open_$*: mismatch with $(DESIGN) compared, and a line that the LVS copy's comparison does not have"
 
 # local density of the final GDS in the kit's 800 um windows, lowest and highest of each

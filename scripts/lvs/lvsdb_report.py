@@ -15,6 +15,13 @@ def count(circuit):
     return f"{devices} devices, {nets} nets, {subcircuits} subcircuits, {circuit.pin_count()} pins"
 
 
+def connections(net):
+    """Pins, subcircuit pins and device terminals on a net, or '-' without a net."""
+    if net is None:
+        return "-"
+    return str(net.pin_count() + net.subcircuit_pin_count() + net.terminal_count())
+
+
 def name(item):
     if item is None:
         return "(none)"
@@ -57,7 +64,10 @@ def main(path, limit=40):
                 if item_status == "Match":
                     continue
                 if shown < limit:
-                    print(f"  {kind} {name(item.first())} / {name(item.second())}: {item_status}")
+                    line = f"  {kind} {name(item.first())} / {name(item.second())}: {item_status}"
+                    if kind == "net":
+                        line += f" ({connections(item.first())} / {connections(item.second())} connections)"
+                    print(line)
                 shown += 1
         if shown > limit:
             print(f"  ... {shown - limit} more")
