@@ -259,3 +259,63 @@ a figure that the stage does not give.
      - 0 (router, the release run's decks and the extra decks)
      - 1,106,882
      - 010_tape_out_review.rst
+   * - 25
+     - 933dc87
+     - LVS copy of release 1.4's GDS (613,569 placements flattened) held by XOR of 57 layers, texts and 659 cells; the check fails on its two bad copies; substrate pieces 387,445 to 31,077, placements without a transistor 613,526 to 6; the LVS script fails on implicit nets and on a skipped top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 011_device_lvs.rst
+   * - 26
+     - deb71ec
+     - the kit's deck on the LVS copy with run 22's schematic: ends in 69.5 minutes (the purge 2 s), ``pnie_chip`` skipped behind the SRAM macros
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 011_device_lvs.rst
+   * - 27
+     - a679c31
+     - every kit cell left hierarchical alone in deep mode: 53 standard and decap cells match, the four SRAM macros do not; the dummy delay cell matches with its net breaker rewritten
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 011_device_lvs.rst
+   * - 28
+     - 1ac22f5
+     - ``make kit_lvs`` on release 1.4's GDS: 65 minutes, ``pnie_chip`` skipped behind the four SRAM macros; the top's own comparison with the macros as pins fails on the kit's pad cells (30 ``rppd`` not extracted)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 011_device_lvs.rst
+   * - 29
+     - 9e109c1
+     - three real opens: the supply pad and the signal net fail the top's own comparison with their nets named, the macro supply open is not seen
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 011_device_lvs.rst
+   * - 30
+     - 297606d
+     - I/O noise with every data pin as the victim at the slow, typical and fast corners: all 144 decks pass, hold +0.164 ns (``dec_csi[0]``), worst other pin +0.188 ns
+     - n/a
+     - n/a
+     - +0.164 (at the pins)
+     - n/a
+     - n/a
+     - n/a
+     - 011_device_lvs.rst
