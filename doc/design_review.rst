@@ -445,7 +445,7 @@ timing run.
      - Only a reported match passes. A mismatch blamed on a kit cell is first shown on that
        cell alone against its own netlist, and until it is gone the checklist's device LVS
        item is not met.
-     - ``make kit_lvs`` and ``make kit_lvs_cells``. Run 22: no comparison in three attempts (the deck's purge of floating nets after 26 minutes of extraction did not end), and every pad, corner and filler cell and every SRAM macro of the kit fails the deck alone. Open in ``signoff/pending``, and the checklist's device LVS item is not met.
+     - ``make kit_lvs`` and ``make kit_lvs_cells``. Run 22: no comparison in three attempts (the deck's purge of floating nets after 26 minutes of extraction did not end), and every pad, corner and filler cell and every SRAM macro of the kit fails the deck alone. Runs 25 to 29 (review of the device LVS plan): the deck ends on release 1.4's LVS copy and skips the top behind the SRAM macros, which fail alone the same way, and the top's own comparison fails on the kit's pad cells. Open in ``signoff/pending``, and the checklist's device LVS item is not met.
    * - T3
      - The technology LEF gives 0.4 for Via1 to Via4, 1.4 for TopVia1 and 10 for TopVia2.
        Read as mA per um2 a 0.19 um Via1 cut carries 14 uA, read as mA per cut 0.4 mA, a
@@ -481,3 +481,84 @@ timing run.
      - The capture mode in the release run of release 1.4's configuration, with ``frozen``
        and the mask comparison against release 1.3. Run 24: setup +13.773 ns and hold +0.348, +0.191, +0.103 ns at the slow, typical and fast corners, the scan enable's hold +1.348, +0.704, +0.353 ns; 0 cells changed, ``frozen`` 11 of 11; masks Metal2 to Metal4 and Via1 to Via3 against release 1.3.
 
+
+Review of the device LVS plan
+-----------------------------
+
+The plan for device-level LVS of release 1.4 at its cause was read against run 22's record,
+the project's LVS scripts and the kit's deck, looking for ways the planned run would give a
+false verdict, still not finish, or show less than it claims (L1 to L5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - ``sg13g2_IOPadOut16mA`` alone has 9 pins in the layout against 7 in its CDL, since
+       its rail pieces join only in the ring. The deck compares a circuit only when every
+       circuit below it has matched its pins, so with the pad cells hierarchical the chip
+       run ends with ``pnie_chip`` skipped.
+     - serious
+     - The pad ring's cells are flattened into ``pnie_chip`` in the LVS copy, with the bond
+       pads and the empty fill cells, and the deck's alignment flattens their schematic
+       subcircuits, so the top's metal decides whether their rails connect.
+     - ``make kit_lvs`` and ``make kit_lvs_top``. Run 28: no pad cell is left to skip the
+       top; the chip run skips it behind the four SRAM macros instead, and with the macros
+       as their pins the top is compared and fails on devices of the flattened pad cells
+       that each pad cell alone fails on.
+   * - L2
+     - With ``implicit_nets=VDD`` a supply piece joined by nothing but its label still
+       gives "Netlists match", since the deck joins labelled pieces in the top cell by name,
+       without metal and without a warning.
+     - serious
+     - ``implicit_nets`` is not used, and the LVS script gives no verdict when the deck's
+       log shows it in use, on any must-connect warning, or when the top is skipped.
+     - ``make kit_lvs_selftest``. Run 25: two inverters joined only by VDD labels match
+       with ``implicit_nets=VDD``, and the script says "nets joined by name (VDD)"; a pad
+       cell under a top cell leaves that top skipped, and the script says "pad_case not
+       compared".
+   * - L3
+     - The 512x64 macro holds 54 cells named ``VIA_*`` and each other size 27. Flattening
+       by the prefix changes the macros' own hierarchy, which the deck compares cell by
+       cell, and a flat XOR cannot see it.
+     - serious
+     - Only placements in ``pnie_chip`` whose masters are the DEF's vias are flattened.
+       Beside the XOR, every other cell must keep its name, its shapes and its placements,
+       and the kit cells left hierarchical are run alone again in deep mode, as the chip.
+     - ``check_copy.py`` in ``make kit_lvs``, ``make kit_lvs_selftest`` and ``make
+       kit_lvs_cells``. Run 25: the copy passes (57 layers, 0 shapes differ, 659 cells
+       unchanged); a copy with one via removed fails the XOR (Via1, 1 shape), and one with a
+       delay cell flattened into the 256x16 macro passes the XOR and fails the cell check.
+       Run 27: all 53 standard and decap cells match alone in deep mode, the four SRAM
+       macros do not.
+   * - L4
+     - The core ring is fed by six pads of each supply and joined by three strap layers,
+       and the I/O rings are closed, so one ring segment cut leaves every net connected and
+       matches whenever the original does.
+     - serious
+     - Three real opens, each in a copy of the LVS copy and extracted with the verdict
+       run's options: a core supply pad cut from the ring on both sides, the only stacks to
+       one macro's supply pins removed, and one signal net broken.
+     - ``make kit_lvs_opens``. Run 29: the supply pad's open fails the top's own comparison
+       with the pad's VDD piece unmatched, and the signal open with ``_000001_`` unmatched
+       (1 against 4 connections). The macro-supply open is not seen: the extracted netlist
+       puts ``VDDARRAY!`` on a net of its own, but the comparison reports VDD as without
+       the open. Listed as a miss.
+   * - L5
+     - Run 22 stopped in the purge, which walks the pins of every placement of a
+       device-free circuit (about 31,600 fill cells, the pad fillers and about 580,000
+       vias). A low substrate count and a fast ESD step can still be followed by a long
+       purge.
+     - serious
+     - The fill cells are flattened with the vias, and a short run counts the substrate
+       pieces and the device-free placements with their pins on the largest nets, before
+       and after. The fill stays unless the purge's logged time says otherwise.
+     - ``make kit_lvs_prerun`` and the deck's log. Runs 25 and 26: substrate pieces
+       387,445 to 31,077, placements without a transistor 613,526 to 6, their pins on VDD
+       64,211 to 5; ESD derivations 15 min 8 s (run 22) to 7 min 58 s, the purge 2 s, so
+       the fill stays.
