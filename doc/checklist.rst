@@ -664,11 +664,22 @@ their own runs.
        tool is installed, so no patterns and no fault coverage.
    * - Device-level LVS (T2)
      - The kit's LVS deck reports a match on the handed-off GDS against the hand-off CDL
-     - **Not met.** No comparison in three attempts: the deck extracts the chip in 26
-       minutes and then stays in its purge of floating nets; every pad, corner and filler
-       cell and every SRAM macro of the kit fails the deck alone against its own CDL view.
-       Open in ``signoff/pending``.
-     - ``make kit_lvs``, ``make kit_lvs_cells``, run 22
+     - **Not met.** Through its held LVS copy (router vias, pad ring, bond pads and fill
+       cells flattened into the top) the deck ends on release 1.4's GDS in 65 minutes and
+       compares every circuit, but skips ``pnie_chip``: each SRAM macro fails inside, as it
+       does alone in deep mode. With the macros as their pins the top's own comparison fails
+       only on the kit's pad cells, whose poly resistors the deck does not extract, as each
+       of those pad cells alone shows. Every standard and decap cell matches. Open in
+       ``signoff/pending``.
+     - ``make kit_lvs``, ``make kit_lvs_top``, ``make kit_lvs_cells``, runs 22 and 25 to 28
+   * - Device LVS checks (L1 to L5)
+     - The LVS copy held to the hand-off GDS; the LVS script refusing implicit nets and a
+       skipped top; three real opens seen by the comparison
+     - The copy's check passes and fails on a removed via and on a macro cell flattened; the
+       script fails on both of its inputs; the supply-pad and signal opens fail the top's
+       own comparison with their nets named, the macro-supply open is not seen (a listed
+       miss)
+     - ``make kit_lvs_selftest``, ``make kit_lvs_opens``, runs 25 and 29
    * - Electromigration (T3)
      - At 1.25 times the workload's current, no grid or signal wire or via above the
        process specification's DC limit (per cut for the cut layers, 105 C); the check
@@ -684,9 +695,12 @@ their own runs.
        requirement
      - At 5 nH and 0.2 Ohm a pin: hold +0.164 ns (fast), setup +3.052 ns (slow); IOVSS
        bounce up to 0.96 V, IOVDD droop up to 0.59 V, quiet low output 0.42 V against
-       0.8 V, 0.45 V left at the sample inputs; I/O ring static drop 0.27 mV. Requirement of
-       at most 5 nH a pin in the integration notes.
-     - ``make io_noise``, ``make io_ring_drop`` and ``make io_noise_selftest``, run 23
+       0.8 V, 0.45 V left at the sample inputs; I/O ring static drop 0.27 mV. With each of
+       the 12 data pins as the victim at the slow, typical and fast corners every deck
+       passes, and the worst other pin is ``dec_data[6]`` at +0.188 ns. Requirement of at
+       most 5 nH a pin in the integration notes.
+     - ``make io_noise``, ``make io_noise_victims``, ``make io_ring_drop`` and ``make
+       io_noise_selftest``, runs 23 and 30
    * - Delay-mode stops at every corner
      - The patched bench's stops in delay mode at the typical and fast corners too
      - Every stop at the four divider phases, in 3 runs at each of the slow, typical and fast corners: the bus stable 8.5 ns before every capturing edge (``dec_clk`` 8.353, 5.179 and 3.557 ns after ``clk``)

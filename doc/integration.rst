@@ -76,6 +76,16 @@ left out. ``make check_pad_labels`` writes the pad list from the GDS's port labe
 stand on Metal5 for signals and on TopMetal2 for supplies, and compares it with the table
 below.
 
+Device-level LVS with the kit's own deck is not met (tape-out checklist, ``signoff/pending``).
+``make kit_lvs`` runs the deck on a held copy of the hand-off GDS in which the router's vias,
+the pad ring's cells, the bond pads and the fill cells are flattened into the top cell, since
+the deck otherwise does not end (run 28, 65 minutes and 6 GB on one core). Every standard and
+decap cell matches. The deck skips the top cell, because each SRAM macro fails inside, as it
+does alone. With the macros as their pins (``make kit_lvs_top``) the top is compared and fails
+only on the pad cells' poly resistors, which the kit's I/O GDS draws without the deck's PolyRes
+marker. A chip that places these kit cells will see the same from this deck until the kit's
+views are fixed. The sign-off LVS against the final DEF passes.
+
 In the LEF, the DEF and the GDS, each signal port is a pin on its bond pad's Metal5 shape
 and each supply port a pin on its bond pad's TopMetal2 shape. The kit's bond pad has one
 pin with a shape on every metal from Metal2 to TopMetal2, so both are the pad itself.
@@ -153,8 +163,9 @@ The package must keep every signal and supply pin at or below 5 nH and 0.2 Ohm, 
 typical of a 64-lead wire-bonded package for this die. The board decouples IOVDD at each
 supply pin. At that package, with the decoder outputs switching into 10 pF at the fast
 corner, IOVDD droops by up to 0.59 V and IOVSS rises by up to 0.96 V (all 15 outputs
-falling), and the pins keep these margins (transient simulation with the kit's I/O cells,
-run 23):
+falling), and the pins keep these margins at the slow, typical and fast corners, with each of
+the 12 data pins in turn as the pin that switches alone or against the others (transient
+simulation with the kit's I/O cells, runs 23 and 30):
 
 .. list-table::
    :header-rows: 1
@@ -164,13 +175,14 @@ run 23):
    * - Quiet low output (FPGA's VIL 0.8 V)
      - at most 0.42 V
    * - Quiet high output (FPGA's VIH 2.0 V)
-     - at least 3.30 V at the fast corner, 2.94 V at the slow one
+     - at least 3.29 V at the fast corner, 3.14 V at the typical one, 2.94 V at the slow one
    * - Sample-bus inputs
      - 0.45 V left to the input cell's trip point (0.61 V at the pad, fast corner)
    * - Decoder bus hold at the pins
-     - +0.164 ns or more
+     - +0.164 ns or more (``dec_csi[0]`` at the fast corner; +0.188 ns for the worst other
+       pin, ``dec_data[6]``)
    * - Decoder bus setup against 8.5 ns
-     - +3.05 ns or more
+     - +3.05 ns or more (slow corner; +4.81 ns at the typical one)
 
 A quiet low output reaches 0.64 V at 10 nH, so a package above 5 nH a pin must be simulated
 again before it is accepted. The simulation leaves out mutual inductance between bond wires
