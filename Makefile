@@ -292,7 +292,7 @@ gds: $(FINAL_GDS)
 # cell: as cells they cut the deck's substrate into hundreds of thousands of pieces and leave
 # it purging their pins for hours (run 22), and a pad cell's rails join only in the ring.
 # check_copy.py holds the copy to the hand-off GDS before the deck runs. Not part of make
-# signoff: the deck takes about 70 minutes and 6 GB on one core for the chip (run 28).
+# signoff: the deck takes about 65 minutes and 6 GB on one core for the chip (run 28).
 KIT_LVS_DIR := build/kit_lvs
 KIT_LVS_FLATTEN := sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* bondpad_70x70 sg13g2_fill_1 sg13g2_fill_2
 KIT_LVS_FLATTEN_IN :=

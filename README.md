@@ -23,8 +23,9 @@ release 1.4's ECO on them and signed it off: the sign-off command's release run 
 `SIGNOFF PASS pnie_chip_eco2: 31 passed; not applicable: rebuilt, levels, faults`,
 its DRC run with the kit's extra rule decks on the same GDS passed (863 rules, no counted
 marker), and every project check passed (run record Tape-out review of release 1.3 and revision 1.4). Later commits add
-the I/O noise and device LVS targets, which run outside `make signoff` (runs 23 and 22),
-and the documents.
+the I/O noise and device LVS targets, which run outside `make signoff` on release 1.4's GDS
+and change no mask (runs 23 and 25 to 30, run records Tape-out review of release 1.3 and
+revision 1.4, and Device-level LVS of release 1.4), and the documents.
 
 Release 1.4 comes from the tape-out review of release 1.3, which timed the scan capture
 cycle for the first time. On release 1.3 a tester raising `scan_en` at the capture edge, as
@@ -36,18 +37,21 @@ Metal4 with their fill and Via1 to Via3, so Metal1, Metal5, Via4, the top metals
 base layer are release 1.3's. The review's other items found nothing to fix: the grid and
 signal nets sit far below the process specification's electromigration limits, and the I/O
 supplies keep the decoder bus within its setup and hold budgets at a stated package of
-5 nH a pin. Device-level LVS with the kit's own deck is open: three attempts gave no
-comparison, and the kit's own pad cells and SRAM macros fail that deck alone against their
-CDL views (`signoff/pending`).
+5 nH a pin. Device-level LVS with the kit's own deck is open (`signoff/pending`). On a held
+copy of the GDS with the router's vias and the pad ring flattened into the top, the deck ends
+in 65 minutes and matches every standard and decap cell, but it skips the top behind the
+SRAM macros, which fail inside as they do alone, and with the macros left as their pins the
+top fails only on the kit's pad cells, whose poly resistors the deck does not extract. No
+fault was found in the project's layout.
 
 | Target | Specification | Measured in run 24 |
 |---|---|---|
 | Core clock, 117 MHz (8.547 ns), every mode and corner | no negative setup or hold slack, 5% OCV, 0.26 ns setup and 0.05 ns hold uncertainty | worst setup +1.041 ns (func, slow), worst hold +0.103 ns (fast, func, scan and capture); slack 63 of 63 items |
 | Scan capture (`capture` mode, `scan_en` a tester input, 40 ns) | no negative setup or hold slack at any corner, no exception | setup +13.773 / +18.373 / +18.853 ns, hold +0.348 / +0.191 / +0.103 ns at the slow, typical and fast corners; `scan_en` hold +1.348 / +0.704 / +0.353 ns (was -2.066 / -1.384 / -0.984 on release 1.3, run 18) |
 | Metal-only change | no cell added, removed, moved or resized; base layers, placement, clock tree, pins, outline and top metals of release 1.3 kept | 0 / 0 / 0 / 0 cells; `frozen` 11 of 11 items; 32 spare gates used, 49 nets rerouted, no other net's routing changed |
-| Device-level LVS (the kit's deck) | the deck reports a match on the handed-off GDS | **not met**: no comparison in three attempts (the deck's purge of floating nets after 26 minutes of extraction did not end); every kit pad, corner and filler cell and every SRAM macro fails the deck alone; open in `signoff/pending` (run 22) |
+| Device-level LVS (the kit's deck) | the deck reports a match on the handed-off GDS | **not met** (run 28, `make kit_lvs` on the held LVS copy, 65 minutes): `pnie_chip` skipped behind the four SRAM macros, which fail alone the same way; the top with the macros as pins fails only on the kit's pad cells (30 `rppd` not extracted, as each pad cell alone); all 53 standard and decap cells match; open in `signoff/pending` |
 | Electromigration at 1.25 times the workload's current | no wire or via above the process specification's DC limit | worst 0.040 (Metal5 at the clock root), 0.026 a cut (rail-to-strap vias), 0.064 on the signal nets (`make em_report`) |
-| Decoder bus under switching noise, 5 nH and 0.2 Ohm a pin | skew at the pins within 8.5 ns setup and 0 ns hold, slow and fast corners | hold +0.164 ns (fast, `dec_clk` rising while `dec_csi[0]` falls alone), setup +3.052 ns (slow); IOVSS bounce 0.96 V, quiet low output 0.42 V (run 23, `make io_noise`) |
+| Decoder bus under switching noise, 5 nH and 0.2 Ohm a pin | skew at the pins within 8.5 ns setup and 0 ns hold, slow, typical and fast corners, each data pin as the victim | hold +0.164 ns (fast, `dec_clk` rising while `dec_csi[0]` falls alone; worst other pin `dec_data[6]` +0.188 ns), setup +3.052 ns (slow); IOVSS bounce 0.96 V, quiet low output 0.42 V (runs 23 and 30, `make io_noise` and `make io_noise_victims`) |
 | Decoder bus at a datapath reset or BIST start (E1) | stable 8.5 ns before each capturing edge with delays | the patched bench's stops pass in delay mode at the slow, typical and fast corners (`make eco_delays`, 3 runs a corner, every stop at the four divider phases) |
 | PN945 latency, 2 passes | at most 42,000 cycles | 28,175 (patched testbench `+test=workload`) |
 | PN420 latency, 3 passes | at most 42,000 cycles | 23,464 (patched testbench `+test=pn420`) |
@@ -126,7 +130,14 @@ antennas, DRC with the kit's main and density decks, LVS against the final DEF, 
 table against release 1.3's ECO database, the goals and the record. `make signoff` also ran the sign-off command's DRC with
 the kit's extra rule decks on the same GDS, which passed, and every project check passed on
 release 1.4's layout, with the hand-off netlists and pad list held to it.
-`signoff/pending` is empty.
+`signoff/pending` holds one row, `kit_lvs`: device-level LVS with the kit's deck, which no
+release run judges (below).
+
+Closed on release 1.4's GDS after run 24, with no mask changed: the device LVS plan's review
+findings L1, L2, L3 and L5 (runs 25 to 28), and the I/O noise check with every data pin as
+the victim and the typical corner (run 30). L4's three opens ran, and the macro-supply open
+is a listed miss (run 29). These runs' figures come from commits 297606d to 9e109c1 on
+release 1.4's hand-off GDS (sha256 `0dba2dc2...4074`).
 
 Closed by release 1.4: E4 (the capture cycle's hold from `scan_en`) and the tape-out review's
 findings T1 to T4: the decoder bus's clock-to-data skew under switching noise judged against
@@ -145,14 +156,19 @@ findings O1 to O3. Closed by release 1.1: review cases C1, D1 and V3.
 Open, and listed in the specification's known limitations, the review table, the interface
 document's Errata, the testbench notes and the run records:
 
-- Device-level LVS with the kit's deck (T2): no comparison in three attempts on release
-  1.3's GDS (run 22). The deck extracts the chip in deep mode in 26 minutes and then stays in
-  its purge of floating nets (784,653 fill shapes among them, and more without the fill);
-  flat mode stood at 11 GB in its derivations after 37 minutes. Every pad, corner and filler
-  cell of the kit's I/O library and every SRAM macro fails the deck alone against its own
-  CDL view, so a chip-level match needs those kit views fixed first. The sign-off LVS,
-  which compares the GDS with the final DEF, passes, and the hand-off netlists equal that
-  DEF (`make check_lvs_netlist`). Listed in `signoff/pending`.
+- Device-level LVS with the kit's deck (T2, L1 to L5): run 22 gave no comparison on release
+  1.3's GDS, since the router's vias, written as cells, cut the deck's substrate into
+  387,445 pieces and its purge walked their pins for hours. On release 1.4's GDS, through a
+  copy with the vias, pad ring, bond pads and fill cells flattened into the top and held to
+  the hand-off GDS by XOR, the deck ends in 65 minutes (run 28). It skips `pnie_chip`
+  because each SRAM macro fails inside, as it does alone in deep mode (run 27: blocks whose
+  devices share diffusion with their neighbours, and the bit cell's CDL net-breaker width).
+  With the macros as their pins the top is compared and fails only on the kit's pad cells,
+  whose GDS draws the poly resistors without the deck's PolyRes marker, as each of those
+  cells alone shows. Two of three real opens fail that comparison with their nets named;
+  the open of one macro's array supply is not seen, a listed miss (run 29). The sign-off
+  LVS, which compares the GDS with the final DEF, passes, and the hand-off netlists equal
+  that DEF (`make check_lvs_netlist`). Listed in `signoff/pending`.
 - E3, an erratum for a base-layer revision: `AVERAGING` and `LOCK_THRESHOLD` are used live,
   not latched at each frame's start; a sample clock that stops altogether is not seen as a
   gap, so lock persists; the SPI read snapshot is taken about 30 ns after the last address
@@ -250,10 +266,14 @@ its checks), and the DRC run with the extra decks 69, beside which the delay-mod
 28 and the reports and the project's checks 41.
 
 Outside `make signoff`, each with its own run: `make io_noise` (the I/O supplies' transient
-simulation at both corners, 32 minutes on two cores), `make io_ring_drop` and `make
-io_noise_selftest`, `make kit_lvs` (the kit's LVS deck on the hand-off GDS, which gives no
-comparison) and `make kit_lvs_cells` (the deck on each kit cell alone), `make region_report`,
+simulation at the three corners, 11 minutes on four cores), `make io_noise_victims` (every
+data pin as the victim, 144 decks, about 55 minutes on four cores), `make io_ring_drop` and
+`make io_noise_selftest`, `make kit_lvs` (the kit's LVS deck on the held LVS copy of the
+hand-off GDS, 77 minutes on one core), `make kit_lvs_top` (the top's own comparison with the
+SRAM macros as black boxes), `make kit_lvs_prerun`, `make kit_lvs_opens`, `make
+kit_lvs_selftest` and `make kit_lvs_cells` (the deck on each kit cell left hierarchical,
+alone), `make region_report`,
 `make density_windows`, `make eco_image` and `make eco2_image`. Each own check fails on its
 deliberately wrong input (`make check_selftest`, `make check_passes_selftest`, `make
 corner_report_selftest`, `make reset_watch_selftest`, `make em_selftest`, `make
-check_scan_capture_selftest`, `make io_noise_selftest`).
+check_scan_capture_selftest`, `make io_noise_selftest`, `make kit_lvs_selftest`).
