@@ -41,8 +41,9 @@ supplies keep the decoder bus within its setup and hold budgets at a stated pack
 copy of the GDS with the router's vias and the pad ring flattened into the top, the deck ends
 in 65 minutes and matches every standard and decap cell, but it skips the top behind the
 SRAM macros, which fail inside as they do alone, and with the macros left as their pins the
-top fails only on the kit's pad cells, whose poly resistors the deck does not extract. No
-fault was found in the project's layout.
+top fails on the kit's pad cells, whose poly resistors the deck does not extract. Every
+difference it reports lies in or at the pad cells, none was traced to the project's layout,
+and no mask changes; release 1.4's GDS stays the one handed off.
 
 | Target | Specification | Measured in run 24 |
 |---|---|---|
