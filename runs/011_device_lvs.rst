@@ -8,9 +8,9 @@ thousands of pieces and its purge then walked the pins of every device-free plac
 runs take the deck to a comparison by fixing that in the deck's input. The deck now ends on
 the chip in 65 minutes and compares every circuit, but it skips the top cell ``pnie_chip``,
 because the four SRAM macros fail inside (as each does alone). With the macros left as their
-pins, the top's own comparison runs and fails only on devices of the kit's pad cells that
-the deck does not extract, as each pad cell fails alone. No fault was found in the project's
-layout, and no mask changes. The device LVS item of the tape-out checklist stays open. All
+pins, the top's own comparison runs and fails on the kit's pad cells, whose poly resistors
+the deck does not extract, as each pad cell fails alone. None of its differences was traced
+to the project's layout, and no mask changes. The device LVS item of the tape-out checklist stays open. All
 runs ran on this machine (15 cores, 47 GB), each deck run on one core.
 
 .. list-table::
