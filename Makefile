@@ -365,7 +365,8 @@ kit_lvs_selftest: $(KIT_LVS_DIR)/$(DESIGN).gds
 # The deck compares a circuit only when every circuit below it has matched, and the SRAM
 # macros fail it alone (run 27), so the chip run skips the top. The top's own result comes
 # from the deck's extracted netlist of that run and the joined CDL, each with the macros
-# left as their pins, compared by the deck as a layout netlist.
+# emptied, compared by the deck as a layout netlist. The deck's simplification purges the
+# empty macros, so their placements and the connections at their pins are not compared.
 KIT_LVS_MACROS := RM_IHPSG13_1P_*_c2_bm_bist
 kit_lvs_top_run = rm -f $(1)_top.out && python3 -B scripts/lvs/blank_macros.py $(1)/$(notdir $(basename $(2)))_extracted.cir \
 	    $(1)/blank_extracted.cir --blank '$(KIT_LVS_MACROS)' \
@@ -379,7 +380,8 @@ kit_lvs_top:
 # Three real opens in copies of the LVS copy, each extracted as the chip is. The top's own
 # comparison already fails on the pad cells (run 28), so each open must show in it a line
 # that the LVS copy's comparison does not have: the supply pad a layout net of VDD with no
-# partner, the macro VDD with one connection fewer, and the signal its net.
+# partner, the macro VDD with one connection fewer (which that comparison cannot show, as it
+# leaves the macros out), and the signal its net.
 KIT_LVS_OPENS := open_supply_pad open_macro_supply open_signal
 kit_lvs_open_line_open_supply_pad := ^  net ([^ ]*[|])?VDD([|][^ ]*)? / [(]none[)]: Mismatch
 kit_lvs_open_line_open_macro_supply := ^  net [^ ]* / VDD: Mismatch

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """A netlist in which the named macros keep their pins and lose their contents, for the kit's
-deck to compare the top cell with the macros as black boxes.
+deck to compare the top cell without the macros.
 
 The deck compares a circuit only when every circuit below it has matched, and the SRAM
 macros fail the deck alone (run 27), so with them the top cell is skipped. Run on both the
-deck's extracted netlist and the joined CDL, this leaves the macros' pins in place and drops
-every subcircuit that only the macros placed, so that the top's own devices, cells and
-wiring are compared. The macros themselves are not compared by such a run."""
+deck's extracted netlist and the joined CDL, this empties the macros and drops every
+subcircuit that only they placed. The deck's simplification then purges the empty macros
+with their placements, so such a run compares the top's own devices, its other cells and
+their wiring, and neither the macros nor the nets at their pins."""
 import argparse
 import fnmatch
 import sys
