@@ -667,7 +667,7 @@ their own runs.
      - **Not met.** Through its held LVS copy (router vias, pad ring, bond pads and fill
        cells flattened into the top) the deck ends on release 1.4's GDS in 65 minutes and
        compares every circuit, but skips ``pnie_chip``: each SRAM macro fails inside, as it
-       does alone in deep mode. With the macros as their pins the top's own comparison fails
+       does alone in deep mode. With the macros left out the top's own comparison fails
        only on the kit's pad cells, whose poly resistors the deck does not extract, as each
        of those pad cells alone shows. Every standard and decap cell matches. Open in
        ``signoff/pending``.
@@ -677,8 +677,8 @@ their own runs.
        skipped top; three real opens seen by the comparison
      - The copy's check passes and fails on a removed via and on a macro cell flattened; the
        script fails on both of its inputs; the supply-pad and signal opens fail the top's
-       own comparison with their nets named, the macro-supply open is not seen (a listed
-       miss)
+       own comparison with their nets named, the macro-supply open is not seen, as that
+       comparison leaves the macros out (a listed miss)
      - ``make kit_lvs_selftest``, ``make kit_lvs_opens``, runs 25 and 29
    * - Electromigration (T3)
      - At 1.25 times the workload's current, no grid or signal wire or via above the

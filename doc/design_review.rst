@@ -509,7 +509,7 @@ false verdict, still not finish, or show less than it claims (L1 to L5).
        subcircuits, so the top's metal decides whether their rails connect.
      - ``make kit_lvs`` and ``make kit_lvs_top``. Run 28: no pad cell is left to skip the
        top; the chip run skips it behind the four SRAM macros instead, and with the macros
-       as their pins the top is compared and fails on devices of the flattened pad cells
+       left out the top is compared and fails on devices of the flattened pad cells
        that each pad cell alone fails on.
    * - L2
      - With ``implicit_nets=VDD`` a supply piece joined by nothing but its label still
@@ -547,8 +547,8 @@ false verdict, still not finish, or show less than it claims (L1 to L5).
      - ``make kit_lvs_opens``. Run 29: the supply pad's open fails the top's own comparison
        with the pad's VDD piece unmatched, and the signal open with ``_000001_`` unmatched
        (1 against 4 connections). The macro-supply open is not seen: the extracted netlist
-       puts ``VDDARRAY!`` on a net of its own, but the comparison reports VDD as without
-       the open. Listed as a miss.
+       puts ``VDDARRAY!`` on a net of its own, but the top's own comparison leaves the
+       emptied macros out, with the connections at their pins. Listed as a miss.
    * - L5
      - Run 22 stopped in the purge, which walks the pins of every placement of a
        device-free circuit (about 31,600 fill cells, the pad fillers and about 580,000

@@ -81,8 +81,8 @@ Device-level LVS with the kit's own deck is not met (tape-out checklist, ``signo
 the pad ring's cells, the bond pads and the fill cells are flattened into the top cell, since
 the deck otherwise does not end (run 28, 65 minutes and 6 GB on one core). Every standard and
 decap cell matches. The deck skips the top cell, because each SRAM macro fails inside, as it
-does alone. With the macros as their pins (``make kit_lvs_top``) the top is compared and fails
-only on the pad cells' poly resistors, which the kit's I/O GDS draws without the deck's PolyRes
+does alone. With the macros left out (``make kit_lvs_top``) the top is compared and fails on
+the pad cells, whose poly resistors the kit's I/O GDS draws without the deck's PolyRes
 marker. A chip that places these kit cells will see the same from this deck until the kit's
 views are fixed. The sign-off LVS against the final DEF passes.
 

@@ -7,8 +7,8 @@ writes each router via as a cell placement, so the deck's substrate was cut into
 thousands of pieces and its purge then walked the pins of every device-free placement. These
 runs take the deck to a comparison by fixing that in the deck's input. The deck now ends on
 the chip in 65 minutes and compares every circuit, but it skips the top cell ``pnie_chip``,
-because the four SRAM macros fail inside (as each does alone). With the macros left as their
-pins, the top's own comparison runs and fails on the kit's pad cells, whose poly resistors
+because the four SRAM macros fail inside (as each does alone). With the macros left out,
+the top's own comparison runs and fails on the kit's pad cells, whose poly resistors
 the deck does not extract, as each pad cell fails alone. None of its differences was traced
 to the project's layout, and no mask changes. The device LVS item of the tape-out checklist stays open. All
 runs ran on this machine (15 cores, 47 GB), each deck run on one core.
@@ -258,18 +258,20 @@ SRAM macros are.
 The top's own comparison
 ------------------------
 
-``make kit_lvs_top`` takes the deck's extracted netlist of run 28 and the joined CDL, leaves
-the four SRAM macros in each with their pins alone (``scripts/lvs/blank_macros.py``), and has
-the deck compare them through its documented ``layout_netlist`` variable, which skips the
-extraction (at 9e109c1). This compares the top's own devices, its 200,513 cell placements, the macros'
-pins and the wiring, and does not compare the macros. It took 76 s::
+``make kit_lvs_top`` takes the deck's extracted netlist of run 28 and the joined CDL, empties
+the four SRAM macros in each down to their pins (``scripts/lvs/blank_macros.py``), and has the
+deck compare them through its documented ``layout_netlist`` variable, which skips the
+extraction (at 9e109c1). The deck's simplification purges a circuit without devices, so the
+nine macro placements drop out on both sides (200,513 of the 200,522 placements remain).
+This compares the top's own devices, its standard and decap cell placements and their wiring,
+and neither the macros nor the connections at their pins. It took 76 s::
 
    kit_lvs: mismatch with pnie_chip compared (/var/cache/.../run_top/report.txt)
    circuit PNIE_CHIP / PNIE_CHIP: NoMatch
    top PNIE_CHIP: NoMatch; layout 624 devices, 66065 nets, 200513 subcircuits, 130 pins
    1 circuit pairs not matched
 
-Every standard cell and every macro placement pairs. The top does not match, and its device
+Every standard and decap cell placement pairs. The top does not match, and its device
 differences all lie in the kit's pad cells, which are flattened into it:
 
 .. list-table::
@@ -315,7 +317,7 @@ Three real opens (run 29)
 
 ``make kit_lvs_opens`` makes three copies of the LVS copy (``make_lvs_faults.py``), runs the
 deck on each as in run 28 (3,870 to 3,891 s each, three side by side on cores 4 to 6, peak
-5.2 to 5.5 GB), and compares each top with the macros as pins (71 s). Since the top's own
+5.2 to 5.5 GB), and compares each top with the macros left out (71 s). Since the top's own
 comparison of the LVS copy already fails, each open must show in its report a line that the
 LVS copy's report does not have, and the report now gives each unmatched net's connections
 on both sides. Each chip run skips the top, as run 28 does.
@@ -339,9 +341,9 @@ on both sides. Each chip run skips the top, as run 28 does.
        the grid to those pins
      - **not seen**: the deck's extracted netlist puts the macro's ``VDDARRAY!`` on a net
        of its own, and the chip run's top has one net more (66,066), but the top's own
-       comparison reports VDD with the same 200,701 connections as without the open and no
-       other new line. The cause in the comparison was not traced, and this open stays a
-       listed miss.
+       comparison purges the emptied macros with their placements, so it reports VDD with
+       the same 200,701 connections as without the open and no other new line. The chip run,
+       which keeps the macros, skips the top. This open stays a listed miss.
    * - A signal net (``_000001_``, a flop's output to three loads)
      - the Via4 at one end of its Metal5 jog removed, which parts the driver from its loads
      - **fails as it must**: ``net $441297 / _000001_: Mismatch (1 / 4 connections)``
@@ -414,7 +416,9 @@ What was not run
   blocks whose devices share diffusion with their neighbours and in the bit cell's CDL
   widths, so neither the chip run nor the macros alone can match with the kit's views.
 * A top-level match: the top fails on the kit's pad cells, whose resistors the deck does not
-  extract. The top's own comparison leaves the macros out.
+  extract.
+* A comparison of the top with the macros' pin connections: the top's own comparison loses
+  the emptied macros in the deck's simplification, and the chip run skips the top.
 * The macro-supply open was not seen by the comparison (above), so only two of the three
   opens are shown failing for the right reason.
 * Flattening a cell inside a macro: no macro was shown to match after it.

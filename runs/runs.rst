@@ -291,7 +291,7 @@ a figure that the stage does not give.
      - 011_device_lvs.rst
    * - 28
      - 1ac22f5
-     - ``make kit_lvs`` on release 1.4's GDS: 65 minutes, ``pnie_chip`` skipped behind the four SRAM macros; the top's own comparison with the macros as pins fails on the kit's pad cells (30 ``rppd`` not extracted)
+     - ``make kit_lvs`` on release 1.4's GDS: 65 minutes, ``pnie_chip`` skipped behind the four SRAM macros; the top's own comparison with the macros left out fails on the kit's pad cells (30 ``rppd`` not extracted)
      - n/a
      - n/a
      - n/a

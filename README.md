@@ -40,8 +40,8 @@ supplies keep the decoder bus within its setup and hold budgets at a stated pack
 5 nH a pin. Device-level LVS with the kit's own deck is open (`signoff/pending`). On a held
 copy of the GDS with the router's vias and the pad ring flattened into the top, the deck ends
 in 65 minutes and matches every standard and decap cell, but it skips the top behind the
-SRAM macros, which fail inside as they do alone, and with the macros left as their pins the
-top fails on the kit's pad cells, whose poly resistors the deck does not extract. Every
+SRAM macros, which fail inside as they do alone, and with the macros left out the top fails
+on the kit's pad cells, whose poly resistors the deck does not extract. Every
 difference it reports lies in or at the pad cells, none was traced to the project's layout,
 and no mask changes; release 1.4's GDS stays the one handed off.
 
@@ -50,7 +50,7 @@ and no mask changes; release 1.4's GDS stays the one handed off.
 | Core clock, 117 MHz (8.547 ns), every mode and corner | no negative setup or hold slack, 5% OCV, 0.26 ns setup and 0.05 ns hold uncertainty | worst setup +1.041 ns (func, slow), worst hold +0.103 ns (fast, func, scan and capture); slack 63 of 63 items |
 | Scan capture (`capture` mode, `scan_en` a tester input, 40 ns) | no negative setup or hold slack at any corner, no exception | setup +13.773 / +18.373 / +18.853 ns, hold +0.348 / +0.191 / +0.103 ns at the slow, typical and fast corners; `scan_en` hold +1.348 / +0.704 / +0.353 ns (was -2.066 / -1.384 / -0.984 on release 1.3, run 18) |
 | Metal-only change | no cell added, removed, moved or resized; base layers, placement, clock tree, pins, outline and top metals of release 1.3 kept | 0 / 0 / 0 / 0 cells; `frozen` 11 of 11 items; 32 spare gates used, 49 nets rerouted, no other net's routing changed |
-| Device-level LVS (the kit's deck) | the deck reports a match on the handed-off GDS | **not met** (run 28, `make kit_lvs` on the held LVS copy, 65 minutes): `pnie_chip` skipped behind the four SRAM macros, which fail alone the same way; the top with the macros as pins fails only on the kit's pad cells (30 `rppd` not extracted, as each pad cell alone); all 53 standard and decap cells match; open in `signoff/pending` |
+| Device-level LVS (the kit's deck) | the deck reports a match on the handed-off GDS | **not met** (run 28, `make kit_lvs` on the held LVS copy, 65 minutes): `pnie_chip` skipped behind the four SRAM macros, which fail alone the same way; the top with the macros left out fails on the kit's pad cells (30 `rppd` not extracted, as each pad cell alone); all 53 standard and decap cells match; open in `signoff/pending` |
 | Electromigration at 1.25 times the workload's current | no wire or via above the process specification's DC limit | worst 0.040 (Metal5 at the clock root), 0.026 a cut (rail-to-strap vias), 0.064 on the signal nets (`make em_report`) |
 | Decoder bus under switching noise, 5 nH and 0.2 Ohm a pin | skew at the pins within 8.5 ns setup and 0 ns hold, slow, typical and fast corners, each data pin as the victim | hold +0.164 ns (fast, `dec_clk` rising while `dec_csi[0]` falls alone; worst other pin `dec_data[6]` +0.188 ns), setup +3.052 ns (slow); IOVSS bounce 0.96 V, quiet low output 0.42 V (runs 23 and 30, `make io_noise` and `make io_noise_victims`) |
 | Decoder bus at a datapath reset or BIST start (E1) | stable 8.5 ns before each capturing edge with delays | the patched bench's stops pass in delay mode at the slow, typical and fast corners (`make eco_delays`, 3 runs a corner, every stop at the four divider phases) |
@@ -164,10 +164,11 @@ document's Errata, the testbench notes and the run records:
   the hand-off GDS by XOR, the deck ends in 65 minutes (run 28). It skips `pnie_chip`
   because each SRAM macro fails inside, as it does alone in deep mode (run 27: blocks whose
   devices share diffusion with their neighbours, and the bit cell's CDL net-breaker width).
-  With the macros as their pins the top is compared and fails only on the kit's pad cells,
+  With the macros left out the top is compared and fails on the kit's pad cells,
   whose GDS draws the poly resistors without the deck's PolyRes marker, as each of those
   cells alone shows. Two of three real opens fail that comparison with their nets named;
-  the open of one macro's array supply is not seen, a listed miss (run 29). The sign-off
+  the open of one macro's array supply is not seen, since that comparison leaves the
+  macros and the connections at their pins out, a listed miss (run 29). The sign-off
   LVS, which compares the GDS with the final DEF, passes, and the hand-off netlists equal
   that DEF (`make check_lvs_netlist`). Listed in `signoff/pending`.
 - E3, an erratum for a base-layer revision: `AVERAGING` and `LOCK_THRESHOLD` are used live,
@@ -271,7 +272,7 @@ simulation at the three corners, 11 minutes on four cores), `make io_noise_victi
 data pin as the victim, 144 decks, about 55 minutes on four cores), `make io_ring_drop` and
 `make io_noise_selftest`, `make kit_lvs` (the kit's LVS deck on the held LVS copy of the
 hand-off GDS, 77 minutes on one core), `make kit_lvs_top` (the top's own comparison with the
-SRAM macros as black boxes), `make kit_lvs_prerun`, `make kit_lvs_opens`, `make
+SRAM macros left out), `make kit_lvs_prerun`, `make kit_lvs_opens`, `make
 kit_lvs_selftest` and `make kit_lvs_cells` (the deck on each kit cell left hierarchical,
 alone), `make region_report`,
 `make density_windows`, `make eco_image` and `make eco2_image`. Each own check fails on its
