@@ -346,7 +346,7 @@ sample positions from the next sample S for the start of the header's m-sequence
 correlating L = 128 (PN420) or 256 (PN945) chips at each position, so a search covers the
 Nf + L samples from S. The strongest position locks the frame timing if it reaches
 ``ACQ_THRESHOLD``. Otherwise the search starts again at S + Nf + L. The first frame
-processed is the first whose header begins more than Nf + L samples after S. Each later frame is
+processed is the first whose header begins after the Nf + L samples. Each later frame is
 processed once its next header has arrived, and is lost if its first estimate falls below
 ``LOCK_THRESHOLD``. Lock then ends too. The chip does not track timing drift. Lock ends on
 a gap in ``adc_valid``, a sample reset, a datapath reset, a mode change, a BIST run or a

@@ -77,8 +77,8 @@ schedule never reads a sample that has been overwritten.
 
 An acquisition starts at the next sample S after an event, a flag or a failed lock check,
 and its search covers the Nf + L samples from S. When the last of them has arrived, the
-search is evaluated. It either locks, with k0 as the first frame whose header begins more
-than Nf + L samples after S, or starts the next search at S + Nf + L. A locked frame is processed when the last
+search is evaluated. It either locks, with k0 as the first frame whose header begins after
+them, or starts the next search at S + Nf + L. A locked frame is processed when the last
 sample of its next header arrives, and a frame that passes its lock check is sent with the
 weights of the spectrum in force at that moment. Its spectrum update follows at once,
 because the update always ends before the next frame becomes ready.

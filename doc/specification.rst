@@ -255,7 +255,7 @@ back with the stream, so a span then ends at most the wait less 18,000 cycles a 
 3,300 samples behind the newest, well inside the 9,216-sample ring.
 
 A search covers the Nf + L samples from S, and the first frame processed is the first whose
-header begins more than Nf + L samples after S. Every later frame is processed as its next header completes. A
+header begins after them. Every later frame is processed as its next header completes. A
 frame whose first estimate does not reach ``LOCK_THRESHOLD`` is lost and the lock ends.
 
 A frame whose next header was complete before a gap or a sample reset ended its lock is

@@ -343,8 +343,8 @@ def case_silent945(rng):
     first_header = SILENT_LEAD + silent_frames * mode.frame
     if first_header + mode.prefix >= silent_end + mode.frame:
         raise ValueError("the first full header lies beyond the offsets of the next search")
-    # the first frame processed: the first whose header begins more than Nf + L samples after S
-    first_frame = (silent_end + span - SILENT_LEAD) // mode.frame + 1
+    span_end = silent_end + span - 2
+    first_frame = (span_end - SILENT_LEAD) // mode.frame + 1
     ready = [SILENT_LEAD + (frame + 1) * mode.frame + mode.header - 1
              for frame in range(first_frame, first_frame + 3)]
     frames = math.ceil(ready[-1] / mode.frame) + 1

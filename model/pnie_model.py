@@ -849,9 +849,8 @@ class Chip:
         acquisition.locked = True
         self.state = "locked"
         self.frame_base = start + offset - mode.prefix
-        # k0: the first frame whose header begins more than Nf + L samples after S
-        edge = start + mode.frame + mode.search
-        self.next_frame = (edge - self.frame_base) // mode.frame + 1
+        span_end = start + mode.frame + mode.search - 1
+        self.next_frame = (span_end - self.frame_base) // mode.frame + 1
         acquisition.first_frame = self.next_frame
         self.acquisition = acquisition
         self.log.append((line, f"lock {mode.name} at offset {offset}, peak {magnitude >> 12}, "

@@ -386,7 +386,7 @@ module pnie_sequencer (
                                 end
                             end
                             2'd2: begin
-                                // k0 is the first frame whose header begins more than Nf + L samples after S
+                                // k0 is the first frame whose header starts after the search span
                                 if (peak_offset < prefix_and_window) begin
                                     lock_offset <= -$signed({1'b0, peak_offset + frame_less_prefix + {1'b0, frame_length}});
                                 end else begin
