@@ -81,6 +81,17 @@ $(BENCH_DESIGN): $(BENCH_BUILD)/inputs.sha
 check_cases: $(BENCH_DESIGN)
 	@SIM_MODELS="$(SIM_MODELS)" CASES_WORK=$(BENCH_BUILD)/cases $(PIN) tests/bench/check_cases.sh $(CASES)
 
+# the acquisition-edge probe, outside make ci and make signoff: streams whose second header begins
+# one sample before, at and after S + Nf + L in each mode, with the reference model's cases, so the
+# chip bench shows which frame the chip processes first
+EDGE_PROBE_DIR := build/edge_probe
+EDGE_PROBE_CASES := edge420_early edge420_at edge420_late edge945_early edge945_at edge945_late
+.PHONY: edge_probe
+edge_probe: $(BENCH_DESIGN)
+	@rm -rf $(EDGE_PROBE_DIR) && python3 -B tests/bench/edge_probe.py $(EDGE_PROBE_DIR)/tests/cases
+	@SIM_MODELS="$(SIM_MODELS)" CASES_ROOT=$(EDGE_PROBE_DIR) CASES_WORK=$(EDGE_PROBE_DIR)/run $(PIN) \
+	    tests/bench/check_cases.sh $(EDGE_PROBE_CASES)
+
 include tools/synth.mk
 include tools/layout.mk
 include tools/equiv.mk

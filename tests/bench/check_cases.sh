@@ -10,13 +10,15 @@ fail() {
 # the patched bench of build/bench/design.json, on the RTL it names or on the same files in RTL_DIR
 design=${BENCH_DESIGN:-build/bench/design.json}
 work=${CASES_WORK:-build/bench/cases}
+# the folder whose tests/cases holds the cases, since the bench reads them from there
+root=${CASES_ROOT:-.}
 cases=${*:-"dtmb420 dtmb945 silent945 gap420 gap945"}
 
 command -v verilator > /dev/null || fail "verilator not found"
 [ -s "$design" ] || fail "$design missing, run make bench_sources"
 [ -n "${SIM_MODELS:-}" ] || fail "no kit models"
 for case in $cases; do
-    [ -d tests/cases/$case ] || fail "case folder tests/cases/$case missing"
+    [ -d "$root/tests/cases/$case" ] || fail "case folder $root/tests/cases/$case missing"
 done
 
 read -r top bench rtl period < <(python3 -c '
@@ -31,7 +33,7 @@ for file in ${bench//,/ } ${rtl//,/ } $SIM_MODELS; do
 done
 
 # one build for every case, with the sign-off command's options
-rm -rf "$work" && mkdir -p "$work"
+rm -rf "$work" && mkdir -p "$work" && work=$(cd "$work" && pwd)
 start=$(date +%s)
 verilator --binary --timing -Wno-fatal -Wno-ASSIGNIN -DFUNCTIONAL --timescale 1ns/1ps -j "${BUILD_JOBS:-2}" \
     --top-module "$top" -Mdir "$work/obj" -o "$top" ${bench//,/ } ${rtl//,/ } $SIM_MODELS \
@@ -41,7 +43,7 @@ echo "check_cases: bench built in $(( $(date +%s) - start )) s"
 # the runs side by side, each judged as the sign-off command judges a run
 for case in $cases; do
     ( begin=$(date +%s.%N)
-      timeout 600 "$work/obj/$top" +test=case +case=$case +period_ns=$period > "$work/$case.log" 2>&1
+      ( cd "$root" && timeout 600 "$work/obj/$top" +test=case +case=$case +period_ns=$period > "$work/$case.log" 2>&1 )
       echo $? $begin $(date +%s.%N) > "$work/$case.status" ) &
 done
 wait
