@@ -2,11 +2,11 @@ name,figure,value
 pnie_chip,bench_cycles,455674
 pnie_chip,bench_idle_from_ns,14454
 pnie_chip,bench_idle_to_ns,543554
-pnie_chip,bench_pn420_frames_lost,1
+pnie_chip,bench_pn420_frames_lost,0
 pnie_chip,bench_pn420_frames_out,3
 pnie_chip,bench_pn420_latency_cycles,23464
 pnie_chip,bench_pn420_passes,3
-pnie_chip,bench_pn945_frames_lost,1
+pnie_chip,bench_pn945_frames_lost,0
 pnie_chip,bench_pn945_frames_out,3
 pnie_chip,bench_pn945_latency_cycles,28175
 pnie_chip,bench_pn945_passes,2
@@ -20,7 +20,7 @@ pnie_chip,exceptions,18
 pnie_chip,hold_slack_ns,0.100246
 pnie_chip,max_delays_ns,8.5
 pnie_chip,period_ns,8.547
-pnie_chip,power_mw,35.6065
+pnie_chip,power_mw,35.6026
 pnie_chip,setup_slack_ns,1.20053
 pnie_chip,synth_cells,55041
 pnie_chip,timed_endpoints,67157
