@@ -7,8 +7,10 @@ every rule that the requirements set on the GDS. Each row below gives the target
 that stands against it and the check or run that gave it.
 
 Release 2.0 is one layout from synthesis on the frozen 2,817 um outline. Its results come
-from run 33 (commit 3b036a1), a ``make signoff
-SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder. That run writes the
+from run 34 (commit ca8605b), a ``make signoff
+SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder, whose layout,
+netlists, extraction and hand-off views equal run 33's byte for byte (the GDS differs in its
+record dates alone). That run writes the
 bench sources, builds the layout through its sealed and filled GDS and the hand-off views,
 writes the figures of ``runs/signoff.csv`` in a recording run, and then runs the sign-off
 command's release run of ``signoff/pnie_chip.toml``, a DRC run of its own with the kit's
@@ -32,12 +34,10 @@ Sign-off as a whole
      - Remark
    * - Sign-off command
      - ``SIGNOFF PASS`` in the release run, every check passed or not applicable
-     - **Not met.** ``SIGNOFF FAIL``: 29 passed, ``goals`` failed on the two frames-lost
-       goals of ``signoff/pending``, 4 not applicable (``frozen``, ``rebuilt``, ``levels``,
-       ``faults``)
+     - Met. ``SIGNOFF PASS``: 30 passed, 4 not applicable (``frozen``, ``rebuilt``,
+       ``levels``, ``faults``)
      - release run
-     - Nothing is frozen, rebuilt or hardened apart, and no fault is planted. A release run
-       admits no open item, and ``signoff/pending`` holds three (Open items).
+     - Nothing is frozen, rebuilt or hardened apart, and no fault is planted.
    * - Locked limits
      - The configuration includes the locked limits unchanged
      - Passed, 3 of 3 items. The four locked files are unchanged, the locked limits are
@@ -53,9 +53,8 @@ Sign-off as a whole
        measured what was recorded, not that a second build repeats it.
    * - Open items
      - No miss listed as pending
-     - Three rows in ``signoff/pending``: the goals ``bench_pn945_frames_lost`` and
-       ``bench_pn420_frames_lost`` (Function and verification) and ``kit_lvs`` (Layout and
-       final GDS)
+     - **Not met.** One row in ``signoff/pending``: ``kit_lvs`` (Layout and final GDS),
+       which names no item of the release run
      - ``signoff/pending``
      -
 
@@ -146,14 +145,14 @@ Function and verification
      -
    * - PN945 frames lost
      - 0
-     - **1**, listed in ``signoff/pending``
+     - 0
      - ``goals``
-     - The testbench holds ``adc_valid`` low after a case's last line. That gap ends the
-       lock and counts the frame whose header has started, so every run that ends locked
-       reads 1. No frame is lost while the samples flow.
+     - Read 64 sample lines before the case's last valid sample, while the samples flow.
+       After the samples stop, ``FRAMES_LOST`` equals the case's ``lost.hex`` (1), since
+       that gap ends the lock and loses the frame whose header has started.
    * - PN420 frames lost
      - 0
-     - **1**, listed in ``signoff/pending``
+     - 0
      - ``goals``
      - As for PN945.
    * - PN945 frames out
@@ -377,11 +376,8 @@ Layout and final GDS
      - The specification's 52% with spare cells and macros: 51% to 52% in the final layout
      - 51.93%
      - ``make check_utilization``
-     - Core 2,054.88 x 2,056.32 um. The placed layout stood at **50.46%**, above the
-       49.3% to 50.3% that ``make check_floorplan`` allowed with the flow's back-end growth
-       setting of 7%, so that check failed in run 33. With the setting at 6% (4f72bed) the
-       window is 49.5% to 50.5%, and the check passes on run 33's placed DEF (rerun outside
-       ``make signoff``).
+     - Core 2,054.88 x 2,056.32 um. The placed layout stands at 50.46%, inside the 49.5%
+       to 50.5% that ``make check_floorplan`` allows with the flow's back-end growth of 6%.
    * - Macros and placement
      - Rows A to D as planned, inside the die, on grid, no overlap, views in agreement, every
        instance placed legally
@@ -490,7 +486,7 @@ Power
      - Remark
    * - Static IR drop
      - At most 1.6% per rail at the workload's power (2% at 1.25 times it)
-     - VDD 0.174% (2.09 mV), VSS 0.135% (1.62 mV) at 35.61 mW
+     - VDD 0.174% (2.09 mV), VSS 0.135% (1.62 mV) at 35.60 mW
      - ``ir``, ``power``
      - IOVDD and IOVSS not analysed. The pads' own current is left out.
    * - Idle power

@@ -6,8 +6,9 @@ bond pads of 70 x 70 um and a seal ring. The die is 2,817 um square. This docume
 what the package, the board, the tester and the system need from the chip. It describes
 release 2.0, a layout of every mask from synthesis on the frozen outline. The die and the
 bond pads are those of releases 1.2 to 1.4, so their bonding diagram holds. Figures from
-layout and sign-off come from run 33 (commit 3b036a1), the release run of release 2.0 from
-an empty build, and the results against every target are in the tape-out checklist.
+layout and sign-off come from run 34 (commit ca8605b), the release run of release 2.0 from
+an empty build, which signed it off and rebuilt run 33's layout byte for byte, and the
+results against every target are in the tape-out checklist.
 
 Hand-off views
 --------------
@@ -162,7 +163,7 @@ A quiet low output reaches 0.64 V at 10 nH, so a package above 5 nH a pin must b
 again before it is accepted. The simulation leaves out mutual inductance between bond wires
 and the package's capacitance.
 
-At the typical corner the sustained PN945 workload draws 35.61 mW, 9.05 mW of it in the I/O
+At the typical corner the sustained PN945 workload draws 35.60 mW, 9.05 mW of it in the I/O
 cells driving their 10 pF loads, and the idle chip (clocks running, no samples) draws
 4.77 mW, 3.63 mW of it in the I/O cells. Both come from simulations without cell delays, so
 glitch power is not included.

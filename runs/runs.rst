@@ -349,3 +349,23 @@ a figure that the stage does not give.
      - 0
      - 1,123,023
      - 012_release_2_0.rst
+   * - 34
+     - ca8605b
+     - release run at ca8605b: ``SIGNOFF PASS``, 30 passed, frames lost 0 and 0 read while the samples flow; layout equal to run 33's; extra rule decks clean (863 rules); every project check passed
+     - +1.201
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 1,123,023
+     - 013_release_2_0_signoff.rst
+   * - 35
+     - ca8605b, febd9e1
+     - acquisition-edge probe in the chip bench (``make edge_probe``): the chip sends first the frame whose header begins at S + Nf + L, as documented; the bench's first-lock check fails one line early (listed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 013_release_2_0_signoff.rst

@@ -9,18 +9,20 @@ and a 59-pad ring.
 
 <img src="doc/figures/layout.png" alt="routed layout" width="360">
 
-The picture is release 2.0's routed layout (run 33, `make layout_image`).
+The picture is release 2.0's routed layout (run 33, `make layout_image`), which run 34
+rebuilt byte for byte.
 
 ## Release 2.0
 
 This is release 2.0 of PNIE, a base-layer revision laid out from synthesis on the frozen
-2,817 um outline. Its figures come from run 33, a `make signoff SIGNOFF_ARGS=--record` at
-commit 3b036a1 in a fresh clone with `build/` linked to a new, empty folder. The sign-off command's release run of
-`signoff/pnie_chip.toml` ended in `SIGNOFF FAIL pnie_chip (not signed off): 29 passed;
-failed: goals`, where the two failing goals are the bench's frames-lost figures, both on the
-pending list (below), and a release run admits no open item. Every other check passed.
-Later commits change the documents, the figures, the record file, the pending list and the
-flow's setting of the back end's growth (4f72bed), which changes no stage's result.
+2,817 um outline. Its figures come from run 34, a `make signoff SIGNOFF_ARGS=--record` at
+commit ca8605b in a fresh clone with `build/` linked to a new, empty folder. The sign-off
+command's release run of `signoff/pnie_chip.toml` ended in **`SIGNOFF PASS pnie_chip: 30
+passed; not applicable: frozen, rebuilt, levels, faults`**. Its layout, netlists, extraction
+and hand-off views are run 33's byte for byte (the GDS differs in its record dates alone).
+Later commits change the documents, the record file, the IR maps, the acquisition-edge probe
+(`make edge_probe`) and the way `tests/bench/check_cases.sh` finds its cases; none changes a
+stage's result.
 
 Release 2.0 takes the headers of GB 20600-2006 into the PN table and the reference model, so
 that the chip locks on a standard transmitter's headers and sends every body aligned. Its
@@ -37,7 +39,7 @@ release 1.4 had a metal ECO. The ECO scripts, patches and configurations of rele
 `signoff/pnie_chip_eco2.toml`) stay in the tree outside the build and CI; they run at
 0a0ccf9, release 1.4's last commit. Each new test fails on release 1.4's RTL (run 31).
 
-| Target | Specification | Measured in run 33 |
+| Target | Specification | Measured in run 34 |
 |---|---|---|
 | Core clock, 117 MHz (8.547 ns), every mode and corner | no negative setup or hold slack, 5% OCV, 0.26 ns setup and 0.05 ns hold uncertainty | worst setup +1.201 ns (func, slow), worst hold +0.100 ns (fast, func, scan and capture); slack 63 of 63 items |
 | Scan capture (`capture` mode, `scan_en` a tester input, 40 ns) | no negative setup or hold slack at any corner, no exception | setup +17.212 / +18.281 / +18.801 ns, hold +0.302 / +0.169 / +0.100 ns at the slow, typical and fast corners; `scan_en` hold +0.718 / +0.431 / +0.295 ns, met by the flow's hold repair |
@@ -46,12 +48,12 @@ release 1.4 had a metal ECO. The ECO scripts, patches and configurations of rele
 | Gap in `adc_valid` while locked | lock ends within about one sample period, with IRQ_STATUS[2] and the open frames counted lost | `irq` 184 to 192 ns after the first low period begins in `gap420` and `gap945`, against the bench's 234.8 ns; `FRAMES_LOST` 2 as the model expects |
 | PN945 latency, 2 passes | at most 42,000 cycles | 28,175 (`+test=workload`) |
 | PN420 latency, 3 passes | at most 42,000 cycles | 23,464 (`+test=pn420`) |
-| Frames lost in sustained traffic | 0, at least 3 frames out | 0 while samples flow, 3 out in PN945 and in PN420; the bench's `FRAMES_LOST` reads 1 at the end of each run, since the end of its samples is a gap that ends the lock, so the two locked goals stand in `signoff/pending` |
+| Frames lost in sustained traffic | 0, at least 3 frames out | 0 in PN945 and in PN420, read 64 sample lines before the last sample, with 3 frames out in each; at the end of each run `FRAMES_LOST` equals the case's `lost.hex` (1, the frame whose header has started when the samples stop) |
 | Cells | about 35,000, ceiling 70,000 | 55,041 at synthesis (sign-off count), 66,209 in the layout |
 | Die | square, fixed and never grown; 2,817 um, 7,935,489 um2 | 2,817 x 2,817 um, release 1.2's outline |
 | Core utilization, spare cells and macros counted | 51% to 52% in the final layout | 51.93% (`make check_utilization`) |
 | Decap or fill in every free site | decap where it fits | 133,836 decap cells in 94.74% of the free sites, 4.497 nF (`make check_fill`) |
-| Static IR drop per rail | at most 1.6% at the workload's power | 0.174% on VDD (2.092 mV), 0.135% on VSS (1.623 mV) at 35.61 mW |
+| Static IR drop per rail | at most 1.6% at the workload's power | 0.174% on VDD (2.091 mV), 0.135% on VSS (1.623 mV) at 35.60 mW |
 | Idle standard-cell power | at most 15% of full load | 4.7% (1.134 of 24.370 mW; `make check_idle_power`) |
 | Spare cells | gates and two scan flops a group, 1.5% of instances without tie cells, every cell within 150 um of a group with free gates | 1,150 free gates and flops, 1.74% of 66,209, in 115 groups with one tie cell each; farthest cell 148.7 um (`make check_spares`) |
 | Scan | eight chains balanced within one flop; chains and protocol for ATPG | 8 chains of 1,158 and 1,159 flops (9,266), shift simulated through all; capture simulated on the final netlist with the hand-off's chain file and protocol (36,633 bits compared, none wrong; `make check_scan_capture`) |
@@ -69,7 +71,7 @@ exit length) inside the kit's cells, which the sign-off command notes and does n
 The hand-off package, the package requirement and the board's rules are in the
 [integration notes](doc/integration.rst), every target and GDS rule with its result in the
 [tape-out checklist](doc/checklist.rst), and the release's faults, tests and runs in the run
-record Release 2.0 (runs 31 to 33).
+records Release 2.0 (runs 31 to 33) and Release 2.0 signed off (runs 34 and 35).
 
 ## Releases
 
@@ -80,7 +82,7 @@ record Release 2.0 (runs 31 to 33).
 | 1.2 | 7a9861c | 14 | Outline fixed again at 52% for the release 1.1 design: 2,817 um die (2,908 before), new bond-pad coordinates, spare groups of nine; same RTL and tests |
 | 1.3 | d9a59fa | 15 | Metal-only ECO on release 1.2: the datapath reset and BIST start act at the divider wrap (E1) and set the lock-loss interrupt (E2) |
 | 1.4 | b38593f | 24 | Metal-only ECO on release 1.3: `scan_en` through a delay line of 32 spare gates, so that the capture cycle meets hold (E4) |
-| 2.0 | 3b036a1 | 33 | New layout from synthesis on release 1.2's outline: the standard's header sequences, acquisition at the stream's rate, a gap ending the lock at once, spare groups counted without ties, release 1.3's fix in the RTL and release 1.4's in the flow |
+| 2.0 | ca8605b | 34 | New layout from synthesis on release 1.2's outline: the standard's header sequences, acquisition at the stream's rate, a gap ending the lock at once, spare groups counted without ties, release 1.3's fix in the RTL and release 1.4's in the flow |
 
 Each earlier release stays buildable from its commit in a fresh clone with `build/` linked to
 an empty folder. Release 1.4: check out 0a0ccf9, its last commit, and run `make signoff`,
@@ -92,25 +94,19 @@ c8953cd and run `make signoff`. Each checkout carries the locked limits of its o
 
 ## What is signed off and what is open
 
-Release 2.0 is not signed off: the release run's verdict is `SIGNOFF FAIL`, on the two
-frames-lost goals alone, which stand on the pending list. Passed in run 33's release run, on
-release 2.0's layout: timing in the functional, shift and capture
-modes at every corner, electrical rules, clock tree and port skew, crossings, equivalence of
-the final netlist with the RTL, gate-level simulation, power, IR drop, routing, antennas,
-DRC with the kit's main and density decks, LVS against the final DEF, the bench's 12 runs,
-coverage, mutants and the record, each passing in the release run. The DRC run with the kit's extra rule decks on
-the same GDS passed (863 rules, no counted marker), the delay-mode runs passed at the three
-corners, and every project check passed on release 2.0's layout, netlist and RTL but
-`check_floorplan`, which failed on its placement window and passes since 4f72bed (below).
+Release 2.0 is signed off: run 34's release run at ca8605b ended in `SIGNOFF PASS`, 30
+checks passed and four not applicable (nothing is frozen, rebuilt, hardened apart or
+planted as a fault). Passed in it, on release 2.0's layout: timing in the functional, shift
+and capture modes at every corner, electrical rules, clock tree and port skew, crossings,
+equivalence of the final netlist with the RTL, gate-level simulation, power, IR drop,
+routing, antennas, DRC with the kit's main and density decks, LVS against the final DEF, the
+bench's 12 runs, coverage, mutants, the goals and the record. The DRC run with the kit's
+extra rule decks on the same GDS passed (863 rules, no counted marker), the delay-mode runs
+passed at the three corners, and every project check passed on release 2.0's layout,
+netlist and RTL.
 
-Open, in `signoff/pending`:
+Open, in `signoff/pending`, outside the release run's items:
 
-- The locked goals `bench_pn945_frames_lost` and `bench_pn420_frames_lost` (at most 0) read
-  1. The chip testbench holds `adc_valid` low after a case's last line, and the
-  specification asks a gap while locked to end the lock and count the frame whose header has
-  started as lost, which release 2.0 does. No frame is lost while the samples flow. The goal,
-  read at the end of the run, therefore misstates the requirement of no frame lost in
-  sustained traffic, and the release run fails on it.
 - Device-level LVS with the kit's deck (`kit_lvs`) was not run on release 2.0. On release
   1.4's GDS (runs 25 to 29, at 0a0ccf9) the deck matched every standard and decap cell but
   skipped `pnie_chip` behind the four SRAM macros, which fail inside as they do alone, and
@@ -118,14 +114,18 @@ Open, in `signoff/pending`:
   does not extract. Release 2.0 places the same kit cells. The sign-off LVS against the
   final DEF passes, and the hand-off netlists equal that DEF (`make check_lvs_netlist`).
 
+Open in the bench, and listed in the testbench notes and the run record Release 2.0 signed
+off:
+
+- The bench's first-lock check (in `tests/bench/pnie_tb.patch`) takes a search span's last
+  sample one line before the chip's edge. Where a header begins at S + Nf + L - 1 the chip
+  passes over its frame and processes the next, as documented, and the check fails with
+  "follows no search span" although bodies and lock are right. No case of the project has a
+  header there; `make edge_probe` has two, and exits 1 on them (run 35).
+
 Open, and listed in the specification's known limitations, the review table, the testbench
 notes and the run records:
 
-- `check_floorplan` failed in run 33 on the placed layout's utilization (50.46% against a
-  window of 49.3% to 50.3%), since its window assumed that the back end adds 7% after
-  placement, where release 2.0's flow adds 5.9%. The flow's setting is now 6% (4f72bed), and
-  the same placed DEF passes the window of 49.5% to 50.5%; the routed layout stands at
-  51.93%.
 - E3: `AVERAGING` and `LOCK_THRESHOLD` are used live, not latched at each frame's start; a
   sample clock that stops altogether is not seen as a gap, so lock persists; the SPI read
   snapshot is taken about 30 ns after the last address bit. The interface document states
@@ -185,8 +185,8 @@ The test command is `make ci`, which `.ci/run` calls. It writes the patched benc
 checks, the per-pass estimate check and its selftest, the flow through placement with its
 checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed
 layout, the floorplan check, the five chip cases of release 2.0 (`make check_cases`) and
-every unit testbench (`make unit_tests`). From a fresh clone at 4f72bed with an empty HOME it
-took 21 minutes on 3 of the 15 cores of this machine (47 GB), beside run 33.
+every unit testbench (`make unit_tests`). From a fresh clone at ca8605b with an empty HOME it
+took 13 minutes on 7 of the 15 cores of this machine (47 GB), beside run 34.
 
 `make signoff` rebuilds everything from a clean checkout: the patched bench, the flow from
 synthesis to the sealed and filled GDS, the hand-off views (`build/handoff/`, with the scan
@@ -204,16 +204,18 @@ the project's own checks (`check_floorplan`, `check_utilization`, `check_pads`,
 `check_scan_capture` and its selftest, `em_report` and `em_selftest`, `check_cases` and
 `unit_tests`). The release run compares its figures with `runs/signoff.csv` and cannot write
 it, so `make signoff SIGNOFF_ARGS=--record` first renews the record in a run of the checks
-that give its figures. Run 33 took 100 minutes on this machine's 15
-cores and 47 GB: the flow from synthesis to the final database 5 minutes and its GDS 2, the
-recording run 13, the release run 32 (LVS the longest of its checks), and the DRC run with
-the extra decks 50, beside which the delay-mode runs and the project's checks ran.
+that give its figures. Run 34 took 95 minutes on this machine (15 cores, 47 GB):
+the flow from synthesis to the final database 2 minutes and its GDS 2, the recording run 15,
+the release run 27 (LVS the longest of its checks), and the DRC run with the extra decks 48,
+beside which the delay-mode runs and the project's checks ran.
 
 Outside `make signoff`, each with its own run: `make io_noise`, `make io_noise_victims`,
 `make io_ring_drop` and `make io_noise_selftest` (the I/O supplies' transient simulation,
 last run on release 1.4's layout), `make kit_lvs` and its companions (the kit's LVS deck on
 a held copy of the hand-off GDS, last run on release 1.4's), `make region_report`, `make
-density_windows` and `make images`. Each own check fails on its deliberately wrong input
+density_windows`, `make images` and `make edge_probe` (the acquisition edge in the chip
+bench, six streams whose second header begins one sample before, at and after S + Nf + L;
+it exits 1 on the two before, a listed miss of the bench's first-lock check). Each own check fails on its deliberately wrong input
 (`make check_selftest`, `make check_passes_selftest`, `make corner_report_selftest`, `make
 reset_watch_selftest`, `make em_selftest`, `make check_scan_capture_selftest`, `make
 io_noise_selftest`, `make kit_lvs_selftest`).
