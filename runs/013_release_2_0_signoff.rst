@@ -104,7 +104,8 @@ layout, its netlist and the RTL, ``check_floorplan`` included (placed 50.46% in 
 of 49.5% to 50.5%, with the back end's growth at 6% since 4f72bed).
 
 CI ran on a fresh clone of ca8605b with an empty HOME beside run 34, on 7 of the cores, in
-13 minutes, and passed.
+13 minutes, and passed. It passed again at f6f7e5e, after run 35's commits, in 12 minutes on
+8 cores, and ``make edge_probe`` in that clone gave run 35's result.
 
 Run 35: the acquisition edge
 ----------------------------

@@ -185,8 +185,9 @@ The test command is `make ci`, which `.ci/run` calls. It writes the patched benc
 checks, the per-pass estimate check and its selftest, the flow through placement with its
 checks, equivalence of the placed netlist with the RTL, the early sign-off of the placed
 layout, the floorplan check, the five chip cases of release 2.0 (`make check_cases`) and
-every unit testbench (`make unit_tests`). From a fresh clone at ca8605b with an empty HOME it
-took 13 minutes on 7 of the 15 cores of this machine (47 GB), beside run 34.
+every unit testbench (`make unit_tests`). From a fresh clone at f6f7e5e with an empty HOME it
+took 12 minutes on 8 of the 15 cores of this machine (47 GB); at ca8605b it took 13 minutes
+on 7 cores beside run 34.
 
 `make signoff` rebuilds everything from a clean checkout: the patched bench, the flow from
 synthesis to the sealed and filled GDS, the hand-off views (`build/handoff/`, with the scan
