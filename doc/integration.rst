@@ -223,8 +223,8 @@ board holds ``rst_n`` low until then. The start-up sequence is:
    holds ``rst_n`` low for 1 us with both clocks running, and shorter pulses were not
    simulated.
 #. Raise ``rst_n``. The core leaves reset two ``clk`` edges later and ``dec_clk`` restarts
-   with a full period. The sample interface follows two ``adc_clk`` edges after the core has
-   released it, so samples are taken only while ``adc_clk`` runs.
+   with a full period. The sample interface follows two rising ``adc_clk`` edges after the
+   core has released it, so samples are taken only while ``adc_clk`` runs.
 #. Keep ``spi_cs_n`` high for at least 100 ns after ``rst_n`` rises, then write the
    configuration over SPI. Every writable register has a reset value. The header mode
    (``CONTROL[0]``) must match the transmitter, whose headers must be those of
@@ -256,11 +256,12 @@ document's Resets section gives what each one clears. What the board sees is:
        arriving meanwhile are discarded, lock is lost and ``FRAMES_OUT``, ``FRAMES_LOST``
        and ``LAST_FRAME`` are cleared. A lock that ends sets ``IRQ_STATUS`` bit 2. The other
        registers and SPI are untouched. Writing 0 releases it, and the chip acquires from
-       the next sample.
+       the first sample the sample interface then takes (interface, Sample bus).
    * - Sample reset
      - ``CONTROL[2]`` written 1
      - No samples reach the core and lock is lost. A frame already complete is still sent.
-       Writing 0 releases it, and the first sample after release counts as after a gap.
+       Writing 0 releases it, and the first sample taken after release (interface, Sample
+       bus) counts as after a gap.
    * - SPI reset
      - ``spi_cs_n`` high
      - The SPI shift register and bit counter only. A completed write is kept.

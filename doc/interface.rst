@@ -117,7 +117,13 @@ the same ``adc_clk`` period, starting with its rising edge::
    captured        ^I(n)     ^Q(n): sample n complete
 
 A period with ``adc_valid`` low carries no sample and is a gap. The first sample after a gap
-or after a reset of the sample interface is marked. A gap while the chip is locked ends the
+or after a reset of the sample interface is marked. After ``rst_n``, a datapath reset, a
+sample reset or BIST, the sample interface takes samples from the ``adc_clk`` period that
+begins at the second rising edge of ``adc_clk`` after the core releases it, and discards a
+sample of an earlier period. Where ``adc_clk`` is stopped at the release, these are its
+first two rising edges after it starts again. The release is asynchronous to ``adc_clk``,
+so a rising edge that comes within a flip-flop's recovery time of it may not count, and the
+first sample taken is then one period later. A gap while the chip is locked ends the
 lock within about one sample period of the first period with ``adc_valid`` low, whether or
 not samples follow (see Acquisition and lock below).
 
@@ -438,11 +444,12 @@ Resets
        from one core cycle later. The ``dec_clk`` period in flight completes, ``dec_valid``
        falls at the next period and that period carries zeros. ``dec_clk`` runs on. The
        other registers and SPI are untouched. Lock ends, with ``IRQ_STATUS`` bit 2 set if the chip was locked. Writing
-       0 releases it at the next such edge, and the chip acquires from the next sample.
+       0 releases it at the next such edge, and the chip acquires from the first sample
+       the sample interface then takes (see Sample bus).
    * - Sample reset (``CONTROL[2]``)
      - ADC capture and the sample FIFO.
      - The core sees no samples and loses lock. A frame already complete is still sent.
-       The first sample after release is marked as after a gap.
+       The first sample taken after release (see Sample bus) is marked as after a gap.
    * - SPI reset (``spi_cs_n`` high)
      - The SPI shift register and bit counter.
      - A completed write is held outside it and is never lost. Nothing else is affected.

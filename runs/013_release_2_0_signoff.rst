@@ -15,7 +15,8 @@ after the last sample. At the end of every run ``FRAMES_LOST`` is still checked 
 case's ``lost.hex``. The project's bench patch applies to it unchanged. The two pending rows
 were removed (ca8605b), and release 2.0 was signed off again from an empty build (run 34),
 with no change to the RTL's logic, the constraints or the flow. Run 35 is a chip-level probe
-of the acquisition edge, described below. All runs ran on this machine (15 cores, 47 GB).
+of the acquisition edge, and run 36 a simulation of the sample interface's release, both
+described below. All runs ran on this machine (15 cores, 47 GB).
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +33,9 @@ of the acquisition edge, described below. All runs ran on this machine (15 cores
      - ca8605b, febd9e1
      - The acquisition-edge probe, six streams in the patched chip bench with cases from
        the reference model as it stood and from 8405a69's model (``make edge_probe``)
+   * - 36
+     - 783df09
+     - An ad hoc simulation of the sample interface's release, not kept in the tree
 
 Run 34: the release run
 -----------------------
@@ -160,3 +164,50 @@ as the first after it, one line earlier than the chip's edge. It stays as it is 
 in the testbench notes and the README; ``make edge_probe`` exits 1 on those two cases. The
 silent945 generator's planned first frame uses the same line (its header lies 52 samples into
 the ninth span, far from the edge).
+
+Run 36: the first sample after a release of the sample interface
+-----------------------------------------------------------------
+
+Run 35 counted S from the first valid line of each stream, while ``adc_clk`` had run with
+``adc_valid`` low since the core's release. The documents did not say which sample the
+sample interface takes first after it is released, and a reader would take the first sample
+after the release, or after a stopped clock starts, as S. Counted that way, a header at
+S + Nf + L looks passed over.
+
+The adc side of the sample interface leaves reset through the two-stage synchronizer
+``u_adc_reset_sync``, clocked by the rising edge of ``adc_clk``. Its second stage holds
+clear the falling-edge capture of ``adc_valid`` and the FIFO's write side, so the first
+sample taken is that of the period that begins at the second rising edge after the core
+releases the interface. The same hold follows ``rst_n``, the datapath reset, the sample
+reset and BIST.
+
+Run 36 was an ad hoc simulation at 783df09 of ``pnie_clock_reset`` and ``pnie_sample_if``
+with the kit's cell models in Icarus Verilog, with ``adc_valid`` high in every period. It is
+not kept in the tree. In each of its four cases the first sample written to the FIFO was
+that of the period beginning at the second rising edge after the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Rising edges after the release
+     - First sample taken
+   * - ``rst_n`` released, ``adc_clk`` running
+     - 1 and 2 discarded
+     - period beginning at edge 2
+   * - ``adc_clk`` stopped high, ``CONTROL[2]`` set and cleared, clock started again with a
+       falling edge
+     - R1 and R2 complete s0 (the stretched period) and s1, both discarded
+     - s2, completed at R3
+   * - ``rst_n`` released with ``adc_clk`` stopped high, clock started again
+     - as above
+     - s2, completed at R3
+   * - ``CONTROL[2]`` set and cleared, ``adc_clk`` running
+     - 1 and 2 discarded
+     - period beginning at edge 2
+
+The interface now states the rule in its Sample bus section, the Resets rows of the interface
+and the integration notes refer to it, and the integration notes' power-up step says two
+rising ``adc_clk`` edges. No RTL, case, model rule or layout changed: the reference model
+refuses a case whose samples resume within 64 lines of an event, so no case has a valid
+sample in the two periods after a release.

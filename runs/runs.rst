@@ -369,3 +369,13 @@ a figure that the stage does not give.
      - n/a
      - n/a
      - 013_release_2_0_signoff.rst
+   * - 36
+     - 783df09
+     - simulation of the sample interface's release (ad hoc, not kept): the first sample taken is that of the period beginning at the second rising ``adc_clk`` edge after the core releases the interface, in four cases
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 013_release_2_0_signoff.rst
