@@ -211,3 +211,5 @@ and the integration notes refer to it, and the integration notes' power-up step 
 rising ``adc_clk`` edges. No RTL, case, model rule or layout changed: the reference model
 refuses a case whose samples resume within 64 lines of an event, so no case has a valid
 sample in the two periods after a release.
+
+CI passed on a fresh clone of 81b4546 with an empty HOME, in 11 minutes on 8 cores.
